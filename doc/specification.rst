@@ -169,8 +169,13 @@ requirements). A bank is single-ported, so pass p + 1 cannot start reading a
 bank before pass p has written its last column there: a pass takes
 24 + 6 = 30 cycles, an iteration 120. A frame that stops after pass p takes
 30 (p + 1) cycles of decoder time, and the next queued frame starts in the
-following cycle. Six iterations and the stop pass take 750 cycles, under the
-noise source's 768.
+following cycle. Six iterations and the stop pass take 750 cycles, just under
+the noise source's 768. The decoder is then busy 98% of the time, and at the
+signal-to-noise ratio where the mean is six iterations about a quarter of the
+frames run to the limit (1,470 cycles), so the queue fills and the noise
+source waits for a free slot. The reference model's schedule puts the mean at
+about 800 cycles a frame there, 4% short of 768 (:doc:`model`); at 5.2
+iterations it is 770 and at 4.2 iterations 768.
 
 Frame slots
 ~~~~~~~~~~~
@@ -182,8 +187,9 @@ decoder is idle and the queue is not empty, it takes the oldest queued slot as
 its first read slot and a free slot in another bank as its partner, and
 alternates between them pass by pass. Since a frame ends by freeing two slots
 in two banks and the noise holds at most one filling slot, a partner is always
-there. When a frame ends both slots are freed. Up to three frames wait in the
-queue.
+there. When a frame ends both slots are freed. Up to four frames wait in the
+queue, when the decoder holds two slots and the noise source has filled the
+other four.
 
 The noise source writes a bank only in cycles in which the decoder leaves it
 idle. Its words pass a three-word write buffer, behind the packing register,
@@ -322,12 +328,12 @@ east (h = 1) half of column c.
 Accuracy
 ~~~~~~~~
 
-The model evaluates the sample distribution exactly, over every value of u0
-below the 1-sigma point and over a grid of u1, and compares its tail with the
-Gaussian to 7 sigma. The largest sample is 8.16 sigma (u0 = 1). The
-interpolation errors are below 3e-5 for the logarithm, 1.2e-4 (relative) for
-the square root and 8e-5 for the sine, which moves a 7-sigma sample by less
-than 0.001 sigma. The results are in :doc:`verification`.
+The model evaluates the tail of the sample distribution exactly, over every
+value of u0 (by classes of equal lz and x) and all 65,536 values of u1, and
+compares it with the Gaussian to 7 sigma. The largest sample is 8.16 sigma
+(u0 = 1). The interpolation errors are 3.0e-5 for the logarithm, 1.2e-4
+(relative) for the square root and 9.6e-5 for the sine, which moves a 7-sigma
+sample by less than 0.001 sigma. The results are in :doc:`model`.
 
 Memory BIST
 -----------

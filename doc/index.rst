@@ -1,0 +1,12 @@
+Aubagne-EFE
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   implementation
+   model
+   verification
+   design_review
