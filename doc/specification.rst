@@ -319,7 +319,9 @@ those two terms in LLR steps, with 8 fraction bits:
    y = LLR_OFFSET * 2^16 + LLR_GAIN * X
    q = clamp((y + 2^23) >> 24, -31, 31)
 
-Sample pair k gives channel LLRs 2k (from X0) and 2k + 1 (from X1). After a
+Sample pair k gives channel LLRs 2k (from X0) and 2k + 1 (from X1). Packed
+words wait in a two-word output queue before the decoder's write buffer; a
+restart empties it with the rest of the pipeline. After a
 restart, frame m is made of LLRs 1536 m to 1536 m + 1535, and LLR 1536 m + i
 belongs to bit i. A 256-bit word holds 32 consecutive LLRs as 8-bit values,
 the first in bits 7 to 0, so word 2c + h of a frame is the west (h = 0) or
