@@ -399,6 +399,12 @@ In scan shift the clock mux at the top passes ``scan_clk`` to every register
 of both levels, and every clock gate is opened by ``test_mode``.
 
 Each partition has four clock gates: noise, decoder, memories and BIST. The
-first three open while ``ctl_run`` is 1, during a restart and during reset;
-the BIST gate while the engine runs or is reset. The configuration, report
-and port registers are not gated.
+first three open while ``ctl_run`` is 1, during a restart and during reset,
+and the memory gate also while the BIST engine runs. The BIST gate opens while
+the engine runs, at its start and during reset. The configuration, report and
+port registers are not gated. A pulse between a free and a gated register
+(the credit to the decoder, the decoder's frame start) is held until the gated
+side has seen a clock edge, so a pause cannot lose it.
+
+A BIST run leaves test patterns in the macros, so ``CTRL.START`` must follow
+it before a functional run.
