@@ -168,8 +168,9 @@ at the bank to the cycle in which its write is, is 6 cycles (at most 8 by the
 requirements). A bank is single-ported, so pass p + 1 cannot start reading a
 bank before pass p has written its last column there: a pass takes
 24 + 6 = 30 cycles, an iteration 120. A frame that stops after pass p takes
-30 (p + 1) cycles of decoder time, and the next queued frame starts in the
-following cycle. Six iterations and the stop pass take 750 cycles, just under
+30 (p + 1) cycles of decoder time, and the next queued frame starts two
+cycles later (four after a failed frame), once the partition's report register
+has taken the result. Six iterations and the stop pass take 750 cycles, just under
 the noise source's 768. The decoder is then busy 98% of the time, and at the
 signal-to-noise ratio where the mean is six iterations about a quarter of the
 frames run to the limit (1,470 cycles), so the queue fills and the noise
@@ -187,7 +188,8 @@ decoder is idle and the queue is not empty, it takes the oldest queued slot as
 its first read slot and a free slot in another bank as its partner, and
 alternates between them pass by pass. Since a frame ends by freeing two slots
 in two banks and the noise holds at most one filling slot, a partner is always
-there. When a frame ends both slots are freed. Up to four frames wait in the
+there. While the decoder is idle the noise source leaves two slots free for
+that reason. When a frame ends both slots are freed. Up to four frames wait in the
 queue, when the decoder holds two slots and the noise source has filled the
 other four.
 
