@@ -380,7 +380,7 @@ p's frame k after a restart. The ``limit2`` scenario uses the seeds of
      - 0x1522
      - 0x0d01
      - 12
-     - 3
+     - 10
      - 12.00
      - 12.00
      - 1.000
