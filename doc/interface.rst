@@ -361,8 +361,9 @@ The stream follows the AXI4-Stream rules: once ``m_axis_tvalid`` is 1, it and
      - report
      - the report word; ``m_axis_tlast`` is 1 on this beat
 
-The frame number is ``{frame_cycle, partition}``, bits 62:0 of beat 0. The
-cycle counter is 60 bits wide and is cleared by the core reset and by
+Frames are numbered by ``frame_cycle``, with ``partition`` as the lower-order
+part, so the frame number is ``{frame_cycle, partition}`` (a different bit
+order from beat 0). The cycle counter is 60 bits wide and is cleared by the core reset and by
 ``CTRL.START``, so it does not wrap in any run (36 years at 1.0 GHz).
 
 Collector
