@@ -540,11 +540,13 @@ Outcomes where requests meet
    * - ``rpt_start`` of two partitions in one cycle
      - Both get the same ``frame_cycle``; the partition index orders them.
    * - ``CTRL.START`` with reports on their way
-     - Reports and frame starts that reach the collector within 8 cycles after the start are discarded and get no credit; the restarted partitions expect none.
+     - Reports and frame starts that reach the collector within 8 cycles after the start are discarded and get no credit; the restarted partitions expect none. A record that has started on the stream completes; every other log entry is dropped.
    * - ``CTRL.RUN`` written 0 during a frame
      - Noise and decoding stop within a few cycles and resume exactly where they stopped; reports already made still reach the collector and the stream keeps flowing.
    * - ``BIST_CTRL.START`` while a BIST run is under way
      - The engines start again from the beginning.
+   * - ``BIST_CTRL.START`` with ``bist_mode`` at 0
+     - Ignored; the engines start only in memory BIST mode.
 
 Resets
 ------
@@ -558,7 +560,7 @@ Resets
    * - ``rst_n``
      - Resets the whole chip, the AXI4-Lite slave included: every register takes its reset value, every partition restarts with its reset values, the collector is cleared and ``s_axil_phase`` is 0. While ``rst_n`` is low, and for the few cycles of its synchronizer after it rises, no AXI4-Lite transfer is accepted and ``m_axis_tvalid`` is 0. While the synchronized reset is asserted, ``axil_clk`` passes every core pulse, so the slave's synchronous reset acts.
    * - ``s_axil_aresetn``
-     - Resets the AXI4-Lite slave's handshake state alone: an access under way is dropped without a response, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0, and the counter holding register is cleared. The register values (``CTRL``, ``LLR_*``, ``ITER_LIMIT``, ``BIST_CTRL``), the partitions, the collector and the stream are untouched, so a run goes on.
+     - Resets the AXI4-Lite slave's handshake state alone: an access under way gets no response (a write already accepted still changes its register), ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0, and the counter holding register is cleared. The register values (``CTRL``, ``LLR_*``, ``ITER_LIMIT``, ``BIST_CTRL``), the partitions, the collector and the stream are untouched, so a run goes on.
    * - partition ``rst_n``
      - Driven from the core reset with equal latency to every partition; acts as a restart with the reset values.
 
