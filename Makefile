@@ -1,0 +1,102 @@
+PARTITION := efe_partition
+TOP := efe_top
+BUILD := build
+PART_OUT := $(BUILD)/$(PARTITION)
+TOP_OUT := $(BUILD)/$(TOP)
+
+OPENROAD := openroad -threads 8 -exit -no_init
+YOSYS := TMPDIR=/tmp yosys
+MODES := func shift bist
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+PART_FLOW := $(wildcard flow/$(PARTITION)/*.tcl)
+PART_SDC := $(foreach mode,$(MODES),constraints/$(PARTITION)_$(mode).sdc)
+
+.PHONY: all synth floorplan place timing top-synth early early-partition early-top \
+        check-floorplan check-floorplan-fails check-flow-fails ci-flow layout-image clean-partition clean-top
+
+all: place timing top-synth
+
+# partition
+synth: $(PART_OUT)/synth.v
+floorplan: $(PART_OUT)/1_floorplan.odb
+place: $(PART_OUT)/2_place.odb
+timing: $(foreach mode,$(MODES),$(PART_OUT)/reports/2_place.$(mode).txt)
+
+# each synthesis lists the rtl files that its level uses
+-include $(PART_OUT)/synth.d $(TOP_OUT)/synth.d
+
+$(PART_OUT)/synth.v: flow/stages/synth.tcl $(FLOW_LIB) $(PART_FLOW)
+	mkdir -p $(PART_OUT)
+	BLOCK=$(PARTITION) $(YOSYS) -c flow/stages/synth.tcl > $(PART_OUT)/synth.log 2>&1 || (tail -20 $(PART_OUT)/synth.log; exit 1)
+	grep -A3 "Chip area" $(PART_OUT)/synth_stat.txt
+
+$(PART_OUT)/1_floorplan.odb: $(PART_OUT)/synth.v flow/stages/floorplan.tcl $(PART_SDC)
+	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/floorplan.tcl > $(PART_OUT)/floorplan.log 2>&1 || (tail -20 $(PART_OUT)/floorplan.log; exit 1)
+	grep "^floorplan:\|^stage" $(PART_OUT)/floorplan.log
+
+$(PART_OUT)/2_1_global.odb: $(PART_OUT)/1_floorplan.odb flow/stages/global_place.tcl
+	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/global_place.tcl > $(PART_OUT)/global_place.log 2>&1 || (tail -20 $(PART_OUT)/global_place.log; exit 1)
+	grep "^check:\|^scan chain\|^stage" $(PART_OUT)/global_place.log
+
+$(PART_OUT)/2_place.odb: $(PART_OUT)/2_1_global.odb flow/stages/detail_place.tcl
+	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/detail_place.tcl > $(PART_OUT)/detail_place.log 2>&1 || (tail -20 $(PART_OUT)/detail_place.log; exit 1)
+	grep "^stage" $(PART_OUT)/detail_place.log
+
+$(PART_OUT)/reports/2_place.%.txt: $(PART_OUT)/2_place.odb flow/stages/report.tcl constraints/$(PARTITION)_%.sdc
+	BLOCK=$(PARTITION) STAGE=2_place MODE=$* $(OPENROAD) flow/stages/report.tcl > $(PART_OUT)/report_$*.log 2>&1 || (tail -20 $(PART_OUT)/report_$*.log; exit 1)
+	grep "^timing" $(PART_OUT)/report_$*.log
+
+# top, with the partition as a black box
+top-synth: $(TOP_OUT)/synth.v
+
+$(TOP_OUT)/synth.v: flow/stages/synth.tcl $(FLOW_LIB) $(wildcard flow/$(TOP)/*.tcl)
+	mkdir -p $(TOP_OUT)
+	BLOCK=$(TOP) $(YOSYS) -c flow/stages/synth.tcl > $(TOP_OUT)/synth.log 2>&1 || (tail -20 $(TOP_OUT)/synth.log; exit 1)
+	grep -A3 "Chip area" $(TOP_OUT)/synth_stat.txt
+
+# sign-off's early checks: constraints and taps before routing
+PARTITION_SIGNOFF ?= signoff/$(PARTITION).toml
+TOP_SIGNOFF ?= signoff/$(TOP).toml
+
+early: early-partition early-top
+
+early-partition: $(PART_OUT)/2_place.odb
+	signoff run $(PARTITION_SIGNOFF) --early $(PART_OUT)/2_place.odb --out $(BUILD)/signoff_early_partition
+
+early-top: $(TOP_OUT)/synth.v
+	signoff run $(TOP_SIGNOFF) --early $(TOP_OUT)/synth.v --out $(BUILD)/signoff_early_top
+
+# floorplan and scan targets
+CHECK_DATABASE ?= $(PART_OUT)/2_place.odb
+
+check-floorplan: $(CHECK_DATABASE)
+	BLOCK=$(PARTITION) DATABASE=$(CHECK_DATABASE) $(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must reject a frame-buffer macro moved off its column edge
+check-floorplan-fails: $(PART_OUT)/2_place.odb
+	BLOCK=$(PARTITION) $(OPENROAD) scripts/move_macro.tcl > $(PART_OUT)/move_macro.log 2>&1
+	if BLOCK=$(PARTITION) DATABASE=$(PART_OUT)/moved_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(PART_OUT)/check_moved.log 2>&1; then \
+	  echo "check_floorplan passed a moved macro"; exit 1; fi
+	grep "^FAIL" $(PART_OUT)/check_moved.log
+
+# the checks of global placement must stop on each kind of bad input
+check-flow-fails: $(PART_OUT)/2_1_global.odb
+	BLOCK=$(PARTITION) $(OPENROAD) scripts/flow_checks_fail.tcl > $(PART_OUT)/flow_checks_fail.log 2>&1; \
+	  grep "^caught\|^MISSED\|^flow checks" $(PART_OUT)/flow_checks_fail.log; grep -q "every bad input stopped" $(PART_OUT)/flow_checks_fail.log
+
+# ci: the partition through global placement, its floorplan check and the early checks of both levels
+ci-flow: $(PART_OUT)/2_1_global.odb top-synth
+	$(MAKE) check-floorplan CHECK_DATABASE=$(PART_OUT)/2_1_global.odb CHECK_ENV=UNLEGALIZED=1
+	signoff run $(PARTITION_SIGNOFF) --early $(PART_OUT)/2_1_global.odb --out $(BUILD)/signoff_early_partition
+	signoff run $(TOP_SIGNOFF) --early $(TOP_OUT)/synth.v --out $(BUILD)/signoff_early_top
+
+layout-image: $(PART_OUT)/2_place.odb
+	BLOCK=$(PARTITION) $(OPENROAD) scripts/layout_boxes.tcl > $(PART_OUT)/layout_boxes.log 2>&1
+	python3 scripts/layout_image.py $(PART_OUT)/2_place.boxes runs/efe_partition_place.png
+
+clean-partition:
+	rm -rf $(PART_OUT)/*.odb $(PART_OUT)/synth.v $(PART_OUT)/reports
+
+clean-top:
+	rm -rf $(TOP_OUT)

@@ -1,0 +1,387 @@
+Implementation
+==============
+
+The partition is hardened once, with its own flow, and placed as a macro at
+the top. Both levels are synthesized by Yosys and placed by OpenROAD from
+scripts in ``flow/``, driven by the ``Makefile``. Figures marked as
+estimates rest on the typical-only SRAM views of the kit.
+
+Partition floorplan
+-------------------
+
+Outline
+~~~~~~~
+
+The outline holds the cells of the first synthesis and the eight macros at
+47% utilization in a 1.2:1 rectangle. Each side is then rounded up so that the
+side plus the 12 um channel is a multiple of 100 um, two bump pitches. The
+core is inset by 1.08 um (four rows) on every side.
+
+.. list-table:: Outline arithmetic
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells of the first synthesis, before the scan swap
+     - 8,710.2 um2
+   * - Macros (6 x 1,556.1 + 2 x 280.9)
+     - 9,898.4 um2
+   * - Core at 47%
+     - 39,592 um2
+   * - 1.2:1 rectangle, core inset included
+     - 220.1 x 183.8 um
+   * - Outline, each side plus 12 um rounded up to 300 and 200 um
+     - 288 x 188 um
+
+The rounding makes the outline 1.53:1 and leaves the utilization at 36.8% at
+the floorplan (scan flops, taps and macros over the core of 53,100 um2). The
+height is also the least that holds a frame-buffer column and a
+message-store macro, 180.5 um with their halos, in a core of 185.8 um.
+
+Macros
+~~~~~~
+
+The kit puts every signal pin of ``fakeram7_64x256`` and
+``fakeregfile_128x64`` on the macro's west edge, on M4. The frame buffers
+stand in two columns of three, flush with the west and east core edges, bank 0
+at the north. The west column holds lanes 0 to 31 of each bank (``u_ram_b*w``)
+and is mirrored (MY), so that its pins face east. The east column holds lanes
+32 to 63 (``u_ram_b*e``) in R0, so that its pins face west. The read
+multiplexers, the shifter, the 64 check-node units and the write-back fill the
+band between the columns, whose 512-bit buses leave the macros' inner edges.
+
+The message-store macros (``u_rf_min`` west, ``u_rf_sign`` east) stand at the
+foot of the columns, beside the band and the check-node units, with their pins
+facing the centre. Every macro has a keep-out of 2.16 um (eight rows) on each
+side, where rows are cut, and the stacked macros are spaced by one halo. The
+floorplan script finds the macros by master and takes their column from the
+instance name.
+
+.. figure:: ../runs/efe_partition_place.png
+
+   The placed partition: cells grey, macros orange, M5 straps green, M6
+   straps dark.
+
+Pins
+~~~~
+
+Every signal pin is on the south edge within 40 um of its centre, on M5, at
+least 0.48 um apart, with ``clk`` in the middle. The top's horizontal channel
+runs along that edge: the north row of partitions is placed in R0 and the south
+row in R180, so every pin edge faces the channel. The supply pins are the M6
+straps.
+
+Power grid
+----------
+
+.. list-table:: Partition grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width, spacing (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5 over the datapath
+     - vertical
+     - 0.12, 0.072
+     - 10.8
+     - sparse: about 4% of the M5 tracks
+   * - M5 over the macro columns
+     - vertical
+     - 0.12, 0.072
+     - 2.7
+     - dense: a pair every 2.7 um across the macros' M4 rails
+   * - M6
+     - horizontal
+     - 0.288, 0.096
+     - 5.4
+     - straps and block pins
+
+A pair of M5 straps over the datapath takes about eight of the 225 tracks in
+each 10.8 um pitch, so the posterior buses keep 96% of M5 in the band. Over the
+macro columns no signal needs M5 except to cross, so the straps there stand
+four times as dense and feed the macros' M4 rails, which run across the whole
+macro width every 0.768 um. M6 carries no signal in the partition. The top's
+M7 straps cross the M6 straps at the same places in every copy, and the
+partition's drop is analysed with its sources there. That analysis needs the
+power of the routed block and has not been run, so the pitches above are the
+starting point and not yet held to the 0.5% share of the drop.
+
+Taps (``TAPCELL_ASAP7_75t_L``) stand 25 um apart in every row, with one at each
+row end and at each row cut beside a macro. The early sign-off run finds every
+placed cell within the kit's distance of a tap.
+
+Clocks and constraints
+----------------------
+
+The constraints are in ``constraints/``, one file for each level and mode,
+in ps and fF. Each file sets the clocks, the case analysis of the mode pins,
+the drivers and loads at the boundary, a 5% early and late derate on cells
+and nets, and the port delays against the mean clock arrival at the registers
+(``at_mean_arrival`` of the sign-off library).
+
+.. list-table:: Partition constraints
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` (ps)
+     - ``test_mode``, ``scan_en``, ``bist_mode``
+     - Functional ports
+     - Scan ports
+   * - ``func``
+     - 1000
+     - 0, 0, 0
+     - 600
+     - 600
+   * - ``shift``
+     - 10000
+     - 1, 1, 0
+     - 600
+     - 4000
+   * - ``bist``
+     - 1000
+     - 0, 0, 1
+     - 600
+     - 600
+
+The 600 ps of external delay leave 370 ps inside the partition after the
+30 ps of setup uncertainty, for the boundary register and its wire. Inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF, as at the top. The
+SRAM views are typical only, so the macros carry a 10% derate in place of 5%.
+
+.. list-table:: Top constraints
+   :header-rows: 1
+
+   * - Clock or port
+     - ``func``, ``bist``
+     - ``shift``
+   * - ``clk``
+     - 1000 ps at the port
+     -
+   * - ``axil_clk``
+     - 2000 ps, high for one core pulse (edges 1, 2 and 5 of ``clk``), generated on the gate output ``u_clock_gen.u_axil_gate.u_icg/GCLK``
+     -
+   * - ``axil_clk_out``
+     - forwarded, generated on the port from the gate output
+     - output delay against ``scan_clk``
+   * - ``scan_clk``
+     -
+     - 10000 ps at the port
+   * - ``s_axil_*``
+     - 1000 ps against ``axil_clk``
+     - 1000 ps against ``scan_clk``
+   * - ``m_axis_*``, ``bist_done``, ``bist_fail``
+     - 450 ps against ``clk``
+     - 1000 ps against ``scan_clk``
+   * - ``scan_in``, ``scan_out``
+     - 600 ps against ``clk``
+     - 4000 ps against ``scan_clk``
+   * - ``rst_n``
+     - maximum delay 1000 ps, no hold check
+     - the same
+
+The AXI4-Lite clock is defined on the output of its clock gate, not on the
+divider register, since the gate's enable has no timing arc to its output and
+the latency then follows the core clock alone. ``rst_n`` is asynchronous and
+enters only the reset synchronizer, so it has no input delay. Its release is
+bounded by a maximum delay of one core period with ``-ignore_clock_latency``,
+and its hold check is removed. Apart from the case analysis of the mode pins,
+these two lines are the only exceptions at either level.
+
+In ``shift`` the case analysis holds the test enable of every clock gate at
+1, and OpenSTA then passes no clock edge through the gate. The flow's own
+timing of that mode therefore covers only the ungated registers and the scan
+ports; sign-off times all of them.
+
+Scan
+----
+
+Synthesis maps every register to ``DFFHQNx*``, which the floorplan stage
+swaps for ``SDFHx*`` of the same drive and flavour before placement, with
+``D``, ``CLK`` and ``QN`` kept and ``SE`` on ``scan_en``. The clock gates
+that synthesis adds have their test enable tied low, and the same stage joins
+them to ``test_mode``, as the RTL's own gates are. After global placement the
+flops are cut into four chains by location: the core is divided into four
+upright strips of equal flop count, and each chain walks north through the
+west half of its strip and back south through the east half, in rows of
+5.4 um taken alternately east and west. Both ends of every chain thus lie near
+the pins. The chain's last flop drives ``scan_out`` through a buffer.
+
+The kit's scan flops have only ``QN``, the inverse of ``D`` or ``SI``, so
+each stage of a chain inverts and a chain of odd length gives ``scan_out``
+inverted. The lengths
+and polarities are written to ``build/efe_partition/scan_chains.csv`` for the
+shift simulation. A chain never ends on a synchronizer's first stage.
+
+Sizes
+-----
+
+Synthesis maps for a logic budget of 750 ps, the 1000 ps period less the
+flop's clock to output (80 ps), setup (30 ps), uncertainty (30 ps), the 5%
+derate (50 ps) and 60 ps of placed wire. The first synthesis of the
+partition gave the following.
+
+.. list-table:: Partition size
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Area (um2)
+   * - first synthesis
+     - 63,893 (59,905 without buffers and ties)
+     - 8,710
+   * - flops, all swapped for scan flops
+     - 10,961
+     - +799 for scan
+   * - after placement and repair
+     - 66,538
+     - 9,980
+   * - hold buffers at the SRAM inputs, estimate
+     - 8,720
+     -
+   * - partition, estimate before the tree
+     - 75,258
+     -
+
+The hold estimate counts five buffers for each SRAM input that logic drives:
+6 x 264 on the frame buffers (``ce_in``, ``we_in``, six address and 256 data
+bits) and 2 x 80 on the message store (``ren_in``, ``wen_in``, two addresses
+of seven bits and 64 data bits), 1,744 pins in all. The write masks are tied
+and need none. The partition is 2.7 times the plan's 28,000 cells and above
+the locked ceiling of 56,000 placed cells. The sign-off size check allows 1.5
+times the ceiling in the synthesized netlist without buffers and ties
+(84,000), which the 59,905 logic cells meet.
+
+The top, synthesized with the partition as a black box, has 21,730 cells of
+its own at ``NUM_PARTITIONS`` = 8, 20,373 at 7 and 18,900 at 6. The total of
+placed cells is ``NUM_PARTITIONS`` x 75,258 plus the top's own:
+
+.. list-table:: Total placed cells
+   :header-rows: 1
+
+   * - ``NUM_PARTITIONS``
+     - Partitions
+     - Top
+     - Total
+     - Against 241,000
+   * - 6
+     - 451,548
+     - 18,900
+     - 470,448
+     - +229,448
+   * - 7
+     - 526,806
+     - 20,373
+     - 547,179
+     - +306,179
+   * - 8
+     - 602,064
+     - 21,730
+     - 623,794
+     - +382,794
+
+Six partitions come nearest, at 1.95 times the total. A partition of 37,000
+placed cells would bring six to 241,000, and one of 27,400 would bring
+eight, the plan's figure. The top's own cells are synthesis counts, without
+placement repair.
+
+Flow
+----
+
+The flow is a sequence of OpenROAD and Yosys scripts, one for each stage,
+that read the block's settings from ``flow/BLOCK/``. Each stage writes its
+database to ``build/BLOCK/`` and a line of figures to a ``.csv`` beside it.
+OpenROAD runs with eight threads. Synthesis lists the RTL files that its
+level uses in ``synth.d``, which make reads, so that an edit of the top's RTL
+does not rebuild the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Output
+     - Work
+   * - synthesis
+     - ``flow/stages/synth.tcl``
+     - ``synth.v``
+     - Yosys, flat, SS Liberty of all three flavours; clock gates (``ICGx1_ASAP7_75t_R``, groups of eight flops or more) ahead of flop mapping; LVT flops; ABC mapping for a logic budget of 750 ps; no adder map; ``DFFHQx4`` and the kit's other excluded cells barred
+   * - floorplan
+     - ``flow/stages/floorplan.tcl``
+     - ``1_floorplan.odb``
+     - outline, macros and pins (``floorplan.tcl``), scan flops, taps, grid (``pdn.tcl``)
+   * - global placement
+     - ``flow/stages/global_place.tcl``
+     - ``2_1_global.odb``
+     - timing-driven placement at a density of 0.50 with one reweight, scan stitching, flow checks
+   * - repair and detailed placement
+     - ``flow/stages/detail_place.tcl``
+     - ``2_2_repair.odb``, ``2_place.odb``
+     - ``repair_design`` (``eco.tcl``) with the case analysis of the mode pins lifted, so that ``scan_en``, ``test_mode`` and ``bist_mode`` get buffer trees; legalization, mirroring
+   * - timing
+     - ``flow/stages/report.tcl``
+     - ``reports/STAGE.MODE.txt``
+     - one session for each mode, SS and FF corners, slack by unit
+
+Clock tree synthesis and routing come next. The block's tree settings are in
+``clock.tcl``, whose clock wire estimate the placement stages already use.
+
+Checks
+------
+
+The global placement stage stops on an endpoint without a constraint, a
+name in the constraints that matches nothing, a macro that is not fixed,
+outside the core, off the grid, wrongly oriented or overlapping another, and
+a supply pin or grid that is not connected. ``make check-flow-fails`` feeds
+each of these checks a bad input (a constraint on a missing port, a flop fed
+by an undriven net, a macro moved off the core, a flop cut from VDD) and
+passes only if all four stop. ``scripts/check_floorplan.tcl``
+holds a placed partition and the flow's settings to the floorplan and scan
+targets below. ``make check-floorplan-fails`` moves one frame buffer 10 um off
+its column edge and passes only if the check rejects it.
+
+.. list-table:: Floorplan and scan targets
+   :header-rows: 1
+
+   * - Target
+     - Rule
+   * - outline
+     - each side plus 12 um a multiple of 100 um
+   * - utilization
+     - cells, taps and macros at most 55% of the core (47% at the first synthesis, plus scan and repair)
+   * - keep-outs
+     - no cell within 2.16 um of a macro, judged once the cells are legal
+   * - macros
+     - three frame buffers flush with each of the west and east core edges, west MY and east R0, every macro's pins facing the centre, all fixed
+   * - pins
+     - signals on the south edge within 40 um of its centre and on M5 or below; supply pins on M6
+   * - routing layers
+     - signals on M2 to M5 in the flow's settings and in any wiring; the grid no higher than M6
+   * - scan
+     - every scan flop on exactly one of four chains from ``scan_in`` to ``scan_out``, lengths within one flop, no chain ending on a synchronizer's first stage, every ``SE`` on ``scan_en`` and every clock gate's test enable on ``test_mode``
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``synth``, ``floorplan``, ``place``, ``timing``
+     - the partition through each stage
+   * - ``top-synth``
+     - the top, with ``efe_partition`` as a black box
+   * - ``early``
+     - the sign-off command's early checks on the placed partition and the top's netlist
+   * - ``check-floorplan``, ``check-floorplan-fails``
+     - the floorplan check, and its rejection of a moved macro
+   * - ``check-flow-fails``
+     - the flow checks' rejection of four bad inputs
+   * - ``ci-flow``
+     - the partition through global placement with its checks, the top's synthesis, the floorplan check and the early checks of both levels
+   * - ``layout-image``
+     - a picture of the placed partition in ``runs/``

@@ -1,0 +1,38 @@
+set design efe_partition
+set rtl_files [lsort [glob rtl/*.v]]
+set black_boxes {}
+
+# abc maps for the logic's share of the 1000 ps period, less clock to output (80), setup (30),
+# uncertainty (30), the 5% derate (50) and placed wire (60); given the whole period it leaves
+# the critical paths in RVT
+set logic_budget_ps 750
+
+# enable groups smaller than this stay as feedback muxes
+set clock_gate_min_flops 8
+
+# east frame-buffer macros (lanes 32 to 63) by instance name
+set frame_buffer_east_pattern {u_ram_b[012]e}
+
+# power grid pitches in um
+set datapath_m5_pitch 10.8
+set column_m5_pitch 2.7
+set m6_pitch 5.4
+
+# placement: spread over the band, one timing reweight at 30% overflow
+set place_density 0.50
+set place_padding 1
+set place_reweight_overflow 30
+
+# scan: four chains, rows of this height walked alternately east and west
+set scan_chains 4
+set scan_row_height 5.4
+set synchronizer_first_stage {*u_reset_sync.stage_0*}
+
+# kept free of cells around every macro; the halo also spaces the stacked macros
+set macro_halo 2.16
+
+# floorplan targets held by scripts/check_floorplan.tcl
+set utilization_ceiling 55
+set pin_span 80.0
+set signal_routing_layers {M2 M3 M4 M5}
+set supply_pin_layer M6

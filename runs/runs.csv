@@ -1,0 +1,21 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+01_first_synthesis,1_floorplan,-148.4,-7235.9,-15.5,,,9926.4,68931
+01_first_synthesis,2_1_global,-185.8,-14964.1,-9.8,13.35% of tiles (placer estimate),,10357.9,73222
+01_first_synthesis,2_place,-180.5,-14282.2,-9.8,,,10364.5,73262
+02_placement_settings,2_2_repair density 0.60 two reweights no routability,-160.6,-12255.8,-9.8,,,10372.8,73394
+02_placement_settings,2_2_repair density 0.50 one reweight no routability,-169.0,-13349.2,-9.8,,,10406.4,73831
+03_synthesis_options,1_floorplan plain,-143.5,-7744.9,-15.5,,,9707.8,65220
+03_synthesis_options,1_floorplan booth and han-carlson,-144.4,-7430.1,-15.5,,,9777.6,65530
+04_logic_budget,1_floorplan abc 1000 ps,-118.3,-6114.1,-15.5,,,9509.2,63885
+04_logic_budget,1_floorplan abc 750 ps,110.8,0.0,-15.5,,,9509.2,63885
+04_logic_budget,1_floorplan abc 650 ps,187.3,0.0,-15.5,,,9511.1,63885
+04_logic_budget,2_place abc 1000 ps,-169.1,-13053.2,-9.8,,,9999.8,68895
+05_placed_partition,1_floorplan,110.8,0.0,-15.5,,,9509.2,63885
+05_placed_partition,2_1_global,-56.3,-111.4,-9.8,,,9735.7,65609
+05_placed_partition,2_2_repair,-56.3,-95.6,-9.8,,,9980.2,66538
+05_placed_partition,2_place func,-55.5,-88.8,-9.8,0 (global route trial),,9980.2,66538
+05_placed_partition,2_place shift,5831.6,0.0,-9.8,,,9980.2,66538
+05_placed_partition,2_place bist,-55.5,-88.8,-9.8,,,9980.2,66538
+05_placed_partition,2_place bist with mode pins unbuffered,-138.2,-489.9,-9.8,,,9763.9,65854
+07_ci_flow,2_1_global,-56.3,-111.4,-9.8,,,9735.7,65609
+08_repair_trial,2_place after repair_timing (trial),1.5,0.0,-9.8,,,9980.4,66539
