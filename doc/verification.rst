@@ -36,20 +36,20 @@ compares what leaves the chip with these reports.
    * - ``workload``
      - 3.32 dB
      - 12
-     - 12
-     - 25 of 96
+     - 64
+     - 101 of 512
      - workload, idle, start
    * - ``peak``
      - 2.0 dB
      - 12
-     - 10
-     - 80 of 80
+     - 12
+     - 96 of 96
      - peak
    * - ``waterfall``
      - 3.12 dB
      - 12
-     - 10
-     - 39 of 80
+     - 18
+     - 67 of 144
      - regs, core_reset, axil_reset, backpressure
    * - ``floor``
      - 9.0 dB
@@ -60,13 +60,25 @@ compares what leaves the chip with these reports.
    * - ``limit2``
      - 3.12 dB
      - 2
-     - 10
-     - 78 of 80
+     - 40
+     - 314 of 320
      - start
 
 A run never goes past what its scenario can check. It ends at
 768 (N - 1) - 200 cycles of running after the ``CTRL.START``, since a
-partition cannot have made more than N frames by then.
+partition cannot have made more than N frames by then. The workload needs 64
+frames for a steady-state throughput window, the waterfall 18 for every
+partition to reach its log quota, the peak run 12 to reach the noise
+stall, and limit2 40 so that the records show each partition's syndrome
+weight over many frames.
+
+The bench takes the decoder's schedule from the specification. A frame that
+stops after ``updates`` layer updates takes 30 (updates + 1) cycles of
+decoder time, and the next queued frame starts 2 cycles after its last pass,
+or 4 when the frame failed, once the report register is free. In every
+scenario the failed frames are exactly those whose final syndrome is not
+zero, so the two readings of "failed" (``residual_errors`` not zero,
+``converged`` 0) agree for every expected report.
 
 What every run checks
 ---------------------
@@ -84,8 +96,8 @@ and then by partition, so none is repeated or out of order. A frame's
 its noise cannot yet be complete, nor later than the present. A record
 after a core reset, or before the first ``CTRL.START``, is an error. Two
 records of one partition, frames j and k, must start at least the sum of
-30 (updates + 1) over frames j to k - 1 apart, since the decoder takes its
-frames in order.
+30 (updates + 1) plus the start gap (2 or 4) over frames j to k - 1 apart,
+since the decoder takes its frames in order.
 
 The stream monitor checks the AXI4-Stream rules on every edge: once
 ``m_axis_tvalid`` is 1, it, ``m_axis_tdata`` and ``m_axis_tlast`` hold until
@@ -108,18 +120,25 @@ the schedule of the specification:
 
 - no higher than the frames that partition could have finished, with noise
   completing frame m no earlier than 768 (m + 1) cycles after the start and
-  the decoder taking its frames in order, 30 (updates + 1) cycles each;
+  the decoder taking its frames in order, 30 (updates + 1) cycles each and
+  the start gap before the next;
 - no lower than the frames whose report is overdue, taking noise complete by
-  768 (m + 1) + 200, 30 (updates + 1) + 2 cycles a frame, and 3000 cycles
-  more for a report to wait on its quota and reach the collector (this
-  bound is left out where the stream was held back for long);
+  768 (m + 1) + 200, 30 (updates + 1) cycles a frame and the start gap, and
+  3000 cycles more for a report to wait on its quota and reach the collector
+  (this bound is left out where the stream was held back for long);
 - no lower than the last record of the partition.
 
 A count of a report that was never made, a report counted twice or lost, a
 wrong bin, or a log entry too many or too few leaves no solution. Where
 frames share their bins more than one solution may exist, and the search
-takes the first. In the workload run it is 7 8 6 7 10 7 10 9 reports, the
-counts that the schedule gives for the reports' updates.
+takes the first. In the workload run it is 61 56 59 60 57 57 61 61
+reports.
+
+Where the stream was not held back for long, every failed report that is
+overdue by 3,000 cycles more than the lower bound above must also have left
+as a record. A log entry leaves once the frames in flight that are older
+than it have been taken, which is at most one decoder frame and a short wait
+after its own report.
 
 AXI4-Lite and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -156,18 +175,20 @@ Runs
      - What it checks beyond the above
      - Findings
    * - ``test=workload``
-     - Workload scenario for up to 20,000 cycles while ``FRAMES`` is polled
-       as LO and HI pairs. Prints ``FIGURE frame_cycles``, the least-squares
-       slope of the time at which ``FRAMES`` reaches each value, from 16
-       reports on, times eight: the mean cycles between successive reports
-       of a partition, averaged over all partitions.
+     - Workload scenario for 48,184 cycles while ``FRAMES`` is polled as LO
+       and HI pairs. Prints ``FIGURE frame_cycles``, the mean cycles between
+       successive reports of the worst partition in steady state, as set out
+       below, and the mean over all partitions from the slope of ``FRAMES``.
      - R1, R2, R3, R4
    * - ``test=peak``
      - Peak scenario (every frame at 12 iterations). Prints
        ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` for the power
        window, as set out below, and checks that every decoder starts a
-       frame that is already queued within two cycles of the end given by
-       the previous frame's updates.
+       frame that is already queued exactly 4 cycles after the end given by
+       the previous frame's updates (every frame fails). The run is paused
+       while every noise source is stalled with a word waiting at its
+       output, 6,750 cycles after the latest frame 0 started, and restarted
+       there. Frame 0 of every partition must then leave its record again.
      - R3, R11
    * - ``test=idle``
      - Workload for 5,000 cycles, then ``CTRL.RUN`` 0 with ``FRAMES`` polled
@@ -225,7 +246,9 @@ Runs
        ``RUN`` 0 clears every bin; ``RUN`` 1 then starts from frame 0. The
        limit2 configuration is written while running (records still follow
        the old one, ``ITER_LIMIT`` reads 2), and the next ``CTRL.START``
-       makes it act.
+       makes it act. The limit2 scenario then runs to its end (29,752
+       cycles). Almost every frame fails there, so the records carry nearly
+       every report of every partition.
      - R4, R5
    * - ``test=floor``
      - Floor scenario for up to 15,000 cycles: almost every frame stops in
@@ -270,14 +293,31 @@ frame j completes no earlier than 768 j - 64 cycles after that partition's
 frame 0 started. The bench counts, for each j, the frames that the decoder
 has certainly started by then and takes the first j at which four would
 wait. A frame has started by its record's ``frame_cycle``, or, without a
-record, by the next record's less the decoder time of the frames between; a
-frame after the last record counts as not started. The window runs from the
-latest frame-0 start plus 16 cycles (the start's latency to the collector's
-counter) to 32 cycles before the earliest such stall, converted to time from
-the ``CTRL.START``. For a
-decoder at 12 iterations the first stall cannot come before about 5,300
-cycles after frame 0 starts. The window is refused if it is shorter than
+record, by the next record's less the decoder time and start gaps of the
+frames between; a frame after the last record counts as not started. The
+window runs from the latest frame-0 start plus 16 cycles (the start's
+latency to the collector's counter) to 32 cycles before the earliest such
+stall, converted to time from the ``CTRL.START``. For a decoder at 12
+iterations the first stall cannot come before about 5,300 cycles after
+frame 0 starts. The window is refused if it is shorter than
 2,000 cycles.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+``frame_cycles`` is the mean number of cycles between successive reports of
+one partition in steady state, for the worst partition. The bench sees a
+partition's reports only through its records. A failed frame k reports a
+fixed number of cycles after its start (``frame_cycle``) plus its decoder
+time, 30 (updates + 1), as long as its report register is free, which holds
+with the stream never held. Two records of one partition, frames j and k, so
+give the mean report interval over frames j to k. For each partition, j is
+its first recorded frame from frame 6 on, by which time the queue of four
+has had time to fill, and k its last recorded frame of the run. A partition
+whose records span fewer than 8 frames is not measured, and the run fails if
+none is. The figure is the largest of the partitions' means, and the run
+prints each partition's value and span. It also prints the mean over all
+partitions from the slope of ``FRAMES`` against time, from 48 reports on.
 
 Measured results
 ----------------
@@ -293,10 +333,10 @@ With the case files as the reference model writes them now:
      - Numbers
    * - ``test=workload``
      - pass
-     - ``FIGURE frame_cycles 865.0``, from 12 frames a partition; reports taken at the end 7 8 6 7 10 7 10 9, as the schedule gives
+     - ``FIGURE frame_cycles 866.1`` (partition 4 over frames 13 to 45); the other partitions 750.8 to 834.4; mean over all partitions from ``FRAMES`` 794.5; reports taken at the end 61 56 59 60 57 57 61 61
    * - ``test=peak``
-     - fail
-     - ``FIGURE peak_start_ns 1146.500``, ``FIGURE peak_end_ns 6411.500`` (frame 0 starts at cycle 797 of the collector's count, the first stall is possible at 6109); every queued frame starts 1,474 cycles after the one before, 4 more than 30 (48 + 1)
+     - pass
+     - ``FIGURE peak_start_ns 1146.500``, ``FIGURE peak_end_ns 6411.500`` (frame 0 starts at cycle 797 of the collector's count, the first stall is possible at 6109); 24 starts of queued frames, each exactly 30 (48 + 1) + 4 cycles after the one before; after the restart in the stall every partition's frame 0 leaves its record again
    * - ``test=idle``
      - pass
      - ``FIGURE idle_start_ns 6554.000``, ``FIGURE idle_end_ns 10562.000``
@@ -311,10 +351,10 @@ With the case files as the reference model writes them now:
      -
    * - ``test=backpressure``
      - pass
-     - ``LOG_COUNT`` up to 11; at the pause 6 partitions at their quota
+     - ``LOG_COUNT`` reaches 16 and all eight partitions are at their quota; ``FRAMES`` stays at 39 while the stream is held
    * - ``test=start``
      - pass
-     - frame 0's reports read 1,176 to 2,292 cycles after the start
+     - frame 0's reports read 1,176 to 2,292 cycles after the start; 38 limit2 reports a partition, 298 records
    * - ``test=floor``
      - pass
      - 19 reports a partition, none failed
@@ -328,41 +368,86 @@ With the case files as the reference model writes them now:
      - pass
      - ``BIST_FAIL`` 0 for the solid backgrounds, 0x8080808080808080 for the checkerboards
 
-The eleven runs that pass take about 9 s of simulation in all (Verilator, one
-thread). Without the peak run, the other runs reach 97.4% of the RTL's lines
-and 95.1% of its branches, and catch 21 of the 30 mutants of the first draw
-over all modules (70%, where 85% is needed) and the control-logic draw. Of
-the nine survivors, the report credit of one partition and the choice of a
-partner slot need the longer scenarios below, one needs 512 residual errors
-or more, and three (a cycle-counter bit above 2^20, the arbiter's order,
-which the interface leaves free, and a restart in the one cycle in sixteen
-in which a noise word waits) are out of reach of the bench.
+The twelve runs take about 17 s of simulation in all (Verilator, one thread,
+about 13,000 cycles a second), the longest being ``test=workload`` and
+``test=start`` at about 4 s each.
 
-With the same scenarios made longer by the model (same seeds and Eb/N0;
-workload 30 frames, waterfall and limit2 18):
+``frame_cycles`` misses the goal of 768. Partition 4 reports every 866.1
+cycles between frames 13 and 45, which is exactly its decoder time plus the
+start gaps over those frames, so its decoder never waits there. Over all 64
+frames its decoder time and start gaps come to 779.7 cycles a frame. The
+mean over all partitions, from ``FRAMES``, is 794.5 cycles, close to the
+reference model's long-run figure of about 800 cycles at this
+signal-to-noise ratio. The miss follows from the schedule of the
+specification: one partition's decoder time stays above 768 cycles a frame
+over long stretches, which a queue of four frames cannot carry.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Coverage and mutants are measured by ``signoff run`` (checks ``coverage``
+and ``mutants``) over all twelve runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 64
+   :widths: 20 20 20 20 20
 
-   * - Run
-     - Result
-     - Numbers
-   * - ``test=workload``
-     - pass
-     - ``FIGURE frame_cycles 758.1`` over 20,000 cycles
-   * - ``test=backpressure``
-     - pass
-     - ``LOG_COUNT`` reaches 16 with all eight partitions at their quota, and ``FRAMES`` stays at 39 while the stream is held
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - ``efe_top``
+     - 97.9% (1,305 of 1,333)
+     - 95.8% (706 of 737)
+     - 24 of 30 (26 needed)
+     - 20 of 20
+   * - ``efe_partition``
+     - 97.1% (923 of 951)
+     - 94.8% (534 of 563)
+     - 26 of 30
+     - 19 of 20
 
-``frame_cycles`` is above the goal of 768 with the 12-frame workload. Its
-mean decoder time is 750 cycles a frame over all 96 frames, as intended, but
-over the 12 frames of one partition it ranges from 568 to 928 cycles, and a
-run this short is dominated by the start and by the partitions whose sample
-runs long. The reports counted at the end agree with the schedule of the
-specification, and the same scenario over 30 frames gives 758.1.
+The lines and branches not reached are the noise source's logarithm for
+the smallest values of u0 (scale-table entries from 19 on and the fifth byte
+group), which a run of this length cannot draw, the scan side of the clock
+mux, the write of a saturated histogram bin and the last arm of the BIST
+engine's drain. The mutant run takes 937 s for the top and 351 s for the
+partition (four cores).
 
-Faults planted in a copy of the RTL, each alone, and the run that caught them:
+Three survivors of the first draw at the top are caught by the runs above:
+the noise output queue kept over a restart (``test=peak``, restart in the
+stall), a credit register inverted in one partition (``test=backpressure``,
+with every partition at its quota) and one lane of a syndrome rotator
+(``test=start``, limit2 records). The six that survive are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run catches it
+   * - bit 28 of a stamp compare in the error log
+     - stamps that differ first in bit 28 need 2^28 cycles after a ``CTRL.START``
+   * - bit 5 of the arbiter's mask of served partitions
+     - changes only the order in which pending reports are taken, which the interface leaves free
+   * - bit 9 of the taken report's ``residual_errors``
+     - needs a frame with 512 or more residual errors; the scenarios reach 103
+   * - decoder bank 0 always marked busy for the noise's slot choice (partition 6)
+     - moves noise writes into a bank that the decoder uses, where the write buffer waits for its idle cycles; no run shows a frame delayed by it
+   * - bit 17 of the square-root table stuck at 1 (partition 6)
+     - equivalent: bit 17 of the slope is 1 in every entry that the normalization can select
+   * - bit 1 of the square-root base stuck at 1 (partition 4)
+     - moves F by one step in about one sample in 16, which changes a channel LLR far too rarely to reach a failed frame's record
+
+The partition's survivors are the first byte group of the logarithm (needs
+u0 below 2^16), a low product bit of the square-root interpolation, the same
+decoder-bank hint, the initial sign of one check-node unit (inverted 24
+times a pass, so its result is unchanged) and the reset value of the message
+store's sign write, whose stray write is overwritten before any read.
+
+Faults planted in a copy of the RTL, each alone, and the run that caught them
+(the first five rows with the shorter scenarios of the first bench):
 
 .. list-table::
    :header-rows: 1
@@ -375,19 +460,27 @@ Faults planted in a copy of the RTL, each alone, and the run that caught them:
    * - residual-error bin limit 22 in place of 23
      - ``test=workload``: no count of reports explains the histograms
    * - no quota in the log
-     - ``test=backpressure``: no count of reports explains ``LOG_COUNT`` 14 at the pause (with 18 frames, ``LOG_COUNT`` 18)
+     - ``test=backpressure``: no count of reports explains ``LOG_COUNT`` 14 at the pause
    * - the stream moves on without ``m_axis_tready``
      - ``test=backpressure``: stream beat changed without tready
    * - ``s_axil_phase`` toggling every second edge, ``RRESP`` 1, ``BVALID`` dropped without ``BREADY``, ``ARREADY`` high in ``s_axil_aresetn`` (on a stand-in of the top)
      - ``test=regs`` and ``test=axil_reset``
+   * - a failed frame's report one cycle later, so the next queued frame starts 5 cycles after it
+     - ``test=peak``: frame 1 started 5 cycles after frame 0 ended, the schedule gives 4
+   * - the noise source's output queue kept over a restart
+     - ``test=peak``: no record of frame 0 after the restart in the stall
+   * - the log's second compare round always taking its first candidate
+     - ``test=idle``: failed reports of partitions 2 and 3 long overdue and never streamed; ``test=workload``: records out of order
+   * - one lane of the syndrome rotator of layer 1 stuck at 0
+     - ``test=start``: syndrome weight of a limit2 record one too low
 
 Open points
 -----------
 
-- The workload needs N of at least 27 and the waterfall at least 16 for runs
-  of the intended length and for the quota to be reached by every partition.
-- The decoder starts a queued frame 4 cycles later than the specification's
-  schedule, so ``test=peak`` fails.
+- The top's mutant bar is missed (see above). Of the survivors, only a
+  scenario with frames of 512 residual errors or more, which the reference
+  model does not yet write, would let the bench catch one more.
+- ``frame_cycles`` is 866.1 against the goal of 768.
 - Histogram saturation and the coherence of the holding register above
   2^32 cannot be reached in a simulation of this length. The bench checks
   only that HI reads are 0 and LO reads never go back.

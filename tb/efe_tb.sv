@@ -883,25 +883,45 @@ module efe_tb;
     end
   endtask
 
+  // frame_cycles is the worst partition's mean over its records from frame 6 on, when
+  // the queue has had time to fill; the mean over all partitions, from FRAMES, is printed
+  // beside it
+  localparam int STEADY_FRAME = 6;
+  localparam int LEAST_SPAN = 8;
+
   task automatic test_workload();
     longint stop_at;
-    real figure;
-    watchdog_cycles = 40000;
+    real mean;
+    real worst_cycles;
+    int worst;
+    watchdog_cycles = 70000;
     power_on();
     begin_scenario("workload");
-    stop_at = run_until(sb.run_start_cycle + 20000);
+    stop_at = run_until(sb.run_start_cycle + 60000);
     poll_frames_until(stop_at, 1);
-    figure = frame_cycles_figure(2 * PARTS);
-    if (figure < 0) begin
-      error("too few reports to measure frame_cycles");
-    end
-    else begin
-      $display("frame_cycles: mean over all partitions, least squares on FRAMES from %0d reports to cycle %0d of the run",
-               2 * PARTS, stop_at - sb.run_start_cycle);
-      $display("FIGURE frame_cycles %0.1f", figure);
-    end
+    mean = frame_cycles_figure(STEADY_FRAME * PARTS);
+    $display("workload: mean over all partitions %0.1f cycles a report, least squares on FRAMES from %0d reports to cycle %0d of the run",
+             mean, STEADY_FRAME * PARTS, stop_at - sb.run_start_cycle);
     pause_and_account("workload");
     sb.check_partitions_differ();
+    worst_cycles = sb.worst_frame_cycles(STEADY_FRAME, LEAST_SPAN, worst);
+    for (int p = 0; p < PARTS; p++) begin
+      if (sb.part_cycles[p] < 0) begin
+        $display("workload: partition %0d not measured, records of frames %0d to %0d", p, sb.part_first[p], sb.part_last[p]);
+      end
+      else begin
+        $display("workload: partition %0d %0.1f cycles a report over frames %0d to %0d", p, sb.part_cycles[p],
+                 sb.part_first[p], sb.part_last[p]);
+      end
+    end
+    if (worst < 0) begin
+      error("too few records to measure frame_cycles");
+    end
+    else begin
+      $display("frame_cycles: worst partition %0d, from its records of frames %0d to %0d", worst, sb.part_first[worst],
+               sb.part_last[worst]);
+      $display("FIGURE frame_cycles %0.1f", worst_cycles);
+    end
   endtask
 
   task automatic peak_window();
@@ -911,16 +931,40 @@ module efe_tb;
     end
   endtask
 
+  // the run is paused while every noise source is stalled with a word waiting at its
+  // output: frame 8 is complete, about 6,200 cycles after frame 0 started, and frame 4
+  // ends at 7,366. The restart then must discard that word
   task automatic test_peak();
     logic [31:0] data;
     longint stop_at;
-    watchdog_cycles = 40000;
+    longint latest;
+    longint target;
+    watchdog_cycles = 60000;
     power_on();
     begin_scenario("peak");
-    if (sb.staged_n < 10) begin
-      error($sformatf("peak has %0d frames a partition; the power window needs 10", sb.staged_n));
+    if (sb.staged_n < 12) begin
+      error($sformatf("peak has %0d frames a partition; the run needs 12", sb.staged_n));
     end
-    stop_at = run_until(sb.run_start_cycle + 9000);
+    stop_at = run_until(sb.run_start_cycle + 5000);
+    while (now() < stop_at && sb.records_total < PARTS) begin
+      axil_read(REG_STATUS, data);
+      wait_cycles(200);
+    end
+    latest = -1;
+    for (int p = 0; p < PARTS; p++) begin
+      if (!sb.record_seen[p][0]) begin
+        abort($sformatf("peak: no record of frame 0 of partition %0d within 5,000 cycles", p));
+      end
+      latest = (sb.record_stamp[p][0] > latest) ? sb.record_stamp[p][0] : latest;
+    end
+    target = latest + 6750;
+    for (int p = 0; p < PARTS; p++) begin
+      if (target < sb.record_stamp[p][0] + 6300 || target > sb.record_stamp[p][0] + 7300) begin
+        error($sformatf("peak: frame 0 starts spread too far to pause in every stall (partition %0d at %0d)", p,
+                        sb.record_stamp[p][0]));
+      end
+    end
+    stop_at = run_until(sb.run_start_cycle + 16 + target);
     while (now() < stop_at) begin
       axil_read(REG_STATUS, data);
       wait_cycles(200);
@@ -928,6 +972,20 @@ module efe_tb;
     pause_and_account("peak");
     peak_window();
     sb.check_partitions_differ();
+
+    // restart while stalled; every partition's frame 0 comes again from its seeds
+    start_staged(1);
+    stop_at = run_until(sb.run_start_cycle + 3400);
+    while (now() < stop_at) begin
+      axil_read(REG_STATUS, data);
+      wait_cycles(200);
+    end
+    pause_and_account("peak, restarted in a stall");
+    for (int p = 0; p < PARTS; p++) begin
+      if (!sb.record_seen[p][0]) begin
+        error($sformatf("peak: no record of frame 0 of partition %0d after the restart", p));
+      end
+    end
   endtask
 
   task automatic test_idle();
@@ -1407,7 +1465,7 @@ module efe_tb;
     int seen;
     longint value;
     logic [31:0] data;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     power_on();
 
     // offsets of frame 0's reports from the START
@@ -1472,7 +1530,7 @@ module efe_tb;
     poll_frames_until(now() + 1500, 0);
     pause_and_account("start, before the new configuration acts");
     start_staged(1);
-    poll_frames_until(run_until(sb.run_start_cycle + 6000), 0);
+    poll_frames_until(run_until(sb.run_start_cycle + 40000), 0);
     pause_and_account("limit2");
   endtask
 

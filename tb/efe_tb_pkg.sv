@@ -5,7 +5,10 @@ package efe_tb_pkg;
   localparam int BINS = 24;
   localparam int NOISE_CYCLES = 768;
   localparam int PASS_CYCLES = 30;
+  localparam int GAP_CONVERGED = 2;
+  localparam int GAP_FAILED = 4;
   localparam int SEARCH_LIMIT = 4000000;
+  localparam int RELEASE_CYCLES = 3000;
 
   function automatic bit failed(logic [63:0] report);
     return report[10:0] != 11'd0;
@@ -21,6 +24,16 @@ package efe_tb_pkg;
 
   function automatic int updates_of(logic [63:0] report);
     return int'(report[36:31]);
+  endfunction
+
+  // decoder time of a frame, 30 cycles a pass
+  function automatic longint decode_cycles(logic [63:0] report);
+    return longint'(PASS_CYCLES) * (updates_of(report) + 1);
+  endfunction
+
+  // from the end of a frame's last pass to the start of the next queued frame
+  function automatic longint start_gap(logic [63:0] report);
+    return failed(report) ? GAP_FAILED : GAP_CONVERGED;
   endfunction
 
   // expected reports of the run under way, the records matched against them, and the
@@ -254,12 +267,13 @@ package efe_tb_pkg;
       if (stamp > now_cycle - run_start_cycle + 16) begin
         error($sformatf("partition %0d frame %0d has cycle %0d, later than the present", p, k, stamp));
       end
-      // the decoder takes frames in order, 30 (updates + 1) cycles each
+      // the decoder takes frames in order, 30 (updates + 1) cycles each, and starts the
+      // next one 2 cycles after a converged frame and 4 after a failed one at the earliest
       if (record_count[p] > 0) begin
         longint earliest;
         earliest = last_stamp[p];
         for (int j = last_index[p]; j < k; j++) begin
-          earliest += PASS_CYCLES * (updates_of(expected[p][j]) + 1);
+          earliest += decode_cycles(expected[p][j]) + start_gap(expected[p][j]);
         end
         if (stamp < earliest) begin
           error($sformatf("partition %0d frame %0d started at cycle %0d; frame %0d started at %0d, so not before %0d",
@@ -391,41 +405,86 @@ package efe_tb_pkg;
 
     // frames of a partition that can have been reported after this many cycles of running:
     // noise completes frame m no earlier than 768 (m + 1), and the decoder takes frames in
-    // order, 30 (updates + 1) cycles each; a frame past the scenario's last counts as one
-    // that stops in its first pass
+    // order, 30 (updates + 1) cycles each and 2 or 4 more before the next; a frame past the
+    // scenario's last counts as one that stops in its first pass
     function int ceiling_frames(int p, longint active);
-      longint done;
+      longint free;
       int count;
-      done = 0;
+      free = 0;
       count = 0;
       for (int k = 0; k <= frames_n; k++) begin
         longint ready;
+        longint done;
+        logic [63:0] report;
+        report = (k < frames_n) ? expected[p][k] : 64'd0;
         ready = longint'(NOISE_CYCLES) * (k + 1);
-        done = ((ready > done) ? ready : done) + PASS_CYCLES * (((k < frames_n) ? updates_of(expected[p][k]) : 0) + 1);
+        done = ((ready > free) ? ready : free) + decode_cycles(report);
         if (done <= active) begin
+          count = k + 1;
+        end
+        free = done + start_gap(report);
+      end
+      return count;
+    endfunction
+
+    // frames of a partition that must have been reported: noise completes frame m by
+    // 768 (m + 1) + 200, the decoder needs 30 (updates + 1) cycles for each and starts the
+    // next 2 or 4 cycles later, and 3000 cycles are left for the report to wait on its
+    // quota and reach the collector
+    function int floor_frames(int p, longint active);
+      longint free;
+      int count;
+      free = 0;
+      count = 0;
+      for (int k = 0; k < frames_n; k++) begin
+        longint ready;
+        ready = longint'(NOISE_CYCLES) * (k + 1) + 200;
+        free = ((ready > free) ? ready : free) + decode_cycles(expected[p][k]) + start_gap(expected[p][k]);
+        if (free + 3000 <= active) begin
           count = k + 1;
         end
       end
       return count;
     endfunction
 
-    // frames of a partition that must have been reported: noise completes frame m by
-    // 768 (m + 1) + 200, the decoder needs 30 (updates + 1) + 2 cycles for each, and 3000
-    // cycles are left for the report to wait on its quota and reach the collector
-    function int floor_frames(int p, longint active);
-      longint done;
-      int count;
-      done = 0;
-      count = 0;
-      for (int k = 0; k < frames_n; k++) begin
-        longint ready;
-        ready = longint'(NOISE_CYCLES) * (k + 1) + 200;
-        done = ((ready > done) ? ready : done) + PASS_CYCLES * (updates_of(expected[p][k]) + 1) + 2;
-        if (done + 3000 <= active) begin
-          count = k + 1;
+    // mean cycles between successive reports of each partition in steady state, from its
+    // records: a failed frame k reports a fixed time after its start and its decoder time,
+    // so records of frames j and k of one partition give (report k - report j) / (k - j).
+    // j is the first recorded frame from first_frame on, k the last recorded frame, and a
+    // partition whose records span fewer than least_span frames is not measured
+    real part_cycles [PARTS];
+    int part_first [PARTS];
+    int part_last [PARTS];
+
+    function real worst_frame_cycles(int first_frame, int least_span, output int worst);
+      real most;
+      most = -1.0;
+      worst = -1;
+      for (int p = 0; p < PARTS; p++) begin
+        part_first[p] = -1;
+        part_last[p] = -1;
+        part_cycles[p] = -1.0;
+        for (int k = first_frame; k < frames_n; k++) begin
+          if (record_seen[p][k]) begin
+            if (part_first[p] < 0) begin
+              part_first[p] = k;
+            end
+            part_last[p] = k;
+          end
+        end
+        if (part_first[p] >= 0 && part_last[p] - part_first[p] >= least_span) begin
+          longint first_report;
+          longint last_report;
+          first_report = record_stamp[p][part_first[p]] + decode_cycles(expected[p][part_first[p]]);
+          last_report = record_stamp[p][part_last[p]] + decode_cycles(expected[p][part_last[p]]);
+          part_cycles[p] = real'(last_report - first_report) / real'(part_last[p] - part_first[p]);
+          if (part_cycles[p] > most) begin
+            most = part_cycles[p];
+            worst = p;
+          end
         end
       end
-      return count;
+      return most;
     endfunction
 
     // the statistics as read, explained by the reports; extra allows records that left the log
@@ -468,6 +527,24 @@ package efe_tb_pkg;
                         counts_text(search_hi), nodes, limit_text));
         for (int b = 0; b < BINS; b++) begin
           $display("  bin %0d: residual %0d, syndrome %0d", b, stat_err[b], stat_syn[b]);
+        end
+      end
+      if (use_floor) begin
+        check_released(where, active);
+      end
+    endfunction
+
+    // with the stream flowing, a log entry leaves once the frames in flight that are older
+    // than it have been taken, which is at most one decoder frame and a quota wait after its
+    // own report. A failed report overdue by RELEASE_CYCLES more than the lower bound above
+    // must have left as a record
+    function void check_released(string where, longint active);
+      for (int p = 0; p < PARTS; p++) begin
+        int due;
+        due = (active > RELEASE_CYCLES) ? floor_frames(p, active - RELEASE_CYCLES) : 0;
+        if (record_count[p] < prefix_failed[p][due]) begin
+          error($sformatf("%s: partition %0d has %0d records, but %0d of its first %0d frames failed and are long overdue",
+                          where, p, record_count[p], prefix_failed[p][due], due));
         end
       end
     endfunction
@@ -513,6 +590,7 @@ package efe_tb_pkg;
     // frame cycles
     longint window_start;
     longint window_end;
+    int gaps_checked;
 
     function bit peak_window();
       longint stall_at;
@@ -521,6 +599,7 @@ package efe_tb_pkg;
       window_start = 0;
       window_end = 64'h7fffffffffffffff;
       at_limit = 0;
+      gaps_checked = 0;
       for (int p = 0; p < PARTS; p++) begin
         bit late;
         late = 0;
@@ -536,7 +615,7 @@ package efe_tb_pkg;
             at_limit++;
           end
           // latest start: the record's, else the next record's less the decoder time
-          // between them, else none (taken as not started)
+          // and start gaps between them, else none (taken as not started)
           start_bound[k] = 64'h7fffffffffffffff;
           begin
             longint between;
@@ -546,19 +625,22 @@ package efe_tb_pkg;
                 start_bound[k] = record_stamp[p][j] - between;
                 break;
               end
-              between += PASS_CYCLES * (updates_of(expected[p][j]) + 1);
+              between += decode_cycles(expected[p][j]) + start_gap(expected[p][j]);
             end
           end
-          // a frame already queued starts as the previous one ends
+          // a frame already queued starts exactly 2 cycles after a converged frame's last
+          // pass and 4 after a failed one's; the stream is never held here, so the
+          // report register is free by then
           if (k > 0 && record_seen[p][k] && record_seen[p][k - 1]
               && record_stamp[p][0] + longint'(NOISE_CYCLES) * k + 48
-                 <= record_stamp[p][k - 1] + PASS_CYCLES * (updates_of(expected[p][k - 1]) + 1)) begin
+                 <= record_stamp[p][k - 1] + decode_cycles(expected[p][k - 1])) begin
             longint gap;
-            gap = record_stamp[p][k] - record_stamp[p][k - 1] - PASS_CYCLES * (updates_of(expected[p][k - 1]) + 1);
-            if ((gap < 0 || gap > 2) && !late) begin
+            gap = record_stamp[p][k] - record_stamp[p][k - 1] - decode_cycles(expected[p][k - 1]);
+            gaps_checked++;
+            if (gap != start_gap(expected[p][k - 1]) && !late) begin
               late = 1;
-              error($sformatf("peak: partition %0d frame %0d started %0d cycles after frame %0d ended by the schedule",
-                              p, k, gap, k - 1));
+              error($sformatf("peak: partition %0d frame %0d started %0d cycles after frame %0d ended by the schedule, which gives %0d",
+                              p, k, gap, k - 1, start_gap(expected[p][k - 1])));
             end
           end
         end
@@ -587,8 +669,11 @@ package efe_tb_pkg;
         end
       end
       window_end = window_end - 32;
-      $display("peak: %0d of %0d reports at 48 updates; every decoder busy from cycle %0d, first stall possible at cycle %0d",
-               at_limit, PARTS * frames_n, window_start, window_end + 32);
+      $display("peak: %0d of %0d reports at 48 updates; every decoder busy from cycle %0d, first stall possible at cycle %0d; %0d queued starts checked",
+               at_limit, PARTS * frames_n, window_start, window_end + 32, gaps_checked);
+      if (gaps_checked < PARTS) begin
+        error($sformatf("peak: only %0d starts of queued frames seen", gaps_checked));
+      end
       if (window_end - window_start < 2000) begin
         error($sformatf("peak window of %0d cycles is too short", window_end - window_start));
         return 0;

@@ -6,11 +6,11 @@ from . import noise
 LLR_STEP = 0.25
 
 SCENARIOS = {
-    "workload": {"ebn0": 3.32, "limit": 12, "frames": 12, "stream": 1},
-    "peak": {"ebn0": 2.0, "limit": 12, "frames": 10, "stream": 2},
-    "waterfall": {"ebn0": 3.12, "limit": 12, "frames": 10, "stream": 3},
+    "workload": {"ebn0": 3.32, "limit": 12, "frames": 64, "stream": 1},
+    "peak": {"ebn0": 2.0, "limit": 12, "frames": 12, "stream": 2},
+    "waterfall": {"ebn0": 3.12, "limit": 12, "frames": 18, "stream": 3},
     "floor": {"ebn0": 9.0, "limit": 12, "frames": 24, "stream": 4},
-    "limit2": {"ebn0": 3.12, "limit": 2, "frames": 10, "stream": 3},
+    "limit2": {"ebn0": 3.12, "limit": 2, "frames": 40, "stream": 3},
 }
 
 PARTITIONS = 8
