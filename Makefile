@@ -12,7 +12,8 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 PART_FLOW := $(wildcard flow/$(PARTITION)/*.tcl)
 PART_SDC := $(foreach mode,$(MODES),constraints/$(PARTITION)_$(mode).sdc)
 
-.PHONY: all synth floorplan place timing top-synth early early-partition early-top \
+.PHONY: all synth floorplan place timing top-synth early early-partition early-top model cases ci \
+        signoff-function signoff-function-top signoff-function-partition check-floorplan-fails-global \
         check-floorplan check-floorplan-fails check-flow-fails ci-flow layout-image clean-partition clean-top
 
 all: place timing top-synth
@@ -74,9 +75,11 @@ check-floorplan: $(CHECK_DATABASE)
 	BLOCK=$(PARTITION) DATABASE=$(CHECK_DATABASE) $(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must reject a frame-buffer macro moved off its column edge
-check-floorplan-fails: $(PART_OUT)/2_place.odb
-	BLOCK=$(PARTITION) $(OPENROAD) scripts/move_macro.tcl > $(PART_OUT)/move_macro.log 2>&1
-	if BLOCK=$(PARTITION) DATABASE=$(PART_OUT)/moved_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(PART_OUT)/check_moved.log 2>&1; then \
+CHECK_STAGE ?= 2_place
+
+check-floorplan-fails: $(PART_OUT)/$(CHECK_STAGE).odb
+	BLOCK=$(PARTITION) STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/move_macro.tcl > $(PART_OUT)/move_macro.log 2>&1
+	if BLOCK=$(PARTITION) DATABASE=$(PART_OUT)/moved_macro.odb $(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl > $(PART_OUT)/check_moved.log 2>&1; then \
 	  echo "check_floorplan passed a moved macro"; exit 1; fi
 	grep "^FAIL" $(PART_OUT)/check_moved.log
 
@@ -100,3 +103,29 @@ clean-partition:
 
 clean-top:
 	rm -rf $(TOP_OUT)
+
+# reference model
+model:
+	python3 model/run.py check --self-test
+
+cases:
+	python3 model/run.py noise
+	python3 model/run.py cases
+
+# sign-off's function checks, which need only the sources
+SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+signoff-function: signoff-function-top signoff-function-partition
+
+signoff-function-top:
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_top
+
+signoff-function-partition:
+	signoff run $(PARTITION_SIGNOFF) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_partition
+
+# continuous integration
+ci: model signoff-function ci-flow check-flow-fails check-floorplan-fails-global
+
+check-floorplan-fails-global: $(PART_OUT)/2_1_global.odb
+	$(MAKE) check-floorplan-fails CHECK_STAGE=2_1_global CHECK_ENV=UNLEGALIZED=1

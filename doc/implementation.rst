@@ -286,7 +286,8 @@ placed cells is ``NUM_PARTITIONS`` x 75,258 plus the top's own:
      - 623,794
      - +382,794
 
-Six partitions come nearest, at 1.95 times the total. A partition of 37,000
+Six partitions come nearest, at 1.95 times the total, so ``NUM_PARTITIONS``
+is 6, the default of ``efe_top``. A partition of 37,000
 placed cells would bring six to 241,000, and one of 27,400 would bring
 eight, the plan's figure. The top's own cells are synthesis counts, without
 placement repair.

@@ -106,7 +106,7 @@ than ``rst_n``.
      - out
      - 8
      - ``clk``
-     - one bit per partition, set when any of its macros failed
+     - one bit per partition, set when any of its macros failed; bits of absent partitions are 0
 
 .. list-table:: Modes
    :header-rows: 1
@@ -415,8 +415,8 @@ addresses are ignored.
      - ``CONFIG``
      - RO
      - 3:0
-     - 8
-     - number of partitions
+     - 6
+     - number of partitions, the parameter ``NUM_PARTITIONS``
    * - 0x0008
      - ``CTRL``
      - RW

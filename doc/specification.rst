@@ -4,7 +4,7 @@ Specification
 Aubagne-EFE is an LDPC error-floor emulator. It measures the frame and bit
 error rates of one quasi-cyclic code under a fixed-point layered min-sum
 decoder down to rates near 1e-15, which an FPGA emulator would need weeks to
-reach at each signal-to-noise point. Each of eight identical partitions makes
+reach at each signal-to-noise point. Each of its identical partitions makes
 Gaussian channel noise for the all-zero codeword, turns it into 6-bit channel
 LLRs and decodes one frame of 1,536 bits per 768 cycles. A collector at the
 top level counts every decoded frame in two histograms and streams a record of
@@ -12,8 +12,10 @@ each failed frame to the host in frame order. The host runs the chip over an
 AXI4-Lite port and receives the records over AXI4-Stream.
 
 The chip is built in ASAP7 and runs at 1.0 GHz at the slow corner (SS, 0.63 V,
-100 C). The partition is hardened once and placed eight times around the
-collector. Ports, registers and visible behaviour are in :doc:`interface`.
+100 C). The partition is hardened once and placed ``NUM_PARTITIONS`` times
+around the collector. The parameter may be 6 to 8 and is set to 6, the count
+that brings the placed cells nearest the planned 241,000 (see
+:doc:`implementation`). Ports, registers and visible behaviour are in :doc:`interface`.
 This chapter gives the function and the arithmetic, which the reference model
 (``model/``) follows bit for bit.
 
@@ -169,8 +171,8 @@ requirements). A bank is single-ported, so pass p + 1 cannot start reading a
 bank before pass p has written its last column there: a pass takes
 24 + 6 = 30 cycles, an iteration 120. A frame that stops after pass p takes
 30 (p + 1) cycles of decoder time, and the next queued frame starts two
-cycles later (four after a failed frame), once the partition's report register
-has taken the result. Six iterations and the stop pass take 750 cycles, just under
+cycles later (four after a frame that did not converge), once the
+partition's report register has taken the result. Six iterations and the stop pass take 750 cycles, just under
 the noise source's 768. The decoder is then busy 98% of the time, and at the
 signal-to-noise ratio where the mean is six iterations about a quarter of the
 frames run to the limit (1,470 cycles), so the queue fills and the noise
@@ -384,7 +386,7 @@ some partition k and is older than k's frames in flight, and a partition l
 with an older frame in flight is below its quota, because its own entries are
 older still and the oldest entry is older than them, so its report is taken
 and the frame leaves the flight. With 16 entries and a quota of two for each
-of eight partitions the log never overflows.
+of up to eight partitions the log never overflows.
 
 Clocks and resets
 -----------------

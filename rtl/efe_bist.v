@@ -131,6 +131,8 @@ module efe_bist (
     end else if (drain == 2'd1) begin
       drain <= 2'd2;
     end else if (drain == 2'd2) begin
+      drain <= 2'd3;
+    end else if (drain == 2'd3) begin
       drain <= 2'd0;
       busy_q <= 1'b0;
       done_q <= 1'b1;
@@ -173,19 +175,31 @@ module efe_bist (
     end
   end
 
-  // compare
+  // compare in two stages, 16-bit groups first, since rd_out arrives late
   wire [255:0] expected;
   wire [7:0] mismatch;
+  reg [103:0] group_mismatch;
 
   assign expected = {128{check_odd, check_even}};
 
   genvar i;
+  genvar group;
   generate
     for (i = 0; i < 6; i = i + 1) begin : g_ram
-      assign mismatch[i] = check_ram && (ram_rdata[i*256 +: 256] != expected);
+      for (group = 0; group < 16; group = group + 1) begin : g_group
+        always @(posedge clk) begin
+          group_mismatch[16*i + group] <= rst_n && !start && check_ram && (ram_rdata[i*256 + 16*group +: 16] != expected[16*group +: 16]);
+        end
+      end
+      assign mismatch[i] = |group_mismatch[16*i +: 16];
     end
     for (i = 0; i < 2; i = i + 1) begin : g_rf
-      assign mismatch[6 + i] = check_rf && (rf_rdata[i*64 +: 64] != expected[63:0]);
+      for (group = 0; group < 4; group = group + 1) begin : g_group
+        always @(posedge clk) begin
+          group_mismatch[96 + 4*i + group] <= rst_n && !start && check_rf && (rf_rdata[i*64 + 16*group +: 16] != expected[16*group +: 16]);
+        end
+      end
+      assign mismatch[6 + i] = |group_mismatch[96 + 4*i +: 4];
     end
   endgenerate
 

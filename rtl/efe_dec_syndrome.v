@@ -5,7 +5,7 @@ module efe_dec_syndrome (
   input last,
   input [63:0] hard,
   input [17:0] amounts,
-  output reg zero,
+  output zero,
   output [8:0] weight
 );
 
@@ -46,14 +46,28 @@ module efe_dec_syndrome (
 
   assign checks_next = first ? parities : (checks ^ parities);
 
+  // the zero test is registered in 16-bit groups and finished after the
+  // register, to keep the rotators and the 256-input or in separate cycles
+  reg [15:0] group_zero;
+
   always @(posedge clk) begin
     if (enable) begin
       checks <= checks_next;
     end
-    if (enable && last) begin
-      zero <= ~|checks_next;
-    end
   end
+
+  genvar part;
+  generate
+    for (part = 0; part < 16; part = part + 1) begin : g_zero
+      always @(posedge clk) begin
+        if (enable && last) begin
+          group_zero[part] <= ~|checks_next[16*part +: 16];
+        end
+      end
+    end
+  endgenerate
+
+  assign zero = &group_zero;
 
   // weight in three stages
   reg [79:0] group_counts;

@@ -1,5 +1,5 @@
 module efe_top #(
-  parameter NUM_PARTITIONS = 8
+  parameter NUM_PARTITIONS = 6
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -19,3 +19,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 05_placed_partition,2_place bist with mode pins unbuffered,-138.2,-489.9,-9.8,,,9763.9,65854
 07_ci_flow,2_1_global,-56.3,-111.4,-9.8,,,9735.7,65609
 08_repair_trial,2_place after repair_timing (trial),1.5,0.0,-9.8,,,9980.4,66539
+09_rtl_path_fixes,2_1_global,-0.6,-0.6,-9.8,,,9766.5,65208
+09_rtl_path_fixes,2_place func,18.0,0.0,-9.8,,,10004.5,66078
+09_rtl_path_fixes,2_place shift,5831.1,0.0,-9.8,,,10004.5,66078
+09_rtl_path_fixes,2_place bist,18.0,0.0,-9.8,,,10004.5,66078

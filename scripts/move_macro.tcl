@@ -4,7 +4,8 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_db build/$::env(BLOCK)/2_place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "2_place"}]
+read_db build/$::env(BLOCK)/$stage.odb
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [$inst getOrient] eq "MY"} {

@@ -31,3 +31,17 @@ model = ["tb/models/fakeregfile_128x64.sv", "tb/models/efe_sram_fault.sv"]
 workload = "test=peak"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# every functional port has 600 ps outside, the rest of the cycle is the top's
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into four chains after floorplan; the RTL ties scan_out low"

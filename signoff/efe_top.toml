@@ -37,3 +37,30 @@ model = ["tb/models/fakeregfile_128x64.sv", "tb/models/efe_sram_fault.sv"]
 workload = "test=peak"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# test pins and the reset have no budget of their own in the limits; they get
+# the stream's, the tighter of the two
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset pin is asynchronous and enters only the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset pin is held inactive by the tester"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the top's own scan chains are stitched after floorplan"
