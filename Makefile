@@ -125,7 +125,11 @@ signoff-function-partition:
 	signoff run $(PARTITION_SIGNOFF) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_partition
 
 # continuous integration
-ci: model signoff-function ci-flow check-flow-fails check-floorplan-fails-global
+# the two function runs go side by side on seven cores each, then the flow on eight
+ci:
+	$(MAKE) model
+	$(MAKE) -j2 signoff-function-top signoff-function-partition SIGNOFF_JOBS=7
+	$(MAKE) ci-flow check-flow-fails check-floorplan-fails-global
 
 check-floorplan-fails-global: $(PART_OUT)/2_1_global.odb
 	$(MAKE) check-floorplan-fails CHECK_STAGE=2_1_global CHECK_ENV=UNLEGALIZED=1

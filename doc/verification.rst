@@ -2,7 +2,7 @@ Verification
 ============
 
 One self-checking testbench, ``efe_tb``, drives ``efe_top`` with its default
-eight partitions at 1.0 GHz and judges it only at its ports. It is built by
+parameters at 1.0 GHz and judges it only at its ports. It is built by
 Verilator (``--binary --timing``) from ``tb/efe_tb_pkg.sv`` and
 ``tb/efe_tb.sv``, with the macro models in ``tb/models/``. A run is chosen by
 a plusarg (``+test=workload`` and so on) and ends with ``BENCH PASS`` as its
@@ -10,7 +10,11 @@ last line only when every check of the run has passed, or with
 ``BENCH FAIL`` and the first reason. Every run has a watchdog. The twelve runs
 are listed in ``designs/efe_top.json`` and are the same for the partition,
 which is tested where it stands, as ``dut.gen_partition[0].u_partition`` and
-its seven copies.
+its copies.
+
+The bench reads ``CONFIG`` after every power-on and takes that number of
+partitions (six with the default ``NUM_PARTITIONS``) for every per-partition
+loop, expectation and check. A value outside 1 to 8 ends the run.
 
 Expected results
 ----------------
@@ -20,7 +24,8 @@ The reference model writes one pair of case files for each scenario into
 words: the 48 seed registers (partition p, register k at line 6p + k),
 ``LLR_OFFSET``, ``LLR_GAIN``, ``ITER_LIMIT`` and the number N of frames of
 each partition. ``NAME.reports.hex`` holds 8N report words, partition p's
-k-th report after a restart at line pN + k. The bench writes the
+k-th report after a restart at line pN + k. The files carry eight partitions,
+and the bench uses the first ``CONFIG`` of them. It writes the
 configuration over AXI4-Lite, starts the run with ``CTRL.START`` and
 compares what leaves the chip with these reports.
 
@@ -31,38 +36,44 @@ compares what leaves the chip with these reports.
      - Eb/N0
      - ``ITER_LIMIT``
      - N
-     - Failed reports
+     - Failed reports, six partitions
      - Used by
    * - ``workload``
      - 3.32 dB
      - 12
      - 64
-     - 101 of 512
+     - 85 of 384
      - workload, idle, start
    * - ``peak``
      - 2.0 dB
      - 12
      - 12
-     - 96 of 96
+     - 72 of 72
      - peak
    * - ``waterfall``
      - 3.12 dB
      - 12
      - 18
-     - 67 of 144
+     - 49 of 108
      - regs, core_reset, axil_reset, backpressure
    * - ``floor``
      - 9.0 dB
      - 12
      - 24
-     - 0 of 192
+     - 0 of 144
      - floor
    * - ``limit2``
      - 3.12 dB
      - 2
      - 40
-     - 314 of 320
+     - 236 of 240
      - start
+   * - ``noisiest``
+     - -14.26 dB
+     - 1
+     - 12
+     - 72 of 72
+     - floor
 
 A run never goes past what its scenario can check. It ends at
 768 (N - 1) - 200 cycles of running after the ``CTRL.START``, since a
@@ -70,7 +81,10 @@ partition cannot have made more than N frames by then. The workload needs 64
 frames for a steady-state throughput window, the waterfall 18 for every
 partition to reach its log quota, the peak run 12 to reach the noise
 stall, and limit2 40 so that the records show each partition's syndrome
-weight over many frames.
+weight over many frames. ``noisiest`` has a noise sigma of 4, where the
+rounding of the channel LLR leaves the largest share of them negative (about
+31%). Frames there keep 438 to 541 residual errors, and 4 of the 60 that the
+run records carry 512 or more, so bit 9 of ``residual_errors`` is seen set.
 
 The bench takes the decoder's schedule from the specification. A frame that
 stops after ``updates`` layer updates takes 30 (updates + 1) cycles of
@@ -82,6 +96,17 @@ zero, so the two readings of "failed" (``residual_errors`` not zero,
 
 What every run checks
 ---------------------
+
+Partition count
+~~~~~~~~~~~~~~~
+
+A record whose ``partition`` field is not below ``CONFIG`` is an error. In
+the workload, peak, floor, noisiest and limit2 scenarios every partition below
+``CONFIG`` must have reports taken in the solution of the statistics search
+below, so ``CONFIG`` must equal the number of partitions that report. Outside
+reset, the ``bist_fail`` bits of absent partitions must be 0 on every edge,
+and after each BIST run so must their ``BIST_STATUS`` bits and
+``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` bytes.
 
 Stream records
 ~~~~~~~~~~~~~~
@@ -131,7 +156,7 @@ the schedule of the specification:
 A count of a report that was never made, a report counted twice or lost, a
 wrong bin, or a log entry too many or too few leaves no solution. Where
 frames share their bins more than one solution may exist, and the search
-takes the first. In the workload run it is 61 56 59 60 57 57 61 61
+takes the first. In the workload run it is 61 56 59 60 57 57
 reports.
 
 Where the stream was not held back for long, every failed report that is
@@ -197,7 +222,8 @@ Runs
        ``RUN`` 1 again; the records go on from where they stopped.
      - R4
    * - ``test=regs``
-     - Reset value of every register; zero from 15 unmapped addresses and
+     - Reset value of every register (``CONFIG`` as read at power-on, also
+       with address bit 1 set and after a write); zero from 15 unmapped addresses and
        from ``SEED``; address bits 1:0 ignored; widths of the RW registers;
        writes to read-only registers ignored; SLVERR and no change for
        ``WSTRB`` 0x0, 0x1, 0x3, 0x7, 0xE and 0x8; data 4 edges after the
@@ -230,16 +256,18 @@ Runs
      - R7
    * - ``test=backpressure``
      - Waterfall with ``m_axis_tready`` low from the start for nine tenths
-       of the run. ``LOG_COUNT`` never exceeds 16. The run is paused and the
+       of the run. ``LOG_COUNT`` never exceeds 16, nor two entries a
+       partition (12 with six partitions). The run is paused and the
        statistics must be explained with at most two failed reports of each
        partition in the log (one more for the record held at the stream's
-       head); at least one partition must be at its quota. Then bursts of 1
+       head); every partition must be at its quota. Then bursts of 1
        to 40 cycles of ``tready`` high and low.
      - R4, R5
    * - ``test=start``
      - Workload: the offsets of frame 0's reports from the ``CTRL.START`` are
        measured, and four restarts are issued 12, 6 and 0 cycles before the
-       first of them and 6 cycles before the fifth, each followed by
+       first of them and 6 cycles before report ``CONFIG`` / 2 + 1 (the
+       fourth with six partitions), each followed by
        ``FRAMES`` and ``LOG_COUNT`` 0 after 300 cycles; the run after the
        last of them is paused and its statistics explained, so a credit
        returned for a discarded report would show. A ``CTRL.START`` with
@@ -254,14 +282,18 @@ Runs
      - Floor scenario for up to 15,000 cycles: almost every frame stops in
        its first pass or two, so every partition reports every 768 cycles.
        ``ITER_LIMIT`` is written 0, which is taken as 1 and changes no report,
-       since no frame of the scenario needs more than four updates.
+       since no frame of the scenario needs more than four updates. Then the
+       noisiest scenario for 8,248 cycles: every frame fails and leaves its
+       record, and at least one record must carry 512 or more residual
+       errors.
      - R2
    * - ``test=bist``
      - ``bist_mode`` 1. BIST with all four backgrounds and with each alone:
        ``bist_done`` falls at the start and rises at the end,
        ``BIST_STATUS.DONE``, no failure, ``BIST_STATUS`` bits 15:8 equal
        ``bist_fail`` and the OR of each partition's ``BIST_FAIL`` byte,
-       ``BIST_CTRL`` reads back the backgrounds with ``START`` 0, and one
+       ``BIST_CTRL`` reads back the backgrounds with ``START`` 0, bits of
+       absent partitions are 0, and one
        background takes under a third of the time of four. A second start in
        the middle of a BIST run starts it again.
      -
@@ -273,8 +305,8 @@ Runs
    * - ``test=bist`` with ``sram_fault=bridge``
      - Bits 10 and 11 of the check-node store bridged as a wired AND in every
        partition: only the two checkerboards find it, in that macro only, and
-       every partition's engine and its bit of ``bist_fail`` and
-       ``BIST_STATUS`` must report it.
+       every present partition's engine and its bit of ``bist_fail`` and
+       ``BIST_STATUS`` must report it, and no absent one.
      -
 
 R8 to R10 and R12 are covered by scan, timing and power-grid runs outside the
@@ -322,7 +354,8 @@ partitions from the slope of ``FRAMES`` against time, from 48 reports on.
 Measured results
 ----------------
 
-With the case files as the reference model writes them now:
+With the case files as the reference model writes them now, and ``efe_top``
+at its default ``NUM_PARTITIONS`` of 6 (``CONFIG`` reads 6 in every run):
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +366,13 @@ With the case files as the reference model writes them now:
      - Numbers
    * - ``test=workload``
      - pass
-     - ``FIGURE frame_cycles 866.1`` (partition 4 over frames 13 to 45); the other partitions 750.8 to 834.4; mean over all partitions from ``FRAMES`` 794.5; reports taken at the end 61 56 59 60 57 57 61 61
+     - ``FIGURE frame_cycles 866.1`` (partition 4 over frames 13 to 45); the other partitions 750.8 to 834.4; mean over all partitions from ``FRAMES`` 795.5; reports taken at the end 61 56 59 60 57 57
    * - ``test=peak``
      - pass
-     - ``FIGURE peak_start_ns 1146.500``, ``FIGURE peak_end_ns 6411.500`` (frame 0 starts at cycle 797 of the collector's count, the first stall is possible at 6109); 24 starts of queued frames, each exactly 30 (48 + 1) + 4 cycles after the one before; after the restart in the stall every partition's frame 0 leaves its record again
+     - ``FIGURE peak_start_ns 1080.500``, ``FIGURE peak_end_ns 6345.500`` (frame 0 starts at cycle 797 of the collector's count, the first stall is possible at 6109); 18 starts of queued frames, each exactly 30 (48 + 1) + 4 cycles after the one before; after the restart in the stall every partition's frame 0 leaves its record again
    * - ``test=idle``
      - pass
-     - ``FIGURE idle_start_ns 6554.000``, ``FIGURE idle_end_ns 10562.000``
+     - ``FIGURE idle_start_ns 6488.000``, ``FIGURE idle_end_ns 10496.000``
    * - ``test=regs``
      - pass
      - the read and the write presented together were taken on the same edge
@@ -351,32 +384,32 @@ With the case files as the reference model writes them now:
      -
    * - ``test=backpressure``
      - pass
-     - ``LOG_COUNT`` reaches 16 and all eight partitions are at their quota; ``FRAMES`` stays at 39 while the stream is held
+     - ``LOG_COUNT`` reaches 12 and all six partitions are at their quota; ``FRAMES`` stays at 33 while the stream is held
    * - ``test=start``
      - pass
-     - frame 0's reports read 1,176 to 2,292 cycles after the start; 38 limit2 reports a partition, 298 records
+     - frame 0's reports read 1,176 to 2,292 cycles after the start; 38 limit2 reports a partition, 224 records
    * - ``test=floor``
      - pass
-     - 19 reports a partition, none failed
+     - 19 reports a partition, none failed; then 10 noisiest reports a partition, all 60 recorded, 4 of them with 512 or more residual errors
    * - ``test=bist``
      - pass
-     - 5,131 cycles for four backgrounds, 1,294 for one
+     - 5,132 cycles for four backgrounds, 1,295 for one
    * - ``test=bist``, stuck-at
      - pass
      - ``BIST_FAIL`` 0x0000080000000000 for every background
    * - ``test=bist``, bridge
      - pass
-     - ``BIST_FAIL`` 0 for the solid backgrounds, 0x8080808080808080 for the checkerboards
+     - ``BIST_FAIL`` 0 for the solid backgrounds, 0x0000808080808080 for the checkerboards
 
-The twelve runs take about 17 s of simulation in all (Verilator, one thread,
-about 13,000 cycles a second), the longest being ``test=workload`` and
-``test=start`` at about 4 s each.
+The twelve runs take about 11 s of simulation in all (Verilator, one thread),
+the longest being ``test=workload`` at about 3 s and ``test=start`` at
+about 2.5 s.
 
 ``frame_cycles`` misses the goal of 768. Partition 4 reports every 866.1
 cycles between frames 13 and 45, which is exactly its decoder time plus the
 start gaps over those frames, so its decoder never waits there. Over all 64
 frames its decoder time and start gaps come to 779.7 cycles a frame. The
-mean over all partitions, from ``FRAMES``, is 794.5 cycles, close to the
+mean over all partitions, from ``FRAMES``, is 795.5 cycles, close to the
 reference model's long-run figure of about 800 cycles at this
 signal-to-noise ratio. The miss follows from the schedule of the
 specification: one partition's decoder time stays above 768 cycles a frame
@@ -386,7 +419,7 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Coverage and mutants are measured by ``signoff run`` (checks ``coverage``
-and ``mutants``) over all twelve runs.
+and ``mutants``) over all twelve runs, with six partitions.
 
 .. list-table::
    :header-rows: 1
@@ -398,28 +431,26 @@ and ``mutants``) over all twelve runs.
      - Mutants, all modules
      - Mutants, control logic
    * - ``efe_top``
-     - 97.9% (1,305 of 1,333)
-     - 95.8% (706 of 737)
-     - 24 of 30 (26 needed)
+     - 97.9% (1,317 of 1,345)
+     - 95.8% (707 of 738)
+     - 26 of 30
      - 20 of 20
    * - ``efe_partition``
-     - 97.1% (923 of 951)
-     - 94.8% (534 of 563)
-     - 26 of 30
+     - 97.1% (935 of 963)
+     - 94.9% (535 of 564)
+     - 25 of 30 (26 needed)
      - 19 of 20
 
 The lines and branches not reached are the noise source's logarithm for
 the smallest values of u0 (scale-table entries from 19 on and the fifth byte
 group), which a run of this length cannot draw, the scan side of the clock
 mux, the write of a saturated histogram bin and the last arm of the BIST
-engine's drain. The mutant run takes 937 s for the top and 351 s for the
-partition (four cores).
+engine's drain. Run side by side on six cores each, the top's checks took
+598 s (595 s of them mutants) and the partition's 303 s.
 
-Three survivors of the first draw at the top are caught by the runs above:
-the noise output queue kept over a restart (``test=peak``, restart in the
-stall), a credit register inverted in one partition (``test=backpressure``,
-with every partition at its quota) and one lane of a syndrome rotator
-(``test=start``, limit2 records). The six that survive are:
+At the top, the noisiest phase of ``test=floor`` catches bit 9 of the taken
+report stuck at 0, which no other run does, and ``test=backpressure`` catches
+a credit register inverted in partition 5. The four survivors are:
 
 .. list-table::
    :header-rows: 1
@@ -427,27 +458,28 @@ with every partition at its quota) and one lane of a syndrome rotator
 
    * - Mutant
      - Why no run catches it
-   * - bit 28 of a stamp compare in the error log
-     - stamps that differ first in bit 28 need 2^28 cycles after a ``CTRL.START``
-   * - bit 5 of the arbiter's mask of served partitions
-     - changes only the order in which pending reports are taken, which the interface leaves free
-   * - bit 9 of the taken report's ``residual_errors``
-     - needs a frame with 512 or more residual errors; the scenarios reach 103
-   * - decoder bank 0 always marked busy for the noise's slot choice (partition 6)
-     - moves noise writes into a bank that the decoder uses, where the write buffer waits for its idle cycles; no run shows a frame delayed by it
-   * - bit 17 of the square-root table stuck at 1 (partition 6)
-     - equivalent: bit 17 of the slope is 1 in every entry that the normalization can select
    * - bit 1 of the square-root base stuck at 1 (partition 4)
      - moves F by one step in about one sample in 16, which changes a channel LLR far too rarely to reach a failed frame's record
+   * - the BIST engine's ``op_even`` not cleared at reset or start (partition 4)
+     - not analysed; every BIST run of the bench, with and without a planted fault, gives the expected result with it
+   * - ``~a[k]`` stuck at 0 in one bit of a frame-number compare of the error log's second round
+     - not analysed (the bit is not known); records stay in order and are released on time in every run
+   * - bit 5 of a column's count of hard ones stuck at 0 (partition 5)
+     - needs 32 or more residual errors among the 64 bits of one column; noisiest frames have about 20 a column, and a channel at ``LLR_OFFSET`` 0 (half the bits wrong) would be needed
 
-The partition's survivors are the first byte group of the logarithm (needs
-u0 below 2^16), a low product bit of the square-root interpolation, the same
-decoder-bank hint, the initial sign of one check-node unit (inverted 24
-times a pass, so its result is unchanged) and the reset value of the message
-store's sign write, whose stray write is overwritten before any read.
+The partition's survivors are the first byte group of the logarithm (needs a
+48-bit u0 below 2^8), a low product bit of the square-root interpolation, the
+decoder-bank hint for the noise's slot choice, the initial sign of one
+check-node unit (inverted 24 times a pass, so its result is unchanged), lane 7
+of the layer-3 syndrome rotator inverted at rotations of 32 or more, and, in
+control logic, the reset value of the message store's sign write, whose stray
+write is overwritten before any read. The rotator mutant changes no syndrome
+in any run, although every converged frame would show a changed check, so
+its inversions appear to cancel within a pass.
 
 Faults planted in a copy of the RTL, each alone, and the run that caught them
-(the first five rows with the shorter scenarios of the first bench):
+(the first five rows with the shorter scenarios of the first bench, the
+first nine with eight partitions):
 
 .. list-table::
    :header-rows: 1
@@ -473,13 +505,27 @@ Faults planted in a copy of the RTL, each alone, and the run that caught them
      - ``test=idle``: failed reports of partitions 2 and 3 long overdue and never streamed; ``test=workload``: records out of order
    * - one lane of the syndrome rotator of layer 1 stuck at 0
      - ``test=start``: syndrome weight of a limit2 record one too low
+   * - ``CONFIG`` reading 5 with six partitions present
+     - every run with records: a record of partition 5, which ``CONFIG`` leaves out; ``test=floor``: no count of reports explains ``FRAMES``
+   * - ``CONFIG`` reading 7 with six partitions present
+     - ``test=workload``: no count of reports explains ``FRAMES``, partition 6 has no report taken
+   * - bit 7 of ``bist_fail`` (and so ``BIST_STATUS`` bit 15) set with six partitions
+     - every run: ``bist_fail`` has a bit of an absent partition set; ``test=bist``: ``BIST_STATUS`` bit 15 without a ``BIST_FAIL`` byte
+   * - bit 9 of the report that enters the error log stuck at 0
+     - ``test=floor``: partition 4 report 2 of noisiest, record 0x000000021b90a014, expected 0x000000021b90a214 (``test=workload`` and ``test=start`` pass)
+   * - the stream held for 3/20 of the back-pressure run in place of 16/20 (a copy of the bench)
+     - ``test=backpressure``: 0 of 6 partitions reached their quota
 
 Open points
 -----------
 
-- The top's mutant bar is missed (see above). Of the survivors, only a
-  scenario with frames of 512 residual errors or more, which the reference
-  model does not yet write, would let the bench catch one more.
+- The partition's mutant bar is missed at 25 of 30 (see above); no survivor
+  there is within reach of a run of this length.
+- A scenario at ``LLR_OFFSET`` 0 with a useful gain, which would give columns
+  with half their bits wrong, cannot be written from an Eb/N0 alone: the
+  reference model derives both values from it, and the offset reaches 0 only
+  where the gain is below 32. The noisiest scenario is the nearest that it
+  can give.
 - ``frame_cycles`` is 866.1 against the goal of 768.
 - Histogram saturation and the coherence of the holding register above
   2^32 cannot be reached in a simulation of this length. The bench checks

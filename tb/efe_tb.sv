@@ -187,9 +187,18 @@ module efe_tb;
     end
   end
 
+  // bits of absent partitions stay 0 in every mode
+  bit absent_fail_reported;
+  always @(negedge clk) begin
+    if (sb.parts != 0 && rst_n && (bist_fail >> sb.parts) != 8'd0 && !absent_fail_reported) begin
+      error($sformatf("bist_fail 0x%02h has bits of absent partitions set, CONFIG gives %0d", bist_fail, sb.parts));
+      absent_fail_reported = 1;
+    end
+  end
+
   // scenario files
   logic [31:0] cfg_file [52];
-  logic [63:0] report_file [PARTS * MAXN];
+  logic [63:0] report_file [MAX_PARTS * MAXN];
 
   task automatic load_scenario(string name);
     string cfg_path;
@@ -216,10 +225,10 @@ module efe_tb;
     if (n < 1 || n > MAXN) begin
       abort($sformatf("%s gives N = %0d, the bench takes 1 to %0d", cfg_path, n, MAXN));
     end
-    for (int i = 0; i < PARTS * MAXN; i++) begin
+    for (int i = 0; i < MAX_PARTS * MAXN; i++) begin
       report_file[i] = 64'd0;
     end
-    $readmemh(report_path, report_file, 0, PARTS * n - 1);
+    $readmemh(report_path, report_file, 0, MAX_PARTS * n - 1);
     sb.stage(name, report_path, cfg_file, report_file);
   endtask
 
@@ -694,6 +703,22 @@ module efe_tb;
     @(negedge clk);
     s_axil_aresetn = 1'b1;
     wait_phase_running();
+    read_config();
+  endtask
+
+  // the partition count that every per-partition check uses; the case files carry
+  // MAX_PARTS partitions and the first CONFIG of them are taken
+  task automatic read_config();
+    logic [31:0] data;
+    axil_read(REG_CONFIG, data);
+    if (data < 1 || data > MAX_PARTS) begin
+      abort($sformatf("CONFIG reads 0x%08h, the bench takes 1 to %0d partitions", data, MAX_PARTS));
+    end
+    if (sb.parts != 0 && int'(data) != sb.parts) begin
+      error($sformatf("CONFIG reads %0d after a reset, %0d before", data, sb.parts));
+    end
+    sb.parts = int'(data);
+    $display("CONFIG: %0d partitions", sb.parts);
   endtask
 
   task automatic wait_phase_running();
@@ -710,7 +735,7 @@ module efe_tb;
 
   // configuration of a scenario
   task automatic configure_staged();
-    for (int p = 0; p < PARTS; p++) begin
+    for (int p = 0; p < sb.parts; p++) begin
       for (int k = 0; k < 6; k++) begin
         axil_write(REG_SEED + 16'(32 * p + 4 * k), sb.staged_cfg[6 * p + k]);
       end
@@ -862,7 +887,7 @@ module efe_tb;
     if (points < 8) begin
       return -1.0;
     end
-    return PARTS * (points * sum_ft - sum_f * sum_t) / (points * sum_ff - sum_f * sum_f);
+    return sb.parts * (points * sum_ft - sum_f * sum_t) / (points * sum_ff - sum_f * sum_f);
   endfunction
 
   // background AXI4-Lite traffic while a reset is tested
@@ -899,13 +924,14 @@ module efe_tb;
     begin_scenario("workload");
     stop_at = run_until(sb.run_start_cycle + 60000);
     poll_frames_until(stop_at, 1);
-    mean = frame_cycles_figure(STEADY_FRAME * PARTS);
+    mean = frame_cycles_figure(STEADY_FRAME * sb.parts);
     $display("workload: mean over all partitions %0.1f cycles a report, least squares on FRAMES from %0d reports to cycle %0d of the run",
-             mean, STEADY_FRAME * PARTS, stop_at - sb.run_start_cycle);
+             mean, STEADY_FRAME * sb.parts, stop_at - sb.run_start_cycle);
     pause_and_account("workload");
+    sb.check_reporting("workload");
     sb.check_partitions_differ();
     worst_cycles = sb.worst_frame_cycles(STEADY_FRAME, LEAST_SPAN, worst);
-    for (int p = 0; p < PARTS; p++) begin
+    for (int p = 0; p < sb.parts; p++) begin
       if (sb.part_cycles[p] < 0) begin
         $display("workload: partition %0d not measured, records of frames %0d to %0d", p, sb.part_first[p], sb.part_last[p]);
       end
@@ -946,19 +972,19 @@ module efe_tb;
       error($sformatf("peak has %0d frames a partition; the run needs 12", sb.staged_n));
     end
     stop_at = run_until(sb.run_start_cycle + 5000);
-    while (now() < stop_at && sb.records_total < PARTS) begin
+    while (now() < stop_at && sb.records_total < sb.parts) begin
       axil_read(REG_STATUS, data);
       wait_cycles(200);
     end
     latest = -1;
-    for (int p = 0; p < PARTS; p++) begin
+    for (int p = 0; p < sb.parts; p++) begin
       if (!sb.record_seen[p][0]) begin
         abort($sformatf("peak: no record of frame 0 of partition %0d within 5,000 cycles", p));
       end
       latest = (sb.record_stamp[p][0] > latest) ? sb.record_stamp[p][0] : latest;
     end
     target = latest + 6750;
-    for (int p = 0; p < PARTS; p++) begin
+    for (int p = 0; p < sb.parts; p++) begin
       if (target < sb.record_stamp[p][0] + 6300 || target > sb.record_stamp[p][0] + 7300) begin
         error($sformatf("peak: frame 0 starts spread too far to pause in every stall (partition %0d at %0d)", p,
                         sb.record_stamp[p][0]));
@@ -970,6 +996,7 @@ module efe_tb;
       wait_cycles(200);
     end
     pause_and_account("peak");
+    sb.check_reporting("peak");
     peak_window();
     sb.check_partitions_differ();
 
@@ -981,7 +1008,7 @@ module efe_tb;
       wait_cycles(200);
     end
     pause_and_account("peak, restarted in a stall");
-    for (int p = 0; p < PARTS; p++) begin
+    for (int p = 0; p < sb.parts; p++) begin
       if (!sb.record_seen[p][0]) begin
         error($sformatf("peak: no record of frame 0 of partition %0d after the restart", p));
       end
@@ -1030,7 +1057,7 @@ module efe_tb;
 
     // reset values
     expect_read(REG_ID, 32'h45464531, "ID");
-    expect_read(REG_CONFIG, 32'd8, "CONFIG");
+    expect_read(REG_CONFIG, sb.parts, "CONFIG");
     expect_read(REG_CTRL, 32'd0, "CTRL reset");
     expect_read(REG_STATUS, 32'd0, "STATUS reset");
     expect_read(REG_LLR_OFFSET, 32'd0, "LLR_OFFSET reset");
@@ -1057,8 +1084,8 @@ module efe_tb;
     end
     expect_read(16'h0001, 32'h45464531, "ID with address bit 0");
     expect_read(16'h0003, 32'h45464531, "ID with address bits 1:0");
-    expect_read(16'h0006, 32'd8, "CONFIG with address bit 1");
-    for (int p = 0; p < PARTS; p++) begin
+    expect_read(16'h0006, sb.parts, "CONFIG with address bit 1");
+    for (int p = 0; p < MAX_PARTS; p++) begin
       axil_write(REG_SEED + 16'(32 * p + 4 * (p % 6)), 32'hA5A5_0000 + p);
       expect_read(REG_SEED + 16'(32 * p + 4 * (p % 6)), 32'd0, "SEED is write-only");
     end
@@ -1096,7 +1123,7 @@ module efe_tb;
     axil_write(REG_HIST_SYN + 16'd28, 32'hFFFF_FFFF);
     axil_write(16'h0030, 32'hFFFF_FFFF);
     expect_read(REG_ID, 32'h45464531, "ID after a write");
-    expect_read(REG_CONFIG, 32'd8, "CONFIG after a write");
+    expect_read(REG_CONFIG, sb.parts, "CONFIG after a write");
     expect_read(REG_STATUS, 32'd0, "STATUS after a write");
     expect_read(REG_BIST_STATUS, 32'd0, "BIST_STATUS after a write");
     expect_read(REG_BIST_FAIL_LO, 32'd0, "BIST_FAIL_LO after a write");
@@ -1440,10 +1467,13 @@ module efe_tb;
     at_quota = sb.at_quota();
     $display("back-pressure: %0d partitions at their quota of two log entries, record at the head from partition %0d",
              at_quota, head_partition());
-    if (at_quota == 0) begin
-      error("back-pressure: no partition reached its quota, the stretch was too short");
+    if (at_quota != sb.parts) begin
+      error($sformatf("back-pressure: %0d of %0d partitions reached their quota", at_quota, sb.parts));
     end
-    if (frames_end != frames_mid && at_quota == PARTS) begin
+    if (most_log > 2 * sb.parts) begin
+      error($sformatf("back-pressure: LOG_COUNT reached %0d, two entries a partition give %0d", most_log, 2 * sb.parts));
+    end
+    if (frames_end != frames_mid && at_quota == sb.parts) begin
       error("FRAMES still counting with every partition at its quota");
     end
 
@@ -1460,7 +1490,7 @@ module efe_tb;
 
   // START in mid-run, with frame 0's reports of every partition on their way
   task automatic test_start();
-    longint report_offset [0:PARTS - 1];
+    longint report_offset [0:MAX_PARTS - 1];
     longint offsets [0:3];
     int seen;
     longint value;
@@ -1471,19 +1501,19 @@ module efe_tb;
     // offsets of frame 0's reports from the START
     begin_scenario("workload");
     seen = 0;
-    while (seen < PARTS && now() < sb.run_start_cycle + 4000) begin
+    while (seen < sb.parts && now() < sb.run_start_cycle + 4000) begin
       read_counter(REG_FRAMES_LO, value);
-      while (seen < value && seen < PARTS) begin
+      while (seen < value && seen < sb.parts) begin
         report_offset[seen] = read_accept_cycle - sb.run_start_cycle;
         seen++;
       end
     end
-    if (seen < PARTS) begin
+    if (seen < sb.parts) begin
       error("start: frame 0 was not reported by every partition within 4000 cycles");
       return;
     end
-    $display("start: frame 0 reports read %0d to %0d cycles after START", report_offset[0], report_offset[PARTS - 1]);
-    offsets = '{report_offset[0] - 12, report_offset[0] - 6, report_offset[0], report_offset[PARTS / 2] - 6};
+    $display("start: frame 0 reports read %0d to %0d cycles after START", report_offset[0], report_offset[sb.parts - 1]);
+    offsets = '{report_offset[0] - 12, report_offset[0] - 6, report_offset[0], report_offset[sb.parts / 2] - 6};
 
     // restarts that cut into the reports; the statistics are cleared each time
     for (int i = 0; i < 4; i++) begin
@@ -1532,6 +1562,7 @@ module efe_tb;
     start_staged(1);
     poll_frames_until(run_until(sb.run_start_cycle + 40000), 0);
     pause_and_account("limit2");
+    sb.check_reporting("limit2");
   endtask
 
   // ITER_LIMIT 0 is taken as 1, which changes no report of a scenario whose frames
@@ -1550,7 +1581,29 @@ module efe_tb;
     start_staged(1);
     poll_frames_until(run_until(sb.run_start_cycle + 15000), 0);
     pause_and_account("floor");
+    sb.check_reporting("floor");
     sb.check_partitions_differ();
+
+    // the noisiest channel: records that carry 512 or more residual errors
+    begin
+      int wide;
+      wide = 0;
+      begin_scenario("noisiest");
+      poll_frames_until(run_until(sb.run_start_cycle + 9000), 0);
+      pause_and_account("noisiest");
+      sb.check_reporting("noisiest");
+      for (int p = 0; p < sb.parts; p++) begin
+        for (int k = 0; k < sb.frames_n; k++) begin
+          if (sb.record_seen[p][k] && sb.expected[p][k][10:0] >= 11'd512) begin
+            wide++;
+          end
+        end
+      end
+      $display("noisiest: %0d records, %0d of them with 512 or more residual errors", sb.records_total, wide);
+      if (wide == 0) begin
+        error("noisiest: no record with 512 or more residual errors");
+      end
+    end
   endtask
 
   // memory BIST
@@ -1591,9 +1644,13 @@ module efe_tb;
     if (status[15:8] != bist_fail) begin
       error($sformatf("BIST_STATUS fail bits 0x%02h, bist_fail pins 0x%02h", status[15:8], bist_fail));
     end
-    for (int p = 0; p < PARTS; p++) begin
+    for (int p = 0; p < MAX_PARTS; p++) begin
       if (status[8 + p] != |fails[8 * p +: 8]) begin
         error($sformatf("BIST_STATUS bit %0d disagrees with BIST_FAIL", 8 + p));
+      end
+      if (p >= sb.parts && (status[8 + p] || bist_fail[p] || fails[8 * p +: 8] != 8'd0)) begin
+        error($sformatf("absent partition %0d: BIST_STATUS bit %0d, bist_fail bit %0d, BIST_FAIL byte 0x%02h", p,
+                        status[8 + p], bist_fail[p], fails[8 * p +: 8]));
       end
     end
     $display("BIST backgrounds 0x%0h: %0d cycles, BIST_STATUS 0x%08h, BIST_FAIL 0x%016h", backgrounds, duration, status, fails);
@@ -1617,20 +1674,23 @@ module efe_tb;
     void'($value$plusargs("bist_part=%d", expect_part));
     void'($value$plusargs("bist_macro=%d", expect_macro));
     every = $test$plusargs("bist_every");
+    power_on();
+    if (expect_part >= sb.parts) begin
+      error($sformatf("bist_part=%0d, CONFIG gives %0d partitions", expect_part, sb.parts));
+    end
     expected_fail = (expect_part >= 0) ? (64'd1 << (8 * expect_part + expect_macro)) : 64'd0;
     if (every) begin
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < sb.parts; p++) begin
         expected_fail[8 * p + expect_macro] = 1'b1;
       end
     end
-    power_on();
 
     // every background, then each alone
     bist_once(4'hF, duration, fails, status);
     if (fails != expected_fail) begin
       error($sformatf("BIST with every background: BIST_FAIL 0x%016h, expected 0x%016h", fails, expected_fail));
     end
-    if (bist_fail != (every ? 8'hFF : (expect_part >= 0) ? (8'd1 << expect_part) : 8'd0)) begin
+    if (bist_fail != (every ? 8'((1 << sb.parts) - 1) : (expect_part >= 0) ? (8'd1 << expect_part) : 8'd0)) begin
       error($sformatf("bist_fail pins 0x%02h", bist_fail));
     end
     single = 0;
@@ -1703,6 +1763,7 @@ module efe_tb;
     stream_known = 0;
     stream_beats = 0;
     tvalid_reset_reported = 0;
+    absent_fail_reported = 0;
     sb.stop();
     sb.records_total = 0;
     run_paused = 0;

@@ -1,6 +1,7 @@
 package efe_tb_pkg;
 
-  localparam int PARTS = 8;
+  // partitions in the case files and bits of bist_fail; the design has CONFIG of them
+  localparam int MAX_PARTS = 8;
   localparam int MAXN = 256;
   localparam int BINS = 24;
   localparam int NOISE_CYCLES = 768;
@@ -43,15 +44,18 @@ package efe_tb_pkg;
     int errors;
     string first_error;
 
+    // partitions as read from CONFIG
+    int parts;
+
     // scenario read from tests/cases, not yet started
     logic [31:0] staged_cfg [52];
-    logic [63:0] staged_report [PARTS][MAXN];
+    logic [63:0] staged_report [MAX_PARTS][MAXN];
     int staged_n;
     string staged_name;
 
     // scenario under way
     logic [31:0] run_cfg [52];
-    logic [63:0] expected [PARTS][MAXN];
+    logic [63:0] expected [MAX_PARTS][MAXN];
     int frames_n;
     string run_name;
     bit run_active;
@@ -60,16 +64,16 @@ package efe_tb_pkg;
     longint run_start_cycle;
     real run_start_ns;
 
-    int prefix_failed [PARTS][MAXN + 1];
-    int prefix_err [PARTS][MAXN + 1][BINS];
-    int prefix_syn [PARTS][MAXN + 1][BINS];
+    int prefix_failed [MAX_PARTS][MAXN + 1];
+    int prefix_err [MAX_PARTS][MAXN + 1][BINS];
+    int prefix_syn [MAX_PARTS][MAXN + 1][BINS];
 
-    int next_index [PARTS];
-    int record_count [PARTS];
-    longint last_stamp [PARTS];
-    int last_index [PARTS];
-    longint record_stamp [PARTS][MAXN];
-    bit record_seen [PARTS][MAXN];
+    int next_index [MAX_PARTS];
+    int record_count [MAX_PARTS];
+    longint last_stamp [MAX_PARTS];
+    int last_index [MAX_PARTS];
+    longint record_stamp [MAX_PARTS][MAXN];
+    bit record_seen [MAX_PARTS][MAXN];
     logic [62:0] last_frame_number;
     bit have_last_frame;
     int records_total;
@@ -79,14 +83,15 @@ package efe_tb_pkg;
     longint stat_err [BINS];
     longint stat_syn [BINS];
     int stat_log;
-    int solution [PARTS];
-    int search_lo [PARTS];
-    int search_hi [PARTS];
+    int solution [MAX_PARTS];
+    int search_lo [MAX_PARTS];
+    int search_hi [MAX_PARTS];
     longint nodes;
 
     function new();
       errors = 0;
       first_error = "";
+      parts = 0;
       run_active = 0;
       switch_pending = 0;
       records_total = 0;
@@ -106,7 +111,7 @@ package efe_tb_pkg;
     function int most_updates_staged();
       int most;
       most = 0;
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         for (int k = 0; k < staged_n; k++) begin
           most = (updates_of(staged_report[p][k]) > most) ? updates_of(staged_report[p][k]) : most;
         end
@@ -117,7 +122,7 @@ package efe_tb_pkg;
     function int count_failed_staged();
       int total;
       total = 0;
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         for (int k = 0; k < staged_n; k++) begin
           total += failed(staged_report[p][k]) ? 1 : 0;
         end
@@ -125,13 +130,13 @@ package efe_tb_pkg;
       return total;
     endfunction
 
-    function void stage(string name, string path, logic [31:0] cfg [52], logic [63:0] reports [PARTS * MAXN]);
+    function void stage(string name, string path, logic [31:0] cfg [52], logic [63:0] reports [MAX_PARTS * MAXN]);
       staged_n = int'(cfg[51]);
       staged_name = name;
       for (int i = 0; i < 52; i++) begin
         staged_cfg[i] = cfg[i];
       end
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         for (int k = 0; k < MAXN; k++) begin
           staged_report[p][k] = (k < staged_n) ? reports[p * staged_n + k] : 64'd0;
           if (k < staged_n && staged_report[p][k][63:38] != 0) begin
@@ -146,8 +151,8 @@ package efe_tb_pkg;
 
     // partitions whose seeds differ after the OR with 0x10 must give different reports
     function void check_distinct_seeds();
-      for (int p = 0; p < PARTS; p++) begin
-        for (int q = p + 1; q < PARTS; q++) begin
+      for (int p = 0; p < parts; p++) begin
+        for (int q = p + 1; q < parts; q++) begin
           bit seeds_differ;
           bit reports_differ;
           seeds_differ = 0;
@@ -194,7 +199,7 @@ package efe_tb_pkg;
       end
       frames_n = staged_n;
       run_name = staged_name;
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         prefix_failed[p][0] = 0;
         for (int b = 0; b < BINS; b++) begin
           prefix_err[p][0][b] = 0;
@@ -241,6 +246,10 @@ package efe_tb_pkg;
       end
       if (!run_active) begin
         error($sformatf("record 0x%016h 0x%016h with no run under way", head, report));
+        return;
+      end
+      if (p >= parts) begin
+        error($sformatf("record 0x%016h 0x%016h of partition %0d, CONFIG gives %0d partitions", head, report, p, parts));
         return;
       end
       if (have_last_frame && number <= last_frame_number) begin
@@ -309,17 +318,17 @@ package efe_tb_pkg;
     // recorded report was taken, no report exists before its noise could, and at most two
     // failed reports of a partition (one more for the record held at the stream's head)
     // are taken and not yet on the stream
-    function bit search(int log_total, int head_part, int ceiling [PARTS], int floor_count [PARTS]);
-      int cand [PARTS];
-      longint rem_frames [PARTS + 1];
-      int rem_log [PARTS + 1];
-      int rem_err [PARTS + 1][BINS];
-      int rem_syn [PARTS + 1][BINS];
-      int sum_lo [PARTS + 1];
-      int sum_hi [PARTS + 1];
+    function bit search(int log_total, int head_part, int ceiling [MAX_PARTS], int floor_count [MAX_PARTS]);
+      int cand [MAX_PARTS];
+      longint rem_frames [MAX_PARTS + 1];
+      int rem_log [MAX_PARTS + 1];
+      int rem_err [MAX_PARTS + 1][BINS];
+      int rem_syn [MAX_PARTS + 1][BINS];
+      int sum_lo [MAX_PARTS + 1];
+      int sum_hi [MAX_PARTS + 1];
       int level;
       nodes = 0;
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         int limit;
         search_lo[p] = (floor_count[p] > next_index[p]) ? floor_count[p] : next_index[p];
         limit = ceiling[p];
@@ -329,9 +338,9 @@ package efe_tb_pkg;
           search_hi[p]++;
         end
       end
-      sum_lo[PARTS] = 0;
-      sum_hi[PARTS] = 0;
-      for (int p = PARTS - 1; p >= 0; p--) begin
+      sum_lo[parts] = 0;
+      sum_hi[parts] = 0;
+      for (int p = parts - 1; p >= 0; p--) begin
         sum_lo[p] = sum_lo[p + 1] + search_lo[p];
         sum_hi[p] = sum_hi[p + 1] + search_hi[p];
       end
@@ -379,9 +388,9 @@ package efe_tb_pkg;
         end
         rem_frames[level + 1] = left;
         rem_log[level + 1] = rem_log[level] - unsent;
-        if (level == PARTS - 1) begin
+        if (level == parts - 1) begin
           if (left == 0 && rem_log[level + 1] == 0) begin
-            for (int p = 0; p < PARTS; p++) begin
+            for (int p = 0; p < parts; p++) begin
               solution[p] = cand[p];
             end
             return 1;
@@ -394,10 +403,10 @@ package efe_tb_pkg;
       return 0;
     endfunction
 
-    function string counts_text(int values [PARTS]);
+    function string counts_text(int values [MAX_PARTS]);
       string text;
       text = "";
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         text = {text, $sformatf(" %0d", values[p])};
       end
       return text;
@@ -452,15 +461,15 @@ package efe_tb_pkg;
     // so records of frames j and k of one partition give (report k - report j) / (k - j).
     // j is the first recorded frame from first_frame on, k the last recorded frame, and a
     // partition whose records span fewer than least_span frames is not measured
-    real part_cycles [PARTS];
-    int part_first [PARTS];
-    int part_last [PARTS];
+    real part_cycles [MAX_PARTS];
+    int part_first [MAX_PARTS];
+    int part_last [MAX_PARTS];
 
     function real worst_frame_cycles(int first_frame, int least_span, output int worst);
       real most;
       most = -1.0;
       worst = -1;
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         part_first[p] = -1;
         part_last[p] = -1;
         part_cycles[p] = -1.0;
@@ -491,12 +500,12 @@ package efe_tb_pkg;
     function void account(string where, longint active, int head_part, int extra_max, bit use_floor);
       bit found;
       string limit_text;
-      int ceiling [PARTS];
-      int floor_count [PARTS];
+      int ceiling [MAX_PARTS];
+      int floor_count [MAX_PARTS];
       int most;
       limit_text = "";
       most = 0;
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         ceiling[p] = ceiling_frames(p, active);
         floor_count[p] = use_floor ? floor_frames(p, active) : 0;
         if (ceiling[p] > most) begin
@@ -506,7 +515,7 @@ package efe_tb_pkg;
       check_statistic_sums();
       if (most > frames_n) begin
         error($sformatf("%s: the run may have made %0d frames a partition, %s has %0d", where, most, run_name, frames_n));
-        for (int p = 0; p < PARTS; p++) begin
+        for (int p = 0; p < parts; p++) begin
           ceiling[p] = (ceiling[p] > frames_n) ? frames_n : ceiling[p];
         end
       end
@@ -539,7 +548,7 @@ package efe_tb_pkg;
     // own report. A failed report overdue by RELEASE_CYCLES more than the lower bound above
     // must have left as a record
     function void check_released(string where, longint active);
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         int due;
         due = (active > RELEASE_CYCLES) ? floor_frames(p, active - RELEASE_CYCLES) : 0;
         if (record_count[p] < prefix_failed[p][due]) begin
@@ -549,10 +558,25 @@ package efe_tb_pkg;
       end
     endfunction
 
+    // every partition that CONFIG counts has reported; take_record refuses records of any other
+    function void check_reporting(string where);
+      int reporting;
+      reporting = 0;
+      for (int p = 0; p < parts; p++) begin
+        if (solution[p] > 0) begin
+          reporting++;
+        end
+        else begin
+          error($sformatf("%s: partition %0d of the %0d in CONFIG has no report taken", where, p, parts));
+        end
+      end
+      $display("%s: %0d partitions reported, CONFIG %0d", where, reporting, parts);
+    endfunction
+
     function int at_quota();
       int count;
       count = 0;
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         if (prefix_failed[p][solution[p]] - record_count[p] >= 2) begin
           count++;
         end
@@ -562,8 +586,8 @@ package efe_tb_pkg;
 
     // records of partitions with distinct seeds must differ
     function void check_partitions_differ();
-      for (int p = 0; p < PARTS; p++) begin
-        for (int q = p + 1; q < PARTS; q++) begin
+      for (int p = 0; p < parts; p++) begin
+        for (int q = p + 1; q < parts; q++) begin
           bit same;
           int shared;
           same = 1;
@@ -600,7 +624,7 @@ package efe_tb_pkg;
       window_end = 64'h7fffffffffffffff;
       at_limit = 0;
       gaps_checked = 0;
-      for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < parts; p++) begin
         bit late;
         late = 0;
         if (!record_seen[p][0]) begin
@@ -670,8 +694,8 @@ package efe_tb_pkg;
       end
       window_end = window_end - 32;
       $display("peak: %0d of %0d reports at 48 updates; every decoder busy from cycle %0d, first stall possible at cycle %0d; %0d queued starts checked",
-               at_limit, PARTS * frames_n, window_start, window_end + 32, gaps_checked);
-      if (gaps_checked < PARTS) begin
+               at_limit, parts * frames_n, window_start, window_end + 32, gaps_checked);
+      if (gaps_checked < parts) begin
         error($sformatf("peak: only %0d starts of queued frames seen", gaps_checked));
       end
       if (window_end - window_start < 2000) begin

@@ -11,6 +11,9 @@ SCENARIOS = {
     "waterfall": {"ebn0": 3.12, "limit": 12, "frames": 18, "stream": 3},
     "floor": {"ebn0": 9.0, "limit": 12, "frames": 24, "stream": 4},
     "limit2": {"ebn0": 3.12, "limit": 2, "frames": 40, "stream": 3},
+    # sigma 4, where rounding leaves the most channel LLRs negative (about 31%), so a few
+    # frames keep 512 or more residual errors
+    "noisiest": {"ebn0": -14.26, "limit": 1, "frames": 12, "stream": 10},
 }
 
 PARTITIONS = 8
