@@ -344,8 +344,9 @@ sample by less than 0.001 sigma. The results are in :doc:`model`.
 Memory BIST
 -----------
 
-One engine per partition tests all eight macros at once with March C-
-(van de Goor), in the form
+One engine per partition tests all eight macros at once with March C-, in
+the form given in "A Failure Testing System with March C- Algorithm for
+Single Event Upset" (section 2, March C- algorithm description)
 
     {up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)}
 
@@ -353,7 +354,10 @@ where 0 stands for the background word and 1 for its inverse. It runs once for
 each background selected in ``BIST_BACKGROUNDS``, in the order solid 0,
 solid 1, checkerboard 0101, checkerboard 1010. In a checkerboard, bit k of the
 word at address a is (k + a) mod 2 (0101) or its inverse (1010), so adjacent
-bits and adjacent words differ whatever the macro's bit-to-column mapping.
+bits and adjacent words differ whatever the macro's bit-to-column mapping. Solid backgrounds cannot show a
+fault between neighbouring cells that hold the same value, which is why the
+checkerboards are run as well ("Implementing run-time fault detection for
+SRAM using checkerboard algorithms", the section on coupling faults).
 One address counter runs over 128 words; the 64-word macros act only on its
 lower half. Every read is compared with the expected word, and any mismatch
 sets that macro's bit of ``bist_fail``.
