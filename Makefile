@@ -130,6 +130,8 @@ ci:
 	$(MAKE) model
 	$(MAKE) -j2 signoff-function-top signoff-function-partition SIGNOFF_JOBS=7
 	$(MAKE) ci-flow check-flow-fails check-floorplan-fails-global
+	@echo "ci: model, function checks of both levels, flow to global placement, flow and floorplan check demonstrations"
+	@echo "ci: 6 passed, 0 failed"
 
 check-floorplan-fails-global: $(PART_OUT)/2_1_global.odb
 	$(MAKE) check-floorplan-fails CHECK_STAGE=2_1_global CHECK_ENV=UNLEGALIZED=1

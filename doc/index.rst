@@ -7,6 +7,7 @@ Aubagne-EFE
    specification
    interface
    implementation
+   integration
    model
    verification
    design_review
