@@ -426,4 +426,6 @@ The model does not cover the collector, the AXI4-Lite slave, the stream, the
 memory BIST or the message store's timing. The schedule model follows the
 pass timing of :doc:`specification` and not the RTL pipeline, and its slot
 choices are one reasonable policy among several that the specification
-allows.
+allows. It starts the next frame in the cycle after the last pass, where the
+design waits two or four cycles for the report register, so its cycles per
+frame are slightly optimistic.
