@@ -39,8 +39,8 @@ off. Open items with their figures are in `signoff/pending`.
 | Top cells of its own | about 17,000 (ceiling 34,000) | 18,906 at six partitions | `make top-synth` | |
 | Total placed cells | about 241,000 | about 470,000 at six partitions (estimate) | doc/implementation.rst | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
-| Testbench | passes at both levels | 12 of 12 runs pass; coverage 97.9% lines, 95.8% branches (top) | `make signoff-function`, 98f66f2 | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 and 20; partition 25 and 19 | `make signoff-function`, 98f66f2 | partition open |
+| Testbench | passes at both levels | 12 of 12 runs pass; coverage 97.9% of lines, 95.8% of branches (top), 97.1% and 94.9% (partition) | `signoff run --only design,bench,coverage,mutants`, 98f66f2, doc/verification.rst | met; coverage not yet in CI |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 and 20; partition 25 and 19 | the same run | partition open |
 
 The timing and size figures come from record 09 (commit 0bdfa39, the RTL
 as it stands). The frame rate at the point where the reference model's mean
