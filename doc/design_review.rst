@@ -106,7 +106,7 @@ command that runs them.
      - The two-word noise write buffer overflows while a bank is busy for 48 cycles in a row (one pass writing it, the next reading it).
      - high
      - Three words behind the packing register.
-     - The queue simulation in ``model/run.py check`` at every word phase; the decoder's buffer-occupancy test.
+     - The schedule check in ``model/run.py check`` at every word phase; ``test=peak``, whose frames keep every queue full.
    * - S7
      - At the point where the model's mean is six iterations, a quarter of the frames run to the limit. With the stop pass the decoder needs 762 cycles a frame on average against the noise source's 768, the queue fills and the noise source waits for a slot: about 800 cycles a frame, 4% short of the goal.
      - high
