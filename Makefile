@@ -8,11 +8,11 @@ OPENROAD := openroad -threads 8 -exit -no_init
 YOSYS := TMPDIR=/tmp yosys
 MODES := func shift bist
 
+PART_DIR := flow/$(PARTITION)
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
-PART_FLOW := $(wildcard flow/$(PARTITION)/*.tcl)
 PART_SDC := $(foreach mode,$(MODES),constraints/$(PARTITION)_$(mode).sdc)
 
-.PHONY: all synth floorplan place timing top-synth early early-partition early-top model cases ci \
+.PHONY: all synth floorplan place cts route final views timing signoff ir-sources top-synth early early-partition early-top model cases ci \
         signoff-function signoff-function-top signoff-function-partition check-floorplan-fails-global \
         check-floorplan check-floorplan-fails check-flow-fails ci-flow layout-image clean-partition clean-top
 
@@ -27,22 +27,61 @@ timing: $(foreach mode,$(MODES),$(PART_OUT)/reports/2_place.$(mode).txt)
 # each synthesis lists the rtl files that its level uses
 -include $(PART_OUT)/synth.d $(TOP_OUT)/synth.d
 
-$(PART_OUT)/synth.v: flow/stages/synth.tcl $(FLOW_LIB) $(PART_FLOW)
+$(PART_OUT)/synth.v: flow/stages/synth.tcl flow/lib/platform.tcl $(PART_DIR)/setup.tcl
 	mkdir -p $(PART_OUT)
 	BLOCK=$(PARTITION) $(YOSYS) -c flow/stages/synth.tcl > $(PART_OUT)/synth.log 2>&1 || (tail -20 $(PART_OUT)/synth.log; exit 1)
 	grep -A3 "Chip area" $(PART_OUT)/synth_stat.txt
 
-$(PART_OUT)/1_floorplan.odb: $(PART_OUT)/synth.v flow/stages/floorplan.tcl $(PART_SDC)
+$(PART_OUT)/1_floorplan.odb: $(PART_OUT)/synth.v flow/stages/floorplan.tcl flow/lib/common.tcl flow/lib/scan.tcl \
+  $(PART_DIR)/floorplan.tcl $(PART_DIR)/pdn.tcl $(PART_SDC)
 	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/floorplan.tcl > $(PART_OUT)/floorplan.log 2>&1 || (tail -20 $(PART_OUT)/floorplan.log; exit 1)
 	grep "^floorplan:\|^stage" $(PART_OUT)/floorplan.log
 
-$(PART_OUT)/2_1_global.odb: $(PART_OUT)/1_floorplan.odb flow/stages/global_place.tcl
+$(PART_OUT)/2_1_global.odb: $(PART_OUT)/1_floorplan.odb flow/stages/global_place.tcl flow/lib/checks.tcl $(PART_DIR)/clock.tcl
 	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/global_place.tcl > $(PART_OUT)/global_place.log 2>&1 || (tail -20 $(PART_OUT)/global_place.log; exit 1)
 	grep "^check:\|^scan chain\|^stage" $(PART_OUT)/global_place.log
 
-$(PART_OUT)/2_place.odb: $(PART_OUT)/2_1_global.odb flow/stages/detail_place.tcl
+$(PART_OUT)/2_place.odb: $(PART_OUT)/2_1_global.odb flow/stages/detail_place.tcl $(PART_DIR)/eco.tcl
 	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/detail_place.tcl > $(PART_OUT)/detail_place.log 2>&1 || (tail -20 $(PART_OUT)/detail_place.log; exit 1)
 	grep "^stage" $(PART_OUT)/detail_place.log
+
+# clock tree, routing and the finished layout
+cts: $(PART_OUT)/3_cts.odb
+route: $(PART_OUT)/4_2_route.odb
+final: $(PART_OUT)/final.gds
+views: $(PART_OUT)/$(PARTITION).lef $(foreach corner,slow typical fast,$(PART_OUT)/$(PARTITION)_$(corner).lib)
+
+$(PART_OUT)/3_cts.odb: $(PART_OUT)/2_place.odb flow/stages/cts.tcl flow/lib/clock_tree.tcl $(PART_DIR)/cts.tcl
+	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/cts.tcl > $(PART_OUT)/cts.log 2>&1 || (tail -20 $(PART_OUT)/cts.log; exit 1)
+	grep "^stage\|^clock" $(PART_OUT)/cts.log
+
+$(PART_OUT)/4_1_grt.odb: $(PART_OUT)/3_cts.odb flow/stages/grt.tcl $(PART_DIR)/route.tcl
+	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/grt.tcl > $(PART_OUT)/grt.log 2>&1 || (tail -20 $(PART_OUT)/grt.log; exit 1)
+	grep "^stage\|^clock\|^global route" $(PART_OUT)/grt.log
+
+$(PART_OUT)/4_2_route.odb: $(PART_OUT)/4_1_grt.odb flow/stages/drt.tcl $(PART_DIR)/route.tcl
+	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/drt.tcl > $(PART_OUT)/drt.log 2>&1 || (tail -20 $(PART_OUT)/drt.log; exit 1)
+	grep "^stage" $(PART_OUT)/drt.log
+
+$(PART_OUT)/final.odb: $(PART_OUT)/4_2_route.odb flow/stages/finish.tcl
+	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/finish.tcl > $(PART_OUT)/finish.log 2>&1 || (tail -20 $(PART_OUT)/finish.log; exit 1)
+	grep "^stage" $(PART_OUT)/finish.log
+
+$(PART_OUT)/final.gds: $(PART_OUT)/final.odb scripts/stream_gds.sh
+	scripts/stream_gds.sh $(PART_OUT) $(PARTITION) > $(PART_OUT)/stream.log 2>&1 || (tail -20 $(PART_OUT)/stream.log; exit 1)
+
+# the partition's IR sources where the top's M7 straps cross its M6 pins
+ir-sources: signoff/$(PARTITION).sources.toml
+
+signoff/$(PARTITION).sources.toml: $(PART_OUT)/1_floorplan.odb scripts/ir_sources.tcl flow/$(TOP)/setup.tcl
+	DATABASE=$(PART_OUT)/1_floorplan.odb OUTPUT=$@ openroad -exit -no_init scripts/ir_sources.tcl > $(PART_OUT)/ir_sources.log 2>&1 || (tail -5 $(PART_OUT)/ir_sources.log; exit 1)
+	grep "^ir_sources" $(PART_OUT)/ir_sources.log
+
+# timing views, one corner a session
+$(PART_OUT)/$(PARTITION)_%.lib: $(PART_OUT)/final.odb flow/stages/views.tcl constraints/$(PARTITION)_func.sdc
+	BLOCK=$(PARTITION) STAGE=final CORNER=$* $(OPENROAD) flow/stages/views.tcl > $(PART_OUT)/views_$*.log 2>&1 || (tail -20 $(PART_OUT)/views_$*.log; exit 1)
+
+$(PART_OUT)/$(PARTITION).lef: $(PART_OUT)/$(PARTITION)_typical.lib
 
 $(PART_OUT)/reports/2_place.%.txt: $(PART_OUT)/2_place.odb flow/stages/report.tcl constraints/$(PARTITION)_%.sdc
 	BLOCK=$(PARTITION) STAGE=2_place MODE=$* $(OPENROAD) flow/stages/report.tcl > $(PART_OUT)/report_$*.log 2>&1 || (tail -20 $(PART_OUT)/report_$*.log; exit 1)
@@ -51,7 +90,7 @@ $(PART_OUT)/reports/2_place.%.txt: $(PART_OUT)/2_place.odb flow/stages/report.tc
 # top, with the partition as a black box
 top-synth: $(TOP_OUT)/synth.v
 
-$(TOP_OUT)/synth.v: flow/stages/synth.tcl $(FLOW_LIB) $(wildcard flow/$(TOP)/*.tcl)
+$(TOP_OUT)/synth.v: flow/stages/synth.tcl flow/lib/platform.tcl flow/$(TOP)/setup.tcl
 	mkdir -p $(TOP_OUT)
 	BLOCK=$(TOP) $(YOSYS) -c flow/stages/synth.tcl > $(TOP_OUT)/synth.log 2>&1 || (tail -20 $(TOP_OUT)/synth.log; exit 1)
 	grep -A3 "Chip area" $(TOP_OUT)/synth_stat.txt
@@ -104,6 +143,10 @@ clean-partition:
 clean-top:
 	rm -rf $(TOP_OUT)
 
+# the top's flow and the project's own checks
+-include flow/$(TOP)/rules.mk
+-include scripts/checks.mk
+
 # reference model
 model:
 	python3 model/run.py check --self-test
@@ -114,7 +157,7 @@ cases:
 
 # sign-off's function checks, which need only the sources
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function: signoff-function-top signoff-function-partition
 
@@ -124,13 +167,30 @@ signoff-function-top:
 signoff-function-partition:
 	signoff run $(PARTITION_SIGNOFF) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_partition
 
+# full sign-off from a clean checkout: both levels to GDS, the sign-off command at each level, then the
+# project's own checks; every step runs, and the target fails at the end if any of them failed
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) final views
+	signoff run $(PARTITION_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PARTITION) > $(SIGNOFF_OUT)/$(PARTITION).log 2>&1; \
+	  echo "$$?" > $(SIGNOFF_OUT)/$(PARTITION).status; tail -3 $(SIGNOFF_OUT)/$(PARTITION).log
+	$(MAKE) top-final
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP) > $(SIGNOFF_OUT)/$(TOP).log 2>&1; \
+	  echo "$$?" > $(SIGNOFF_OUT)/$(TOP).status; tail -3 $(SIGNOFF_OUT)/$(TOP).log
+	$(MAKE) -k own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1; echo "$$?" > $(SIGNOFF_OUT)/own_checks.status; \
+	  tail -12 $(SIGNOFF_OUT)/own_checks.log
+	@grep -h "^SIGNOFF" $(SIGNOFF_OUT)/$(PARTITION).log $(SIGNOFF_OUT)/$(TOP).log
+	@test "$$(cat $(SIGNOFF_OUT)/*.status | sort -u)" = "0"
+
 # continuous integration
-# the two function runs go side by side on seven cores each, then the flow on eight
+# the function checks of both levels run beside the flow, whose global placement leaves cores idle
 ci:
 	$(MAKE) model
-	$(MAKE) -j2 signoff-function-top signoff-function-partition SIGNOFF_JOBS=7
-	$(MAKE) ci-flow check-flow-fails check-floorplan-fails-global
-	@echo "ci: model, function checks of both levels, flow to global placement, flow and floorplan check demonstrations"
+	$(MAKE) -j3 signoff-function-top signoff-function-partition ci-flow SIGNOFF_JOBS=4
+	$(MAKE) check-flow-fails check-floorplan-fails-global
+	@echo "ci: model, function checks of both levels with coverage, flow to global placement, flow and floorplan check demonstrations"
 	@echo "ci: 6 passed, 0 failed"
 
 check-floorplan-fails-global: $(PART_OUT)/2_1_global.odb

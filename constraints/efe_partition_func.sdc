@@ -10,7 +10,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports bist_mode]
 
 # boundary drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the block's timing views are written without the driver, since the top's own cells drive the pins
+# and write_timing_model would add the driver's delay to every arc
+if {![info exists ::env(EFE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation

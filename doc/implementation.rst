@@ -199,6 +199,37 @@ In ``shift`` the case analysis holds the test enable of every clock gate at
 timing of that mode therefore covers only the ungated registers and the scan
 ports; sign-off times all of them.
 
+Partition clock tree
+--------------------
+
+``clk`` enters at the middle of the south edge and reaches four architectural
+clock gates: noise, decoder, memories and BIST. The configuration and report
+registers stay ungated. Synthesis adds no clock gates of its own in the
+partition, so exactly one gate stands on every path. Gates that synthesis had
+added behind the architectural ones doubled the depth of the tree, and its
+balancing took the registers' mean latency to 509 ps (run record 10).
+
+The cts stage swaps the four gates from the wrapper's ``ICGx1_ASAP7_75t_R``
+to ``ICGx4_ASAP7_75t_SL``, since each drives a whole subtree, and then builds
+the tree with ``clock_tree_synthesis`` from SLVT ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` buffers with sink clustering. Clock wires are estimated on M5,
+whose resistance per micron is about a third of the platform's default
+estimate, and the tree is routed on M4 and M5.
+
+The memory gate feeds only the eight SRAM clock pins, so they sit on a branch
+of their own. ``balance_macro_clocks`` brings each pin towards a lead of 50 ps
+over the registers' mean at SS. A late pin moves to a new ``BUFx12f`` fed one
+level up its branch, never above its gate. An early pin gets a delay buffer.
+The lead lets the SRAM inputs' 50 ps hold time be met without long chains of
+hold buffers, and it stays within the 100 ps skew budget.
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+so that the port delays follow the registers' mean arrival. Setup is repaired
+with a margin of 5 ps, then hold with a margin of 10 ps at the SS and FF
+corners together, with ``test_mode``, ``scan_en`` and ``bist_mode`` free so
+that shift and BIST paths are repaired too. The same repairs run again on the
+global route's parasitics.
+
 Scan
 ----
 
@@ -312,7 +343,7 @@ does not rebuild the partition.
    * - synthesis
      - ``flow/stages/synth.tcl``
      - ``synth.v``
-     - Yosys, flat, SS Liberty of all three flavours; clock gates (``ICGx1_ASAP7_75t_R``, groups of eight flops or more) ahead of flop mapping; LVT flops; ABC mapping for a logic budget of 750 ps; no adder map; ``DFFHQx4`` and the kit's other excluded cells barred
+     - Yosys, flat, SS Liberty of all three flavours; at the top only, clock gates (``ICGx1_ASAP7_75t_R``, groups of eight flops or more) ahead of flop mapping; LVT flops; ABC mapping for a logic budget of 750 ps; no adder map; ``DFFHQx4`` and the kit's other excluded cells barred
    * - floorplan
      - ``flow/stages/floorplan.tcl``
      - ``1_floorplan.odb``
@@ -325,13 +356,34 @@ does not rebuild the partition.
      - ``flow/stages/detail_place.tcl``
      - ``2_2_repair.odb``, ``2_place.odb``
      - ``repair_design`` (``eco.tcl``) with the case analysis of the mode pins lifted, so that ``scan_en``, ``test_mode`` and ``bist_mode`` get buffer trees; legalization, mirroring
+   * - clock tree
+     - ``flow/stages/cts.tcl``
+     - ``3_1_tree.odb``, ``3_cts.odb``
+     - gate sizing and tree (``cts.tcl``), constraints read again with the tree built, macro clock balance, ``repair_design``, setup repair, hold repair at both corners with the mode pins free
+   * - global route
+     - ``flow/stages/grt.tcl``
+     - ``4_1_grt.odb``
+     - layers and capacity (``route.tcl``), global route with no overflow allowed, antenna repair, setup and hold repair on routed parasitics, incremental route
+   * - detailed route
+     - ``flow/stages/drt.tcl``
+     - ``4_2_route.odb``
+     - ``detailed_route`` on the global route's guides
+   * - finish
+     - ``flow/stages/finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - decaps and fillers in every row, the database and DEF before extraction, netlist without physical cells, extraction with the platform's rules
+   * - GDS
+     - ``scripts/stream_gds.sh``
+     - ``final.gds``
+     - the DEF streamed by KLayout with the kit's cell layouts and any hardened block merged in; the kit's SRAM macros have no layout
+   * - views
+     - ``flow/stages/views.tcl``
+     - ``efe_partition.lef``, ``efe_partition_{slow,typical,fast}.lib``
+     - one session for each corner with that corner alone loaded, from the ``func`` constraints without the port driver; the abstract LEF in the typical session
    * - timing
      - ``flow/stages/report.tcl``
      - ``reports/STAGE.MODE.txt``
      - one session for each mode, SS and FF corners, slack by unit
-
-Clock tree synthesis and routing come next. The block's tree settings are in
-``clock.tcl``, whose clock wire estimate the placement stages already use.
 
 Checks
 ------

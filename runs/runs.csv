@@ -23,3 +23,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 09_rtl_path_fixes,2_place func,18.0,0.0,-9.8,,,10004.5,66078
 09_rtl_path_fixes,2_place shift,5831.1,0.0,-9.8,,,10004.5,66078
 09_rtl_path_fixes,2_place bist,18.0,0.0,-9.8,,,10004.5,66078
+10_clock_tree,3_1_tree first tree with synthesis clock gates,-438.1,-24847.2,-598.0,,,10446.4,68700
+10_clock_tree,1_floorplan no synthesis clock gates,102.7,0.0,-15.5,,,10249.2,71302
+10_clock_tree,2_place,-6.8,-6.8,-9.8,,,10690.6,73291
+10_clock_tree,3_1_tree,-199.1,-7430.8,-329.4,,,11128.5,75982
+10_clock_tree,3_cts,6.5,0.0,8.5,,,11262.4,77790
+11_routed_partition,4_1_grt,5.0,0.0,10.0,0,,11365.6,79193

@@ -1,4 +1,4 @@
-include = "signoff/efe_partition.limits.toml"
+include = ["signoff/efe_partition.limits.toml", "signoff/efe_partition.sources.toml"]
 design = "designs/efe_partition.json"
 
 [files]

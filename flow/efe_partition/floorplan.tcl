@@ -123,7 +123,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   if {[$bterm getName] ne "clk"} { lappend pins [$bterm getName] }
 }
-place_pin -pin_name clk -layer M5 -location [list $centre 0.084] -pin_size {0.024 0.168}
+# the clock pin's centre must lie on an M5 track (48 nm pitch, 12 nm offset), or the router finds no way in
+set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_pitch [expr {[lindex [$m5_grid getGridPatternX 0] 2] / 1000.0}]
+set m5_origin [expr {[lindex [$m5_grid getGridPatternX 0] 0] / 1000.0}]
+set clock_x [expr {$m5_origin + round(($centre - $m5_origin) / $m5_pitch) * $m5_pitch}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.084] -pin_size {0.024 0.168}
 set_io_pin_constraint -pin_names $pins \
   -region bottom:[expr {$centre - $pin_span / 2}]-[expr {$centre + $pin_span / 2}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.48

@@ -7,8 +7,9 @@ set black_boxes {}
 # the critical paths in RVT
 set logic_budget_ps 750
 
-# enable groups smaller than this stay as feedback muxes
-set clock_gate_min_flops 8
+# no clock gates from synthesis: behind the architectural gates they doubled the tree's depth, and
+# its balancing took the insertion delay to about 460 ps against the 270 ps share (run record 10)
+set clock_gate_min_flops 0
 
 # east frame-buffer macros (lanes 32 to 63) by instance name
 set frame_buffer_east_pattern {u_ram_b[012]e}

@@ -14,10 +14,21 @@ proc read_platform {} {
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
+  # hardened blocks: setup.tcl names their LEF and one Liberty file a corner
+  if {[info exists ::block_views]} {
+    dict for {name view} $::block_views {
+      read_lef [dict get $view lef]
+    }
+  }
   define_corners {*}[dict keys $corners]
   dict for {name corner} $corners {
     foreach lib [concat [cell_libs $corner] $macro_libs] {
       read_liberty -corner $name $lib
+    }
+    if {[info exists ::block_views]} {
+      dict for {block view} $::block_views {
+        read_liberty -corner $name [dict get $view $name]
+      }
     }
   }
 }
@@ -105,3 +116,4 @@ proc report_stage {stage {overflow ""} {drc ""}} {
   close $handle
   puts "stage $stage: wns $wns ps, tns $tns ps, hold $hold ps, cells [dict get $counts cells], area [format %.1f [dict get $counts area]] um2, flops [dict get $counts flops], slvt [dict get $counts slvt], utilization [format %.1f [utilization]]%"
 }
+

@@ -39,7 +39,9 @@ synth -top $design -noabc -run fine:check
 yosys rename -wire t:*DFF*
 
 # enable flops behind clock gates; the test enable is tied low here and joined to test_mode by the scan step
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+if {$clock_gate_min_flops > 0} {
+  clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+}
 
 set dont_use_args {}
 foreach cell $dont_use_cells {

@@ -1,0 +1,37 @@
+source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
+source flow/$block/setup.tcl
+
+set ::clock_tree_built 1
+load_stage 3_cts func
+set_propagated_clock [all_clocks]
+source flow/$block/clock.tcl
+source flow/$block/cts.tcl
+source flow/$block/route.tcl
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
+  -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# without -allow_congestion the router stops the run on any overflow that its iterations leave
+global_route -congestion_iterations 50 -congestion_report_file $out/4_1_congestion.rpt -verbose
+set overflow 0
+puts "global route: overflow $overflow"
+estimate_parasitics -global_routing
+
+# antenna rules, where the technology has any, then timing on global-route parasitics
+repair_antennas
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/4_1_congestion_incremental.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_latency_spread
+report_stage 4_1_grt $overflow
+save_stage 4_1_grt
