@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+SECONDS = 600
+
+# a register left without its reset, for the check to catch
+BAD_FILE = "efe_stream_out.v"
+BAD_FROM = "      full <= 1'b0;\n      second <= 1'b0;\n    end else if (load)"
+BAD_TO = "      full <= 1'b0;\n    end else if (load)"
+
+
+def fail(text):
+    print(f"four_state: FAIL, {text}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="build/checks/four_state")
+    parser.add_argument("--bad", action="store_true", help="run on a copy of the RTL with one reset removed")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    rtl = "rtl"
+    if args.bad:
+        rtl = os.path.join(args.out, "bad_rtl")
+        shutil.rmtree(rtl, ignore_errors=True)
+        shutil.copytree("rtl", rtl)
+        path = os.path.join(rtl, BAD_FILE)
+        with open(path) as handle:
+            text = handle.read()
+        if text.count(BAD_FROM) != 1:
+            fail(f"cannot run: the reset to remove is not in {path}")
+        with open(path, "w") as handle:
+            handle.write(text.replace(BAD_FROM, BAD_TO))
+        print(f"bad input: {path} with the register 'second' left without reset")
+
+    # the clock gate's kit model is four-state, with its latch
+    cells = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+    sources = ["tb/efe_four_state_tb.sv"] + sorted(glob.glob(os.path.join(rtl, "*.v"))) \
+        + sorted(glob.glob("tb/models/*.sv")) + [cells]
+    image = os.path.join(args.out, "bad.vvp" if args.bad else "sim.vvp")
+    compiled = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "efe_four_state_tb"] + sources,
+                              capture_output=True, text=True)
+    messages = [line for line in compiled.stderr.splitlines() if "sorry: ifnone" not in line]
+    if compiled.returncode:
+        fail("cannot run: iverilog stopped\n" + "\n".join(messages[-20:]))
+    try:
+        run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=SECONDS)
+    except subprocess.TimeoutExpired:
+        fail(f"cannot run: the simulation still ran after {SECONDS} s")
+    verdict = re.search(r"^FOUR STATE (PASS|FAIL) (.*)$", run.stdout, re.M)
+    if not verdict:
+        fail("cannot run: no verdict from the bench\n" + run.stdout[-1000:])
+    if verdict.group(1) == "FAIL":
+        fail(verdict.group(2))
+    print(f"four_state: PASS, efe_top RTL (NUM_PARTITIONS default) in Icarus, {verdict.group(2)} "
+          "(AXI4-Lite ready, valid and response, s_axil_phase, axil_clk_out, m_axis_tvalid and tlast, "
+          "bist_done, bist_fail, scan_out; read data and stream data where valid)")
+
+
+if __name__ == "__main__":
+    main()
