@@ -1,6 +1,8 @@
 PARTITION := efe_partition
 TOP := efe_top
 BUILD := build
+# the flow's scripts write below the same folder
+export BUILD_ROOT := $(BUILD)
 PART_OUT := $(BUILD)/$(PARTITION)
 TOP_OUT := $(BUILD)/$(TOP)
 

@@ -29,3 +29,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 10_clock_tree,3_1_tree,-199.1,-7430.8,-329.4,,,11128.5,75982
 10_clock_tree,3_cts,6.5,0.0,8.5,,,11262.4,77790
 11_routed_partition,4_1_grt,5.0,0.0,10.0,0,,11365.6,79193
+11_routed_partition,4_2_route,-25.9,-66.6,-59.1,,0,11365.6,79193
+11_routed_partition,final (sign-off func SS / bist SS),-38.5 / -65.1,-1176 / -2232,6.8,,0,11366,79193

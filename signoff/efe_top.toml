@@ -1,5 +1,7 @@
 include = "signoff/efe_top.limits.toml"
 design = "designs/efe_top.json"
+# the final netlists of six partitions and the top simulate slowly, so every tool gets three times its time
+patience = 3
 
 [files]
 synth = "build/efe_top/synth.v"

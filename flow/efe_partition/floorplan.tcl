@@ -1,11 +1,13 @@
 # outline: a 1.2:1 rectangle holding the first synthesis's cells and the macros at 47%, each side
-# rounded up so that it and the 12 um channel span whole pairs of bump pitches
+# rounded up so that it and the 12 um channel span whole pairs of bump pitches. The cell area is the
+# first synthesis's (before the scan swap) and stays fixed, so that later netlists keep the outline
+# and with it the top's bump lattice.
 set utilization 0.47
 set aspect 1.2
 set channel 12.0
 set core_margin 1.08
+set cell_area 8710.2
 
-set cell_area [dict get [count_cells] area]
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -18,7 +20,7 @@ set raw_width [expr {sqrt($core_target * $aspect) + 2 * $core_margin}]
 set raw_height [expr {sqrt($core_target / $aspect) + 2 * $core_margin}]
 set die_width [expr {ceil(($raw_width + $channel) / 100.0) * 100 - $channel}]
 set die_height [expr {ceil(($raw_height + $channel) / 100.0) * 100 - $channel}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, at 47%% %.1f x %.1f um, outline %.0f x %.0f um" \
+puts [format "floorplan: first synthesis %.1f um2, macros %.1f um2, at 47%% %.1f x %.1f um, outline %.0f x %.0f um" \
   $cell_area $macro_area $raw_width $raw_height $die_width $die_height]
 
 initialize_floorplan -site $site \

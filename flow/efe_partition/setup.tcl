@@ -15,7 +15,9 @@ set clock_gate_min_flops 0
 set frame_buffer_east_pattern {u_ram_b[012]e}
 
 # power grid pitches in um
-set datapath_m5_pitch 10.8
+# the first pass at 10.8 um dropped 1.5% (VDD) and 1.9% (VSS) against the 0.5% share, most of it along
+# the M1 and M2 rails between straps (run record 11); the datapath leaves most of M5 free
+set datapath_m5_pitch 5.4
 set column_m5_pitch 2.7
 set m6_pitch 5.4
 

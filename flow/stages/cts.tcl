@@ -31,7 +31,10 @@ if {[info procs balance_macro_clocks] ne ""} {
   report_clock_latency_spread
 }
 
+# slew and capacitance with the mode pins free, so that their nets are repaired too
+unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
 repair_design {*}$repair_design_args
+set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 
 # hold at both corners, with the mode pins free so that shift and bist paths are repaired too

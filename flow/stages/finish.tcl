@@ -5,12 +5,15 @@ set ::clock_tree_built 1
 load_stage 4_2_route func
 set_propagated_clock [all_clocks]
 
-# fill every row; decaps first, since the grid wants them and they carry no signal pins
+# fill every row; decaps first, since the grid wants them and they carry no signal pins; every
+# threshold flavour, because a gap takes the implant of the cells beside it
 set fill_cells {}
-foreach size {10 6 4 2 1} {
-  lappend fill_cells DECAPx${size}_ASAP7_75t_L
+foreach tag $vt_tags {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$tag
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
-lappend fill_cells FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

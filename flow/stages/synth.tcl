@@ -32,6 +32,9 @@ set handle [open $out/synth.d w]
 puts $handle "$out/synth.v: $sources"
 close $handle
 
+# equal registers stay apart, so that every register of the rtl keeps its partner in the netlist
+yosys proc
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$aldff}
 synth -top $design -flatten -noabc -run :fine
 synth -top $design -noabc -run fine:check
 
