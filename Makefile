@@ -176,10 +176,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) final views
-	signoff run $(PARTITION_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PARTITION) > $(SIGNOFF_OUT)/$(PARTITION).log 2>&1; \
+	signoff run $(PARTITION_SIGNOFF) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(PARTITION) > $(SIGNOFF_OUT)/$(PARTITION).log 2>&1; \
 	  echo "$$?" > $(SIGNOFF_OUT)/$(PARTITION).status; tail -3 $(SIGNOFF_OUT)/$(PARTITION).log
 	$(MAKE) top-final
-	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP) > $(SIGNOFF_OUT)/$(TOP).log 2>&1; \
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(TOP) > $(SIGNOFF_OUT)/$(TOP).log 2>&1; \
 	  echo "$$?" > $(SIGNOFF_OUT)/$(TOP).status; tail -3 $(SIGNOFF_OUT)/$(TOP).log
 	$(MAKE) -k own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1; echo "$$?" > $(SIGNOFF_OUT)/own_checks.status; \
 	  tail -12 $(SIGNOFF_OUT)/own_checks.log

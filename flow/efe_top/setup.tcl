@@ -8,6 +8,60 @@ set logic_budget_ps 750
 
 # the partition is hardened on its own and placed as a macro
 set black_boxes {efe_partition}
+set block_views [dict create efe_partition [dict create lef build/efe_partition/efe_partition.lef \
+  slow build/efe_partition/efe_partition_slow.lib typical build/efe_partition/efe_partition_typical.lib \
+  fast build/efe_partition/efe_partition_fast.lib]]
 
 # enable groups smaller than this stay as feedback muxes
 set clock_gate_min_flops 8
+
+# the top runs beside the partition's flow, so it takes fewer threads
+if {[info commands set_thread_count] ne ""} {
+  set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+}
+
+# floorplan: partitions in two rows around the collector column, each in a cell of its outline plus
+# the channel; the column and its two half channels span one bump pair
+set channel 12.0
+set column_width 88.0
+set collector_slot 2
+set core_margin 1.08
+set macro_halo 1.08
+
+# top pins at the foot of the collector column, on the vertical signal layers
+set pin_layers {M3 M5}
+set pin_spacing 0.48
+
+# power grid: M7 pairs every 10 um, VDD on every partition's centre line; M8 pairs every 5 um, so
+# that every 16 um bump pad lands on three straps of its net; the pads come from scripts/bumps.tcl
+set m7_width 0.544
+set m7_pitch 10.0
+set m8_width 1.44
+set m8_pitch 5.0
+
+# static drop at the typical corner, an estimate until the partition's own power is measured: the placed
+# partition drew 66 mW at 20% activity (typical corner, macros included), and its tree adds to that
+set partition_power_mw 90
+set ir_activity 0.2
+
+# placement: the top's own logic in the collector column, spread thin
+set place_density 0.45
+set place_padding 1
+set place_reweight_overflow 30
+
+# scan: the top's flops join the four chains ahead of partition 0
+set scan_chains 4
+set scan_row_height 5.4
+set synchronizer_first_stage {*u_reset_sync.stage_0*}
+
+# signals on M2 to M7; M8 and M9 carry the grid alone
+set signal_routing_layers {M2 M3 M4 M5 M6 M7}
+set supply_pin_layer M9
+
+# repair after the tree
+set setup_margin_ps 5
+set hold_margin_ps 10
+
+# floorplan queries; the top's chains run through the partitions, so its stitch replaces the library's
+source flow/efe_top/plan.tcl
+source flow/efe_top/scan.tcl

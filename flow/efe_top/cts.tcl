@@ -1,0 +1,476 @@
+source flow/efe_top/eco.tcl
+
+# the collector's own tree: the stock builder with SLVT buffers, gated subtrees levelled
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+
+# trunk: a root buffer at the clock mux, a riser to the channel and one branch a partition pair, each
+# of the same number of SLVT buffers, spaced at most this far apart along the channel; the mux becomes
+# a stronger SLVT gate of the same function
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_mux_cell AO21x2_ASAP7_75t_SL
+
+# a gate that makes a generated clock drives a whole subtree; the wrapper's ICGx1 took 198 ps at 406 ps
+# of slew there at the slow corner
+set generated_clock_gate ICGx4_ASAP7_75t_SL
+set trunk_segment_um 250.0
+
+# the kit's width tables allow no double width above M3 (an even multiple of the minimum breaks the
+# W.3 rules), so the trunk takes the next legal width there, with double spacing throughout
+set trunk_ndr_width {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+
+# balancing at the slow corner: trunk leaves to each other, and the collector's registers to the
+# partitions' registers, whose latency behind the clock pin the partition's Liberty gives; the plan's
+# 270 ps stands in while the view has no tree
+set partition_clock_budget_ps 270
+set clock_balance_tolerance_ps 8
+set clock_delay_cells {HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+
+proc build_clock_tree {} {
+  global clock_buffers clock_root_buffer trunk_buffer trunk_segment_um trunk_ndr_width clock_mux_cell generated_clock_gate
+  set chip [ord::get_db_block]
+  set partitions [partition_instances]
+
+  # the partitions' clock pins stay off the register tree while it is built
+  set partition_pins [dict map {index inst} $partitions {$inst findITerm clk}]
+  set source [[lindex [dict values $partition_pins] 0] getNet]
+  dict for {index iterm} $partition_pins { $iterm disconnect }
+
+  # the clock mux stands at the clk pin
+  set mux ""
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} { set mux [$iterm getInst] }
+  }
+  set clock_pin [lindex [[$chip findBTerm clk] getBPins] 0]
+  set pin_box [lindex [$clock_pin getBoxes] 0]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  $mux setLocation $pin_x 1080
+  $mux setPlacementStatus PLACED
+  $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+  puts "clock: mux [$mux getName] at the clk pin, driving [$source getName]"
+
+  foreach clock [all_clocks] {
+    if {![$clock is_generated]} continue
+    foreach origin [$clock sources] {
+      set inst [$chip findInst [get_full_name [$origin instance]]]
+      if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $generated_clock_gate]
+      }
+    }
+  }
+
+  # the forwarded clock shares axil_clk's net, which stops the builder (CTS-0114); the stage reads the
+  # constraints again once the tree is built
+  if {[llength [get_clocks -quiet axil_clk_out]]} {
+    delete_generated_clock [get_clocks axil_clk_out]
+  }
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -apply_ndr none
+
+  # root buffer behind the mux; the register tree and the trunk both hang on its net
+  insert_buffer -buffer_cell $clock_root_buffer -net [$source getName] -location [list [expr {$pin_x / 1000.0}] 2.0] \
+    -buffer_name clock_root -net_name clock_root
+  set mux_net [[$mux findITerm [mux_output $mux]] getNet]
+  foreach iterm [$mux_net getITerms] {
+    if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+  }
+  set root_net [[$root findITerm Y] getNet]
+
+  # trunk: the root buffer's riser ends where the column meets the channel, at the heads of the
+  # branches, one a column of partitions; every branch has the same number of repeaters, and its last
+  # segment ends at two leaves, one beside each partition's clock pin. The leaves' few microns to the
+  # pins stay on the default rule, since the wide rule found no access to a pin inside the block's
+  # obstruction (DRT-0073)
+  lassign [collector_column] column_left column_right
+  lassign [channel_rows] channel_low channel_high
+  set centre_x [expr {($column_left + $column_right) / 2}]
+  set channel_y [expr {($channel_low + $channel_high) / 2}]
+  set trunk_nets [list $root_net]
+
+  set per_row [expr {[dict size $partitions] / 2}]
+  set pairs {}
+  for {set slot 0} {$slot < $per_row} {incr slot} {
+    set pins [list [dict get $partition_pins $slot] [dict get $partition_pins [expr {$slot + $per_row}]]]
+    set x 0.0
+    foreach iterm $pins {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 4000.0}]
+    }
+    dict set pairs $slot [list $x $pins]
+  }
+  set segments 1
+  dict for {slot pair} $pairs {
+    set segments [expr {max($segments, int(ceil(abs([lindex $pair 0] - $centre_x) / $trunk_segment_um - 0.01)))}]
+  }
+  dict for {slot pair} $pairs {
+    lassign $pair leaf_x pins
+    set net $root_net
+    for {set stage 0} {$stage < $segments} {incr stage} {
+      set x [expr {$centre_x + ($leaf_x - $centre_x) * $stage / double($segments)}]
+      set net [trunk_buffer_at clock_trunk_${slot}_$stage $x $channel_y $net]
+      lappend trunk_nets $net
+    }
+    foreach iterm $pins {
+      set side [expr {[[$iterm getInst] getOrient] eq "R0" ? "north" : "south"}]
+      set pin_box [$iterm getBBox]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
+      set leaf [trunk_buffer_at clock_trunk_${slot}_$side $leaf_x [expr {($pin_y + $channel_y) / 2}] $net]
+      $iterm connect $leaf
+    }
+    puts [format "clock: trunk branch %d to x %.1f um, %d repeaters and a leaf a partition" $slot $leaf_x $segments]
+  }
+
+  create_ndr -name clock_trunk -spacing {M2:M7 *2} -width $trunk_ndr_width
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  puts "clock: [llength $trunk_nets] trunk nets on the clock_trunk rule"
+}
+
+proc mux_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getMTerm] getName] }
+  }
+}
+
+proc trunk_buffer_at {name x y input} {
+  global trunk_buffer
+  set chip [ord::get_db_block]
+  set inst [odb::dbInst_create $chip [[ord::get_db] findMaster $trunk_buffer] $name]
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $chip $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# the partition's register latency behind its clock pin: the midpoint of the Liberty's shortest and longest
+# clock tree paths at the slow corner
+proc partition_clock_latency {} {
+  global block_views partition_clock_budget_ps
+  set handle [open [dict get $block_views efe_partition slow]]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("clk")} $text]
+  set clock_pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
+  set pattern {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
+  set values {}
+  foreach kind {min max} {
+    if {[regexp $kind$pattern $clock_pin -> value]} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] != 2 || [lindex $values 1] > 1000} {
+    puts "clock: the partition's view gives no usable tree latency ($values), so the budget of $partition_clock_budget_ps ps stands in"
+    return $partition_clock_budget_ps
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# mean latency in ps at the slow corner of the core clock's registers, of the registers behind each gate
+# that makes a generated clock, and of each partition pair's clock pins. With both corners loaded a
+# generated clock's source latency is wrong, so the registers behind a gate are timed as the core clock
+# at the gate, the gate's own delay and the generated clock's latency from the gate on.
+proc clock_groups {} {
+  global clock_gates
+  lassign [clock_sink_latencies] registers macros
+  set sums {}
+  foreach row $registers {
+    dict for {clock corners} [lindex $row 1] {
+      dict lappend sums $clock [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  set means {}
+  dict for {clock values} $sums {
+    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  dict for {gate clock} $clock_gates {
+    set input [expr {[dict get [pin_clock_arrival $gate/CLK] clk] * 1e12}]
+    set output [expr {[dict get [pin_clock_arrival $gate/GCLK] $clock] * 1e12}]
+    dict set means $gate [expr {$input + [gate_delay $gate] + [dict get $means $clock] - $output}]
+  }
+  set per_row [expr {[llength $macros] / 2}]
+  foreach row $macros {
+    regexp {gen_partition\[(\d+)\]} [lindex $row 0] -> index
+    dict lappend means slot_[expr {$index % $per_row}] [expr {[dict get [lindex $row 1] clk slow] * 1e12}]
+  }
+  return [dict map {group value} $means {expr {[tcl::mathop::+ {*}$value] / [llength $value]}}]
+}
+
+# the placement estimate misses the trunk's wide wires, so each group's latency is taken once from a
+# better reference (a global route, or the extracted routing) and the placement estimate then follows
+# only the changes; the delay cells stand beside their loads, where the estimate is close
+proc clock_reference {how} {
+  global clock_offsets platform_dir out
+  if {$how eq "extraction"} {
+    # the timer sees extracted parasitics only through a SPEF
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/clock_reference.spef
+    read_spef $out/clock_reference.spef
+  } else {
+    global_route
+    estimate_parasitics -global_routing
+  }
+  set exact [clock_groups]
+  estimate_parasitics -placement
+  set estimate [clock_groups]
+  set clock_offsets [dict map {group value} $exact {expr {$value - [dict get $estimate $group]}}]
+  dict for {group value} $exact {
+    puts [format "clock: %s at %.1f ps by %s, %.1f over the placement estimate" $group $value $how [dict get $clock_offsets $group]]
+  }
+}
+
+proc clock_arrivals {} {
+  global clock_offsets
+  estimate_parasitics -placement
+  set means [dict map {group value} [clock_groups] {expr {$value + [dict get $clock_offsets $group]}}]
+  set pairs {}
+  dict for {group value} $means {
+    if {[regexp {^slot_(\d+)$} $group -> slot]} { dict set pairs $slot $value }
+  }
+  return [list $means $pairs]
+}
+
+# {clock seconds} at the slow corner, rising edge
+proc pin_clock_arrival {name} {
+  set times {}
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise] {
+    dict set times $clock [dict get $corners slow]
+  }
+  return $times
+}
+
+# the gate's rising clock delay at the slow corner, in ps
+proc gate_delay {gate} {
+  sta::redirect_string_begin
+  report_dcalc -from [get_pins $gate/CLK] -to [get_pins $gate/GCLK] -corner slow -digits 2
+  set text [sta::redirect_string_end]
+  set text [string range $text [string first "CLK ^ -> GCLK ^" $text] end]
+  regexp {Delay = ([0-9.]+)} $text -> delay
+  return $delay
+}
+
+# delay cells ahead of the given pins, coarse ones first, until the gap that the measure returns is
+# within the tolerance; a cell that overshoots is taken out again and a finer one tried. A negative gap
+# takes out delay cells that an earlier balancing left ahead of the pins.
+proc close_clock_gap {name pins measure} {
+  global clock_delay_cells clock_balance_tolerance_ps clock_changed
+  set chip [ord::get_db_block]
+  set load [$chip findITerm [lindex $pins 0]]
+  set box [[$load getInst] getBBox]
+  set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  set added 0
+  set removed 0
+  set gap [{*}$measure]
+  while {$gap < -$clock_balance_tolerance_ps} {
+    set driver [net_driver [$load getNet]]
+    if {$driver eq "NULL" || ![string match *_delay* [$driver getName]]} break
+    lappend clock_changed [[[$driver findITerm A] getNet] getName]
+    remove_clock_buffer $driver
+    set after [{*}$measure]
+    if {$after > $clock_balance_tolerance_ps} {
+      set gap $after
+      break
+    }
+    set gap $after
+    incr removed
+  }
+  foreach cell $clock_delay_cells {
+    while {$gap > $clock_balance_tolerance_ps && $added < 40} {
+      lappend clock_changed [[$load getNet] getName]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name ${name}_delay -net_name ${name}_delay \
+        -location $location
+      set after [{*}$measure]
+      if {$after < -$clock_balance_tolerance_ps} {
+        remove_clock_buffer [net_driver [$load getNet]]
+        set gap [{*}$measure]
+        break
+      }
+      set gap $after
+      lappend clock_changed [[$load getNet] getName]
+      incr added
+    }
+  }
+  puts [format "clock: %s %d delay cells added, %d removed, %.1f ps left" $name $added $removed $gap]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# called by the tree stage once the constraints are read again: the branches to the nearer partitions
+# are delayed to the farthest, then the collector's tree to the partitions' registers
+# called by the tree stage once the constraints are read again, with a global route as the reference;
+# the routed database is balanced again on its extraction (flow/efe_top/final_repair.tcl)
+proc balance_macro_clocks {} {
+  global signal_routing_layers clock_routing_layers layer_adjustments
+  source flow/efe_top/route.tcl
+  set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
+    -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  balance_clock_groups global_route
+}
+
+# the branches to the nearer partitions are delayed to the farthest, then the collector's tree to the
+# partitions' registers, then each gate's registers to the collector's
+proc balance_clock_groups {reference} {
+  global clock_gates clock_changed
+  set chip [ord::get_db_block]
+  set clock_changed {}
+
+  # gates that make a generated clock, by the clock they make
+  set clock_gates {}
+  foreach clock [all_clocks] {
+    if {![$clock is_generated]} continue
+    foreach origin [$clock sources] {
+      set inst [$chip findInst [get_full_name [$origin instance]]]
+      if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+        dict set clock_gates [$inst getName] [get_name $clock]
+      }
+    }
+  }
+
+  # delay cells of an earlier balancing ahead of the branch heads go first, so a branch can also speed up
+  foreach head [$chip getInsts] {
+    if {![regexp {^clock_trunk_\d+_0$} [$head getName]]} continue
+    set driver [net_driver [[$head findITerm A] getNet]]
+    while {$driver ne "NULL" && [string match clock_trunk_*_delay* [$driver getName]]} {
+      lappend clock_changed [[[$driver findITerm A] getNet] getName]
+      remove_clock_buffer $driver
+      set driver [net_driver [[$head findITerm A] getNet]]
+    }
+  }
+
+  clock_reference $reference
+  set internal [partition_clock_latency]
+  lassign [clock_arrivals] means pairs
+  set latest [tcl::mathfunc::max {*}[dict values $pairs]]
+  dict for {slot arrival} $pairs {
+    close_clock_gap clock_trunk_$slot [list clock_trunk_${slot}_0/A] [list trunk_gap $slot $latest]
+  }
+
+  # the collector's tree and the gates hang on the root net beside the trunk heads
+  lassign [clock_arrivals] means pairs
+  set target [expr {[tcl::mathop::+ {*}[dict values $pairs]] / [dict size $pairs] + $internal}]
+  puts [format "clock: collector registers at %.1f ps, partition registers at %.1f ps (pins plus %.1f)" [dict get $means clk] $target $internal]
+  set root_net [net_driver_output [$chip findInst clock_trunk_0_0]]
+  set collector {}
+  set trunk_roots {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getInst] getName]
+    if {[string match clock_trunk_* $name]} {
+      lappend trunk_roots $name/[[$iterm getMTerm] getName]
+    } elseif {![dict exists $clock_gates $name] && ![string match clock_gate_delay* $name]} {
+      set collector [chain_end $iterm]
+    }
+  }
+  close_clock_gap clock_collector [list $collector] [list collector_gap $internal]
+  if {[collector_gap $internal] < -$::clock_balance_tolerance_ps} {
+    close_clock_gap clock_trunk $trunk_roots [list trunk_lag $internal]
+  }
+
+  # each gate gets its own branch from the root net: the stock builder takes the gate for a sink of the
+  # core clock and delays it to the registers (about 350 ps of delay buffers ahead of it), which
+  # leaves the generated clock's registers that much late
+  foreach gate [dict keys $clock_gates] {
+    set inst [$chip findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver ne "NULL" && ![string match clock_gate_delay* [$driver getName]] && [$clock_pin getNet] ne $root_net} {
+      set old_net [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $root_net
+      lappend clock_changed [$root_net getName]
+      set removed [remove_unloaded_clock_buffers $old_net]
+      puts "clock: $gate moved onto the root net, $removed unloaded buffers removed"
+    }
+    close_clock_gap clock_gate [list $gate/CLK] [list gated_gap $gate]
+  }
+
+  lassign [clock_arrivals] means pairs
+  dict for {slot arrival} $pairs {
+    puts [format "clock: balanced, partitions in slot %d at %.1f ps, their registers at %.1f" $slot $arrival [expr {$arrival + $internal}]]
+  }
+  puts [format "clock: balanced, collector registers at %.1f ps" [dict get $means clk]]
+  foreach gate [dict keys $clock_gates] {
+    puts [format "clock: balanced, registers behind %s at %.1f ps" $gate [dict get $means $gate]]
+  }
+}
+
+# the net that feeds the trunk: the root buffer's output, ahead of any delay cells before the first head
+proc net_driver_output {head} {
+  set net [[$head findITerm A] getNet]
+  set driver [net_driver $net]
+  while {[string match *_delay* [$driver getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [net_driver $net]
+  }
+  return $net
+}
+
+# the pin at the far end of a chain of delay cells that starts at this input
+proc chain_end {iterm} {
+  while {[string match *_delay* [[$iterm getInst] getName]]} {
+    set next {}
+    foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend next $load }
+    }
+    if {[llength $next] != 1} break
+    set iterm [lindex $next 0]
+  }
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# buffers left driving nothing, from the net up
+proc remove_unloaded_clock_buffers {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+    incr removed
+  }
+  return $removed
+}
+
+proc trunk_gap {slot latest} {
+  lassign [clock_arrivals] means pairs
+  return [expr {$latest - [dict get $pairs $slot]}]
+}
+
+proc collector_gap {internal} {
+  lassign [clock_arrivals] means pairs
+  return [expr {[tcl::mathop::+ {*}[dict values $pairs]] / [dict size $pairs] + $internal - [dict get $means clk]}]
+}
+
+proc trunk_lag {internal} {
+  return [expr {-[collector_gap $internal]}]
+}
+
+proc gated_gap {gate} {
+  lassign [clock_arrivals] means pairs
+  return [expr {[dict get $means clk] - [dict get $means $gate]}]
+}

@@ -1,0 +1,92 @@
+# die: two rows of partition cells (outline plus channel), with the collector column and its two half
+# channels in each row; every cell must start on a whole bump pair
+set partitions [partition_instances]
+set count [dict size $partitions]
+if {$count % 2} {
+  error "floorplan: $count partitions do not make two rows"
+}
+set per_row [expr {$count / 2}]
+set master [[dict get $partitions 0] getMaster]
+
+# the abstract LEF states no symmetry, which would bar R180; a rotated block keeps its poly upright
+$master setSymmetryX
+$master setSymmetryY
+set partition_width [expr {[$master getWidth] / 1000.0}]
+set partition_height [expr {[$master getHeight] / 1000.0}]
+set cell_width [expr {$partition_width + $channel}]
+set cell_height [expr {$partition_height + $channel}]
+set column_span [expr {$column_width + $channel}]
+foreach {name size} [list "partition cell width" $cell_width "partition cell height" $cell_height "column span" $column_span] {
+  if {abs($size / 100.0 - round($size / 100.0)) > 1e-9} {
+    error "floorplan: $name $size um is not a multiple of 100 um"
+  }
+}
+set die_width [expr {$per_row * $cell_width + $column_span}]
+set die_height [expr {2 * $cell_height}]
+puts [format "floorplan: partition %.0f x %.0f um, cell %.0f x %.0f um, column %.0f um, die %.0f x %.0f um" \
+  $partition_width $partition_height $cell_width $cell_height $column_span $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# partitions 0 to per_row - 1 in the north row (R0), the rest in the south row (R180), west to east,
+# so that every pin edge faces the channel between the rows
+dict for {index inst} $partitions {
+  set row [expr {$index / $per_row}]
+  set slot [expr {$index % $per_row}]
+  set x [expr {$slot * $cell_width + ($slot >= $collector_slot ? $column_span : 0) + $channel / 2}]
+  if {$row == 0} {
+    set y [expr {$cell_height + $channel / 2}]
+    set orientation R0
+  } else {
+    set y [expr {$channel / 2}]
+    set orientation R180
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: partition %d %s at %.3f %.3f" $index $orientation [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+
+# a partition pin off the M5 track grid gets a track of its own, or the router finds no access to it
+# inside the block's obstruction (DRT-0073); the partition's clock pin sits exactly on its edge's centre
+set chip [ord::get_db_block]
+set m5_grid [$chip findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set added {}
+dict for {index inst} $partitions {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {($x - $m5_origin) % $m5_step && $x ni $added} {
+      $m5_grid addGridPatternX $x 1 $m5_step
+      lappend added $x
+    }
+  }
+}
+puts "floorplan: [llength $added] M5 tracks added for partition pins off the grid"
+
+# the top's own logic stays in the collector column; repair and clock buffers may still stand in the
+# channels, since the blockages are soft
+lassign [collector_column] column_left column_right
+set core [$chip getCoreArea]
+foreach {left right} [list [$core xMin] [expr {round($column_left * 1000)}] [expr {round($column_right * 1000)}] [$core xMax]] {
+  set blockage [odb::dbBlockage_create $chip $left [$core yMin] $right [$core yMax]]
+  $blockage setSoft
+}
+puts [format "floorplan: collector column from %.3f to %.3f um" $column_left $column_right]
+
+# top pins on the south edge at the foot of the column, the clock on the M5 track nearest its middle
+set centre [expr {round(($column_left + $column_right) / 2 * 1000)}]
+set centre [expr {($m5_origin + round(double($centre - $m5_origin) / $m5_step) * $m5_step) / 1000.0}]
+place_pin -pin_name clk -layer M5 -location [list $centre 0.084] -pin_size {0.024 0.168}
+set pins {}
+foreach bterm [$chip getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ne "clk"} { lappend pins [$bterm getName] }
+}
+set_io_pin_constraint -pin_names $pins -region bottom:[expr {$column_left + $channel / 2}]-[expr {$column_right - $channel / 2}]
+place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_spacing

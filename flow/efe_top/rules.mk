@@ -1,0 +1,78 @@
+# the top's physical flow, from its netlist to the merged GDS; each stage restarts from the one before
+TOP_THREADS ?= 4
+TOP_OPENROAD := THREADS=$(TOP_THREADS) openroad -threads $(TOP_THREADS) -exit -no_init
+TOP_DIR := flow/$(TOP)
+TOP_SETUP := $(TOP_DIR)/setup.tcl $(TOP_DIR)/plan.tcl $(TOP_DIR)/scan.tcl
+TOP_SDC := $(foreach mode,$(MODES),constraints/$(TOP)_$(mode).sdc)
+
+# the partition's views are the integrator's; the top follows their contents, not their rules
+TOP_BLOCK_VIEWS := $(foreach view,$(PARTITION).lef $(PARTITION)_slow.lib $(PARTITION)_typical.lib $(PARTITION)_fast.lib,$(PART_OUT)/$(view))
+TOP_BLOCK_GDS := $(PART_OUT)/final.gds
+
+.PHONY: top-floorplan top-place top-cts top-route top-final top-image top-bumps top-ir top-views
+
+top-floorplan: $(TOP_OUT)/1_floorplan.odb
+top-place: $(TOP_OUT)/2_place.odb
+top-cts: $(TOP_OUT)/3_cts.odb
+top-route: $(TOP_OUT)/4_2_route.odb
+top-final: $(TOP_OUT)/final.gds
+top-image: runs/efe_top_layout.png
+top-ir: $(TOP_OUT)/ir/VDD.txt
+
+# a new set of partition views rebuilds the top from its floorplan: the stamp changes only with them
+$(TOP_OUT)/block_views.md5: top-views
+	@mkdir -p $(TOP_OUT)
+	@md5sum $(TOP_BLOCK_VIEWS) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+top-views:
+
+# bump list and sign-off's supply sources, for the die that the floorplan derived
+TOP_DIE := $(shell sed -n 's/^floorplan: .* die \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' $(TOP_OUT)/floorplan.log 2>/dev/null)
+top-bumps:
+	test -n "$(TOP_DIE)" || (echo "top-bumps: run top-floorplan first, for the die size"; exit 1)
+	python3 scripts/bumps.py --width $(word 1,$(TOP_DIE)) --height $(word 2,$(TOP_DIE))
+
+$(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/synth.v $(TOP_OUT)/block_views.md5 flow/stages/floorplan.tcl $(FLOW_LIB) $(TOP_SETUP) \
+  $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/pdn.tcl $(TOP_SDC) scripts/bumps.tcl
+	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/floorplan.tcl > $(TOP_OUT)/floorplan.log 2>&1 || (tail -20 $(TOP_OUT)/floorplan.log; exit 1)
+	grep "^floorplan:\|^pdn:\|^stage" $(TOP_OUT)/floorplan.log
+
+$(TOP_OUT)/2_1_global.odb: $(TOP_OUT)/1_floorplan.odb flow/stages/global_place.tcl $(TOP_DIR)/clock.tcl
+	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/global_place.tcl > $(TOP_OUT)/global_place.log 2>&1 || (tail -20 $(TOP_OUT)/global_place.log; exit 1)
+	grep "^check:\|^scan chain\|^stage" $(TOP_OUT)/global_place.log
+
+$(TOP_OUT)/2_place.odb: $(TOP_OUT)/2_1_global.odb flow/stages/detail_place.tcl $(TOP_DIR)/eco.tcl
+	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/detail_place.tcl > $(TOP_OUT)/detail_place.log 2>&1 || (tail -20 $(TOP_OUT)/detail_place.log; exit 1)
+	grep "^stage" $(TOP_OUT)/detail_place.log
+
+$(TOP_OUT)/3_cts.odb: $(TOP_OUT)/2_place.odb flow/stages/cts.tcl flow/lib/clock_tree.tcl $(TOP_DIR)/cts.tcl
+	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/cts.tcl > $(TOP_OUT)/cts.log 2>&1 || (tail -20 $(TOP_OUT)/cts.log; exit 1)
+	grep "^clock\|^stage" $(TOP_OUT)/cts.log
+
+$(TOP_OUT)/4_1_grt.odb: $(TOP_OUT)/3_cts.odb flow/stages/grt.tcl $(TOP_DIR)/route.tcl
+	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/grt.tcl > $(TOP_OUT)/grt.log 2>&1 || (tail -20 $(TOP_OUT)/grt.log; exit 1)
+	grep "^stage\|^clock\|^global route" $(TOP_OUT)/grt.log
+
+$(TOP_OUT)/4_2_route.odb: $(TOP_OUT)/4_1_grt.odb flow/stages/drt.tcl
+	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/drt.tcl > $(TOP_OUT)/drt.log 2>&1 || (tail -20 $(TOP_OUT)/drt.log; exit 1)
+	grep "^stage" $(TOP_OUT)/drt.log
+
+# final.odb, final.def, final.v and the extracted final.spef
+$(TOP_OUT)/final.odb: $(TOP_OUT)/4_2_route.odb flow/stages/finish.tcl
+	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/finish.tcl > $(TOP_OUT)/finish.log 2>&1 || (tail -20 $(TOP_OUT)/finish.log; exit 1)
+	grep "^stage" $(TOP_OUT)/finish.log
+
+# the partition's layout is merged in
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb scripts/stream_gds.sh
+	scripts/stream_gds.sh $(TOP_OUT) $(TOP) $(PART_OUT)/$(PARTITION).lef $(TOP_BLOCK_GDS) > $(TOP_OUT)/stream.log 2>&1 || (tail -20 $(TOP_OUT)/stream.log; exit 1)
+
+# static drop from the bump pads, with the partitions at their estimated power
+$(TOP_OUT)/ir/VDD.txt: $(TOP_OUT)/final.odb flow/$(TOP)/ir.tcl
+	BLOCK=$(TOP) $(TOP_OPENROAD) flow/$(TOP)/ir.tcl > $(TOP_OUT)/ir.log 2>&1 || (tail -20 $(TOP_OUT)/ir.log; exit 1)
+	grep "^ir" $(TOP_OUT)/ir.log
+
+TOP_IMAGE_STAGE ?= final
+runs/efe_top_layout.png: $(TOP_OUT)/$(TOP_IMAGE_STAGE).odb flow/$(TOP)/image.tcl flow/$(TOP)/image.py
+	BLOCK=$(TOP) STAGE=$(TOP_IMAGE_STAGE) $(TOP_OPENROAD) flow/$(TOP)/image.tcl > $(TOP_OUT)/image.log 2>&1 || (tail -20 $(TOP_OUT)/image.log; exit 1)
+	python3 flow/$(TOP)/image.py $(TOP_OUT)/$(TOP_IMAGE_STAGE).boxes $@
