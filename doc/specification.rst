@@ -416,3 +416,10 @@ side has seen a clock edge, so a pause cannot lose it.
 
 A BIST run leaves test patterns in the macros, so ``CTRL.START`` must follow
 it before a functional run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0bdfa39. Line and branch coverage are above 90%
+at both levels and are checked in CI. A later change to the RTL must give its
+reason, from a report, a review or a failing test, in its commit message.

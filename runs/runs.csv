@@ -31,3 +31,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 11_routed_partition,4_1_grt,5.0,0.0,10.0,0,,11365.6,79193
 11_routed_partition,4_2_route,-25.9,-66.6,-59.1,,0,11365.6,79193
 11_routed_partition,final (sign-off func SS / bist SS),-38.5 / -65.1,-1176 / -2232,6.8,,0,11366,79193
+12_top_clock_tree_trial,3_cts,,,-668 (approx.),,,,

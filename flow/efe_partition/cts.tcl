@@ -21,9 +21,7 @@ proc build_clock_tree {} {
   set strong_master [[ord::get_db] findMaster $strong]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $weak} {
-      $inst setDoNotTouch 0
       $inst swapMaster $strong_master
-      $inst setDoNotTouch 1
     }
   }
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

@@ -16,30 +16,39 @@ The picture is the placed partition (288 x 188 um): frame-buffer macros in
 the two outer columns, message-store macros at the foot, the datapath band
 between them, M5 and M6 straps of the grid.
 
-**Status.** The RTL, the reference model and the testbench are complete at
-both levels, and the partition is placed. Clock tree, routing, GDS and a full
-sign-off run have not been done at either level, so the design is not signed
-off. Open items with their figures are in `signoff/pending`.
+**Status.** The RTL is frozen at commit 0bdfa39 (see below). The partition
+has been taken once to GDS and through a full `signoff run` (run record 11):
+routing, DRC, LVS, equivalence and the BIST simulation on the final netlist
+passed, and setup, slew on the mode nets, IR drop and the RTL register match
+failed. The flow has been changed for each of those and not yet run again to
+routing. The top flow has been run through its clock tree only (record 12),
+so the top has no routed database and no layout sign-off. The design is not
+signed off. Every open item, with its figure, is in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
+coverage above 90% at both levels and coverage in CI. A later RTL change
+needs a reason from a report, a review or a failing test, given in its commit
+message.
 
 ## Targets
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | partition placed, ideal clocks: WNS +18.0 ps in func and bist | runs/09_rtl_path_fixes.rst | met at placement; no clock tree or routing yet |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | routed partition, extracted: WNS -38.5 ps in func, -65.1 ps in bist, at the frame-buffer write data | runs/11_routed_partition.rst | missed by the partition; top not routed |
 | Scan shift clock | 100 MHz | partition placed: WNS +5,831 ps | runs/09_rtl_path_fixes.rst | placement only |
-| Hold at FF | met | not run (no clock tree) | | open |
+| Hold at FF | met | routed partition: +6.8 ps | runs/11_routed_partition.rst | met by the partition; top not routed |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | top synthesized only | runs/06_early_signoff.rst | early checks only |
-| Insertion delay, skew | 600 ps, 100 ps | not run | | open |
+| Insertion delay, skew | 600 ps, 100 ps | partition tree 287 ps mean, 38 ps spread at SS (share 270 ps); top trial trunk about 650 ps | runs/10_clock_tree.rst, runs/12_top_clock_tree_trial.rst | missed |
 | Frame rate per partition | 768 cycles | 866.1 cycles, worst partition (mean 795.5) | bench `test=workload`, 98f66f2 | missed, see below |
-| Idle standard-cell power | 15% of peak | not run | | open |
+| Idle standard-cell power | 15% of peak | 3.6%, estimate on the partition after its tree | `make idle-power` | partition estimate only |
 | SLVT share | 32% of cells | 4.5% (placed partition) | runs/09_rtl_path_fixes.rst | met so far |
-| Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | not run | | open |
+| Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | partition 1.46% VDD, 1.88% VSS | runs/11_routed_partition.rst | missed; top not run |
 | Partition utilization | 47%, 1.2:1 | 37.7%, 288 x 188 um (the rounding rule) | doc/implementation.rst | as the rule gives |
 | Partition cells | about 28,000 (ceiling 56,000) | 63,936 synthesized, 66,078 placed | runs/09_rtl_path_fixes.rst | far above the plan |
 | Top cells of its own | about 17,000 (ceiling 34,000) | 18,906 at six partitions | `make top-synth` | |
 | Total placed cells | about 241,000 | about 470,000 at six partitions (estimate) | doc/implementation.rst | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
-| Testbench | passes at both levels | 12 of 12 runs pass; coverage 97.9% of lines, 95.8% of branches (top), 97.1% and 94.9% (partition) | `signoff run --only design,bench,coverage,mutants`, 98f66f2, doc/verification.rst | met; coverage not yet in CI |
+| Testbench | passes at both levels | 12 of 12 runs pass; coverage 97.9% of lines, 95.8% of branches (top), 97.1% and 94.9% (partition); BIST passes on the routed partition netlist | `signoff run`, doc/verification.rst, runs/11_routed_partition.rst | met; coverage in CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 20; partition 25 and 19 | the same run | partition open |
 
 The timing and size figures come from record 09 (commit 0bdfa39, the RTL
@@ -85,5 +94,9 @@ in `$FLOW_HOME/platforms/asap7` (read in place, never copied).
 | `make top-synth` | the top with the partition as a black box |
 | `make early` | `signoff run --early` at both levels |
 | `make layout-image` | the placed partition's picture |
+| `make final views` | the partition to GDS, with its LEF and a Liberty view for each corner |
+| `make top-final` | the top to GDS, from the partition's views |
+| `make own-checks` | the project's own checks: scan shift, four-state reset, clock insertion, flat timing, SLVT share, utilization, idle power |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` at each level, then the own checks; hours, outside CI |
 
 `.ci/run` installs what is missing and runs `make ci`.
