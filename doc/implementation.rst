@@ -228,7 +228,17 @@ so that the port delays follow the registers' mean arrival. Setup is repaired
 with a margin of 5 ps, then hold with a margin of 10 ps at the SS and FF
 corners together, with ``test_mode``, ``scan_en`` and ``bist_mode`` free so
 that shift and BIST paths are repaired too. The same repairs run again on the
-global route's parasitics.
+global route's parasitics, there with a setup margin of 50 ps and with
+``bist_mode`` free, so that the functional and BIST paths into the frame
+buffers are repaired together. Run record 11 had lost 43.5 ps of setup between
+the global route (+5.0 ps) and sign-off (-38.5 ps in ``func``, -65.1 ps in
+``bist``), where the flow had repaired ``func`` alone.
+
+The tree builder clones the memory gate (``clone_1_u_gate_memory.u_icg``),
+since that gate's SRAM sinks stand in two clusters, one in each column. The
+clone is kept: sign-off's ``rtl`` check accepts cloned gates, and a trial that
+replaced the clone by a buffer on the gate's output left the SRAM clock pins
+98 ps behind the registers' mean instead of 30 ps ahead of it.
 
 Scan
 ----

@@ -29,6 +29,13 @@ set clock_delay_cells {HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 proc build_clock_tree {} {
   global clock_buffers clock_root_buffer trunk_buffer trunk_segment_um trunk_ndr_width clock_mux_cell generated_clock_gate
   set chip [ord::get_db_block]
+
+  # the collector's logic leaves placement up to 700 ps short on ideal clocks (chains of AO21x1 across
+  # the column, 13 fF a stage), and the balancing below delays its registers by some 300 ps more; setup
+  # is repaired here first, so that the repair after the tree starts near closure
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  detailed_placement
   set partitions [partition_instances]
 
   # the partitions' clock pins stay off the register tree while it is built

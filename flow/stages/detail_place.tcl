@@ -9,13 +9,11 @@ estimate_parasitics -placement
 # the mode pins are constant in every mode, so repair would leave their nets (scan_en reaches every flop)
 # unbuffered; they are repaired with the case analysis lifted
 source flow/$block/eco.tcl
-# clock gates are neither cloned nor resized by this repair, since a clone has no partner in the rtl;
-# the tree needs them free again
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+# the clock gates stay free: a dont_touch gate bars buffering its test_mode input (RSZ-3006 at the top),
+# and the memory gate's clone of record 11 comes from the tree builder's gate cloning, not from this repair
 unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
 repair_design {*}$repair_design_args
 set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
-unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 report_stage 2_2_repair
 save_stage 2_2_repair
 

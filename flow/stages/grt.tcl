@@ -23,7 +23,12 @@ estimate_parasitics -global_routing
 
 # antenna rules, where the technology has any, then timing on global-route parasitics
 repair_antennas
+# setup with bist_mode free, so that the functional and the BIST paths are repaired together: record 11
+# missed setup by 38.5 ps in func and by 65.1 ps in bist at the same frame-buffer inputs, and the flow
+# had repaired func alone
+unset_case_analysis [get_ports bist_mode]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+set_case_analysis 0 [get_ports bist_mode]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
