@@ -65,9 +65,12 @@ $(PART_OUT)/4_2_route.odb: $(PART_OUT)/4_1_grt.odb flow/stages/drt.tcl $(PART_DI
 	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/drt.tcl > $(PART_OUT)/drt.log 2>&1 || (tail -20 $(PART_OUT)/drt.log; exit 1)
 	grep "^stage" $(PART_OUT)/drt.log
 
-$(PART_OUT)/final.odb: $(PART_OUT)/4_2_route.odb flow/stages/finish.tcl
+# fill and extraction, then the threshold-swap ECO on the extracted parasitics
+$(PART_OUT)/final.odb: $(PART_OUT)/4_2_route.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl
 	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/finish.tcl > $(PART_OUT)/finish.log 2>&1 || (tail -20 $(PART_OUT)/finish.log; exit 1)
 	grep "^stage" $(PART_OUT)/finish.log
+	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/eco_swap.tcl > $(PART_OUT)/eco_swap.log 2>&1 || (tail -20 $(PART_OUT)/eco_swap.log; exit 1)
+	grep "^eco\|^stage" $(PART_OUT)/eco_swap.log
 
 $(PART_OUT)/final.gds: $(PART_OUT)/final.odb scripts/stream_gds.sh
 	scripts/stream_gds.sh $(PART_OUT) $(PARTITION) > $(PART_OUT)/stream.log 2>&1 || (tail -20 $(PART_OUT)/stream.log; exit 1)

@@ -39,9 +39,9 @@ set m7_pitch 10.0
 set m8_width 1.44
 set m8_pitch 5.0
 
-# static drop at the typical corner, an estimate until the partition's own power is measured: the placed
-# partition drew 66 mW at 20% activity (typical corner, macros included), and its tree adds to that
-set partition_power_mw 90
+# static drop at the typical corner: the routed partition drew 108.5 mW over the peak run's window in
+# sign-off's power check (run record 11), macros included
+set partition_power_mw 108.5
 set ir_activity 0.2
 
 # placement: the top's own logic in the collector column, spread thin
