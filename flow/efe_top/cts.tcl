@@ -51,10 +51,7 @@ proc build_clock_tree {} {
   set clock_pin [lindex [[$chip findBTerm clk] getBPins] 0]
   set pin_box [lindex [$clock_pin getBoxes] 0]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  $mux setLocation $pin_x 1080
-  $mux setPlacementStatus PLACED
   $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
-  puts "clock: mux [$mux getName] at the clk pin, driving [$source getName]"
 
   foreach clock [all_clocks] {
     if {![$clock is_generated]} continue
@@ -73,6 +70,13 @@ proc build_clock_tree {} {
   }
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -apply_ndr none
+
+  # the builder moves the mux, a gate on the clock path, to its sinks' centroid (122 um up the column in
+  # the trial), so the clock ran up to it and back down to the root buffer at the pin: it is put back at
+  # the pin once the tree is built
+  $mux setLocation $pin_x 1080
+  $mux setPlacementStatus PLACED
+  puts "clock: mux [$mux getName] at the clk pin, driving [$source getName]"
 
   # root buffer behind the mux; the register tree and the trunk both hang on its net
   insert_buffer -buffer_cell $clock_root_buffer -net [$source getName] -location [list [expr {$pin_x / 1000.0}] 2.0] \
