@@ -392,10 +392,13 @@ proc balance_clock_groups {reference} {
     if {[string match clock_trunk_* $name]} {
       lappend trunk_roots $name/[[$iterm getMTerm] getName]
     } elseif {![dict exists $clock_gates $name] && ![string match clock_gate_delay* $name]} {
-      set collector [chain_end $iterm]
+      lappend collector [chain_end $iterm]
     }
   }
-  close_clock_gap clock_collector [list $collector] [list collector_gap $internal]
+  # every subtree of the collector's tree on the root net is delayed together: the builder gave it two
+  # (clkbuf_0_core_clk and a delay buffer of its own), and with only the last one delayed a trial left
+  # 1,371 registers at 310 ps and 3,725 at 620 ps, which hold repair could not close (-247 ps)
+  close_clock_gap clock_collector [lsort -unique $collector] [list collector_gap $internal]
   if {[collector_gap $internal] < -$::clock_balance_tolerance_ps} {
     close_clock_gap clock_trunk $trunk_roots [list trunk_lag $internal]
   }
