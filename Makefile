@@ -16,7 +16,7 @@ PART_SDC := $(foreach mode,$(MODES),constraints/$(PARTITION)_$(mode).sdc)
 
 .PHONY: all synth floorplan place cts route final views timing signoff ir-sources top-synth early early-partition early-top model cases ci \
         signoff-function signoff-function-top signoff-function-partition check-floorplan-fails-global \
-        check-floorplan check-floorplan-fails check-flow-fails ci-flow layout-image clean-partition clean-top
+        check-floorplan check-floorplan-fails check-flow-fails ci-flow layout-image final-image clean-partition clean-top
 
 all: place timing top-synth
 
@@ -141,6 +141,10 @@ ci-flow: $(PART_OUT)/2_1_global.odb top-synth
 layout-image: $(PART_OUT)/2_place.odb
 	BLOCK=$(PARTITION) $(OPENROAD) scripts/layout_boxes.tcl > $(PART_OUT)/layout_boxes.log 2>&1
 	python3 scripts/layout_image.py $(PART_OUT)/2_place.boxes runs/efe_partition_place.png
+
+# the finished partition's routing on M4 to M6, drawn from its GDS
+final-image: $(PART_OUT)/final.gds scripts/gds_image.py
+	$${PYTHON_EXE:-python3} scripts/gds_image.py $(PART_OUT)/final.gds runs/efe_partition_layout.png --width 1600 --layers M4,M5,M6
 
 clean-partition:
 	rm -rf $(PART_OUT)/*.odb $(PART_OUT)/synth.v $(PART_OUT)/reports
