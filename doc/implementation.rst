@@ -240,6 +240,49 @@ clone is kept: sign-off's ``rtl`` check accepts cloned gates, and a trial that
 replaced the clone by a buffer on the gate's output left the SRAM clock pins
 98 ps behind the registers' mean instead of 30 ps ahead of it.
 
+Top floorplan and clock trunk
+-----------------------------
+
+The top places ``NUM_PARTITIONS`` (6) copies of the partition in two rows of
+three, the north row R0 and the south row R180, each in a cell of its outline
+plus the 12 um channel (300 x 200 um), so that every pin edge faces the
+horizontal channel between the rows. The collector column and its two half
+channels span 100 um and stand between the second and third cells of each
+row. The die is 3 x 300 + 100 = 1000 um by 2 x 200 = 400 um; with eight
+partitions the architecture's rule gives 1300 x 400 um. Every partition cell
+starts on a multiple of 100 um, so the 50 um checkerboard of bumps maps onto
+itself under R180 and every copy sees the same supply pattern.
+``scripts/bumps.py`` writes the bump list for the die
+(``scripts/bumps.toml``, 80 VDD and 80 VSS pads on M9); the floorplan stage
+reads it, and sign-off takes the same points as the top's power sources. M7
+straps at a 10 um pitch cross the partitions' M6 pins, VDD on every
+partition's centre line and VSS 5 um east, and M8 straps at 5 um carry the
+M9 pads. The top's own logic is kept in the collector column by soft
+blockages over the rest of the core.
+
+``clk`` enters at the foot of the collector column and passes the scan clock
+mux (``AO21x2_ASAP7_75t_SL``) and a root buffer (``BUFx12f_ASAP7_75t_SL``)
+at the pin. The root net carries the collector's own tree, built by
+``clock_tree_synthesis`` with the partitions' clock pins disconnected, and
+three trunk branches, one for each column of partitions. Each branch has the
+same number of ``BUFx16f_ASAP7_75t_SL`` repeaters, at most 250 um apart along
+the channel, and ends in one leaf buffer beside each partition's clock pin.
+The trunk's nets carry a non-default rule of double spacing on M2 to M7, and
+the widest legal width above M3. The tree builder moves the mux, a gate on
+the clock path, to its sinks' centroid; the stage puts it back at the pin,
+which cut the collector registers' latency from 457 to 310 ps at SS in a
+trial.
+
+Balancing works on a global route's parasitics at SS. Delay cells ahead of
+the nearer branches bring every partition's clock pin to the farthest one's
+arrival. The partition's registers then sit at that arrival plus the mean
+of the shortest and longest clock paths that the partition's slow Liberty
+view gives. Delay cells ahead of all of the collector's subtrees bring its
+registers to the same time, and the AXI4-Lite clock gate gets a branch of its
+own from the root net. Setup is repaired once on ideal clocks before the
+tree, since the collector's logic leaves placement up to 700 ps short, and
+setup and hold are repaired after it as in the partition.
+
 Scan
 ----
 

@@ -36,12 +36,10 @@ foreach net [$chip getNets] {
       }
     }
   } elseif {[string match clock_trunk* [$net getName]] || [$net getName] eq "clock_root"} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia]} {
-        puts $handle "route [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-      }
+    # the route guides of the trunk's nets: this OpenROAD's dbWire gives no shape list to Tcl
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $handle "route [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
   }
 }
