@@ -32,3 +32,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 11_routed_partition,4_2_route,-25.9,-66.6,-59.1,,0,11365.6,79193
 11_routed_partition,final (sign-off func SS / bist SS),-38.5 / -65.1,-1176 / -2232,6.8,,0,11366,79193
 12_top_clock_tree_trial,3_cts,,,-668 (approx.),,,,
+13_partition_full_pass,2_place,41.7,0.0,-9.8,,,10939.5,74024
+13_partition_full_pass,3_cts,6.0,0.0,9.5,,,11517.3,78469
+13_partition_full_pass,4_1_grt,6.5,0.0,10.0,0,,11606.1,79617
+13_partition_full_pass,4_2_route,20.2,0.0,-51.1,,0,11606.1,79617
+13_partition_full_pass,final after eco (func and bist),10.5,0.0,0.0,,0,11606.1,79617
+13_partition_full_pass,sign-off (SS setup / FF hold),10.5,0,-1.8,,0,11606,79617

@@ -1,5 +1,7 @@
 # own sign-off scripts, one PASS or FAIL line each
 CHECKS := build/checks
+# the checks write their logs here, and a shell redirection into a missing folder fails the check unrun
+$(shell mkdir -p $(CHECKS))
 CHECK_OPENROAD := openroad -threads 3 -exit -no_init
 CHECK_PART := build/efe_partition
 CHECK_TOP := build/efe_top

@@ -59,11 +59,13 @@ $(TOP_OUT)/4_2_route.odb: $(TOP_OUT)/4_1_grt.odb flow/stages/drt.tcl
 	grep "^stage" $(TOP_OUT)/drt.log
 
 # final.odb, final.def, final.v and the extracted final.spef
-$(TOP_OUT)/final.odb: $(TOP_OUT)/4_2_route.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl
+$(TOP_OUT)/final.odb: $(TOP_OUT)/4_2_route.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl $(TOP_DIR)/names.tcl
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/finish.tcl > $(TOP_OUT)/finish.log 2>&1 || (tail -20 $(TOP_OUT)/finish.log; exit 1)
 	grep "^stage" $(TOP_OUT)/finish.log
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/eco_swap.tcl > $(TOP_OUT)/eco_swap.log 2>&1 || (tail -20 $(TOP_OUT)/eco_swap.log; exit 1)
 	grep "^eco\|^stage" $(TOP_OUT)/eco_swap.log
+	BLOCK=$(TOP) $(TOP_OPENROAD) $(TOP_DIR)/names.tcl > $(TOP_OUT)/names.log 2>&1 || (tail -20 $(TOP_OUT)/names.log; exit 1)
+	grep "^names" $(TOP_OUT)/names.log
 
 # the partition's layout is merged in
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb scripts/stream_gds.sh
