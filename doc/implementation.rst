@@ -425,6 +425,14 @@ does not rebuild the partition.
      - ``flow/stages/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
      - decaps and fillers in every row, the database and DEF before extraction, netlist without physical cells, extraction with the platform's rules
+   * - threshold-swap ECO
+     - ``flow/stages/eco_swap.tcl``
+     - ``final.odb``, ``final.def``, ``final.v`` again
+     - on the extracted parasitics at every corner, with ``bist_mode`` free: cells on paths under a 10 ps setup target move to their SLVT twins (same footprint, no wire moved); a round that lowers hold is undone
+   * - net names (top only)
+     - ``flow/efe_top/names.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` again
+     - nets that share an instance's name get the suffix ``_net``, since Yosys rejects the pair; extraction again
    * - GDS
      - ``scripts/stream_gds.sh``
      - ``final.gds``

@@ -516,6 +516,18 @@ first nine with eight partitions):
    * - the stream held for 3/20 of the back-pressure run in place of 16/20 (a copy of the bench)
      - ``test=backpressure``: 0 of 6 partitions reached their quota
 
+Layout-level checks
+-------------------
+
+Sign-off's gate-level simulation ran every bench run, BIST included, on the
+partition's final netlist and passed (run record 13); at the top it reported
+24 of 25 items passed in a run that had not ended (record 14). The project's
+own scan shift simulation flushed a pattern through every chain of both
+finished levels: four chains of 2,884 to 2,885 flops in the partition, and
+four chains of 18,633 to 18,639 flops through the top's own flops and the six
+partitions. The four-state simulation in Icarus left no control output
+unknown 407 cycles after reset. Both are in record 14.
+
 Open points
 -----------
 

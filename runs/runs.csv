@@ -38,3 +38,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 13_partition_full_pass,4_2_route,20.2,0.0,-51.1,,0,11606.1,79617
 13_partition_full_pass,final after eco (func and bist),10.5,0.0,0.0,,0,11606.1,79617
 13_partition_full_pass,sign-off (SS setup / FF hold),10.5,0,-1.8,,0,11606,79617
+14_top_full_pass,1_floorplan,162.9,0.0,-10.1,,,3233.8,18892
+14_top_full_pass,2_place,-146.6,-593.3,-9.2,,,3870.9,21928
+14_top_full_pass,3_cts,-183.4,-397.3,-179.9,,,4600.7,29575
+14_top_full_pass,4_1_grt,-173.2,-375.4,-174.4,0,,4621.0,29844
+14_top_full_pass,4_2_route,-25.9,-25.9,-165.2,,0,4621.0,29844
+14_top_full_pass,final after eco (func and bist),-58.0,-77.7,-169.3,,0,4621.0,29844

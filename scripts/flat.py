@@ -66,7 +66,9 @@ def session(mode, corner, design, folder, extra_sdc=""):
     sources = [design["partition"], design["top"], f"constraints/efe_top_{mode}.sdc", "scripts/flat_session.tcl",
                "scripts/clock_arrivals.tcl"] + [path for path in (partition_spef, top_spef, extra_sdc) if path]
     done = prefix + ".timing.txt"
-    if os.path.exists(done) and all(os.path.getmtime(done) > os.path.getmtime(path) for path in sources):
+    # an empty result is what a session stopped part-way leaves, and never counts as done
+    if os.path.exists(done) and os.path.getsize(done) > 0 \
+            and all(os.path.getmtime(done) > os.path.getmtime(path) for path in sources):
         return prefix
     if os.path.exists(done):
         os.remove(done)

@@ -32,7 +32,7 @@ def build_bench(out):
     if os.path.exists(binary) and all(os.path.getmtime(binary) > os.path.getmtime(path) for path in sources):
         return binary
     # the clock gate's model, from the models of the shift simulation
-    subprocess.run([sys.executable, "scripts/cell_models.py", models], check=True)
+    subprocess.run([sys.executable, "scripts/cell_models.py", models, "rtl/efe_clock_gate.v"], check=True)
     command = ["verilator", "--binary", "--timing", "--trace-saif", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "3",
                "--top-module", "efe_power_tb", "-Mdir", os.path.join(out, "obj"), "-o", "bench", models] + sources
     with open(os.path.join(out, "build.log"), "w") as log:

@@ -10,20 +10,25 @@ in frame order. The host runs the chip over AXI4-Lite and receives records
 over AXI4-Stream. The partition is hardened once and placed `NUM_PARTITIONS`
 times (6) around the collector.
 
-![placed partition](runs/efe_partition_place.png)
+![routed top](runs/efe_top_layout.png)
 
-The picture is the placed partition (288 x 188 um): frame-buffer macros in
-the two outer columns, message-store macros at the foot, the datapath band
-between them, M5 and M6 straps of the grid.
+The picture is the routed top (1000 x 400 um, run record 14): six partitions
+(288 x 188 um each) in two rows of three, the north row R0 and the south row
+R180, the collector's logic in the column between the second and third
+columns, M7 straps over the die and the clock trunk along the horizontal
+channel. `runs/efe_partition_layout.png` shows M4 to M6 of the routed
+partition (run record 13) and `runs/efe_partition_place.png` the placed one.
 
-**Status.** The RTL is frozen at commit 0bdfa39 (see below). The partition
-has been taken once to GDS and through a full `signoff run` (run record 11):
-routing, DRC, LVS, equivalence and the BIST simulation on the final netlist
-passed, and setup, slew on the mode nets, IR drop and the RTL register match
-failed. The flow has been changed for each of those and not yet run again to
-routing. The top flow has been run through its clock tree only (record 12),
-so the top has no routed database and no layout sign-off. The design is not
-signed off. Every open item, with its figure, is in `signoff/pending`.
+**Status.** The RTL is frozen at commit 0bdfa39 (see below). Both levels have
+been taken from RTL to GDS and through a complete `signoff run --record`:
+the partition in run record 13, the top in run record 14. Neither is signed
+off. The partition passes routing, DRC, LVS, equivalence, the RTL match,
+crossings, gate-level simulation with BIST on the final netlist and setup
+(+10.5 ps at SS); it misses hold by 1.8 ps at one scan input, slew at 678
+pins, clock slew at one pin, IR drop (0.91% and 1.24% against 0.5%) and the
+mutant bar. The top's results and misses are in record 14. The project's own
+checks ran on both finished levels (record 14). Every open item, with its
+figure, is in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
 coverage above 90% at both levels and coverage in CI. A later RTL change
@@ -34,25 +39,24 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | routed partition, extracted: WNS -38.5 ps in func, -65.1 ps in bist, at the frame-buffer write data | runs/11_routed_partition.rst | missed by the partition; top not routed |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | partition, sign-off: setup +10.5 ps; top: see record 14 | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | met by the partition |
 | Scan shift clock | 100 MHz | partition placed: WNS +5,831 ps | runs/09_rtl_path_fixes.rst | placement only |
-| Hold at FF | met | routed partition: +6.8 ps | runs/11_routed_partition.rst | met by the partition; top not routed |
+| Hold at FF | met | partition, sign-off: -1.8 ps at one scan input; top: see record 14 | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | missed |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | top synthesized only | runs/06_early_signoff.rst | early checks only |
-| Insertion delay, skew | 600 ps, 100 ps | partition tree 287 ps mean, 38 ps spread at SS (share 270 ps); top trial trunk about 650 ps | runs/10_clock_tree.rst, runs/12_top_clock_tree_trial.rst | missed |
+| Insertion delay, skew | 600 ps, 100 ps | partition alone: 338 ps at SS, skew 108 ps (share 270 ps); top alone: 470 ps, skew 42 ps; flat: see record 14 | `make clock-insertion`, runs/14_top_full_pass.rst | see record 14 |
 | Frame rate per partition | 768 cycles | 866.1 cycles, worst partition (mean 795.5) | bench `test=workload`, 98f66f2 | missed, see below |
 | Idle standard-cell power | 15% of peak | 3.6%, estimate on the partition after its tree | `make idle-power` | partition estimate only |
-| SLVT share | 32% of cells | 4.5% (placed partition) | runs/09_rtl_path_fixes.rst | met so far |
-| Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | partition 1.46% VDD, 1.88% VSS | runs/11_routed_partition.rst | missed; top not run |
-| Partition utilization | 47%, 1.2:1 | 37.7%, 288 x 188 um (the rounding rule) | doc/implementation.rst | as the rule gives |
-| Partition cells | about 28,000 (ceiling 56,000) | 63,936 synthesized, 66,078 placed | runs/09_rtl_path_fixes.rst | far above the plan |
-| Top cells of its own | about 17,000 (ceiling 34,000) | 18,906 at six partitions | `make top-synth` | |
-| Total placed cells | about 241,000 | about 470,000 at six partitions (estimate) | doc/implementation.rst | far above the plan |
+| SLVT share | 32% of cells | 9.5% of the whole design (partition 9.7%, top 6.9%), final databases | `make slvt-share` | met |
+| Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | partition 0.91% VDD, 1.24% VSS; top: see record 14 | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | missed by the partition |
+| Partition utilization | 47%, 1.2:1 | 40.7% of the core, cells, taps and macros, final database; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
+| Partition cells | about 28,000 (ceiling 56,000) | 72,355 synthesized, 79,617 routed | runs/13_partition_full_pass.rst | far above the plan |
+| Top cells of its own | about 17,000 (ceiling 34,000) | 18,892 synthesized, 29,844 routed (6,308 hold buffers) at six partitions | runs/14_top_full_pass.rst | |
+| Total placed cells | about 241,000 | 507,546 at six partitions (routed) | `make slvt-share` | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
 | Testbench | passes at both levels | 12 of 12 runs pass; coverage 97.9% of lines, 95.8% of branches (top), 97.1% and 94.9% (partition); BIST passes on the routed partition netlist | `signoff run`, doc/verification.rst, runs/11_routed_partition.rst | met; coverage in CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 20; partition 25 and 19 | the same run | partition open |
 
-The timing and size figures come from record 09 (commit 0bdfa39, the RTL
-as it stands). The frame rate at the point where the reference model's mean
+The frame rate at the point where the reference model's mean
 is six iterations misses 768: about 800 cycles a frame in the model's
 long-run schedule and 866 for the slowest partition in the bench's 64-frame
 run (review case S7 in doc/design_review.rst). The stop pass and the quarter
@@ -96,6 +100,7 @@ in `$FLOW_HOME/platforms/asap7` (read in place, never copied).
 | `make layout-image` | the placed partition's picture |
 | `make final views` | the partition to GDS, with its LEF and a Liberty view for each corner |
 | `make top-final` | the top to GDS, from the partition's views |
+| `make final-image`, `make top-image` | the pictures of the routed partition and top in `runs/` |
 | `make own-checks` | the project's own checks: scan shift, four-state reset, clock insertion, flat timing, SLVT share, utilization, idle power |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` at each level, then the own checks; hours, outside CI |
 
