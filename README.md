@@ -26,9 +26,14 @@ off. The partition passes routing, DRC, LVS, equivalence, the RTL match,
 crossings, gate-level simulation with BIST on the final netlist and setup
 (+10.5 ps at SS); it misses hold by 1.8 ps at one scan input, slew at 678
 pins, clock slew at one pin, IR drop (0.91% and 1.24% against 0.5%) and the
-mutant bar. The top's results and misses are in record 14. The project's own
-checks ran on both finished levels (record 14). Every open item, with its
-figure, is in `signoff/pending`.
+mutant bar. The top reached GDS with no router marker, but its sign-off run
+was still in DRC when this pass was closed, so it has no final report: it
+misses setup by 100 ps at a scan output and hold by 128 ps, slew, IR drop
+(3.6% and 5.2% against 1.9%) and the scan-pin match at partition 0 (record
+14). The project's own checks ran on both finished levels (record 14): scan
+shift, four-state, SLVT share, utilization and idle power pass; flat timing
+(setup -63 ps, hold -95 ps) and clock insertion (702 ps flat, skew 275 ps)
+fail. Every open item, with its figure, is in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
 coverage above 90% at both levels and coverage in CI. A later RTL change
@@ -39,15 +44,15 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | partition, sign-off: setup +10.5 ps; top: see record 14 | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | met by the partition |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | partition, sign-off: setup +10.5 ps; top -100.3 ps; flat -63 ps | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | met by the partition |
 | Scan shift clock | 100 MHz | partition placed: WNS +5,831 ps | runs/09_rtl_path_fixes.rst | placement only |
-| Hold at FF | met | partition, sign-off: -1.8 ps at one scan input; top: see record 14 | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | missed |
+| Hold at FF | met | partition -1.8 ps at one scan input; top -36 ps (-128 ps at SS in shift); flat -95 ps | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | missed |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | top synthesized only | runs/06_early_signoff.rst | early checks only |
-| Insertion delay, skew | 600 ps, 100 ps | partition alone: 338 ps at SS, skew 108 ps (share 270 ps); top alone: 470 ps, skew 42 ps; flat: see record 14 | `make clock-insertion`, runs/14_top_full_pass.rst | see record 14 |
+| Insertion delay, skew | 600 ps, 100 ps | partition alone: 338 ps at SS, skew 108 ps (share 270 ps); top alone: 470 ps, skew 42 ps; flat 702 ps, skew 275 ps | `make clock-insertion`, runs/14_top_full_pass.rst | missed |
 | Frame rate per partition | 768 cycles | 866.1 cycles, worst partition (mean 795.5) | bench `test=workload`, 98f66f2 | missed, see below |
 | Idle standard-cell power | 15% of peak | 3.6%, estimate on the partition after its tree | `make idle-power` | partition estimate only |
 | SLVT share | 32% of cells | 9.5% of the whole design (partition 9.7%, top 6.9%), final databases | `make slvt-share` | met |
-| Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | partition 0.91% VDD, 1.24% VSS; top: see record 14 | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | missed by the partition |
+| Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | partition 0.91% VDD, 1.24% VSS; top 3.62% VDD, 5.17% VSS | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | missed |
 | Partition utilization | 47%, 1.2:1 | 40.7% of the core, cells, taps and macros, final database; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
 | Partition cells | about 28,000 (ceiling 56,000) | 72,355 synthesized, 79,617 routed | runs/13_partition_full_pass.rst | far above the plan |
 | Top cells of its own | about 17,000 (ceiling 34,000) | 18,892 synthesized, 29,844 routed (6,308 hold buffers) at six partitions | runs/14_top_full_pass.rst | |
