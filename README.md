@@ -46,7 +46,7 @@ message.
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.0 GHz | partition, sign-off: setup +10.5 ps; top -100.3 ps; flat -63 ps | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | met by the partition |
 | Scan shift clock | 100 MHz | partition placed: WNS +5,831 ps | runs/09_rtl_path_fixes.rst | placement only |
-| Hold at FF | met | partition -1.8 ps at one scan input; top -36 ps (-128 ps at SS in shift); flat -95 ps | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | missed |
+| Hold at FF | met | partition -1.8 ps at one scan input; top -83 ps in shift, -36 ps in func (-128 ps at SS in shift); flat -95 ps | runs/13_partition_full_pass.rst, runs/14_top_full_pass.rst | missed |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | top synthesized only | runs/06_early_signoff.rst | early checks only |
 | Insertion delay, skew | 600 ps, 100 ps | partition alone: 338 ps at SS, skew 108 ps (share 270 ps); top alone: 470 ps, skew 42 ps; flat 702 ps, skew 275 ps | `make clock-insertion`, runs/14_top_full_pass.rst | missed |
 | Frame rate per partition | 768 cycles | 866.1 cycles, worst partition (mean 795.5) | bench `test=workload`, 98f66f2 | missed, see below |
