@@ -66,3 +66,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched after floorplan"
+
+# constant outputs and unread inputs of the top, each as the interface defines it
+[[allow]]
+what = "constant_output"
+names = ["bist_fail[6]", "bist_fail[7]"]
+reason = "one bit per partition, and the bits of absent partitions are 0 (Interface, Top-level ports), and NUM_PARTITIONS is 6"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[63]"]
+reason = "bit 63 is zero in both beats of a record: beat 0 defines it so, and beat 1 is a report word, whose bits 63:38 are zero (Interface, Stream records and Report word)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "RRESP is always OKAY and BRESP is OKAY or SLVERR, 2'b10 (Interface, AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "bits 1:0 of both addresses are ignored (Interface, AXI4-Lite slave)"
