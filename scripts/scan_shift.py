@@ -3,6 +3,8 @@ import argparse
 import csv
 import os
 import re
+import shutil
+import signal
 import subprocess
 import sys
 
@@ -95,12 +97,18 @@ def simulate(args, cycles, pattern):
         with open(control, "w") as handle:
             handle.write('`verilator_config\nhier_block -module "efe_partition"\n')
         command[1:1] = ["--hierarchical", control]
+    # an object folder left by an earlier build made Verilator's hierarchical build call itself without
+    # end, so every build starts from an empty one, in a process group of its own that a time-out ends whole
+    shutil.rmtree(os.path.join(out, "obj"), ignore_errors=True)
     with open(os.path.join(out, "build.log"), "w") as log:
+        build = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
         try:
-            built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=BUILD_SECONDS)
+            build.wait(timeout=BUILD_SECONDS)
         except subprocess.TimeoutExpired:
+            os.killpg(build.pid, signal.SIGKILL)
+            build.wait()
             raise CannotRun(f"verilator build still running after {BUILD_SECONDS} s")
-    if built.returncode:
+    if build.returncode:
         raise CannotRun(f"verilator build failed, see {out}/build.log")
 
     pattern_file = os.path.join(out, "pattern.hex")
