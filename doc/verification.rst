@@ -520,8 +520,9 @@ Layout-level checks
 -------------------
 
 Sign-off's gate-level simulation ran every bench run, BIST included, on the
-partition's final netlist and passed (run record 13); at the top it reported
-24 of 25 items passed in a run that had not ended (record 14). The project's
+partition's final netlist and passed (run records 13 and 15). At the top it
+ran them on the top's final netlist, with the partitions as their RTL, and
+passed all 24 items (run record 15). The project's
 own scan shift simulation flushed a pattern through every chain of both
 finished levels: four chains of 2,884 to 2,885 flops in the partition, and
 four chains of 18,633 to 18,639 flops through the top's own flops and the six
