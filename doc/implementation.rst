@@ -109,9 +109,9 @@ macro columns no signal needs M5 except to cross, so the straps there stand
 four times as dense and feed the macros' M4 rails, which run across the whole
 macro width every 0.768 um. M6 carries no signal in the partition. The top's
 M7 straps cross the M6 straps at the same places in every copy, and the
-partition's drop is analysed with its sources there. That analysis needs the
-power of the routed block and has not been run, so the pitches above are the
-starting point and not yet held to the 0.5% share of the drop.
+partition's drop is analysed with its sources there. Sign-off's analysis of
+the routed block (run records 13 and 15) read 0.91% on VDD and 1.24% on VSS
+against the 0.5% share, so these pitches do not yet meet it.
 
 Taps (``TAPCELL_ASAP7_75t_L``) stand 25 um apart in every row, with one at each
 row end and at each row cut beside a macro. The early sign-off run finds every
@@ -258,7 +258,12 @@ reads it, and sign-off takes the same points as the top's power sources. M7
 straps at a 10 um pitch cross the partitions' M6 pins, VDD on every
 partition's centre line and VSS 5 um east, and M8 straps at 5 um carry the
 M9 pads. The top's own logic is kept in the collector column by soft
-blockages over the rest of the core.
+blockages over the rest of the core. The core grid reaches the M1 and M2
+rails in the collector column by via stacks from M7, which carry pdngen's
+default V6 arrays: sign-off's DRC found 73,263 breaks of the V6 spacing rule
+there (run record 15), while the M6 to M7 vias over the partitions, which
+have a wider cut pitch, had none. Static drop over the die was 3.6% on VDD
+and 5.2% on VSS against the top's 1.9% share (run record 15).
 
 ``clk`` enters at the foot of the collector column and passes the scan clock
 mux (``AO21x2_ASAP7_75t_SL``) and a root buffer (``BUFx12f_ASAP7_75t_SL``)
@@ -277,7 +282,9 @@ Balancing works on a global route's parasitics at SS. Delay cells ahead of
 the nearer branches bring every partition's clock pin to the farthest one's
 arrival. The partition's registers then sit at that arrival plus the mean
 of the shortest and longest clock paths that the partition's slow Liberty
-view gives. Delay cells ahead of all of the collector's subtrees bring its
+view gives (254 ps), while the partition's own tree puts them at a mean of
+338 ps; the project's flat clock check reads 275 ps of skew over both levels
+at SS for that reason, by reasoning from those two figures (run record 15). Delay cells ahead of all of the collector's subtrees bring its
 registers to the same time, and the AXI4-Lite clock gate gets a branch of its
 own from the root net. Setup is repaired once on ideal clocks before the
 tree, since the collector's logic leaves placement up to 700 ps short, and
