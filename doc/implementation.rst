@@ -283,8 +283,9 @@ the nearer branches bring every partition's clock pin to the farthest one's
 arrival. The partition's registers then sit at that arrival plus the mean
 of the shortest and longest clock paths that the partition's slow Liberty
 view gives (254 ps), while the partition's own tree puts them at a mean of
-338 ps; the project's flat clock check reads 275 ps of skew over both levels
-at SS for that reason, by reasoning from those two figures (run record 15). Delay cells ahead of all of the collector's subtrees bring its
+338 ps. That difference, 84 ps, is part of the 275 ps of skew over both
+levels that the project's flat clock check reads at SS (run record 15); the
+rest has not been traced. Delay cells ahead of all of the collector's subtrees bring its
 registers to the same time, and the AXI4-Lite clock gate gets a branch of its
 own from the root net. Setup is repaired once on ideal clocks before the
 tree, since the collector's logic leaves placement up to 700 ps short, and
