@@ -184,5 +184,7 @@ has been tried in a build yet.
   ``scan_out`` ports, which are listed under ``[[inserted]]``, would change.
 - Flat clock skew: the balancing aimed the partitions' registers at the
   view's 254 ps, while the partition's own tree is 338 ps at SS (record 14).
+  The 84 ps between them is part of the flat skew of 275 ps; the rest has
+  not been traced.
 - Partition slew: the global route stage repairs setup and hold but not
   slew (record 13).
