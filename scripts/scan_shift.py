@@ -155,18 +155,50 @@ def measure(sent, seen, least):
     return found
 
 
-def bad_netlist(source, target):
-    """A copy of the netlist whose chain 0 skips its second flop."""
+def bad_netlist(source, target, chains_file):
+    """A copy of the netlist whose chain 0 skips its first flop: the flop that follows it takes its scan
+    input from the net that fed the first one. Buffers (hold buffers included) between them are followed."""
     with open(source) as handle:
         text = handle.read()
-    first = re.search(r"^\s+SDF\w+\s+(\S+)\s*\((?:(?!;).)*?\.SI\(scan_in\[0\]\)", text, re.M | re.S)
-    block = re.search(rf"{re.escape(first.group(1))}\s*\((?:(?!;).)*?\.QN\(([^)]+?)\s*\)", text, re.S)
-    output = block.group(1).strip()
-    second = re.search(rf"\.SI\({re.escape(output)}\s*\)", text)
-    text = text[:second.start()] + ".SI(scan_in[0])" + text[second.end():]
+    with open(chains_file) as handle:
+        first_name = next(row for row in csv.DictReader(handle) if row["chain"] == "0")["first"]
+    first_name = first_name.replace("\\[", "[").replace("\\]", "]")
+    instances = {}
+    loads = {}
+    for match in re.finditer(r"^\s+(\w+)\s+(\\\S+|\S+)\s*\(((?:(?!;).)*)\);", text, re.M | re.S):
+        cell, name, body = match.groups()
+        name = name.lstrip("\\")
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        instances[name] = (cell, pins, match)
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+    if first_name not in instances:
+        raise SystemExit(f"bad netlist: chain 0's first flop {first_name} is not in {source}")
+    _, first_pins, _ = instances[first_name]
+    # every buffer from the first flop's output onwards, to the one scan input that they reach
+    frontier = [first_pins["QN"]]
+    seen = set(frontier)
+    scan_loads = []
+    while frontier:
+        net = frontier.pop()
+        for name, pin in loads.get(net, []):
+            if pin == "SI":
+                scan_loads.append((name, pin))
+            elif pin == "A" and re.match(r"(BUF|HB)", instances[name][0]):
+                output = instances[name][1].get("Y")
+                if output and output not in seen:
+                    seen.add(output)
+                    frontier.append(output)
+    if len(scan_loads) != 1:
+        raise SystemExit(f"bad netlist: {len(scan_loads)} scan inputs follow {first_name}, not one")
+    second, _ = scan_loads[0]
+    _, second_pins, match = instances[second]
+    body = match.group(0)
+    patched = re.sub(rf"\.SI\({re.escape(second_pins['SI'])}\s*\)", f".SI({first_pins['SI']})", body, count=1)
+    text = text[:match.start()] + patched + text[match.end():]
     with open(target, "w") as handle:
         handle.write(text)
-    print(f"bad netlist {target}: chain 0 skips the flop after {first.group(1)}")
+    print(f"bad netlist {target}: chain 0 skips its first flop {first_name}; {second} takes {first_pins['SI']}")
 
 
 def main():
@@ -180,7 +212,7 @@ def main():
     args = parser.parse_args()
     level = "top" if args.top_netlist else "partition"
     if args.bad_netlist:
-        bad_netlist(args.netlist, args.bad_netlist)
+        bad_netlist(args.netlist, args.bad_netlist, args.chains)
         return
 
     try:
