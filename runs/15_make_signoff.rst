@@ -157,6 +157,15 @@ could not run the first time, and was repeated by hand:
 
 Each figure equals record 14's, as the layouts are the same.
 
+Each own check was then fed its bad input again on these final databases
+(``make scan-shift-fails`` and the other ``*-fails`` targets): all seven
+failed for the planted reason, so each demonstration passed. The scan shift
+demonstration had first stopped with a Python error, since on the final
+netlist ``scan_in[0]`` and the chain's own nets pass hold and placement
+buffers and its pattern match found no flop; it now follows the first
+flop's output through buffers to the next scan input (commit 3e1e335), and
+the shortened chain read 2,883 flops against 2,884.
+
 Causes read from the reports, for the next pass
 -----------------------------------------------
 
