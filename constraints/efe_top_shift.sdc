@@ -1,8 +1,14 @@
 # clocks
 # the clock mux passes scan_clk to every register of both levels, and every clock gate is open
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 30 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# the AXI4-Lite gate is open, so the bridge's forwarded clock is the scan clock, defined on the port as
+# in the functional mode
+create_generated_clock -name axil_clk_out -source [get_pins {u_clock_gen.u_axil_gate.u_icg/GCLK}] -divide_by 1 \
+  [get_ports axil_clk_out]
+
+set_clock_uncertainty -setup 30 [get_clocks {scan_clk axil_clk_out}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk axil_clk_out}]
 
 # mode pins
 # scan shift: the mux passes scan_clk and every clock gate is open
@@ -37,6 +43,6 @@ set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 set others [get_ports {s_axil_aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready m_axis_tready}]
 set_input_delay {*}$scan -max 1000 $others
 set_input_delay {*}$scan -min 0 $others
-set outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] s_axil_phase m_axis_tdata[*] m_axis_tvalid m_axis_tlast bist_done bist_fail[*] axil_clk_out}]
+set outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] s_axil_phase m_axis_tdata[*] m_axis_tvalid m_axis_tlast bist_done bist_fail[*]}]
 set_output_delay {*}$scan -max 1000 $outputs
 set_output_delay {*}$scan -min 0 $outputs

@@ -90,3 +90,8 @@ foreach bterm [$chip getBTerms] {
 }
 set_io_pin_constraint -pin_names $pins -region bottom:[expr {$column_left + $channel / 2}]-[expr {$column_right - $channel / 2}]
 place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_spacing
+
+# every switching port gets a buffer at the pin, so that the port's wire and the logic behind it are
+# repaired apart and input hold has a cell to work with; the mode pins are constant in every mode
+set_dont_use $dont_use_cells
+buffer_ports -inputs -outputs

@@ -32,8 +32,9 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch /
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch \
   -offset $m8_offset -starts_with POWER -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-# the deck wants wider cut spacing above M6 than pdngen's default arrays give
+# the deck wants wider cut spacing above M6 than pdngen's default arrays give (V6 cuts of 32 nm stood
+# 34 nm apart in the M2 to M7 stacks, against 45)
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # the partitions' M6 pins meet the M7 straps that cross them

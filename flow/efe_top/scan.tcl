@@ -1,9 +1,10 @@
-# the top's scan flops form the head of each chain: scan_in[k], then a serpentine through one upright
-# strip of the collector column from south to north, then partition 0's scan_in[k]; the partitions pass
-# the chain on in index order to scan_out[k], as the netlist already has it
+# the top's scan flops form the tail of each chain: the partitions pass the chain on in index order
+# from scan_in[k], as the netlist already has it, and the last partition's scan_out[k] enters a
+# serpentine through one upright strip of the collector column from north to south, whose last flop
+# drives scan_out[k] at the south edge. The partitions' scan pins then keep the netlist's connections.
 proc scan_stitch {chains row_height avoid_last} {
   set block [ord::get_db_block]
-  set head [dict get [partition_instances] 0]
+  set tail [lindex [dict values [partition_instances]] end]
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -21,26 +22,37 @@ proc scan_stitch {chains row_height avoid_last} {
     }
     set order {}
     set turn 0
-    foreach key [lsort -integer [dict keys $rows]] {
+    foreach key [lsort -integer -decreasing [dict keys $rows]] {
       set row [lsort -real -index 1 [dict get $rows $key]]
       if {$turn} { set row [lreverse $row] }
       set turn [expr {!$turn}]
       lappend order {*}[lmap flop $row {lindex $flop 0}]
     }
 
-    # the segment's last flop feeds partition 0, so it must not be a synchronizer's first stage either
+    # the chain's last flop drives the scan output, so it must not be a synchronizer's first stage
     set end [expr {[llength $order] - 1}]
     while {$end > 0 && [string match $avoid_last [[lindex $order $end] getName]]} { incr end -1 }
     if {$end != [llength $order] - 1} {
       set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
     }
 
-    set head_pin [$head findITerm "scan_in\[$chain\]"]
-    if {$head_pin eq "NULL"} {
-      error "scan: [$head getName] has no scan_in\[$chain\]"
+    # the segment hangs between the last partition's scan_out and the port, or its buffer
+    set tail_pin [$tail findITerm "scan_out\[$chain\]"]
+    if {$tail_pin eq "NULL"} {
+      error "scan: [$tail getName] has no scan_out\[$chain\]"
     }
-    $head_pin disconnect
-    set previous [scan_net "scan_in\[$chain\]"]
+    set previous [$tail_pin getNet]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set end_pin $port
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getInst] ne $tail} {
+        set end_pin [[$iterm getInst] findITerm A]
+      }
+    }
+    if {[$end_pin getNet] ne $previous} {
+      error "scan: scan_out\[$chain\] is not driven by [$tail getName]"
+    }
+    $end_pin disconnect
     foreach inst $order {
       set iterm [$inst findITerm SI]
       $iterm disconnect
@@ -51,7 +63,7 @@ proc scan_stitch {chains row_height avoid_last} {
         [$inst findITerm QN] connect $previous
       }
     }
-    $head_pin connect $previous
+    $end_pin connect $previous
     lappend report [list $chain [llength $order] [expr {[llength $order] % 2}] [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
   remove_unloaded_ties

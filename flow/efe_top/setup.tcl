@@ -15,9 +15,9 @@ set block_views [dict create efe_partition [dict create lef build/efe_partition/
 # enable groups smaller than this stay as feedback muxes
 set clock_gate_min_flops 8
 
-# the top runs beside the partition's flow, so it takes fewer threads
+# thread count from make, fixed, since a run repeats exactly only at one count
 if {[info commands set_thread_count] ne ""} {
-  set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 }
 
 # floorplan: partitions in two rows around the collector column, each in a cell of its outline plus
@@ -49,7 +49,7 @@ set place_density 0.45
 set place_padding 1
 set place_reweight_overflow 30
 
-# scan: the top's flops join the four chains ahead of partition 0
+# scan: the top's flops end the four chains, behind the last partition
 set scan_chains 4
 set scan_row_height 5.4
 set synchronizer_first_stage {*u_reset_sync.stage_0*}

@@ -66,6 +66,10 @@ foreach lib [concat [cell_libs SS] $macro_libs] {
 # no adder map: abc maps the carry chains with the rest of the logic
 abc -D $logic_budget_ps {*}$lib_args {*}$dont_use_args -constr $constraints
 
+# the rtl's kept wires only steer the mapping; kept after it, a constant one became a buffer on a
+# tie cell (175 of them on one TIELOx1 at the top)
+setattr -unset keep w:*
+
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
