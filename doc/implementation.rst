@@ -311,6 +311,17 @@ inverted. The lengths
 and polarities are written to ``build/efe_partition/scan_chains.csv`` for the
 shift simulation. A chain never ends on a synchronizer's first stage.
 
+At the top, the synthesized netlist already carries each chain from
+``scan_in[k]`` through the partitions in index order to ``scan_out[k]``, and
+the top's own flops are added at the tail, so that every partition's scan
+pins keep the connections that equivalence compares. The collector column's
+flops are cut into four upright strips of equal count, and each strip is
+walked from north to south in rows of 5.4 um taken alternately east and west,
+between the last partition's ``scan_out[k]`` and the buffer of the port
+``scan_out[k]`` at the south edge. Buffers that placement's repair left on
+the old wire between those two pins are removed. The segments are written to
+``build/efe_top/scan_chains.csv``.
+
 Sizes
 -----
 
@@ -404,11 +415,11 @@ does not rebuild the partition.
    * - synthesis
      - ``flow/stages/synth.tcl``
      - ``synth.v``
-     - Yosys, flat, SS Liberty of all three flavours; at the top only, clock gates (``ICGx1_ASAP7_75t_R``, groups of eight flops or more) ahead of flop mapping; LVT flops; ABC mapping for a logic budget of 750 ps; no adder map; ``DFFHQx4`` and the kit's other excluded cells barred
+     - Yosys, flat, SS Liberty of all three flavours; at the top only, clock gates (``ICGx1_ASAP7_75t_R``, groups of eight flops or more) ahead of flop mapping; LVT flops; ABC mapping for a logic budget of 750 ps, after which the RTL's kept wires lose their attribute, so that constant ones are not buffered; no adder map; ``DFFHQx4`` and the kit's other excluded cells barred
    * - floorplan
      - ``flow/stages/floorplan.tcl``
      - ``1_floorplan.odb``
-     - outline, macros and pins (``floorplan.tcl``), scan flops, taps, grid (``pdn.tcl``)
+     - outline, macros and pins (``floorplan.tcl``; at the top also a buffer at every switching port), scan flops, taps, grid (``pdn.tcl``)
    * - global placement
      - ``flow/stages/global_place.tcl``
      - ``2_1_global.odb``

@@ -56,9 +56,10 @@ Scan
 ----
 
 With ``test_mode`` and ``scan_en`` at 1, chain k runs from ``scan_in[k]``
-through every partition in index order to ``scan_out[k]``. The top's own
-flops join the chains when the top's flow stitches them, which it does not do
-yet. The test pins cross the partition boundary without registers.
+through every partition in index order, then through a quarter of the top's
+own flops, and ends at ``scan_out[k]``. The lengths and polarities of the
+top's segments are in ``build/efe_top/scan_chains.csv``. The test pins cross
+the partition boundary without registers.
 
 Physical views
 --------------

@@ -36,21 +36,25 @@ proc scan_stitch {chains row_height avoid_last} {
       set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
     }
 
-    # the segment hangs between the last partition's scan_out and the port, or its buffer
+    # the segment hangs between the last partition's scan_out and the port's buffer; buffers that
+    # placement's repair put on the old wire between them go, since the segment replaces that wire
     set tail_pin [$tail findITerm "scan_out\[$chain\]"]
     if {$tail_pin eq "NULL"} {
       error "scan: [$tail getName] has no scan_out\[$chain\]"
     }
     set previous [$tail_pin getNet]
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set end_pin $port
-    foreach iterm [[$port getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getInst] ne $tail} {
-        set end_pin [[$iterm getInst] findITerm A]
+    set end_pin [scan_single_load $previous]
+    while {[string match *dbITerm $end_pin] && [llength [[[[$end_pin getInst] findITerm Y] getNet] getBTerms]] == 0} {
+      set buffer [$end_pin getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        error "scan: [$tail getName] scan_out\[$chain\] reaches [$buffer getName], not the port's buffer"
       }
-    }
-    if {[$end_pin getNet] ne $previous} {
-      error "scan: scan_out\[$chain\] is not driven by [$tail getName]"
+      set output [[$buffer findITerm Y] getNet]
+      set end_pin [scan_single_load $output]
+      $end_pin disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $end_pin connect $previous
     }
     $end_pin disconnect
     foreach inst $order {
@@ -68,4 +72,13 @@ proc scan_stitch {chains row_height avoid_last} {
   }
   remove_unloaded_ties
   return $report
+}
+
+# the one input, or output port, on a net
+proc scan_single_load {net} {
+  set loads [concat [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] [$net getBTerms]]
+  if {[llength $loads] != 1} {
+    error "scan: [$net getName] has [llength $loads] loads, not one"
+  }
+  return [lindex $loads 0]
 }
