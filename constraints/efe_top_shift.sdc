@@ -2,16 +2,13 @@
 # the clock mux passes scan_clk to every register of both levels, and every clock gate is open
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
-# the AXI4-Lite gate is open, so its output and the bridge's forwarded clock carry the scan clock; both
-# are defined as in the functional mode, since with only the port's clock OpenSTA found no master through
-# the open gate and its timing run did not end
-create_generated_clock -name axil_clk -source [get_ports scan_clk] -divide_by 1 \
-  [get_pins {u_clock_gen.u_axil_gate.u_icg/GCLK}]
-create_generated_clock -name axil_clk_out -source [get_pins {u_clock_gen.u_axil_gate.u_icg/GCLK}] -divide_by 1 \
-  [get_ports axil_clk_out]
+# the AXI4-Lite gate is open, so the bridge's forwarded clock is the scan clock, defined on the port; its
+# source is the clock pin, since from the gate's output OpenSTA found no master through the open gate and
+# its timing run did not end
+create_generated_clock -name axil_clk_out -source [get_ports scan_clk] -divide_by 1 [get_ports axil_clk_out]
 
-set_clock_uncertainty -setup 30 [get_clocks {scan_clk axil_clk axil_clk_out}]
-set_clock_uncertainty -hold 8 [get_clocks {scan_clk axil_clk axil_clk_out}]
+set_clock_uncertainty -setup 30 [get_clocks {scan_clk axil_clk_out}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk axil_clk_out}]
 
 # mode pins
 # scan shift: the mux passes scan_clk and every clock gate is open
