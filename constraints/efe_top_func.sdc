@@ -59,3 +59,8 @@ set_input_delay {*}$core -max 600 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan_en is 0 here by case analysis, so every scan flop takes D: scan_in reaches only SI pins (partition
+# 0's first flops), whose value no register takes, and the tester samples scan_out only in shift. Setup
+# is therefore not timed on them; hold stays, since it is the shift check on the same wire and tree.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
