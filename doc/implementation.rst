@@ -169,7 +169,7 @@ SRAM views are typical only, so the macros carry a 10% derate in place of 5%.
      -
    * - ``axil_clk_out``
      - forwarded, generated on the port from the gate output
-     - output delay against ``scan_clk``
+     - forwarded, generated on the port from ``scan_clk``
    * - ``scan_clk``
      -
      - 10000 ps at the port
@@ -180,7 +180,7 @@ SRAM views are typical only, so the macros carry a 10% derate in place of 5%.
      - 450 ps against ``clk``
      - 1000 ps against ``scan_clk``
    * - ``scan_in``, ``scan_out``
-     - 600 ps against ``clk``
+     - 600 ps against ``clk``, hold only
      - 4000 ps against ``scan_clk``
    * - ``rst_n``
      - maximum delay 1000 ps, no hold check
@@ -191,8 +191,19 @@ divider register, since the gate's enable has no timing arc to its output and
 the latency then follows the core clock alone. ``rst_n`` is asynchronous and
 enters only the reset synchronizer, so it has no input delay. Its release is
 bounded by a maximum delay of one core period with ``-ignore_clock_latency``,
-and its hold check is removed. Apart from the case analysis of the mode pins,
-these two lines are the only exceptions at either level.
+and its hold check is removed. At the top, ``func`` and ``bist`` also time no
+setup from ``scan_in`` or to ``scan_out``. With ``scan_en`` at 0 every scan
+flop takes ``D``, so ``scan_in``, whose only loads are the ``SI`` pins of
+partition 0's first flops, carries no data in those modes, and the tester
+samples ``scan_out`` only in ``shift``. Their hold checks stay, since they are
+the shift mode's checks on the same wires and clock tree, and the flow
+repairs hold on the functional constraints alone. Apart from the case
+analysis of the mode pins, these are the only exceptions at either level.
+
+In ``shift`` the forwarded clock ``axil_clk_out`` is generated from
+``scan_clk`` at its port. Generated from the gate output, as in ``func``, it
+had no master clock through the open gate, and sign-off's timing run on the
+synthesized top did not end within 16 minutes.
 
 In ``shift`` the case analysis holds the test enable of every clock gate at
 1, and OpenSTA then passes no clock edge through the gate. The flow's own

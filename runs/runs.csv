@@ -44,3 +44,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 14_top_full_pass,4_1_grt,-173.2,-375.4,-174.4,0,,4621.0,29844
 14_top_full_pass,4_2_route,-25.9,-25.9,-165.2,,0,4621.0,29844
 14_top_full_pass,final after eco (func and bist),-58.0,-77.7,-169.3,,0,4621.0,29844
+16_top_second_pass,1_floorplan,294.6,0.0,-0.8,,,3188.8,18229
+16_top_second_pass,2_place,-171.8,-2167.4,5.8,,,3786.0,21019
+16_top_second_pass,3_cts,-28.0,-71.2,-43.1,,,4481.7,28185
+16_top_second_pass,4_1_grt,3.8,0.0,10.0,0,,4524.4,28754
+16_top_second_pass,4_2_route,164.4,0.0,-53.1,,0,4524.4,28754
+16_top_second_pass,final after eco (func and bist),-33.6,-48.3,-7.6,,0,4524.4,28754
