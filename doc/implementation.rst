@@ -270,11 +270,12 @@ straps at a 10 um pitch cross the partitions' M6 pins, VDD on every
 partition's centre line and VSS 5 um east, and M8 straps at 5 um carry the
 M9 pads. The top's own logic is kept in the collector column by soft
 blockages over the rest of the core. The core grid reaches the M1 and M2
-rails in the collector column by via stacks from M7, which carry pdngen's
-default V6 arrays: sign-off's DRC found 73,263 breaks of the V6 spacing rule
-there (run record 15), while the M6 to M7 vias over the partitions, which
-have a wider cut pitch, had none. Static drop over the die was 3.6% on VDD
-and 5.2% on VSS against the top's 1.9% share (run record 15).
+rails in the collector column by via stacks from M7 with a cut pitch of
+78 nm, so that their V6 cuts stand 46 nm apart against the deck's 45 nm.
+With pdngen's default arrays (34 nm apart) sign-off's DRC had found 73,263
+breaks of the V6 spacing rule there (run record 15), and it found none in
+run record 16. Static drop over the die was 3.6% on VDD and 5.2% on VSS
+against the top's 1.9% share (run records 15 and 16).
 
 ``clk`` enters at the foot of the collector column and passes the scan clock
 mux (``AO21x2_ASAP7_75t_SL``) and a root buffer (``BUFx12f_ASAP7_75t_SL``)
@@ -293,10 +294,13 @@ Balancing works on a global route's parasitics at SS. Delay cells ahead of
 the nearer branches bring every partition's clock pin to the farthest one's
 arrival. The partition's registers then sit at that arrival plus the mean
 of the shortest and longest clock paths that the partition's slow Liberty
-view gives (254 ps), while the partition's own tree puts them at a mean of
-338 ps. That difference, 84 ps, is part of the 275 ps of skew over both
-levels that the project's flat clock check reads at SS (run record 15); the
-rest has not been traced. Delay cells ahead of all of the collector's subtrees bring its
+view gives (254 ps), while the partition's own tree puts them between 230
+and 338 ps behind the pin at SS, with a mean of 313 ps (each pin's early and
+late arrival averaged, as ``make clock-insertion`` reads them). The view's
+figure is thus 59 ps short of the mean, and the partition's own spread of
+108 ps adds to the top's. Together they are part of the 297 ps of skew over
+both levels that the flat clock check read at SS in run record 16 (275 ps in
+record 15); the rest has not been traced. Delay cells ahead of all of the collector's subtrees bring its
 registers to the same time, and the AXI4-Lite clock gate gets a branch of its
 own from the root net. Setup is repaired once on ideal clocks before the
 tree, since the collector's logic leaves placement up to 700 ps short, and

@@ -21,16 +21,16 @@ efe_top,bench_idle_end_ns,10496
 efe_top,bench_idle_start_ns,6488
 efe_top,bench_peak_end_ns,6345.5
 efe_top,bench_peak_start_ns,1080.5
-efe_top,cell_area_um2,4620.96
+efe_top,cell_area_um2,4524.36
 efe_top,core_area_um2,396840
 efe_top,die_area_um2,400000
-efe_top,excepted_endpoints,24
-efe_top,exceptions,15
-efe_top,hold_slack_ns,-0.128203
+efe_top,excepted_endpoints,40
+efe_top,exceptions,19
+efe_top,hold_slack_ns,-0.059145
 efe_top,max_delays_ns,1
 efe_top,period_ns,1
-efe_top,power_mw,671.187
-efe_top,setup_slack_ns,-0.100347
-efe_top,synth_cells,18892
-efe_top,timed_endpoints,33305
-efe_top,wire_length_um,434616
+efe_top,power_mw,671.267
+efe_top,setup_slack_ns,-0.090202
+efe_top,synth_cells,18037
+efe_top,timed_endpoints,33288
+efe_top,wire_length_um,523555

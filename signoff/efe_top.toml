@@ -61,6 +61,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift the reset pin is held inactive by the tester"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "bist"]
+reason = "scan_in carries no data outside shift: scan_en is 0 by case analysis, so every scan flop takes D and the value at partition 0's SI pins is never taken, and the tester changes scan_in only in shift"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]

@@ -12,7 +12,7 @@ times (6) around the collector.
 
 ![routed top](runs/efe_top_layout.png)
 
-The picture is the routed top (1000 x 400 um, run records 14 and 15): six partitions
+The picture is the routed top (1000 x 400 um, run record 16): six partitions
 (288 x 188 um each) in two rows of three, the north row R0 and the south row
 R180, the collector's logic in the column between the second and third
 columns, M7 straps over the die and the clock trunk along the horizontal
@@ -20,30 +20,33 @@ channel. `runs/efe_partition_layout.png` shows M4 to M6 of the routed
 partition (run records 13 and 15) and `runs/efe_partition_place.png` the placed one.
 
 **Status.** The RTL is frozen at commit 0bdfa39 (see below). Both levels have
-been taken from RTL to GDS, and `make signoff` has run `signoff run --record`
-in full at both levels (run record 15; the layouts are those of records 13
-and 14, which make found up to date). Neither level is signed off.
+been taken from RTL to GDS. `make signoff` has run `signoff run --record` in
+full at both levels (run record 15). The top was then built again with the
+fixes that run called for, and both levels were signed off again by hand
+(run record 16). Neither level is signed off.
 
-- Partition: SIGNOFF OPEN, every failed item listed. It passes routing, DRC,
-  LVS, equivalence, the RTL match, crossings, gate-level simulation with BIST
-  on the final netlist and setup (+10.5 ps at SS); it misses hold by 1.8 ps at
-  one scan input, slew at 678 pins, clock slew at one pin, IR drop (0.91% and
-  1.24% against 0.5%), the mutant bar and the frame-rate goal.
-- Top: SIGNOFF FAIL, whose only unlisted miss was DRC: 73,263 V6 spacing
-  markers in the core grid's via stacks, now listed. It passes LVS, routing,
-  the grid, gate-level simulation with BIST on its final netlist (the
-  partitions as RTL there), crossings and power, and misses setup by 100 ps at a scan output and 70 ps
-  into the collector, hold by 128 ps at the forwarded clock in shift and by
-  67 ps at scan inputs, slew (one tie cell drives 175 buffers), IR drop (3.6%
-  and 5.2% against 1.9%) and the scan-pin match at partition 0. Its constant
-  outputs and unread inputs, which the interface defines, are now listed
-  under `[[allow]]`; the structure check then passed alone.
+- Partition: SIGNOFF OPEN, every failed item listed, unchanged since record
+  15. It passes routing, DRC, LVS, equivalence, the RTL match, crossings,
+  gate-level simulation with BIST on the final netlist and setup (+10.5 ps at
+  SS); it misses hold by 1.8 ps at one scan input, slew at 678 pins, clock
+  slew at one pin, IR drop (0.91% and 1.24% against 0.5%), the mutant bar and
+  the frame-rate goal.
+- Top: SIGNOFF FAIL in record 16. Equiv, rtl and DRC passed every item but
+  their pending rows, which are now removed. Crossings failed on the scan
+  inputs, which outside shift are no longer timed for setup and so count as
+  asynchronous; they are now listed as static, and crossings and equiv then
+  passed in a run of those two checks alone. The top passes DRC (no V6
+  spacing marker; 73,263 in record 15), LVS, routing, the grid, the port
+  buffers and budgets, gate-level simulation with BIST on its final netlist
+  (the partitions as RTL there) and power. It misses setup by 90 ps into the
+  collector from the western partitions, hold by 11 ps at FF at one partition
+  input and by 59 ps in shift at the AXI4-Lite inputs, slew at 225 pins,
+  clock slew at 7 pins and IR drop (3.6% and 5.2% against 1.9%).
 
 The causes found in the reports, each with the fix for the next pass, are in
-`runs/15_make_signoff.rst`. The project's own checks (record 15): scan
-shift (on a second attempt, after a fix to its build), four-state, SLVT
-share, utilization and idle power pass; flat timing and clock insertion
-fail. Every open item, with its figure, is in
+`runs/16_top_second_pass.rst`. The project's own checks (record 16): scan
+shift, four-state, SLVT share, utilization and idle power pass; flat timing
+and clock insertion fail. Every open item, with its figure, is in
 `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
@@ -55,19 +58,19 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +10.5 ps; top -100.3 ps (scan_out[3]), -70.0 ps into the collector; flat -63 ps | runs/15_make_signoff.rst | met by the partition |
-| Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,737 ps (partition), +1,007 ps (top) | runs/15_make_signoff.rst | met for setup; hold below |
-| Hold at FF | met | partition -1.8 ps at one scan input; top -83.1 ps at FF, -128.2 ps at SS in shift at axil_clk_out, -40.8 ps at FF and -67.1 ps at SS at scan inputs; flat -95 ps | runs/15_make_signoff.rst | missed |
-| AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | sign-off at the top: the axil_clk paths meet (worst +136 ps at SS); three output ports miss setup in func, the worst scan_out[3] and scan_out[2], which carry the stream's budget | runs/15_make_signoff.rst | AXI4-Lite met |
-| Insertion delay, skew | 600 ps, 100 ps | partition alone: 338 ps at SS, skew 108 ps (share 270 ps); top alone: 470 ps, skew 42 ps; flat 702 ps, skew 275 ps | `make clock-insertion`, runs/15_make_signoff.rst | missed |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +10.5 ps; top -90.2 ps into the collector (bist_fail from partition 3); flat -89 ps | runs/16_top_second_pass.rst | met by the partition |
+| Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,737 ps (partition, record 15), met at the top (record 16) | runs/16_top_second_pass.rst | met for setup; hold below |
+| Hold at FF | met | partition -1.8 ps at one scan input; top -11.1 ps at FF in func at one partition input, and in shift -30.9 ps at FF, -59.1 ps at SS at the AXI4-Lite inputs; flat -80 ps | runs/16_top_second_pass.rst | missed |
+| AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | sign-off at the top: every port budget met in func and bist, a buffer at every switching port | runs/16_top_second_pass.rst | met |
+| Insertion delay, skew | 600 ps, 100 ps | partition alone: 338 ps at SS, skew 108 ps (share 270 ps); top alone: 503 ps, skew 57 ps; flat 743 ps, skew 297 ps | `make clock-insertion`, runs/16_top_second_pass.rst | missed |
 | Frame rate per partition | 768 cycles | 866.1 cycles, worst partition (mean 795.5) | bench `test=workload`, 98f66f2 | missed, see below |
-| Idle standard-cell power | 15% of peak | 3.4% over the chip (15.6 of 457.8 mW), estimate from RTL activity on both final databases | `make idle-power`, runs/15_make_signoff.rst | met (estimate) |
-| SLVT share | 32% of cells | 9.5% of the whole design (partition 9.7%, top 6.9%), final databases | `make slvt-share` | met |
-| Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | partition 0.91% VDD, 1.24% VSS; top 3.62% VDD, 5.17% VSS | runs/15_make_signoff.rst | missed |
+| Idle standard-cell power | 15% of peak | 3.4% over the chip (15.5 of 457.7 mW), estimate from RTL activity on both final databases | `make idle-power`, runs/16_top_second_pass.rst | met (estimate) |
+| SLVT share | 32% of cells | 9.6% of the whole design (partition 9.7%, top 8.0%), final databases | `make slvt-share`, runs/16_top_second_pass.rst | met |
+| Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | partition 0.91% VDD, 1.24% VSS; top 3.62% VDD, 5.17% VSS | runs/15_make_signoff.rst, runs/16_top_second_pass.rst | missed |
 | Partition utilization | 47%, 1.2:1 | 40.7% of the core, cells, taps and macros, final database; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
 | Partition cells | about 28,000 (ceiling 56,000) | 72,355 synthesized, 79,617 routed | runs/13_partition_full_pass.rst | far above the plan |
-| Top cells of its own | about 17,000 (ceiling 34,000) | 18,892 synthesized, 29,844 routed (6,308 hold buffers) at six partitions | runs/14_top_full_pass.rst | |
-| Total placed cells | about 241,000 | 507,546 at six partitions (routed) | `make slvt-share` | far above the plan |
+| Top cells of its own | about 17,000 (ceiling 34,000) | 18,043 synthesized, 28,754 routed (612 hold buffers) at six partitions | runs/16_top_second_pass.rst | |
+| Total placed cells | about 241,000 | 506,456 at six partitions (routed) | `make slvt-share` | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
 | Testbench | passes at both levels | 12 of 12 runs pass; coverage 97.9% of lines, 95.8% of branches (top), 97.1% and 94.9% (partition); BIST passes on the routed partition netlist | `signoff run`, doc/verification.rst, runs/11_routed_partition.rst | met; coverage in CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 20; partition 25 and 19 | the same run | partition open |
