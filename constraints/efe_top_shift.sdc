@@ -3,8 +3,7 @@
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # the AXI4-Lite gate is open, so the bridge's forwarded clock is the scan clock, defined on the port; its
-# source is the clock pin, since from the gate's output OpenSTA found no master through the open gate and
-# its timing run did not end
+# source is the clock pin, since with the gate's output as the source OpenSTA's timing run did not end
 create_generated_clock -name axil_clk_out -source [get_ports scan_clk] -divide_by 1 [get_ports axil_clk_out]
 
 set_clock_uncertainty -setup 30 [get_clocks {scan_clk axil_clk_out}]

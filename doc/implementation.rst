@@ -201,9 +201,9 @@ repairs hold on the functional constraints alone. Apart from the case
 analysis of the mode pins, these are the only exceptions at either level.
 
 In ``shift`` the forwarded clock ``axil_clk_out`` is generated from
-``scan_clk`` at its port. Generated from the gate output, as in ``func``, it
-had no master clock through the open gate, and sign-off's timing run on the
-synthesized top did not end within 16 minutes.
+``scan_clk`` at its port. Generated from the gate output, as in ``func``,
+sign-off's timing run on the synthesized top had not ended after 16 minutes,
+and the cause was not found.
 
 In ``shift`` the case analysis holds the test enable of every clock gate at
 1, and OpenSTA then passes no clock edge through the gate. The flow's own

@@ -29,8 +29,8 @@ Changes
   south through the collector column to the ``scan_out`` buffers.
 - Constraints: in ``shift``, ``axil_clk_out`` is a clock generated from
   ``scan_clk`` at its port. Generated from the gate output, as in ``func``,
-  it had no master through the open gate, and sign-off's timing run on the
-  synthesized top had not ended after 16 minutes (it ends in 14 s now). In
+  sign-off's timing run on the synthesized top had not ended after 16
+  minutes, for a cause that was not found; it ends in 14 s now. In
   ``func`` and ``bist``, setup is not timed from ``scan_in`` or to
   ``scan_out``: the first build with the new chains left -360 ps at partition
   0's ``scan_in`` against the 600 ps functional budget, on a path that carries
