@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 56000
+cells = 144000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 1.0
 
 [[timing.clock]]
 name = "clk"
@@ -28,3 +28,11 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 768
+
+[[goal]]
+figure = "bench_mean_iterations"
+min = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 54144

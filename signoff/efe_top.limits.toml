@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 34000
 
 [limits]
-ir_drop_pct = 1.9
+ir_drop_pct = 1.4
 
 [[timing.clock]]
 name = "axil_clk"
@@ -30,6 +30,7 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+against = "pin"
 
 [[timing.port]]
 name = "m_axis_*"
@@ -46,3 +47,11 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_frame_cycles"
 max = 768
+
+[[goal]]
+figure = "bench_mean_iterations"
+min = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 450000
