@@ -194,13 +194,28 @@ signoff:
 	@test "$$(cat $(SIGNOFF_OUT)/*.status | sort -u)" = "0"
 
 # continuous integration
-# the function checks of both levels run beside the flow, whose global placement leaves cores idle
+# every step runs and leaves its exit status; the model and the function checks of both levels run beside
+# the flow, whose global placement leaves cores idle
+CI_OUT := $(BUILD)/ci
+CI_PARALLEL := model signoff-function-top signoff-function-partition ci-flow
+CI_AFTER := check-flow-fails check-floorplan-fails-global
+CI_STEPS := $(CI_PARALLEL) $(CI_AFTER)
+
 ci:
-	$(MAKE) model
-	$(MAKE) -j3 signoff-function-top signoff-function-partition ci-flow SIGNOFF_JOBS=4
-	$(MAKE) check-flow-fails check-floorplan-fails-global
-	@echo "ci: model, function checks of both levels with coverage, flow to global placement, flow and floorplan check demonstrations"
-	@echo "ci: 6 passed, 0 failed"
+	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	-$(MAKE) -k -j4 $(addprefix ci-step-,$(CI_PARALLEL)) SIGNOFF_JOBS=4
+	-$(MAKE) -k $(addprefix ci-step-,$(CI_AFTER))
+	@passed=$$(grep -lx 0 $(CI_OUT)/*.status 2>/dev/null | wc -l); \
+	recorded=$$(ls $(CI_OUT)/*.status 2>/dev/null | wc -l); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	for step in $(CI_STEPS); do \
+	  if [ "$$(cat $(CI_OUT)/$$step.status 2>/dev/null)" != 0 ]; then echo "ci: $$step failed or did not finish"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed, of $(words $(CI_STEPS)) steps ($$recorded with a status)"; \
+	test $$failed -eq 0
+
+ci-step-%:
+	@$(MAKE) --no-print-directory $*; echo $$? > $(CI_OUT)/$*.status
 
 check-floorplan-fails-global: $(PART_OUT)/2_1_global.odb
 	$(MAKE) check-floorplan-fails CHECK_STAGE=2_1_global CHECK_ENV=UNLEGALIZED=1
