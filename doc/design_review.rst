@@ -50,8 +50,8 @@ command that runs them.
    * - R7
      - The AXI4-Lite divider held by the core reset stops ``axil_clk``; not reset, it stays unknown.
      - high
-     - The divider is cleared by the synchronized core reset and the gate passes every core pulse during that reset; the core reset also resets the slave.
-     - Four-state reset simulation; ``test=core_reset`` and ``test=axil_reset``.
+     - The divider has no reset and keeps dividing through both resets (see V4). The core reset is synchronized on ``axil_clk``, lasts at least two of its edges, and also resets the slave.
+     - Four-state reset simulation, which gives the divider a power-up value; ``test=core_reset`` and ``test=axil_reset``.
    * - R8
      - A registered ``scan_en`` at the boundary becomes a scan flop and corrupts the shift.
      - high
@@ -81,7 +81,7 @@ command that runs them.
      - A 48-bit frame number wraps after 78 hours, inside a 1e-15 run; entries from before the wrap are never released and the log deadlocks.
      - high
      - The cycle counter, the stamp queues, the log and the record carry 60 bits (36 years at 1.0 GHz), cleared by reset and by ``CTRL.START``.
-     - Frame-order check in every bench run. The wrap itself is out of reach of simulation and no preload register was added, so no run shows it.
+     - Frame-order check in every bench run; ``make unit-benches`` (``efe_order_tb``), which orders frame numbers across 2^48 and next to the 60-bit limit in the log's compare and order units.
    * - S2
      - ``s_axil_phase`` with 1.0 ns of output delay in a 2.0 ns period reaches the bridge one core cycle early or late depending on corner and route, so the bridge cannot tell the AXI4-Lite edge.
      - high
@@ -101,7 +101,7 @@ command that runs them.
      - The zero-error bin wraps after 1.8 hours, and the frame total is lost.
      - medium
      - Bins saturate; a 64-bit ``FRAMES`` counts every report with a coherent readout.
-     - ``test=regs`` (coherent reads while counting). Saturation is out of reach of simulation.
+     - ``test=regs`` (coherent reads while counting); ``make unit-benches`` (``efe_count_tb``), which preloads a bin and ``FRAMES`` next to saturation and reads them low then high.
    * - S6
      - The two-word noise write buffer overflows while a bank is busy for 48 cycles in a row (one pass writing it, the next reading it).
      - high
@@ -110,5 +110,107 @@ command that runs them.
    * - S7
      - At the point where the model's mean is six iterations, a quarter of the frames run to the limit. With the stop pass the decoder needs 762 cycles a frame on average against the noise source's 768, the queue fills and the noise source waits for a slot: about 800 cycles a frame, 4% short of the goal.
      - high
-     - None yet. A read-to-write latency of 4 cycles (28-cycle passes) gives 781 in the model, and the wait for the last column's check-node result bounds a pass near 26 cycles (771). Listed as open with its figure.
+     - The schedule was redesigned (28-cycle passes, the last column forwarded, V1 and the table below): 779.5 cycles a frame at the noise source in the model, still 1.5% short. Listed as open with its figure.
      - ``test=workload`` (``FIGURE frame_cycles``); the schedule check in ``model/run.py check``.
+
+Review of the revision
+----------------------
+
+After the first full pass the plan was revised (six partitions, the AXI4-Lite
+ports timed against the forwarded clock, the schedule redesign, the top's
+arrangement for six partitions, the shares of the IR drop, the SRAM clock lead
+and the outline goals) and read again by a reviewer with no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A bank used by the decoder is idle 2P - 48 cycles in every 2P for a pass of P cycles, and the noise needs about 2P/16 of them; at P = 24 it could not write a decoder bank at all. A shorter pass without a sized write buffer stalls the noise.
+     - high
+     - The forwarded column is neither written nor read, so a bank is busy 46 of every 56 cycles in one idle stretch of 10; the three-word buffer is kept and proved at every word phase.
+     - ``model/run.py schedule`` (every word phase, holds counted by cause, no port wait outside a slot wait); ``test=workload`` prints the holds by cause.
+   * - V2
+     - A report-to-report mean over 64 frames moves with the two frames at the window's ends, by up to 17 cycles.
+     - high
+     - ``frame_cycles`` is measured at the noise source from the report's ``slot_wait`` and ``port_wait`` fields, every frame of the window reported in order; ``mean_iterations`` is taken over the same frames.
+     - ``test=workload`` (``FIGURE frame_cycles``, ``FIGURE mean_iterations``); ``model/run.py schedule``.
+   * - V3
+     - The outline rule sits 2.2 um from a step, so 4% more cell area would round the height up and the top over both die-area goals.
+     - medium
+     - The outline is fixed at 288 x 188 um; the redesigned decoder adds 2.0% of cell area (about 41.2% utilization against 47%).
+     - Sign-off goal ``die_area_um2``; ``make utilization``.
+   * - V4
+     - While the core reset is asserted the gate passed every core pulse, so ``axil_clk_out`` ran at 1.0 GHz into the bridge.
+     - high
+     - The divider has no reset and toggles on every core edge in every state; the core reset is synchronized on ``axil_clk``.
+     - Bench check that every ``axil_clk_out`` period is two core periods, in every run and across both reset edges; ``test=core_reset``, ``test=axil_reset``; four-state reset simulation.
+   * - V5
+     - The SRAM clock lead and the registers' own spread gave 108 ps inside the partition, over the 100 ps for both levels.
+     - medium
+     - The lead and the spread are budgeted together in the partition's 60 ps; the SRAM input hold cells are counted and checked at both corners.
+     - ``make clock-insertion`` over both levels; the partition's hold repair with its cell count (run records).
+
+Review of the schedule redesign
+-------------------------------
+
+The redesigned schedule (28-cycle passes, the last column of a pass forwarded
+into the next, columns in reverse order in odd passes) was read by a reviewer
+who had the requirements and the revised specification only. The review
+bench is ``tb/efe_review_tb.sv``, an extra bench of the top whose runs are
+named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - At a mean of six iterations with the stated spread the redesigned schedule still gives about 779 cycles a frame at the noise source. Runs of frames at the limit fill the four waiting slots.
+     - high
+     - Two more designs were judged in the model: waiting frames packed at 6 bits (seven waiting slots, 770.3), two forwarded columns (27-cycle pass, 774.0) and both (768.6). None reaches 768, so the miss stays listed with its best figure.
+     - ``model/run.py schedule --design NAME``; ``test=workload`` (``FIGURE frame_cycles``).
+   * - W2
+     - A result or frame start set on a gated edge just before a pause could be seen by the ungated report side on every cycle of the pause, giving repeated reports or stamps.
+     - medium
+     - The ungated side takes a pulse only in a cycle in which the decoder's clock ticked.
+     - ``test=pause`` sweeps a 20-cycle pause across a frame's end and start. The frame-start cycle itself cannot be reached from the ports (writes land on AXI4-Lite edges and decoder times are even), so that guard has no test.
+   * - W3
+     - A restart or core reset in mid-frame leaves a stamp in the collector's queue and a report in the report register.
+     - medium
+     - A restart clears the partition's frames and the collector's stamps; reports on their way are discarded.
+     - ``test=restart`` (restart at two points of a frame and in the gap with the log full and the stream held, core reset in mid-frame; stamps equal to a reference run's from frame 0).
+   * - W4
+     - BIST started in mid-frame, then a resume without ``CTRL.START``: the specification gives the host's duty but no outcome. Reports made after such a resume reach the collector with contents that match no frame.
+     - medium
+     - None yet. The specification states only that ``CTRL.START`` must follow a BIST.
+     - ``test=bist`` of the review bench checks the stream rules and frame order after such a resume, and the case file from frame 0 after ``CTRL.START``.
+   * - W5
+     - ``ITER_LIMIT`` above 12 is not defined, and a frame at 15 would hold the decoder for 1,710 cycles.
+     - low
+     - The decoder limits the count to 12.
+     - ``test=limit`` (13 and 15; no report above 48 updates).
+   * - W6
+     - The cycle numbering of a pass, the stage at which the forwarded word joins, and the first cycle of the next frame are not stated as absolute cycles.
+     - low
+     - None yet in the specification; the model's pass timing table holds them.
+     - ``model/run.py schedule`` (every bank use checked cycle by cycle).
+   * - W7
+     - The specification said that a pass writes 24 words, while the forwarded word is never written.
+     - low
+     - The passes section now says that a pass takes 24 words and produces 24, the last of them forwarded.
+     - ``model/run.py check``.
+   * - W8
+     - The 6-cycle read-to-write latency is not broken into stages, and the 28-cycle pass has no slack (7 cycles would give 786 cycles a frame).
+     - low
+     - None yet in the specification.
+     - Not covered.
