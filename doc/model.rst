@@ -51,6 +51,8 @@ Modules
      - writes the scenario case files
    * - ``python3 model/run.py calibrate``
      - LLR step, scenario and throughput tables below
+   * - ``python3 model/run.py schedule [--frames N]``
+     - noise-source rate and hold cycles by cause of both decoder schedules at every word phase, at the workload point and at the window's mean plus two standard deviations
    * - ``python3 model/run.py trace NAME P K [--words]``
      - passes of frame K of partition P in a scenario, with the words each pass writes
    * - ``python3 model/base_matrix.py``
@@ -119,8 +121,8 @@ samples.
      - Every case file matches the model, and the scalar decoder gives every report.
      - one report bit flipped in a copy of the files
    * - schedule
-     - At every word phase a partner slot is always found, the write buffer never holds more than three words, and the noise source never stalls while a slot is free.
-     - two-word write buffer
+     - At every word phase the decoder never reads and writes one bank in the same cycle, a partner slot is always found, the write buffer never holds more than three words, and the noise source never waits for a bank port except while words held back by a wait for a slot drain.
+     - two-word write buffer; a 28-cycle pass without the forwarded column
 
 Noise source
 ~~~~~~~~~~~~
@@ -213,16 +215,20 @@ Throughput
 ~~~~~~~~~~
 
 The schedule model runs one partition cycle by cycle. A frame that stops
-after pass p holds the decoder for 30 (p + 1) cycles, reading its read slot's
-bank in cycles 0 to 23 of each pass and writing the other slot's bank in
-cycles 6 to 29. The next queued frame starts in the cycle after. The noise
-source completes a 256-bit word every 16 cycles into a three-word write buffer
-and writes one word a cycle into a bank that the decoder leaves idle. It
-claims a slot when the first word of a frame reaches the head of the buffer,
-taking a free slot in a bank that the decoder does not hold if there is one.
-The decoder takes as partner the lowest free slot in another bank. The frame
-lengths come from decoding the first 2,000 frames of partition 0's workload
-seeds at 3.32 dB (mean 6.03 iterations, 23.0% at the limit).
+after pass p holds the decoder for 28 (p + 1) + 2 cycles. Cycle k of a pass
+reads column k of its read slot (k = 1 to 23 after pass 0, whose first
+column comes from the Qnew register) and cycle k + 6 writes column k to the
+other slot (k = 0 to 22), so the writes of one pass run one cycle into the
+next. The model flags any cycle in which the decoder would use one bank
+twice. The next queued frame starts 2 cycles after the frame ends, or 4 when
+it failed, as the report register requires. The noise source completes a
+256-bit word every 16 cycles into a three-word write buffer and writes one
+word a cycle into a bank that the decoder leaves idle. It claims a slot when
+the first word of a frame reaches the head of the buffer, taking a free slot
+in a bank that the decoder does not hold if there is one, and while the
+decoder is idle it leaves two slots free. The decoder takes as partner the
+lowest free slot in another bank. The frozen design (30-cycle pass, no
+forwarding) runs in the same model for comparison.
 
 Whenever the decoder runs out of frames, it starts the next one in the cycle
 after that frame is queued, which lines its passes up with the noise words
@@ -230,58 +236,87 @@ again. The word phase is therefore applied as an extra delay of 0 to 15 cycles
 before such a start, and the run begins with one frame queued and the first
 word completing at the phase cycle.
 
-.. list-table:: Schedule at the workload point (``model/run.py check``)
+The rate is taken at the noise source, as the cycles between the first words
+of noise frames 20 and 1,990 over 1,970, and the hold cycles are counted by
+cause over the same window. A hold is a wait for a slot when the noise
+source has no slot to fill, and a wait for a bank port otherwise. The frames
+come from decoding the first 2,000 frames of partition 0's workload seeds at
+3.32 dB (mean 6.03 iterations, 3.74 standard deviation, 23.0% at the limit)
+and at 3.24 dB, where the mean is 6.98 iterations (32.0% at the limit). That
+is the mean plus two standard deviations of a 64-frame window, 6.96.
+
+.. list-table:: Rate at the noise source, phases 0 to 15 (``model/run.py schedule``)
    :header-rows: 1
-   :widths: 50 50
 
-   * - Quantity
-     - Result
-   * - mean cycles per frame, phases 0 to 15
-     - 799.5 to 799.7 (goal 768)
-   * - noise stall cycles per frame, all with no slot free
-     - 30.6 to 30.8
-   * - stalls while a slot was free
-     - none at any phase
-   * - largest write-buffer occupancy
-     - 3 words
-   * - largest queue
-     - 4 frames
+   * - Point
+     - Design
+     - Cycles per frame
+     - Slot waits per frame
+     - Port waits per frame
+   * - workload, 6.03 iterations
+     - frozen, 30-cycle pass
+     - 800.3 to 800.4
+     - 30.7 to 30.9
+     - 1.5 to 1.6
+   * - workload, 6.03 iterations
+     - forwarded, 28-cycle pass
+     - 779.5 to 779.6
+     - 11.0 to 11.1
+     - 0.5 to 0.6
+   * - window mean + 2 sigma, 6.98 iterations
+     - frozen, 30-cycle pass
+     - 877.6 to 877.7
+     - 105.6 to 105.7
+     - 4.0
+   * - window mean + 2 sigma, 6.98 iterations
+     - forwarded, 28-cycle pass
+     - 830.2 to 830.3
+     - 59.6 to 59.8
+     - 2.6
 
-The goal of 768 cycles is missed by 4% at a mean of six iterations. The
-decoder is then busy for 750 of every 768 cycles, and frames at the limit
-(1,470 cycles) come in runs that fill the four waiting slots, after which the
-noise source stalls. With two slots held by the decoder and the noise source
-stalling only when no slot is free, four complete frames can wait, not three.
+At every phase and both points the write buffer peaks at three words, the
+queue at four frames, a partner is always found, and every port wait falls
+while the words of a frame that waited for a slot drain into a bank that the
+starting frame uses. The frozen design's report-to-report mean in the same
+model is 800.7 cycles at the workload point (799.5 to 799.7 in the earlier
+model, which started the next frame in the cycle after the last pass).
+
+The goal of 768 cycles is still missed, by 1.5% at the workload point and by
+8% at the window's mean plus two standard deviations. The decoder is busy
+for about 708 of every 768 cycles at the workload point, but frames at the
+limit (1,374 cycles) come in runs that fill the four waiting slots, after
+which the noise source waits for a slot.
+
 The loss falls quickly with the mean iteration count:
 
-.. list-table:: Cycles per frame against Eb/N0 (``model/run.py calibrate``, phase 0)
+.. list-table:: Cycles per frame at the noise source against Eb/N0 (``model/run.py calibrate``, phase 0)
    :header-rows: 1
 
    * - Eb/N0 (dB)
      - Mean iterations
      - At the limit
-     - Cycles per frame
-     - Stall cycles per frame
+     - Frozen, 30-cycle pass
+     - Forwarded, 28-cycle pass
    * - 3.32
      - 6.03
      - 0.230
-     - 799.5
-     - 30.6
+     - 800.3
+     - 779.5
    * - 3.4
      - 5.10
      - 0.144
-     - 770.8
-     - 2.5
+     - 770.7
+     - 768.5
    * - 3.5
      - 4.10
      - 0.077
-     - 768.1
-     - 0.0
+     - 768.0
+     - 768.0
    * - 3.6
      - 3.37
      - 0.037
-     - 768.1
-     - 0.0
+     - 768.0
+     - 768.0
 
 Channel LLR scaling
 -------------------
@@ -426,6 +461,7 @@ The model does not cover the collector, the AXI4-Lite slave, the stream, the
 memory BIST or the message store's timing. The schedule model follows the
 pass timing of :doc:`specification` and not the RTL pipeline, and its slot
 choices are one reasonable policy among several that the specification
-allows. It starts the next frame in the cycle after the last pass, where the
-design waits two or four cycles for the report register, so its cycles per
-frame are slightly optimistic.
+allows. It assumes that the collector takes every report at once, so the
+gap between frames is always two or four cycles, and it counts a noise word
+rather than a sample pair, so a hold in the model lasts until a whole word
+fits, where the design's generators hold one pair at a time.

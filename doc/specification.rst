@@ -165,20 +165,91 @@ is discarded.
 Schedule
 ~~~~~~~~
 
-The read-to-write latency, from the cycle in which a column's read address is
-at the bank to the cycle in which its write is, is 6 cycles (at most 8 by the
-requirements). A bank is single-ported, so pass p + 1 cannot start reading a
-bank before pass p has written its last column there: a pass takes
-24 + 6 = 30 cycles, an iteration 120. A frame that stops after pass p takes
-30 (p + 1) cycles of decoder time, and the next queued frame starts two
-cycles later (four after a frame that did not converge), once the
-partition's report register has taken the result. Six iterations and the stop pass take 750 cycles, just under
-the noise source's 768. The decoder is then busy 98% of the time, and at the
-signal-to-noise ratio where the mean is six iterations about a quarter of the
-frames run to the limit (1,470 cycles), so the queue fills and the noise
-source waits for a free slot. The reference model's schedule puts the mean at
-about 800 cycles a frame there, 4% short of 768 (:doc:`model`); at 5.2
-iterations it is 770 and at 4.2 iterations 768.
+A pass takes 28 cycles and an iteration 112. Pass p processes its 24
+columns in ascending order (0 to 23) when p is even and in descending order
+(23 to 0) when p is odd, so the first column of a pass is the last column of
+the one before. That column is forwarded: its Qnew stays in the decoder's
+Qnew register, where the next pass takes it as Q in the cycle in which it
+would have read it, and it is neither written to the bank nor read from it.
+Pass 0 reads all 24 channel words from the frame's slot.
+
+The order changes no result. The message of column c is the minimum
+magnitude over the other 23 columns and the parity of their signs. When
+several columns share the smallest magnitude, min2 equals min1 and every
+column gets the same magnitude whichever of them idx names, so the messages,
+the edge signs and every report are the same in either order.
+
+Cycles are counted from the first bank read of a pass. Column k of the pass
+(in its own order) has its read in cycle k and its write in cycle k + 6,
+which is the read-to-write latency (at most 8 by the requirements), and it
+enters the check-node units in cycle k + 6. The last column of pass p enters
+in cycle 29, after the one before it in cycle 28. The first column of pass
+p + 1 forms P = Q + Rnew in cycle 30. Its message excludes its own
+contribution, so it takes min1 and the sign parity as they stood before the
+last column entered (in cycle 29), while the second column, in cycle 31,
+takes the complete results (cycle 30). This wait for the last column's
+check-node result sets the pass length, and it is one cycle shorter than
+the wait for the complete result that the first column of any other order
+would have.
+
+The single port holds at the boundary. Pass p writes its bank last in
+cycle 28 (column 22), and pass p + 1 first reads that bank in cycle 29
+(its second column), so no bank is read and written in the same cycle. A
+bank that the decoder uses is read in 23 and written in 23 of every 56
+cycles (24 reads in pass 0) and idle in one stretch of 10 cycles. The noise
+source needs 3.5 of them, one for each 256-bit word.
+
+.. list-table:: Pass timing
+   :header-rows: 1
+
+   * - Event
+     - Cycle of pass p
+   * - column k read (k = 1 to 23; also k = 0 in pass 0)
+     - k
+   * - column k written (k = 0 to 22)
+     - k + 6
+   * - last column into the check-node units
+     - 29
+   * - first column of pass p + 1, in place of its read
+     - 28 (forwarded, no bank access)
+   * - syndrome complete, stop decided
+     - 29
+
+Passes at a boundary and the stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The syndrome of pass p is complete in cycle 29, one cycle into pass
+p + 1, whose first two columns have been issued by then. If the frame stops
+they are dropped before they write a bank, an edge sign or a check-node
+unit, and nothing else of the frame is written after that cycle. A frame
+that stops after pass p holds the decoder for 28 (p + 1) + 2 cycles from the
+cycle in which it issues its first read. The
+next queued frame starts two cycles later, or four after a frame that did
+not converge, once the partition's report register has taken the result.
+
+The report of the stopping pass is formed as before, and the work of the
+stopping pass on its own layer is discarded.
+
+Stop and restart
+~~~~~~~~~~~~~~~~
+
+A restart or a partition reset in mid-frame clears the decoder's pipeline
+valid bits, the forwarding state with them, the frame queue, the filling
+slot and the write buffer, and frees every slot. Nothing of the interrupted
+frame is reported. A BIST run leaves test patterns in the frame buffer and
+the message store, and the decoder state is not kept across it, so
+``CTRL.START`` must follow before a functional run.
+
+Throughput
+~~~~~~~~~~
+
+At the workload point (3.32 dB, 6.03 iterations on average, 23% of the
+frames at the limit) the decoder is busy about 708 of every 768 cycles. The
+reference model's long-run schedule puts the noise source at 779.5 cycles a
+frame there, against 800.3 for the frozen 30-cycle pass, and at 830.2
+against 877.6 at the mean plus two standard deviations of a 64-frame window
+(:doc:`model`). Both points still miss 768, because runs of frames at the
+limit (1,374 cycles each) fill the four waiting slots.
 
 Frame slots
 ~~~~~~~~~~~
@@ -197,10 +268,13 @@ other four.
 
 The noise source writes a bank only in cycles in which the decoder leaves it
 idle. Its words pass a three-word write buffer, behind the packing register,
-since a bank can be busy for 48 cycles in a row (one pass writing it, the next
-reading it) while 256-bit words arrive every 16 cycles. The noise source
-stalls only when no slot is free, and then its generators hold, so no sample
-is lost.
+since a bank can be busy for 46 cycles in a row (one pass writing it, the next
+reading it) while 256-bit words arrive every 16 cycles. The generators hold
+when the write buffer and the output queue are full, so no sample is lost.
+A hold cycle counts as a wait for a slot when the noise source has no
+filling slot, and as a wait for a bank port otherwise. Port waits occur only
+after a wait for a slot, when the words held back drain into a slot in a
+bank that the starting frame uses.
 
 Message store
 ~~~~~~~~~~~~~

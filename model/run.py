@@ -15,6 +15,8 @@ NOISE_SEEDS = (0x12345678, 0x9ABCDEF0, 0x0FEDCBA9, 0x87654321, 0x13579BDF, 0x246
 NOISE_OFFSET = 0x0400
 NOISE_GAIN = 0x0600
 NOISE_WORDS = 4096
+# Eb/N0 at which 2,000 frames average the workload window's mean plus two standard deviations
+WINDOW_EBN0 = 3.24
 
 
 def write_noise(args):
@@ -40,6 +42,30 @@ def write_cases(args):
 def calibrate(args):
     from efe_model import calibrate
     return calibrate.main()
+
+
+def schedule_figures(args):
+    import numpy as np
+    from efe_model import checks, scenarios, schedule
+    workload = scenarios.SCENARIOS["workload"]
+    frames = checks.workload_passes(args.frames)
+    iterations = (frames[:, 0] - 1) / 4
+    # the bench's window is one partition's workload frames
+    target = iterations.mean() + 2 * iterations.std() / np.sqrt(workload["frames"])
+    points = [(f"workload, Eb/N0 {workload['ebn0']} dB", frames),
+              (f"mean + 2 sigma of a {workload['frames']}-frame window ({target:.2f} iterations), "
+               f"Eb/N0 {WINDOW_EBN0} dB", checks.scenario_frames(WINDOW_EBN0, args.frames))]
+    failed = False
+    for name, point in points:
+        result = checks.Result(name)
+        print(f"{name}: {len(point)} frames, mean iterations {((point[:, 0] - 1) / 4).mean():.2f}, "
+              f"at the limit {np.mean(point[:, 0] == 49):.3f}")
+        for design in schedule.DESIGNS:
+            checks.schedule_table(result, point, design)
+        failed = failed or bool(result.failures)
+        for failure in result.failures:
+            print(f"  FAIL {failure}")
+    return 1 if failed else 0
 
 
 def trace(args):
@@ -78,6 +104,9 @@ def main():
     trace_parser.add_argument("--words", action="store_true",
                               help="also the words each pass writes, lane 0 in bits 7:0")
     trace_parser.set_defaults(action=trace)
+    figures = commands.add_parser("schedule", help="noise-source rate of both decoder schedules at every word phase")
+    figures.add_argument("--frames", type=int, default=2000)
+    figures.set_defaults(action=schedule_figures)
     commands.add_parser("calibrate", help="LLR step, scenario SNRs and cycles per frame").set_defaults(
         action=calibrate)
     args = parser.parse_args()

@@ -1,6 +1,6 @@
 import numpy as np
 
-from . import decoder, noise, scenarios, schedule
+from . import checks, decoder, noise, scenarios, schedule
 
 STEP_EBN0 = 3.5
 STEPS = (0.2, 0.25, 0.3125, 0.375, 0.5)
@@ -35,11 +35,11 @@ def main(frames=2000):
         print(f"{spec['ebn0']:<5}  {sigma:.4f}  {updates.mean() / 4:5.2f}            "
               f"{failed.mean():.3f}   {np.mean(updates <= 1):.3f}              {name}")
 
-    print(f"\ncycles per frame of one partition, {frames} frames, phase 0")
-    print("Eb/N0  mean iterations  at the limit  cycles/frame  stall cycles/frame")
+    print(f"\ncycles per frame at the noise source of one partition, {frames} frames, phase 0")
+    print("Eb/N0  mean iterations  at the limit  frozen 30-cycle pass  forwarded 28-cycle pass")
     for ebn0 in THROUGHPUT_EBN0:
-        _, _, _, updates, _, _ = run(ebn0, frames)
-        partition = schedule.Partition(updates + 1, 0).run()
-        print(f"{ebn0:<5}  {updates.mean() / 4:5.2f}            {np.mean(updates == 48):.3f}         "
-              f"{partition.frame_cycles():6.1f}        {partition.stalls / updates.size:5.1f}")
+        point = checks.scenario_frames(ebn0, frames)
+        rates = [schedule.Partition(point, 0, design).run().noise_rate() for design in schedule.DESIGNS]
+        print(f"{ebn0:<5}  {((point[:, 0] - 1) / 4).mean():5.2f}            {np.mean(point[:, 0] == 49):.3f}         "
+              f"{rates[0]:6.1f}                {rates[1]:6.1f}")
     return 0

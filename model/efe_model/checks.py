@@ -183,36 +183,55 @@ def check_base_matrix(result, shifts=code.SHIFTS):
 
 # frame slots, queue and banks
 
+def scenario_frames(ebn0, frames, limit=12, stream=1):
+    """(passes, converged) of partition 0's first frames of a stream at one Eb/N0"""
+    _, offset, gain = scenarios.scale(ebn0)
+    llr = noise.llrs(scenarios.seeds(stream)[0], offset, gain, frames)
+    fields = [decoder.unpack_report(w) for w in decoder.decode_batch(llr, limit)]
+    return np.array([[f["updates"] + 1, f["converged"]] for f in fields])
+
+
 def workload_passes(frames):
     spec = scenarios.SCENARIOS["workload"]
-    _, offset, gain = scenarios.scale(spec["ebn0"])
-    llr = noise.llrs(scenarios.seeds(spec["stream"])[0], offset, gain, frames)
-    updates = np.array([decoder.unpack_report(w)["updates"]
-                        for w in decoder.decode_batch(llr, spec["limit"])])
-    return updates
+    return scenario_frames(spec["ebn0"], frames, spec["limit"], spec["stream"])
 
 
-def check_schedule(result, quick=False, buffer_words=3, updates=None):
-    if updates is None:
-        updates = workload_passes(300 if quick else 2000)
-    result.say(f"workload frames {updates.size}, mean iterations {updates.mean() / 4:.3f}, "
-               f"at the limit {np.mean(updates == 48):.3f}")
-    figures = []
+def schedule_table(result, frames, design, buffer_words=3):
+    """noise-source rate and stalls by cause at every word phase"""
+    rows = []
     for phase in range(schedule.WORD_CYCLES):
-        run = schedule.Partition(updates + 1, phase, buffer_words=buffer_words).run()
-        figures.append((phase, run.frame_cycles(), run.buffer_peak, run.queue_peak,
-                        run.stalls, run.stalls_with_free_slot))
-        result.expect(not run.errors, f"phase {phase}: {run.errors[:1]}")
-        result.expect(run.buffer_peak <= 3, f"phase {phase}: write buffer holds {run.buffer_peak} words")
-        result.expect(run.stalls_with_free_slot == 0,
-                      f"phase {phase}: {run.stalls_with_free_slot} noise stall cycles with a slot free")
-    result.say("phase  cycles/frame  buffer peak  queue peak  stall cycles  stalls with a free slot")
-    for f in figures:
-        result.say(f"{f[0]:5d}  {f[1]:12.1f}  {f[2]:11d}  {f[3]:10d}  {f[4]:12d}  {f[5]:22d}")
-    worst = max(f[1] for f in figures)
-    result.say(f"cycles per frame: worst phase {worst:.1f}, goal {FRAME_GOAL} "
+        run = schedule.Partition(frames, phase, design, buffer_words=buffer_words).run()
+        result.expect(not run.errors, f"{design.name} phase {phase}: {run.errors[:1]}")
+        if run.errors:
+            continue
+        stalls = run.stalls_in_window()
+        first, last = run.window()
+        rows.append((phase, run.noise_rate(), stalls["slot"] / (last - first),
+                     stalls["port"] / (last - first), run.buffer_peak, run.queue_peak, run.port_stalls_alone))
+    result.say(f"{design.name}: {design.pass_cycles}-cycle pass, column forwarded: "
+               f"{'yes' if design.forward else 'no'}")
+    result.say("phase  cycles/frame at the noise  slot stalls/frame  port stalls/frame  "
+               "port stalls outside a slot wait  buffer peak  queue peak")
+    for row in rows:
+        result.say(f"{row[0]:5d}  {row[1]:25.1f}  {row[2]:17.2f}  {row[3]:17.2f}  "
+                   f"{row[6]:31d}  {row[4]:11d}  {row[5]:10d}")
+    return rows
+
+
+def check_schedule(result, quick=False, buffer_words=3, updates=None, design=schedule.FORWARDED):
+    frames = updates if updates is not None else workload_passes(300 if quick else 2000)
+    iterations = (frames[:, 0] - 1) / 4
+    result.say(f"workload frames {len(frames)}, mean iterations {iterations.mean():.3f}, "
+               f"at the limit {np.mean(iterations == 12):.3f}")
+    rows = schedule_table(result, frames, design, buffer_words)
+    for phase, _, _, _, buffer_peak, _, _ in rows:
+        result.expect(buffer_peak <= 3, f"phase {phase}: write buffer holds {buffer_peak} words")
+    for phase, alone in ((row[0], row[6]) for row in rows):
+        result.expect(alone == 0, f"phase {phase}: {alone} noise stall cycles from a bank port outside a slot wait")
+    worst = max((row[1] for row in rows), default=float("inf"))
+    result.say(f"cycles per frame at the noise source: worst phase {worst:.1f}, goal {FRAME_GOAL} "
                f"({'met' if worst <= FRAME_GOAL else 'missed'})")
-    return updates
+    return frames
 
 
 def _run(name, function, **kwargs):
@@ -269,6 +288,8 @@ def wrong_inputs(quick, updates):
     wrong.append(("base matrix, shift (2, 5) equal to (1, 5)", check_base_matrix, {"shifts": shifts}))
     wrong.append(("schedule, two-word write buffer", check_schedule,
                   {"buffer_words": 2, "updates": updates}))
+    wrong.append(("schedule, 28-cycle pass without the forwarded column", check_schedule,
+                  {"design": schedule.UNFORWARDED, "updates": updates}))
 
     missed = []
     for name, function, kwargs in wrong:
