@@ -9,6 +9,8 @@ module efe_dec_check_node #(
   input load_new_next,
   input [4:0] new_column,
   input new_zero,
+  input new_first,
+  input new_bypass,
   input [15:0] staging_in,
   output [15:0] staging,
   input load_old_next,
@@ -83,7 +85,7 @@ module efe_dec_check_node #(
     sign <= base_sign ^ (update && qnew[7]);
   end
 
-  // results of the previous pass, taken in the cycle after its last column
+  // results of the previous pass, taken before and after its last column
   reg [15:0] new_result;
 
   always @(posedge clk) begin
@@ -97,13 +99,21 @@ module efe_dec_check_node #(
   assign new_min2 = new_result[9:5];
 
   // which minimum the next column takes, and the sign of the whole check
-  // node; none in the first pass, where the results are not yet written
+  // node; none in the first pass, where the results are not yet written.
+  // The first column of a pass was the last of the one before, so its
+  // message is min1 and the sign as they stood before it entered, in the
+  // cycle in which it enters; the second column takes idx and the sign from
+  // the running minimum, one cycle before the complete results are loaded
+  wire [4:0] new_index;
+
+  assign new_index = new_bypass ? index : new_result[14:10];
+
   always @(posedge clk) begin
-    new_use_min1 <= !new_zero && new_result[14:10] != new_column;
-    new_use_min2 <= !new_zero && new_result[14:10] == new_column;
+    new_use_min1 <= !new_zero && (new_first || new_index != new_column);
+    new_use_min2 <= !new_zero && !new_first && new_index == new_column;
   end
 
-  assign new_negative = !new_zero && new_result[15];
+  assign new_negative = !new_zero && (new_first ? (sign ^ qnew[7]) : (new_bypass ? sign : new_result[15]));
 
   // results of four passes ago: most units copy them from a staging chain
   // that the words shift along, the last six load them straight from the

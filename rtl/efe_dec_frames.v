@@ -15,6 +15,8 @@ module efe_dec_frames (
   output [2:0] head_slot,
   output [2:0] partner_slot,
   output partner_found,
+  output [2:0] queue_waiting,
+  output slot_wait,
   input [2:0] bank_read,
   input [2:0] bank_write,
   input [17:0] bank_addr,
@@ -178,6 +180,9 @@ module efe_dec_frames (
   wire [2:0] enqueue_at;
 
   assign queue_ready = queue_count != 3'd0;
+  assign queue_waiting = queue_count;
+  // a noise hold counts as a wait for a slot while no slot is being filled
+  assign slot_wait = !fill_active;
   assign head_slot = queue0;
   assign enqueue_at = start ? (queue_count - 3'd1) : queue_count;
 

@@ -1,6 +1,7 @@
 module efe_dec_posterior (
   input clk,
   input [2:0] read_select,
+  input read_forward,
   input [1535:0] ram_rdata,
   input [63:0] new_use_min1,
   input [63:0] new_use_min2,
@@ -48,12 +49,13 @@ module efe_dec_posterior (
     end
   endfunction
 
-  // bank read mux; whether rnew subtracts is settled here, off the adder's path
+  // bank read mux, or the forwarded column from the qnew register; whether
+  // rnew subtracts is settled here, off the adder's path
   wire [511:0] selected;
   reg [511:0] word;
   reg [63:0] new_subtract;
 
-  assign selected = ({512{read_select[0]}} & ram_rdata[0 +: 512]) | ({512{read_select[1]}} & ram_rdata[512 +: 512]) | ({512{read_select[2]}} & ram_rdata[1024 +: 512]);
+  assign selected = ({512{read_select[0]}} & ram_rdata[0 +: 512]) | ({512{read_select[1]}} & ram_rdata[512 +: 512]) | ({512{read_select[2]}} & ram_rdata[1024 +: 512]) | ({512{read_forward}} & qnew);
 
   always @(posedge clk) begin
     word <= selected;

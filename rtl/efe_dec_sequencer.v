@@ -7,6 +7,7 @@ module efe_dec_sequencer (
   input [2:0] head_slot,
   input [2:0] partner_slot,
   input partner_found,
+  input [2:0] queue_waiting,
   output start,
   output stop,
   output reg active,
@@ -17,8 +18,11 @@ module efe_dec_sequencer (
   output reg [2:0] bank_write,
   output reg [17:0] bank_addr,
   output [2:0] read_select,
+  output read_forward,
   output [4:0] new_column,
   output new_zero,
+  output new_first,
+  output new_bypass,
   output reg [5:0] shift_amount,
   output reg [17:0] parity_amounts,
   output [4:0] old_column,
@@ -30,7 +34,7 @@ module efe_dec_sequencer (
   output first_next,
   output [4:0] update_column,
   output load_new_next,
-  output [5:0] load_old_next,
+  output [3:0] load_old_next,
   output [1:0] rf_ren,
   output [13:0] rf_raddr,
   output [1:0] rf_wen,
@@ -57,7 +61,8 @@ module efe_dec_sequencer (
   wire result_free;
 
   assign limit = (iter_limit == 4'd0) ? 4'd1 : ((iter_limit > 4'd12) ? 4'd12 : iter_limit);
-  assign boundary = active && cycle == 5'd0;
+  // the last column's syndrome is complete two cycles into the next pass
+  assign boundary = active && cycle == 5'd2 && pass != 6'd0;
   assign stop = boundary && (zero_syndrome || final_hit);
   // the next frame waits until the finished one's report is taken, which
   // keeps at most two frames between frame start and credit return
@@ -81,7 +86,7 @@ module efe_dec_sequencer (
       slot_first <= head_slot;
       slot_partner <= partner_slot;
       final_pass <= {limit, 2'b00};
-    end else if (active && cycle == 5'd29) begin
+    end else if (active && cycle == 5'd27) begin
       cycle <= 5'd0;
       pass <= pass + 6'd1;
       final_hit <= pass == final_pass;
@@ -92,6 +97,7 @@ module efe_dec_sequencer (
 
   // column issue, one cycle ahead of the bank address
   wire issue;
+  wire issue_forward;
   wire [4:0] issue_column;
   wire [2:0] issue_read_slot;
   wire [2:0] issue_write_slot;
@@ -99,34 +105,50 @@ module efe_dec_sequencer (
   wire issue_first;
   wire issue_old;
   wire [2:0] issue_read_bank;
+  wire [2:0] issue_bank;
 
   assign issue = start || (active && cycle < 5'd24 && !stop);
-  assign issue_column = start ? 5'd0 : cycle;
+  // odd passes run from column 23 down, so each pass begins with the
+  // column that the one before ended with, taken from the qnew register
+  assign issue_column = start ? 5'd0 : (pass[0] ? 5'd23 - cycle : cycle);
+  assign issue_forward = !start && pass != 6'd0 && cycle == 5'd0;
   assign issue_read_slot = start ? head_slot : (pass[0] ? slot_partner : slot_first);
   assign issue_write_slot = start ? partner_slot : (pass[0] ? slot_first : slot_partner);
   assign issue_layer = start ? 2'd0 : pass[1:0];
   assign issue_first = start || pass == 6'd0;
   assign issue_old = !start && pass >= 6'd4;
-  assign issue_read_bank = {issue_read_slot[2:1] == 2'd2, issue_read_slot[2:1] == 2'd1, issue_read_slot[2:1] == 2'd0};
+  assign issue_bank = {issue_read_slot[2:1] == 2'd2, issue_read_slot[2:1] == 2'd1, issue_read_slot[2:1] == 2'd0};
+  assign issue_read_bank = issue_bank & {3{!issue_forward}};
 
   // column pipeline, stage k holds the column whose bank read was k cycles ago:
-  // {valid, column, layer, first pass, old results used, write slot, read bank}
-  reg [15:0] stage0;
-  reg [15:0] stage1;
-  reg [15:0] stage2;
-  reg [15:0] stage3;
-  reg [15:0] stage4;
-  reg [15:0] stage5;
+  // {forwarded, last of the pass, first of the pass, valid, column, layer,
+  // first pass, old results used, write slot, read bank}
+  wire issue_first_column;
+  wire issue_last_column;
+  reg [18:0] stage0;
+  reg [18:0] stage1;
+  reg [18:0] stage2;
+  reg [18:0] stage3;
+  reg [18:0] stage4;
+  reg [18:0] stage5;
   reg [4:0] update_column_stage;
 
+  assign issue_first_column = start || cycle == 5'd0;
+  assign issue_last_column = !start && cycle == 5'd23;
+
   always @(posedge clk) begin
-    stage0 <= {issue, issue_column, issue_layer, issue_first, issue_old, issue_write_slot, issue_read_bank};
+    stage0 <= {issue_forward, issue_last_column, issue_first_column, issue, issue_column, issue_layer, issue_first, issue_old, issue_write_slot, issue_read_bank};
     stage1 <= stage0;
     stage2 <= stage1;
     stage3 <= stage2;
     stage4 <= stage3;
     stage5 <= stage4;
     update_column_stage <= stage5[14:10];
+    // a stop drops the two columns of the next pass already issued
+    if (stop) begin
+      stage1[15] <= 1'b0;
+      stage2[15] <= 1'b0;
+    end
     if (!rst_n || restart) begin
       stage0[15] <= 1'b0;
       stage1[15] <= 1'b0;
@@ -138,21 +160,27 @@ module efe_dec_sequencer (
   end
 
   assign read_select = stage1[2:0];
+  assign read_forward = stage1[18];
   assign new_column = stage1[14:10];
   assign new_zero = stage1[7];
+  // the first column takes the results before the last column entered,
+  // the second the complete ones straight from the running minima
+  assign new_first = stage1[16];
+  assign new_bypass = stage2[16];
   assign old_column = stage4[14:10];
   assign old_zero = !stage4[6];
   assign parity_enable = stage5[15];
-  assign parity_first = stage5[14:10] == 5'd0;
-  assign parity_last = stage5[14:10] == 5'd23;
+  assign parity_first = stage5[16];
+  assign parity_last = stage5[17];
   assign update_next = stage5[15];
-  assign first_next = stage5[15] && stage5[14:10] == 5'd0;
+  assign first_next = stage5[15] && stage5[16];
   assign update_column = update_column_stage;
 
-  // bank accesses: reads from the issue, writes six cycles after the read
+  // bank accesses: reads from the issue, writes six cycles after the read;
+  // the last column of a pass is forwarded and never written
   wire [2:0] write_bank;
 
-  assign write_bank = {stage5[5:4] == 2'd2, stage5[5:4] == 2'd1, stage5[5:4] == 2'd0} & {3{stage5[15]}};
+  assign write_bank = {stage5[5:4] == 2'd2, stage5[5:4] == 2'd1, stage5[5:4] == 2'd0} & {3{stage5[15] && !stage5[17]}};
 
   always @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -218,9 +246,9 @@ module efe_dec_sequencer (
   end
 
   // check-node results: the previous pass's are written from the units.
-  // The next layer's old ones are read in cycles 17 to 2: words 0 to 9 into
-  // the staging chain, which holds all ten in cycle 29, and words 10 to 15
-  // straight into their units in cycles 29 to 4, after the last use of the
+  // The next layer's old ones are read in cycles 15 to 2: words 0 to 11 into
+  // the staging chain, which holds all twelve in cycle 1, and words 12 to 15
+  // straight into their units in cycles 1 to 4, after the last use of the
   // current layer's and before the first use of the next
   wire write_window;
   wire [3:0] write_word_index;
@@ -229,21 +257,20 @@ module efe_dec_sequencer (
   wire [3:0] read_word_index;
   wire [1:0] read_layer;
 
-  assign write_window = active && cycle >= 5'd2 && cycle <= 5'd17;
-  assign write_word_index = cycle[3:0] - 4'd2;
-  assign read_late = active && cycle >= 5'd17 && pass >= 6'd3;
+  assign write_window = active && cycle >= 5'd4 && cycle <= 5'd19;
+  assign write_word_index = cycle[3:0] - 4'd4;
+  assign read_late = active && cycle >= 5'd15 && pass >= 6'd3;
   assign read_early = active && cycle <= 5'd2 && pass >= 6'd4;
-  assign read_word_index = read_early ? (cycle[3:0] + 4'd13) : (cycle[3:0] - 4'd1);
+  assign read_word_index = read_early ? (cycle[3:0] + 4'd13) : (cycle[3:0] - 4'd15);
   assign read_layer = read_early ? pass[1:0] : (pass[1:0] + 2'd1);
-  // units load the previous pass's results in cycle 1, and old results
-  // one cycle after these
-  assign load_new_next = boundary && !stop;
-  assign load_old_next[0] = active && cycle == 5'd28;
-  assign load_old_next[1] = active && cycle == 5'd29;
-  assign load_old_next[2] = active && cycle == 5'd0;
-  assign load_old_next[3] = active && cycle == 5'd1;
-  assign load_old_next[4] = active && cycle == 5'd2;
-  assign load_old_next[5] = active && cycle == 5'd3;
+  // units load the previous pass's results twice, in cycle 2 without the
+  // last column for the first column's message and complete in cycle 3,
+  // and old results one cycle after these
+  assign load_new_next = active && (cycle == 5'd1 || cycle == 5'd2);
+  assign load_old_next[0] = active && cycle == 5'd0;
+  assign load_old_next[1] = active && cycle == 5'd1;
+  assign load_old_next[2] = active && cycle == 5'd2;
+  assign load_old_next[3] = active && cycle == 5'd3;
 
   // message store ports
   reg sign_read;
@@ -289,7 +316,7 @@ module efe_dec_sequencer (
   integer word;
 
   always @(posedge clk) begin
-    if (active && cycle == 5'd1) begin
+    if (active && cycle == 5'd3) begin
       write_word <= 16'd1;
     end else begin
       write_word <= {write_word[14:0], 1'b0};
@@ -315,7 +342,14 @@ module efe_dec_sequencer (
   // report: a converged frame reports in the cycle after its last pass, a
   // failed one two cycles later, once its syndrome weight is counted
   reg [10:0] channel_errors;
+  reg [2:0] queued;
   wire [10:0] channel_field;
+
+  always @(posedge clk) begin
+    if (start) begin
+      queued <= queue_waiting - 3'd1;
+    end
+  end
 
   assign channel_field = (pass == 6'd1) ? bit_errors : channel_errors;
 
@@ -341,10 +375,10 @@ module efe_dec_sequencer (
       result <= 64'd0;
     end else if (stop && zero_syndrome) begin
       result_valid <= 1'b1;
-      result <= {26'd0, 1'b1, pass - 6'd1, 9'd0, channel_field, bit_errors};
+      result <= {queued, 23'd0, 1'b1, pass - 6'd1, 9'd0, channel_field, bit_errors};
     end else if (report_wait == 2'd1) begin
       result_valid <= 1'b1;
-      result <= {26'd0, 1'b0, pass - 6'd1, syndrome_weight, channel_field, bit_errors};
+      result <= {queued, 23'd0, 1'b0, pass - 6'd1, syndrome_weight, channel_field, bit_errors};
     end else if (result_taken) begin
       result_valid <= 1'b0;
     end

@@ -6,6 +6,7 @@ module efe_decoder (
   input noise_valid,
   input [255:0] noise_data,
   output noise_ready,
+  output slot_wait,
   output frame_start,
   output result_valid,
   output [63:0] result,
@@ -37,6 +38,10 @@ module efe_decoder (
   wire [2:0] bank_write;
   wire [17:0] bank_addr;
   wire [2:0] read_select;
+  wire read_forward;
+  wire new_first;
+  wire new_bypass;
+  wire [2:0] queue_waiting;
   wire [4:0] new_column;
   wire new_zero;
   wire [5:0] shift_amount;
@@ -50,7 +55,7 @@ module efe_decoder (
   wire first_next;
   wire [4:0] update_column;
   wire load_new_next;
-  wire [5:0] load_old_next;
+  wire [3:0] load_old_next;
   wire [63:0] rf_result_wdata;
   wire [1023:0] new_words;
   wire zero_syndrome;
@@ -66,6 +71,7 @@ module efe_decoder (
     .head_slot(head_slot),
     .partner_slot(partner_slot),
     .partner_found(partner_found),
+    .queue_waiting(queue_waiting),
     .start(start),
     .stop(stop),
     .active(active),
@@ -76,8 +82,11 @@ module efe_decoder (
     .bank_write(bank_write),
     .bank_addr(bank_addr),
     .read_select(read_select),
+    .read_forward(read_forward),
     .new_column(new_column),
     .new_zero(new_zero),
+    .new_first(new_first),
+    .new_bypass(new_bypass),
     .shift_amount(shift_amount),
     .parity_amounts(parity_amounts),
     .old_column(old_column),
@@ -129,6 +138,8 @@ module efe_decoder (
     .head_slot(head_slot),
     .partner_slot(partner_slot),
     .partner_found(partner_found),
+    .queue_waiting(queue_waiting),
+    .slot_wait(slot_wait),
     .bank_read(bank_read),
     .bank_write(bank_write),
     .bank_addr(bank_addr),
@@ -156,6 +167,7 @@ module efe_decoder (
   efe_dec_posterior u_posterior (
     .clk(clk),
     .read_select(read_select),
+    .read_forward(read_forward),
     .ram_rdata(ram_rdata),
     .new_use_min1(new_use_min1),
     .new_use_min2(new_use_min2),
@@ -173,17 +185,17 @@ module efe_decoder (
     .qnew(qnew)
   );
 
-  // check-node units, one per lane; the staging chain holds words 0 to 9,
-  // enters at units 36 to 39 and moves four units down each cycle, and
-  // units 40 to 63 take words 10 to 15 from the message store directly
+  // check-node units, one per lane; the staging chain holds words 0 to 11,
+  // enters at units 44 to 47 and moves four units down each cycle, and
+  // units 48 to 63 take words 12 to 15 from the message store directly
   wire [63:0] qnew_signs;
   wire [1023:0] staging;
   wire [1023:0] staging_in;
   wire [63:0] load_old_unit;
 
-  assign staging_in[639:0] = {rf_rdata[127:64], staging[639:64]};
-  assign staging_in[1023:640] = {6{rf_rdata[127:64]}};
-  assign load_old_unit = {{4{load_old_next[5]}}, {4{load_old_next[4]}}, {4{load_old_next[3]}}, {4{load_old_next[2]}}, {4{load_old_next[1]}}, {44{load_old_next[0]}}};
+  assign staging_in[767:0] = {rf_rdata[127:64], staging[767:64]};
+  assign staging_in[1023:768] = {4{rf_rdata[127:64]}};
+  assign load_old_unit = {{4{load_old_next[3]}}, {4{load_old_next[2]}}, {4{load_old_next[1]}}, {52{load_old_next[0]}}};
 
   genvar lane;
   generate
@@ -191,7 +203,7 @@ module efe_decoder (
       assign qnew_signs[lane] = qnew[8*lane + 7];
 
       efe_dec_check_node #(
-        .STAGED(lane < 40)
+        .STAGED(lane < 48)
       ) u_check_node (
         .clk(clk),
         .update_next(update_next),
@@ -201,6 +213,8 @@ module efe_decoder (
         .load_new_next(load_new_next),
         .new_column(new_column),
         .new_zero(new_zero),
+        .new_first(new_first),
+        .new_bypass(new_bypass),
         .staging_in(staging_in[16*lane +: 16]),
         .staging(staging[16*lane +: 16]),
         .load_old_next(load_old_unit[lane]),

@@ -7,7 +7,8 @@ module efe_noise (
   input [15:0] llr_gain,
   output word_valid,
   output [255:0] word_data,
-  input word_ready
+  input word_ready,
+  output pair_step
 );
 
   // the generators step only while every pair drawn and not yet sent has
@@ -21,6 +22,7 @@ module efe_noise (
   wire word_taken;
 
   assign word_taken = word_valid && word_ready;
+  assign pair_step = step;
   assign pairs_next = pairs_held + {5'd0, step} - {1'b0, word_taken, 4'd0};
 
   always @(posedge clk) begin

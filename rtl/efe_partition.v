@@ -160,6 +160,8 @@ module efe_partition (
   wire noise_valid;
   wire [255:0] noise_data;
   wire noise_ready;
+  wire pair_step;
+  wire slot_wait;
 
   efe_noise u_noise (
     .clk(noise_clk),
@@ -170,7 +172,8 @@ module efe_partition (
     .llr_gain(llr_gain_work),
     .word_valid(noise_valid),
     .word_data(noise_data),
-    .word_ready(noise_ready)
+    .word_ready(noise_ready),
+    .pair_step(pair_step)
   );
 
   // decoder
@@ -198,6 +201,7 @@ module efe_partition (
     .noise_valid(noise_valid),
     .noise_data(noise_data),
     .noise_ready(noise_ready),
+    .slot_wait(slot_wait),
     .frame_start(frame_start),
     .result_valid(result_valid),
     .result(result),
@@ -367,6 +371,103 @@ module efe_partition (
     .rdata(rf_rdata[1*64 +: 64])
   );
 
+  // noise hold counts, taken at the first pair of each frame and kept in
+  // frame order until that frame's report leaves
+  reg [11:0] slot_count;
+  reg [10:0] port_count;
+  reg [9:0] pair_index;
+  reg [22:0] stamp0;
+  reg [22:0] stamp1;
+  reg [22:0] stamp2;
+  reg [22:0] stamp3;
+  reg [22:0] stamp4;
+  reg [22:0] stamp5;
+  reg [22:0] stamp6;
+  reg [22:0] stamp7;
+  reg [2:0] stamp_write;
+  reg [2:0] stamp_read;
+  reg [22:0] stamp_head;
+  wire pair_made;
+  wire hold;
+  wire frame_first_pair;
+  wire report_take;
+
+  assign pair_made = run_q && !restart && pair_step;
+  assign hold = run_q && !restart && !pair_step;
+  assign frame_first_pair = pair_made && pair_index == 10'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n_q || restart) begin
+      slot_count <= 12'd0;
+      port_count <= 11'd0;
+      pair_index <= 10'd0;
+    end else begin
+      if (hold && slot_wait) begin
+        slot_count <= slot_count + 12'd1;
+      end
+      if (hold && !slot_wait) begin
+        port_count <= port_count + 11'd1;
+      end
+      if (pair_made) begin
+        pair_index <= (pair_index == 10'd767) ? 10'd0 : pair_index + 10'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n_q || restart) begin
+      stamp_write <= 3'd0;
+      stamp_read <= 3'd0;
+    end else begin
+      if (frame_first_pair) begin
+        stamp_write <= stamp_write + 3'd1;
+      end
+      if (report_take) begin
+        stamp_read <= stamp_read + 3'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (frame_first_pair && stamp_write == 3'd0) begin
+      stamp0 <= {port_count, slot_count};
+    end
+    if (frame_first_pair && stamp_write == 3'd1) begin
+      stamp1 <= {port_count, slot_count};
+    end
+    if (frame_first_pair && stamp_write == 3'd2) begin
+      stamp2 <= {port_count, slot_count};
+    end
+    if (frame_first_pair && stamp_write == 3'd3) begin
+      stamp3 <= {port_count, slot_count};
+    end
+    if (frame_first_pair && stamp_write == 3'd4) begin
+      stamp4 <= {port_count, slot_count};
+    end
+    if (frame_first_pair && stamp_write == 3'd5) begin
+      stamp5 <= {port_count, slot_count};
+    end
+    if (frame_first_pair && stamp_write == 3'd6) begin
+      stamp6 <= {port_count, slot_count};
+    end
+    if (frame_first_pair && stamp_write == 3'd7) begin
+      stamp7 <= {port_count, slot_count};
+    end
+  end
+
+  always @(*) begin
+    case (stamp_read)
+      3'd0: stamp_head = stamp0;
+      3'd1: stamp_head = stamp1;
+      3'd2: stamp_head = stamp2;
+      3'd3: stamp_head = stamp3;
+      3'd4: stamp_head = stamp4;
+      3'd5: stamp_head = stamp5;
+      3'd6: stamp_head = stamp6;
+      default: stamp_head = stamp7;
+    endcase
+  end
+
   // report register with one credit
   // decoder outputs change only on its own edges, so a pulse is sampled once,
   // in the cycle after an edge that the decoder gate passed
@@ -378,6 +479,7 @@ module efe_partition (
   wire take;
 
   assign take = result_valid && !waiting && !result_taken && !restart;
+  assign report_take = take;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
@@ -392,7 +494,7 @@ module efe_partition (
       rpt_start_q <= frame_start && decoder_ticked;
       rpt_valid_q <= take;
       if (take) begin
-        rpt_data_q <= result;
+        rpt_data_q <= {result[63:61], stamp_head, result[37:0]};
       end
 
       if (restart || rpt_ready_q) begin
