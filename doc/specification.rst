@@ -117,9 +117,10 @@ Passes
 ~~~~~~
 
 A frame is decoded in passes p = 0, 1, 2 and so on. Pass p works on layer
-p mod 4, reads the 24 words that pass p - 1 wrote (for p = 0, the channel
-LLRs in natural order), and writes 24 words to the other slot. For each column
-c in order 0 to 23:
+p mod 4, takes the 24 words that pass p - 1 produced (for p = 0, the channel
+LLRs in natural order), and produces 24 words for the other slot, of which
+the last goes to the next pass without the bank (see Schedule). For each column
+c, in the order given under Schedule below:
 
 1. P = sat(Q + Rnew), in the lane order of pass p - 1. Q is the word read.
    Rnew is the message of layer (p - 1) mod 4 for this column from pass
