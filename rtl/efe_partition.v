@@ -376,6 +376,7 @@ module efe_partition (
   reg [11:0] slot_count;
   reg [10:0] port_count;
   reg [9:0] pair_index;
+  reg restart_seen;
   reg [22:0] stamp0;
   reg [22:0] stamp1;
   reg [22:0] stamp2;
@@ -393,8 +394,13 @@ module efe_partition (
   wire report_take;
 
   assign pair_made = run_q && !restart && pair_step;
-  assign hold = run_q && !restart && !pair_step;
+  // the generators' first cycle after a restart is not a hold
+  assign hold = run_q && !restart && !restart_seen && !pair_step;
   assign frame_first_pair = pair_made && pair_index == 10'd0;
+
+  always @(posedge clk) begin
+    restart_seen <= restart;
+  end
 
   always @(posedge clk) begin
     if (!rst_n_q || restart) begin
