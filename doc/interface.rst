@@ -132,6 +132,37 @@ than ``rst_n``.
      - 1
      - ``clk``, ``axil_clk``
 
+Clocks
+------
+
+``axil_clk`` is made at the top from the core clock by a divide-by-two
+register and a clock gate. The divider toggles at every core edge and opens
+the gate for every second core pulse, so every rising edge of ``axil_clk`` is
+a rising edge of ``clk`` and the clock is high for one core pulse in two.
+``axil_clk_out`` is the same clock at the south edge.
+
+The divider has no reset and no load. It toggles at every core edge from the
+first edge after power-up, and neither reset holds it nor opens the gate. So
+``axil_clk`` and ``axil_clk_out`` have exactly one pulse in every two core
+cycles, a period of 2.0 ns, in every state: before the first reset, while
+either reset is asserted, at both of its edges and after it. The divider
+powers up at 0 or 1. That decides which core edge of each pair carries the
+``axil_clk`` edge, and it stays so until a scan shift loads the divider with
+the rest of the chain. Apart from that position among the ``clk`` edges,
+nothing at the ports depends on the value.
+
+A four-state simulation must give the divider (``u_clock_gen.axil_divider``)
+a value, 0 or 1, before the first rising edge of ``clk``, as the silicon
+does at power-up. Left unknown it stays unknown for ever, and so do
+``axil_clk``, ``axil_clk_out`` and every register on ``axil_clk``, because no
+reset reaches it. Either value is a legal start, and the ports then behave
+the same, counted from the release of the core reset. No other register needs
+a start value.
+
+In scan shift ``test_mode`` opens the gate, so ``axil_clk`` and
+``axil_clk_out`` follow ``scan_clk``. The divider is a scan register there,
+and after the shift it goes on toggling from the value shifted into it.
+
 Partition ports
 ---------------
 
@@ -558,11 +589,22 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets the whole chip, the AXI4-Lite slave included: every register takes its reset value, every partition restarts with its reset values, the collector is cleared and ``s_axil_phase`` is 0. While ``rst_n`` is low, and for the few cycles of its synchronizer after it rises, no AXI4-Lite transfer is accepted and ``m_axis_tvalid`` is 0. While the synchronized reset is asserted, ``axil_clk`` passes every core pulse, so the slave's synchronous reset acts.
+     - Resets the whole chip, the AXI4-Lite slave included: every register takes its reset value, every partition restarts with its reset values, the collector is cleared and ``s_axil_phase`` is 0. While ``rst_n`` is low, and until its synchronized copy is released, no AXI4-Lite transfer is accepted and ``m_axis_tvalid`` is 0.
    * - ``s_axil_aresetn``
      - Resets the AXI4-Lite slave's handshake state alone: an access under way gets no response (a write already accepted still changes its register), ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0, and the counter holding register is cleared. The register values (``CTRL``, ``LLR_*``, ``ITER_LIMIT``, ``BIST_CTRL``), the partitions, the collector and the stream are untouched, so a run goes on.
    * - partition ``rst_n``
      - Driven from the core reset with equal latency to every partition; acts as a restart with the reset values.
 
+The AXI4-Lite clock divider keeps dividing through both resets, and the
+slave's synchronous reset acts on divided edges. ``rst_n`` is synchronized on
+``axil_clk`` by two registers. Their output falls as soon as ``rst_n`` falls
+and rises just after the second ``axil_clk`` edge at which ``rst_n`` is seen
+high (the third if the first register resolves late). The slave therefore
+samples the reset on at least two ``axil_clk`` edges, however short the pulse
+on ``rst_n``, and the release falls on an ``axil_clk`` edge. The core takes
+its copy one core cycle after the release, so the core and the slave leave
+reset on the same ``axil_clk`` edge, and ``s_axil_phase`` first rises on it.
+
 After either reset ends, the first access is accepted on the first
-``axil_clk`` edge at which its valid is seen.
+``axil_clk`` edge at which its valid is seen. After ``rst_n`` that is the
+edge at which ``s_axil_phase`` first rises.

@@ -396,12 +396,20 @@ Clocks and resets
 -----------------
 
 ``axil_clk`` comes from a clock gate at the top that passes every second core
-pulse, so its rising edges coincide with core edges. The gate's enable comes
-from a register that the synchronized core reset clears. While that reset is
-asserted the gate passes every pulse, so registers on ``axil_clk`` see the
-reset. The bridge's port registers use ``axil_clk_out``, the same clock
-forwarded to the south edge. ``s_axil_phase`` shows the same phase as a
-level.
+pulse, so its rising edges coincide with core edges. The gate's enable is a
+divide-by-two register with no reset, which toggles at every core edge in
+every state, resets included, so the clock never runs faster or slower than
+one pulse in two core cycles. A reset load would cut or stretch one period
+whenever it met the divider in the other phase. The bridge's port registers
+use ``axil_clk_out``, the same clock forwarded to the south edge.
+``s_axil_phase`` shows the same phase as a level.
+
+The core reset is synchronized on ``axil_clk``, so its synchronous reset acts
+on divided edges at the slave and lasts at least two of them even for a short
+pulse on ``rst_n``. The core registers its copies from the synchronizer, one
+core cycle after its release, and leaves reset on the same ``axil_clk`` edge as
+the slave. What a four-state simulation must assume about the divider is in
+:doc:`interface`.
 
 In scan shift the clock mux at the top passes ``scan_clk`` to every register
 of both levels, and every clock gate is opened by ``test_mode``.

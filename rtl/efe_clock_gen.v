@@ -5,13 +5,11 @@ module efe_clock_gen (
   input  wire rst_n,
   output wire core_clk,
   output wire core_rst_n,
-  output wire axil_rst_n,
   output wire axil_clk,
   output wire axil_clk_out
 );
 
-  reg  axil_divider;
-  wire axil_enable;
+  reg axil_divider;
 
   efe_clock_mux u_clock_mux (
     .clk_0   (clk),
@@ -20,38 +18,28 @@ module efe_clock_gen (
     .clk_out (core_clk)
   );
 
-  efe_reset_sync u_reset_sync (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .rst_sync_n (core_rst_n)
-  );
-
-  // divide by two
+  // The divider has no reset, so that axil_clk keeps one pulse in every two
+  // core cycles through both edges of every reset. Any load would cut one
+  // period short or stretch it, depending on the phase it met.
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      axil_divider <= 1'b0;
-    end else begin
-      axil_divider <= ~axil_divider;
-    end
+    axil_divider <= ~axil_divider;
   end
-
-  // every pulse passes during reset so that axil registers see it
-  assign axil_enable = axil_divider | ~core_rst_n;
 
   efe_clock_gate u_axil_gate (
     .clk         (core_clk),
-    .enable      (axil_enable),
+    .enable      (axil_divider),
     .test_enable (test_mode),
     .gclk        (axil_clk)
   );
 
-  // Own synchronizer for the slave, so that its handshakes drop at once on
-  // rst_n and its port timing starts from axil_clk. Both synchronizers see the
-  // same edges while the gate passes every pulse, so they release together.
-  efe_reset_sync u_axil_reset_sync (
+  // Synchronized on axil_clk, so that a pin pulse of any length holds the
+  // reset for at least two divided edges and its release falls on one. The
+  // core registers its copies from here, so the core and the slave leave
+  // reset on the same edge.
+  efe_reset_sync u_reset_sync (
     .clk        (axil_clk),
     .rst_n      (rst_n),
-    .rst_sync_n (axil_rst_n)
+    .rst_sync_n (core_rst_n)
   );
 
   assign axil_clk_out = axil_clk;

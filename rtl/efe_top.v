@@ -43,7 +43,6 @@ module efe_top #(
   wire core_clk;
   wire core_rst_n;
   wire axil_clk;
-  wire axil_rst_n;
 
   efe_clock_gen u_clock_gen (
     .clk          (clk),
@@ -52,7 +51,6 @@ module efe_top #(
     .rst_n        (rst_n),
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
-    .axil_rst_n   (axil_rst_n),
     .axil_clk     (axil_clk),
     .axil_clk_out (axil_clk_out)
   );
@@ -86,7 +84,7 @@ module efe_top #(
     .NUM_PARTITIONS (N)
   ) u_axil_slave (
     .axil_clk           (axil_clk),
-    .axil_rst_n         (axil_rst_n),
+    .axil_rst_n         (core_rst_n),
     .s_axil_aresetn     (s_axil_aresetn),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),
