@@ -352,12 +352,27 @@ stream record.
    * - 37
      - ``converged``
      - the final syndrome is zero
-   * - 63:38
-     -
-     - zero
+   * - 49:38
+     - ``slot_wait``
+     - cycles in which the noise source's generators held because no frame slot was free, modulo 4,096, as the count stood in the cycle in which the noise source made this frame's first sample pair
+   * - 60:50
+     - ``port_wait``
+     - cycles in which they held for any other reason while running (the write buffer full while the bank ports are busy), modulo 2,048, taken in the same cycle
+   * - 63:61
+     - ``queued``
+     - frames complete and waiting for the decoder in the cycle in which the decoder started this frame, this frame not counted (0 to 7, saturating)
 
 A frame has failed when ``residual_errors`` is not zero. A converged frame
 with residual errors is an undetected error.
+
+Both wait counts are the partition's own. They are cleared by the partition
+reset and by a restart, and they do not count cycles in which ``ctl_run`` is
+0, since the generators then pause rather than stall. The generators make one
+sample pair in every running cycle in which they do not hold, 768 pairs a
+frame, so noise frame k of a partition starts at
+start(k0) + 768 (k - k0) + W(k) - W(k0), where W is the unwrapped sum of the
+two counts at a frame's first sample. Two reports therefore give the frame
+rate at the noise source.
 
 Stream records
 --------------
@@ -414,6 +429,13 @@ once its frame number is smaller than that of every frame still in flight
 Histogram bins are 36 bits and saturate at 2^36 - 1. ``FRAMES`` is 64 bits
 and counts every taken report, so the host derives the error-free count from
 it and not from bin 0.
+
+For each partition p the collector also keeps ``REPORTS[p]``, the reports
+taken from it (32 bits, wrapping), and ``NOISE[p]``, bits 63:38 of the last
+report taken from it. Both change on the same edge when a report is taken.
+``REPORTS`` is cleared by the core reset and by ``CTRL.START``. ``NOISE`` is
+cleared by the core reset alone and keeps the last taken report's bits across
+a start.
 
 AXI4-Lite slave
 ---------------
@@ -538,6 +560,18 @@ addresses are ignored.
      - 31:0, 3:0
      - 0
      - syndrome-weight histogram bin b (0 to 23)
+   * - 0x0500 + 8 p
+     - ``REPORTS[p]``
+     - RO
+     - 31:0
+     - 0
+     - reports taken from partition p (0 to ``NUM_PARTITIONS`` - 1), LO word of the pair
+   * - 0x0504 + 8 p
+     - ``NOISE[p]``
+     - RO
+     - 31:6
+     - 0
+     - bits 63:38 of the last report taken from partition p, HI word of the pair, so the pair holds them at their report bit positions (``slot_wait`` in 17:6, ``port_wait`` in 28:18, ``queued`` in 31:29)
 
 Registers and bits that the map leaves out read as zero. The AXI4-Lite
 registers are in the ``axil_clk`` domain. Writes to ``LLR_OFFSET``,
@@ -558,10 +592,10 @@ Outcomes where requests meet
      - The read returns the value from before the write.
    * - Write address and write data on different edges
      - The write acts when the second arrives; the response follows.
-   * - A histogram bin or ``FRAMES`` counted on the edge at which its LO word is read
-     - The read returns the value from before that count.
-   * - Reading a 36-bit or 64-bit counter
-     - A LO read also copies the counter's upper bits into one holding register that all counters share; a HI read returns the holding register. Read LO then HI of one counter, with no other LO read between.
+   * - A histogram bin, ``FRAMES`` or ``REPORTS[p]`` counted on the edge at which its LO word is read
+     - The read returns the value from before that count, and ``NOISE[p]`` from before that report.
+   * - Reading a 36-bit or 64-bit counter, or a ``REPORTS`` and ``NOISE`` pair
+     - A LO read also copies the upper word of the same sample into one holding register that all pairs share; a HI read returns the holding register. Read LO then HI of one pair, with no other LO read between.
    * - A count into a saturated bin
      - The bin stays at 2^36 - 1; ``FRAMES`` still counts.
    * - Configuration writes during a run

@@ -1,43 +1,45 @@
 module efe_axil_slave #(
   parameter NUM_PARTITIONS = 8
 ) (
-  input  wire                      axil_clk,
-  input  wire                      axil_rst_n,
-  input  wire                      s_axil_aresetn,
-  input  wire                      s_axil_awvalid,
-  output wire                      s_axil_awready,
-  input  wire [15:0]               s_axil_awaddr,
-  input  wire                      s_axil_wvalid,
-  output wire                      s_axil_wready,
-  input  wire [31:0]               s_axil_wdata,
-  input  wire [3:0]                s_axil_wstrb,
-  output wire                      s_axil_bvalid,
-  input  wire                      s_axil_bready,
-  output wire [1:0]                s_axil_bresp,
-  input  wire                      s_axil_arvalid,
-  output wire                      s_axil_arready,
-  input  wire [15:0]               s_axil_araddr,
-  output wire                      s_axil_rvalid,
-  input  wire                      s_axil_rready,
-  output wire [31:0]               s_axil_rdata,
-  output wire [1:0]                s_axil_rresp,
-  output wire                      s_axil_phase,
-  output wire                      ctrl_run,
-  output reg                       command_toggle,
-  output reg  [NUM_PARTITIONS-1:0] command_mask,
-  output reg  [5:0]                command_addr,
-  output reg  [31:0]               command_data,
-  output reg                       command_clear,
-  output reg                       command_bist_start,
-  input  wire [24*36-1:0]          hist_err,
-  input  wire [23:0]               hist_err_filled,
-  input  wire [24*36-1:0]          hist_syn,
-  input  wire [23:0]               hist_syn_filled,
-  input  wire [63:0]               frames,
-  input  wire [4:0]                log_count,
-  input  wire                      bist_done,
-  input  wire [7:0]                bist_fail,
-  input  wire [63:0]               bist_fail_macros
+  input  wire                          axil_clk,
+  input  wire                          axil_rst_n,
+  input  wire                          s_axil_aresetn,
+  input  wire                          s_axil_awvalid,
+  output wire                          s_axil_awready,
+  input  wire [15:0]                   s_axil_awaddr,
+  input  wire                          s_axil_wvalid,
+  output wire                          s_axil_wready,
+  input  wire [31:0]                   s_axil_wdata,
+  input  wire [3:0]                    s_axil_wstrb,
+  output wire                          s_axil_bvalid,
+  input  wire                          s_axil_bready,
+  output wire [1:0]                    s_axil_bresp,
+  input  wire                          s_axil_arvalid,
+  output wire                          s_axil_arready,
+  input  wire [15:0]                   s_axil_araddr,
+  output wire                          s_axil_rvalid,
+  input  wire                          s_axil_rready,
+  output wire [31:0]                   s_axil_rdata,
+  output wire [1:0]                    s_axil_rresp,
+  output wire                          s_axil_phase,
+  output wire                          ctrl_run,
+  output reg                           command_toggle,
+  output reg  [NUM_PARTITIONS-1:0]     command_mask,
+  output reg  [5:0]                    command_addr,
+  output reg  [31:0]                   command_data,
+  output reg                           command_clear,
+  output reg                           command_bist_start,
+  input  wire [24*36-1:0]              hist_err,
+  input  wire [23:0]                   hist_err_filled,
+  input  wire [24*36-1:0]              hist_syn,
+  input  wire [23:0]                   hist_syn_filled,
+  input  wire [63:0]                   frames,
+  input  wire [32*NUM_PARTITIONS-1:0]  reports,
+  input  wire [26*NUM_PARTITIONS-1:0]  noise,
+  input  wire [4:0]                    log_count,
+  input  wire                          bist_done,
+  input  wire [7:0]                    bist_fail,
+  input  wire [63:0]                   bist_fail_macros
 );
 
   localparam [31:0] ID_VALUE = 32'h45464531;
@@ -261,7 +263,27 @@ module efe_axil_slave #(
   wire        read_frames_high = read_low_page & (read_index[5:0] == 6'h11);
   wire        read_err_low = read_err_page & ~read_index[0];
   wire        read_syn_low = read_syn_page & ~read_index[0];
-  wire        read_high = read_frames_high | ((read_err_page | read_syn_page) & read_index[0]);
+  wire [2:0]  read_partition = read_index[3:1];
+  wire        read_status_page = (read_index[13:6] == 8'd5) & (read_index[5:4] == 2'd0) & ({1'b0, read_partition} < PARTITIONS);
+  wire        read_status_low = read_status_page & ~read_index[0];
+  wire        read_high = read_frames_high | ((read_err_page | read_syn_page | read_status_page) & read_index[0]);
+
+  // noise status sits in bits 31:6 of the high word, as in bits 63:38 of the report
+  reg [31:0] status_reports;
+  reg [31:0] status_noise;
+
+  integer p;
+
+  always @(*) begin
+    status_reports = 32'd0;
+    status_noise = 32'd0;
+    for (p = 0; p < NUM_PARTITIONS; p = p + 1) begin
+      if (read_partition == p[2:0]) begin
+        status_reports = reports[32*p +: 32];
+        status_noise = {noise[26*p +: 26], 6'd0};
+      end
+    end
+  end
 
   reg [31:0] read_value;
 
@@ -290,6 +312,9 @@ module efe_axil_slave #(
     if (read_syn_low) begin
       read_value = syn_count[31:0];
     end
+    if (read_status_low) begin
+      read_value = status_reports;
+    end
     if (read_high) begin
       read_value = hold;
     end
@@ -306,6 +331,8 @@ module efe_axil_slave #(
         hold <= {28'd0, err_count[35:32]};
       end else if (read_syn_low) begin
         hold <= {28'd0, syn_count[35:32]};
+      end else if (read_status_low) begin
+        hold <= status_noise;
       end
     end
   end

@@ -18,6 +18,8 @@ module efe_collector #(
   output wire [24*36-1:0]             hist_syn,
   output wire [23:0]                  hist_syn_filled,
   output wire [63:0]                  frames,
+  output wire [32*NUM_PARTITIONS-1:0] reports,
+  output wire [26*NUM_PARTITIONS-1:0] noise,
   output wire [4:0]                   log_count
 );
 
@@ -26,7 +28,7 @@ module efe_collector #(
   // partition port registers; rpt_data is held by the partition until its credit returns
   reg [N-1:0]    start_q;
   reg [N-1:0]    valid_q;
-  reg [38*N-1:0] data_q;
+  reg [64*N-1:0] data_q;
 
   integer k;
 
@@ -40,11 +42,8 @@ module efe_collector #(
     end
   end
 
-  // bits 63:38 of a report are zero
   always @(posedge clk) begin
-    for (k = 0; k < N; k = k + 1) begin
-      data_q[38*k +: 38] <= rpt_data[64*k +: 38];
-    end
+    data_q <= rpt_data;
   end
 
   // discard window after a start
@@ -89,7 +88,7 @@ module efe_collector #(
   genvar p;
   generate
     for (p = 0; p < N; p = p + 1) begin : gen_eligible
-      assign failed[p] = |data_q[38*p +: 11];
+      assign failed[p] = |data_q[64*p +: 11];
       assign eligible[p] = pending[p] & (~failed[p] | ~partition_full[p]) & ~clear;
     end
   endgenerate
@@ -139,16 +138,16 @@ module efe_collector #(
   // record stage
   reg [59:0] taken_stamp;
   reg [2:0]  taken_index;
-  reg [37:0] taken_report;
+  reg [63:0] taken_report;
 
   always @(*) begin
     taken_stamp = 60'd0;
     taken_index = 3'd0;
-    taken_report = 38'd0;
+    taken_report = 64'd0;
     for (k = 0; k < N; k = k + 1) begin
       taken_stamp = taken_stamp | ({60{grant_q[k]}} & head[60*k +: 60]);
       taken_index = taken_index | ({3{grant_q[k]}} & k[2:0]);
-      taken_report = taken_report | ({38{grant_q[k]}} & data_q[38*k +: 38]);
+      taken_report = taken_report | ({64{grant_q[k]}} & data_q[64*k +: 64]);
     end
   end
 
@@ -218,10 +217,37 @@ module efe_collector #(
     .value (frames)
   );
 
+  // reports taken and noise status of the last, per partition
+  generate
+    for (p = 0; p < N; p = p + 1) begin : gen_status
+      reg [25:0] last_noise;
+
+      efe_col_counter #(
+        .WIDTH (32)
+      ) u_reports (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .clear (clear),
+        .count (grant_q[p]),
+        .value (reports[32*p +: 32])
+      );
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          last_noise <= 26'd0;
+        end else if (grant_q[p]) begin
+          last_noise <= data_q[64*p+38 +: 26];
+        end
+      end
+
+      assign noise[26*p +: 26] = last_noise;
+    end
+  endgenerate
+
   // error log and stream
   wire        release_valid;
   wire [62:0] release_key;
-  wire [37:0] release_report;
+  wire [63:0] release_report;
   wire        stream_free;
 
   efe_error_log #(

@@ -7,13 +7,13 @@ module efe_error_log #(
   input  wire                         insert_valid,
   input  wire [2:0]                   insert_partition,
   input  wire [59:0]                  insert_stamp,
-  input  wire [37:0]                  insert_report,
+  input  wire [63:0]                  insert_report,
   input  wire [NUM_PARTITIONS-1:0]    head_valid,
   input  wire [60*NUM_PARTITIONS-1:0] head,
   input  wire                         stream_free,
   output wire                         release_valid,
   output wire [62:0]                  release_key,
-  output wire [37:0]                  release_report,
+  output wire [63:0]                  release_report,
   output wire [NUM_PARTITIONS-1:0]    partition_full,
   output wire [4:0]                   count
 );
@@ -28,8 +28,8 @@ module efe_error_log #(
   reg  [N-1:0]    second_valid;
   reg  [60*N-1:0] first_stamp;
   reg  [60*N-1:0] second_stamp;
-  reg  [38*N-1:0] first_report;
-  reg  [38*N-1:0] second_report;
+  reg  [64*N-1:0] first_report;
+  reg  [64*N-1:0] second_report;
 
   reg             release_go;
   reg  [2:0]      release_index;
@@ -62,14 +62,14 @@ module efe_error_log #(
         always @(posedge clk) begin
           if (pop && second_valid[p]) begin
             first_stamp[60*p +: 60] <= second_stamp[60*p +: 60];
-            first_report[38*p +: 38] <= second_report[38*p +: 38];
+            first_report[64*p +: 64] <= second_report[64*p +: 64];
           end else if (push && (!first_valid[p] || pop)) begin
             first_stamp[60*p +: 60] <= insert_stamp;
-            first_report[38*p +: 38] <= insert_report;
+            first_report[64*p +: 64] <= insert_report;
           end
           if (push && first_valid[p] && !(pop && !second_valid[p])) begin
             second_stamp[60*p +: 60] <= insert_stamp;
-            second_report[38*p +: 38] <= insert_report;
+            second_report[64*p +: 64] <= insert_report;
           end
         end
 
@@ -188,16 +188,16 @@ module efe_error_log #(
 
   // released entry, selected by the registered one-hot index
   reg [59:0] release_stamp;
-  reg [37:0] release_entry;
+  reg [63:0] release_entry;
 
   integer q;
 
   always @(*) begin
     release_stamp = 60'd0;
-    release_entry = 38'd0;
+    release_entry = 64'd0;
     for (q = 0; q < N; q = q + 1) begin
       release_stamp = release_stamp | ({60{release_select[q]}} & first_stamp[60*q +: 60]);
-      release_entry = release_entry | ({38{release_select[q]}} & first_report[38*q +: 38]);
+      release_entry = release_entry | ({64{release_select[q]}} & first_report[64*q +: 64]);
     end
   end
 

@@ -4,7 +4,7 @@ module efe_stream_out (
   input  wire        valid_enable,
   input  wire        load,
   input  wire [62:0] key,
-  input  wire [37:0] report,
+  input  wire [63:0] report,
   output wire        free_next,
   output wire [63:0] m_axis_tdata,
   output wire        m_axis_tvalid,
@@ -15,7 +15,7 @@ module efe_stream_out (
   reg        full;
   reg        second;
   reg [63:0] beat;
-  reg [37:0] report_q;
+  reg [63:0] report_q;
 
   wire advance = full & ~second & m_axis_tready;
 
@@ -39,7 +39,7 @@ module efe_stream_out (
       beat <= {1'b0, key[2:0], key[62:3]};
       report_q <= report;
     end else if (advance) begin
-      beat <= {26'd0, report_q};
+      beat <= report_q;
     end
   end
 

@@ -77,6 +77,8 @@ module efe_top #(
   wire [24*36-1:0]    hist_syn;
   wire [23:0]         hist_syn_filled;
   wire [63:0]         frames;
+  wire [32*N-1:0]     reports;
+  wire [26*N-1:0]     noise;
   wire [4:0]          log_count;
   wire [63:0]         bist_fail_macros;
 
@@ -116,6 +118,8 @@ module efe_top #(
     .hist_syn           (hist_syn),
     .hist_syn_filled    (hist_syn_filled),
     .frames             (frames),
+    .reports            (reports),
+    .noise              (noise),
     .log_count          (log_count),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
@@ -176,6 +180,8 @@ module efe_top #(
     .hist_syn        (hist_syn),
     .hist_syn_filled (hist_syn_filled),
     .frames        (frames),
+    .reports       (reports),
+    .noise         (noise),
     .log_count     (log_count)
   );
 
