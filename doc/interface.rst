@@ -147,9 +147,9 @@ first edge after power-up, and neither reset holds it nor opens the gate. So
 cycles, a period of 2.0 ns, in every state: before the first reset, while
 either reset is asserted, at both of its edges and after it. The divider
 powers up at 0 or 1. That decides which core edge of each pair carries the
-``axil_clk`` edge, and it stays so until a scan shift loads the divider with
-the rest of the chain. Apart from that position among the ``clk`` edges,
-nothing at the ports depends on the value.
+``axil_clk`` edge, and it stays so until the power is removed or a scan shift
+changes it. Apart from that position among the ``clk`` edges, nothing at the
+ports depends on the value.
 
 A four-state simulation must give the divider (``u_clock_gen.axil_divider``)
 a value, 0 or 1, before the first rising edge of ``clk``, as the silicon
@@ -160,8 +160,8 @@ the same, counted from the release of the core reset. No other register needs
 a start value.
 
 In scan shift ``test_mode`` opens the gate, so ``axil_clk`` and
-``axil_clk_out`` follow ``scan_clk``. The divider is a scan register there,
-and after the shift it goes on toggling from the value shifted into it.
+``axil_clk_out`` follow ``scan_clk``. A shift can leave the divider at either
+value, and it goes on toggling from there.
 
 Partition ports
 ---------------
