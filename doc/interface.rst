@@ -132,6 +132,37 @@ than ``rst_n``.
      - 1
      - ``clk``, ``axil_clk``
 
+Clocks
+------
+
+``axil_clk`` is made at the top from the core clock by a divide-by-two
+register and a clock gate. The divider toggles at every core edge and opens
+the gate for every second core pulse, so every rising edge of ``axil_clk`` is
+a rising edge of ``clk`` and the clock is high for one core pulse in two.
+``axil_clk_out`` is the same clock at the south edge.
+
+The divider has no reset and no load. It toggles at every core edge from the
+first edge after power-up, and neither reset holds it nor opens the gate. So
+``axil_clk`` and ``axil_clk_out`` have exactly one pulse in every two core
+cycles, a period of 2.0 ns, in every state: before the first reset, while
+either reset is asserted, at both of its edges and after it. The divider
+powers up at 0 or 1. That decides which core edge of each pair carries the
+``axil_clk`` edge, and it stays so until the power is removed or a scan shift
+changes it. Apart from that position among the ``clk`` edges, nothing at the
+ports depends on the value.
+
+A four-state simulation must give the divider (``u_clock_gen.axil_divider``)
+a value, 0 or 1, before the first rising edge of ``clk``, as the silicon
+does at power-up. Left unknown it stays unknown for ever, and so do
+``axil_clk``, ``axil_clk_out`` and every register on ``axil_clk``, because no
+reset reaches it. Either value is a legal start, and the ports then behave
+the same, counted from the release of the core reset. No other register needs
+a start value.
+
+In scan shift ``test_mode`` opens the gate, so ``axil_clk`` and
+``axil_clk_out`` follow ``scan_clk``. A shift can leave the divider at either
+value, and it goes on toggling from there.
+
 Partition ports
 ---------------
 
@@ -321,12 +352,27 @@ stream record.
    * - 37
      - ``converged``
      - the final syndrome is zero
-   * - 63:38
-     -
-     - zero
+   * - 49:38
+     - ``slot_wait``
+     - cycles in which the noise source's generators held because no frame slot was free, modulo 4,096, as the count stood in the cycle in which the noise source made this frame's first sample pair
+   * - 60:50
+     - ``port_wait``
+     - cycles in which they held for any other reason while running (the write buffer full while the bank ports are busy), modulo 2,048, taken in the same cycle
+   * - 63:61
+     - ``queued``
+     - frames complete and waiting for the decoder in the cycle in which the decoder started this frame, this frame not counted (0 to 7, saturating)
 
 A frame has failed when ``residual_errors`` is not zero. A converged frame
 with residual errors is an undetected error.
+
+Both wait counts are the partition's own. They are cleared by the partition
+reset and by a restart, and they do not count cycles in which ``ctl_run`` is
+0, since the generators then pause rather than stall. The generators make one
+sample pair in every running cycle in which they do not hold, 768 pairs a
+frame, so noise frame k of a partition starts at
+start(k0) + 768 (k - k0) + W(k) - W(k0), where W is the unwrapped sum of the
+two counts at a frame's first sample. Two reports therefore give the frame
+rate at the noise source.
 
 Stream records
 --------------
@@ -383,6 +429,13 @@ once its frame number is smaller than that of every frame still in flight
 Histogram bins are 36 bits and saturate at 2^36 - 1. ``FRAMES`` is 64 bits
 and counts every taken report, so the host derives the error-free count from
 it and not from bin 0.
+
+For each partition p the collector also keeps ``REPORTS[p]``, the reports
+taken from it (32 bits, wrapping), and ``NOISE[p]``, bits 63:38 of the last
+report taken from it. Both change on the same edge when a report is taken.
+``REPORTS`` is cleared by the core reset and by ``CTRL.START``. ``NOISE`` is
+cleared by the core reset alone and keeps the last taken report's bits across
+a start.
 
 AXI4-Lite slave
 ---------------
@@ -507,6 +560,18 @@ addresses are ignored.
      - 31:0, 3:0
      - 0
      - syndrome-weight histogram bin b (0 to 23)
+   * - 0x0500 + 8 p
+     - ``REPORTS[p]``
+     - RO
+     - 31:0
+     - 0
+     - reports taken from partition p (0 to ``NUM_PARTITIONS`` - 1), LO word of the pair
+   * - 0x0504 + 8 p
+     - ``NOISE[p]``
+     - RO
+     - 31:6
+     - 0
+     - bits 63:38 of the last report taken from partition p, HI word of the pair, so the pair holds them at their report bit positions (``slot_wait`` in 17:6, ``port_wait`` in 28:18, ``queued`` in 31:29)
 
 Registers and bits that the map leaves out read as zero. The AXI4-Lite
 registers are in the ``axil_clk`` domain. Writes to ``LLR_OFFSET``,
@@ -527,10 +592,10 @@ Outcomes where requests meet
      - The read returns the value from before the write.
    * - Write address and write data on different edges
      - The write acts when the second arrives; the response follows.
-   * - A histogram bin or ``FRAMES`` counted on the edge at which its LO word is read
-     - The read returns the value from before that count.
-   * - Reading a 36-bit or 64-bit counter
-     - A LO read also copies the counter's upper bits into one holding register that all counters share; a HI read returns the holding register. Read LO then HI of one counter, with no other LO read between.
+   * - A histogram bin, ``FRAMES`` or ``REPORTS[p]`` counted on the edge at which its LO word is read
+     - The read returns the value from before that count, and ``NOISE[p]`` from before that report.
+   * - Reading a 36-bit or 64-bit counter, or a ``REPORTS`` and ``NOISE`` pair
+     - A LO read also copies the upper word of the same sample into one holding register that all pairs share; a HI read returns the holding register. Read LO then HI of one pair, with no other LO read between.
    * - A count into a saturated bin
      - The bin stays at 2^36 - 1; ``FRAMES`` still counts.
    * - Configuration writes during a run
@@ -558,11 +623,22 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets the whole chip, the AXI4-Lite slave included: every register takes its reset value, every partition restarts with its reset values, the collector is cleared and ``s_axil_phase`` is 0. While ``rst_n`` is low, and for the few cycles of its synchronizer after it rises, no AXI4-Lite transfer is accepted and ``m_axis_tvalid`` is 0. While the synchronized reset is asserted, ``axil_clk`` passes every core pulse, so the slave's synchronous reset acts.
+     - Resets the whole chip, the AXI4-Lite slave included: every register takes its reset value, every partition restarts with its reset values, the collector is cleared and ``s_axil_phase`` is 0. While ``rst_n`` is low, and until its synchronized copy is released, no AXI4-Lite transfer is accepted and ``m_axis_tvalid`` is 0.
    * - ``s_axil_aresetn``
      - Resets the AXI4-Lite slave's handshake state alone: an access under way gets no response (a write already accepted still changes its register), ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0, and the counter holding register is cleared. The register values (``CTRL``, ``LLR_*``, ``ITER_LIMIT``, ``BIST_CTRL``), the partitions, the collector and the stream are untouched, so a run goes on.
    * - partition ``rst_n``
      - Driven from the core reset with equal latency to every partition; acts as a restart with the reset values.
 
+The AXI4-Lite clock divider keeps dividing through both resets, and the
+slave's synchronous reset acts on divided edges. ``rst_n`` is synchronized on
+``axil_clk`` by two registers. Their output falls as soon as ``rst_n`` falls
+and rises just after the second ``axil_clk`` edge at which ``rst_n`` is seen
+high (the third if the first register resolves late). The slave therefore
+samples the reset on at least two ``axil_clk`` edges, however short the pulse
+on ``rst_n``, and the release falls on an ``axil_clk`` edge. The core takes
+its copy one core cycle after the release, so the core and the slave leave
+reset on the same ``axil_clk`` edge, and ``s_axil_phase`` first rises on it.
+
 After either reset ends, the first access is accepted on the first
-``axil_clk`` edge at which its valid is seen.
+``axil_clk`` edge at which its valid is seen. After ``rst_n`` that is the
+edge at which ``s_axil_phase`` first rises.
