@@ -155,6 +155,7 @@ clean-top:
 # the top's flow and the project's own checks
 -include flow/$(TOP)/rules.mk
 -include scripts/checks.mk
+include tb/unit.mk
 
 # reference model
 model:
@@ -197,10 +198,11 @@ signoff:
 # the function checks of both levels run beside the flow, whose global placement leaves cores idle
 ci:
 	$(MAKE) model
+	$(MAKE) -j2 unit-benches
 	$(MAKE) -j3 signoff-function-top signoff-function-partition ci-flow SIGNOFF_JOBS=4
 	$(MAKE) check-flow-fails check-floorplan-fails-global
-	@echo "ci: model, function checks of both levels with coverage, flow to global placement, flow and floorplan check demonstrations"
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: model, unit benches, function checks of both levels with coverage, flow to global placement, flow and floorplan check demonstrations"
+	@echo "ci: 7 passed, 0 failed"
 
 check-floorplan-fails-global: $(PART_OUT)/2_1_global.odb
 	$(MAKE) check-floorplan-fails CHECK_STAGE=2_1_global CHECK_ENV=UNLEGALIZED=1
