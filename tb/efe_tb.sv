@@ -20,6 +20,7 @@ module efe_tb;
   localparam logic [15:0] REG_SEED = 16'h0100;
   localparam logic [15:0] REG_HIST_ERR = 16'h0200;
   localparam logic [15:0] REG_HIST_SYN = 16'h0300;
+  localparam logic [15:0] REG_NOISE = 16'h0500;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -156,6 +157,9 @@ module efe_tb;
   endfunction
 
   task automatic finish_run();
+    if (forward_bad > 0) begin
+      $display("axil_clk_out: %0d periods other than two core periods", forward_bad);
+    end
     if (sb.errors == 0) begin
       $display("test %s: %0d cycles", test, now());
       $display("BENCH PASS");
@@ -443,6 +447,23 @@ module efe_tb;
     last_rresp = q_rresp;
     last_rdata = q_rdata;
     last_aedge_ns = $realtime;
+  end
+
+  // axil_clk_out keeps one pulse in every two core cycles in every state, both resets included
+  real forward_edge_ns;
+  int forward_bad;
+
+  always @(posedge axil_clk_out) begin
+    real gap;
+    gap = $realtime - forward_edge_ns;
+    if (forward_edge_ns >= 0.0 && (gap > 2.0 * period_ns + 0.002 || gap < 2.0 * period_ns - 0.002)) begin
+      if (forward_bad == 0) begin
+        error($sformatf("axil_clk_out period %0.3f ns ending at %0.3f ns (rst_n %0d, s_axil_aresetn %0d), two core periods expected",
+                        gap, $realtime, rst_n, s_axil_aresetn));
+      end
+      forward_bad++;
+    end
+    forward_edge_ns = $realtime;
   end
 
   // AXI4-Lite master: one process for writes and one for reads, fed by requests;
@@ -750,12 +771,17 @@ module efe_tb;
   int limit_written;
 
   // CTRL.START; paused time does not count towards the frames a run can make
+  int reports_polled [MAX_PARTS];
+  int reports_skipped [MAX_PARTS];
   longint run_paused;
   longint pause_began;
 
   task automatic start_staged(input bit run);
     axil_write(REG_CTRL, run ? 32'h3 : 32'h2);
     sb.started(write_accept_cycle, write_accept_ns);
+    for (int p = 0; p < MAX_PARTS; p++) begin
+      reports_polled[p] = 0;
+    end
     run_paused = 0;
     pause_began = run ? -1 : write_accept_cycle;
     $display("%0.3f ns: CTRL.START for %s (RUN %0d) at cycle %0d", $realtime, sb.staged_name, run, write_accept_cycle);
@@ -813,7 +839,26 @@ module efe_tb;
     if (again != sb.stat_frames) begin
       error($sformatf("FRAMES moved from %0d to %0d while paused", sb.stat_frames, again));
     end
+    read_reports();
   endtask
+
+  // REPORTS and NOISE of every partition, LO then HI; NOISE holds bits 63:38 of the last
+  // report taken, in its bits 31:6
+  task automatic read_reports();
+    for (int p = 0; p < sb.parts; p++) begin
+      longint value;
+      read_counter(REG_NOISE + 16'(8 * p), value);
+      sb.reports_read[p] = int'(value[31:0]);
+      if (value[37:32] != 0) begin
+        error($sformatf("NOISE of partition %0d reads 0x%08h, bits 5:0 set", p, value[63:32]));
+      end
+      if (value[31:0] > 0) begin
+        sb.note_noise(p, int'(value[31:0]) - 1, value[63:38], "NOISE register");
+      end
+    end
+    sb.reports_known = 1;
+  endtask
+
 
   task automatic account(string where, longint until_cycle, int head_part, int extra_max, bit use_floor);
     read_statistics();
@@ -857,6 +902,51 @@ module efe_tb;
       if (keep && value != previous && poll_count < 4096) begin
         poll_value[poll_count] = value;
         poll_cycle[poll_count] = when;
+        poll_count++;
+      end
+      previous = value;
+    end
+  endtask
+
+  // REPORTS of each partition read while running: a new count gives the noise fields of
+  // that report, and FRAMES is read once a round for its slope
+  task automatic poll_noise_until(input longint until_cycle);
+    longint value;
+    longint previous;
+    previous = -1;
+    poll_count = 0;
+    for (int p = 0; p < sb.parts; p++) begin
+      reports_polled[p] = 0;
+      reports_skipped[p] = 0;
+    end
+    while (now() < until_cycle) begin
+      for (int p = 0; p < sb.parts; p++) begin
+        logic [31:0] count;
+        logic [31:0] noise;
+        axil_read(REG_NOISE + 16'(8 * p), count);
+        if (int'(count) < reports_polled[p]) begin
+          error($sformatf("REPORTS of partition %0d went back from %0d to %0d", p, reports_polled[p], count));
+        end
+        else if (int'(count) > reports_polled[p]) begin
+          axil_read(REG_NOISE + 16'(8 * p + 4), noise);
+          if (noise[5:0] != 0) begin
+            error($sformatf("NOISE of partition %0d reads 0x%08h, bits 5:0 set", p, noise));
+          end
+          sb.note_noise(p, int'(count) - 1, noise[31:6], "NOISE register");
+          reports_skipped[p] += int'(count) - reports_polled[p] - 1;
+          reports_polled[p] = int'(count);
+        end
+      end
+      read_counter(REG_FRAMES_LO, value);
+      if (value[63:32] != 0) begin
+        error($sformatf("FRAMES HI is 0x%0h", value[63:32]));
+      end
+      if (previous >= 0 && value < previous) begin
+        error($sformatf("FRAMES went back from %0d to %0d", previous, value));
+      end
+      if (value != previous && poll_count < 4096) begin
+        poll_value[poll_count] = value;
+        poll_cycle[poll_count] = read_accept_cycle;
         poll_count++;
       end
       previous = value;
@@ -908,11 +998,12 @@ module efe_tb;
     end
   endtask
 
-  // frame_cycles is the worst partition's mean over its records from frame 6 on, when
-  // the queue has had time to fill; the mean over all partitions, from FRAMES, is printed
-  // beside it
-  localparam int STEADY_FRAME = 6;
-  localparam int LEAST_SPAN = 8;
+  // frame_cycles is measured at the noise source from frame 8 on, by when a queue of four
+  // has had time to fill, over every frame up to the last whose noise fields were seen
+  localparam int STEADY_FRAME = 8;
+  localparam int LEAST_SPAN = 32;
+  localparam int RECORD_FRAME = 6;
+  localparam int RECORD_SPAN = 8;
 
   task automatic test_workload();
     longint stop_at;
@@ -923,30 +1014,50 @@ module efe_tb;
     power_on();
     begin_scenario("workload");
     stop_at = run_until(sb.run_start_cycle + 60000);
-    poll_frames_until(stop_at, 1);
+    poll_noise_until(stop_at);
     mean = frame_cycles_figure(STEADY_FRAME * sb.parts);
     $display("workload: mean over all partitions %0.1f cycles a report, least squares on FRAMES from %0d reports to cycle %0d of the run",
              mean, STEADY_FRAME * sb.parts, stop_at - sb.run_start_cycle);
     pause_and_account("workload");
     sb.check_reporting("workload");
     sb.check_partitions_differ();
-    worst_cycles = sb.worst_frame_cycles(STEADY_FRAME, LEAST_SPAN, worst);
+
+    // report-to-report means from the records, for comparison only
+    void'(sb.worst_frame_cycles(RECORD_FRAME, RECORD_SPAN, worst));
     for (int p = 0; p < sb.parts; p++) begin
-      if (sb.part_cycles[p] < 0) begin
-        $display("workload: partition %0d not measured, records of frames %0d to %0d", p, sb.part_first[p], sb.part_last[p]);
+      if (sb.part_cycles[p] >= 0) begin
+        $display("workload: partition %0d %0.1f cycles from report to report over its records of frames %0d to %0d", p,
+                 sb.part_cycles[p], sb.part_first[p], sb.part_last[p]);
+      end
+    end
+
+    // the rate at the noise source
+    worst_cycles = sb.noise_frame_cycles(STEADY_FRAME, LEAST_SPAN, worst);
+    for (int p = 0; p < sb.parts; p++) begin
+      $display("workload: partition %0d reports %0d, %0d of them not seen in NOISE or a record", p, sb.reports_read[p],
+               reports_skipped[p]);
+      if (sb.rate_cycles[p] < 0) begin
+        $display("workload: partition %0d not measured, noise fields seen for frames %0d to %0d", p, sb.rate_first[p],
+                 sb.rate_last[p]);
       end
       else begin
-        $display("workload: partition %0d %0.1f cycles a report over frames %0d to %0d", p, sb.part_cycles[p],
-                 sb.part_first[p], sb.part_last[p]);
+        $display("workload: partition %0d %0.2f cycles a noise frame over frames %0d to %0d, mean iterations %0.3f, stalls %0d on slots and %0d on ports, queue %0d then %0d",
+                 p, sb.rate_cycles[p], sb.rate_first[p], sb.rate_last[p] - 1, sb.rate_iterations[p], sb.rate_slot[p],
+                 sb.rate_port[p], queued_of(sb.noise_bits[p][sb.rate_first[p]]), queued_of(sb.noise_bits[p][sb.rate_last[p]]));
       end
     end
     if (worst < 0) begin
-      error("too few records to measure frame_cycles");
+      error($sformatf("too few frames seen to measure frame_cycles, %0d needed from frame %0d on", LEAST_SPAN + 1, STEADY_FRAME));
     end
     else begin
-      $display("frame_cycles: worst partition %0d, from its records of frames %0d to %0d", worst, sb.part_first[worst],
-               sb.part_last[worst]);
-      $display("FIGURE frame_cycles %0.1f", worst_cycles);
+      $display("frame_cycles: worst partition %0d, starts of its noise frames %0d and %0d", worst, sb.rate_first[worst],
+               sb.rate_last[worst]);
+      $display("FIGURE frame_cycles %0.2f", worst_cycles);
+      $display("FIGURE mean_iterations %0.3f", sb.rate_iterations[worst]);
+      $display("FIGURE slot_wait_cycles %0d", sb.rate_slot[worst]);
+      $display("FIGURE port_wait_cycles %0d", sb.rate_port[worst]);
+      $display("FIGURE queue_start %0d", queued_of(sb.noise_bits[worst][sb.rate_first[worst]]));
+      $display("FIGURE queue_end %0d", queued_of(sb.noise_bits[worst][sb.rate_last[worst]]));
     end
   endtask
 
@@ -1069,6 +1180,10 @@ module efe_tb;
     expect_read(REG_BIST_FAIL_HI, 32'd0, "BIST_FAIL_HI reset");
     expect_read(REG_FRAMES_LO, 32'd0, "FRAMES_LO reset");
     expect_read(REG_FRAMES_HI, 32'd0, "FRAMES_HI reset");
+    for (int p = 0; p < MAX_PARTS; p++) begin
+      expect_read(REG_NOISE + 16'(8 * p), 32'd0, "REPORTS reset");
+      expect_read(REG_NOISE + 16'(8 * p + 4), 32'd0, "NOISE reset");
+    end
     for (int b = 0; b < BINS; b++) begin
       expect_read(REG_HIST_ERR + 16'(8 * b), 32'd0, "HIST_ERR reset");
       expect_read(REG_HIST_ERR + 16'(8 * b + 4), 32'd0, "HIST_ERR HI reset");
@@ -1122,6 +1237,10 @@ module efe_tb;
     axil_write(REG_HIST_ERR + 16'd24, 32'hFFFF_FFFF);
     axil_write(REG_HIST_SYN + 16'd28, 32'hFFFF_FFFF);
     axil_write(16'h0030, 32'hFFFF_FFFF);
+    axil_write(REG_NOISE + 16'd8, 32'hFFFF_FFFF);
+    axil_write(REG_NOISE + 16'd12, 32'hFFFF_FFFF);
+    expect_read(REG_NOISE + 16'd8, 32'd0, "REPORTS[1] after a write");
+    expect_read(REG_NOISE + 16'd12, 32'd0, "NOISE[1] after a write");
     expect_read(REG_ID, 32'h45464531, "ID after a write");
     expect_read(REG_CONFIG, sb.parts, "CONFIG after a write");
     expect_read(REG_STATUS, 32'd0, "STATUS after a write");
@@ -1282,6 +1401,9 @@ module efe_tb;
     expect_read(REG_ITER_LIMIT, 32'd12, "ITER_LIMIT after core reset");
     expect_read(REG_BIST_CTRL, 32'h0000_0F00, "BIST_CTRL after core reset");
     expect_read(REG_FRAMES_LO, 32'd0, "FRAMES after core reset");
+    for (int p = 0; p < sb.parts; p++) begin
+      expect_read(REG_NOISE + 16'(8 * p), 32'd0, "REPORTS after core reset");
+    end
     expect_read(REG_HIST_ERR, 32'd0, "HIST_ERR[0] after core reset");
     expect_read(REG_HIST_SYN, 32'd0, "HIST_SYN[0] after core reset");
     wait_cycles(1500);
@@ -1543,6 +1665,11 @@ module efe_tb;
     if (sb.stat_frames != 0 || sb.stat_log != 0) begin
       error($sformatf("start: FRAMES %0d, LOG_COUNT %0d after START", sb.stat_frames, sb.stat_log));
     end
+    for (int p = 0; p < sb.parts; p++) begin
+      if (sb.reports_read[p] != 0) begin
+        error($sformatf("start: REPORTS of partition %0d reads %0d after START", p, sb.reports_read[p]));
+      end
+    end
     for (int b = 0; b < BINS; b++) begin
       if (sb.stat_err[b] != 0 || sb.stat_syn[b] != 0) begin
         error($sformatf("start: histogram bin %0d not cleared", b));
@@ -1604,6 +1731,7 @@ module efe_tb;
         error("noisiest: no record with 512 or more residual errors");
       end
     end
+
   endtask
 
   // memory BIST
@@ -1759,6 +1887,8 @@ module efe_tb;
     last_aedge_ns = 0.0;
     hold_known = 0;
     last_aresetn = 1'b1;
+    forward_edge_ns = -1.0;
+    forward_bad = 0;
     have_head = 0;
     stream_known = 0;
     stream_beats = 0;

@@ -10,6 +10,8 @@ package efe_tb_pkg;
   localparam int GAP_FAILED = 4;
   localparam int SEARCH_LIMIT = 4000000;
   localparam int RELEASE_CYCLES = 3000;
+  localparam int SLOT_MODULUS = 4096;
+  localparam int PORT_MODULUS = 2048;
 
   function automatic bit failed(logic [63:0] report);
     return report[10:0] != 11'd0;
@@ -25,6 +27,19 @@ package efe_tb_pkg;
 
   function automatic int updates_of(logic [63:0] report);
     return int'(report[36:31]);
+  endfunction
+
+  // noise-source fields, bits 63:38 of a report as the design sends it
+  function automatic int slot_wait_of(logic [25:0] noise);
+    return int'(noise[11:0]);
+  endfunction
+
+  function automatic int port_wait_of(logic [25:0] noise);
+    return int'(noise[22:12]);
+  endfunction
+
+  function automatic int queued_of(logic [25:0] noise);
+    return int'(noise[25:23]);
   endfunction
 
   // decoder time of a frame, 30 cycles a pass
@@ -78,7 +93,13 @@ package efe_tb_pkg;
     bit have_last_frame;
     int records_total;
 
+    // noise fields of each frame, from its record or from a read of the partition's NOISE
+    bit noise_seen [MAX_PARTS][MAXN];
+    logic [25:0] noise_bits [MAX_PARTS][MAXN];
+
     // statistics and the search's result
+    bit reports_known;
+    int reports_read [MAX_PARTS];
     longint stat_frames;
     longint stat_err [BINS];
     longint stat_syn [BINS];
@@ -98,6 +119,7 @@ package efe_tb_pkg;
       have_last_frame = 0;
       frames_n = 0;
       staged_n = 0;
+      reports_known = 0;
     endfunction
 
     function void error(string text);
@@ -209,6 +231,7 @@ package efe_tb_pkg;
           expected[p][k] = staged_report[p][k];
           record_seen[p][k] = 0;
           record_stamp[p][k] = -1;
+          noise_seen[p][k] = 0;
         end
         for (int k = 0; k < frames_n; k++) begin
           int e;
@@ -266,10 +289,11 @@ package efe_tb_pkg;
         error($sformatf("record of partition %0d beyond the %0d reports of %s: 0x%016h", p, frames_n, run_name, report));
         return;
       end
-      if (report != expected[p][k]) begin
-        error($sformatf("partition %0d report %0d of %s: record 0x%016h, expected 0x%016h",
+      if (report[37:0] != expected[p][k][37:0]) begin
+        error($sformatf("partition %0d report %0d of %s: record 0x%016h, expected 0x%016h in bits 37:0",
                         p, k, run_name, report, expected[p][k]));
       end
+      note_noise(p, k, report[63:38], "record");
       if (stamp < longint'(NOISE_CYCLES) * (k + 1) - 32) begin
         error($sformatf("partition %0d frame %0d started at cycle %0d, before its noise could be complete", p, k, stamp));
       end
@@ -295,6 +319,24 @@ package efe_tb_pkg;
       record_stamp[p][k] = stamp;
       next_index[p] = k + 1;
       record_count[p]++;
+    endfunction
+
+    // a frame's noise fields, seen in its record or in NOISE; both must agree. Frame 0 of a
+    // run starts on cleared counts and with no other frame complete
+    function void note_noise(int p, int k, logic [25:0] bits, string source);
+      if (k < 0 || k >= frames_n) begin
+        return;
+      end
+      if (noise_seen[p][k] && noise_bits[p][k] != bits) begin
+        error($sformatf("partition %0d frame %0d: noise fields 0x%07h from the %s, 0x%07h before", p, k, bits, source,
+                        noise_bits[p][k]));
+      end
+      if (k == 0 && bits != 26'd0) begin
+        error($sformatf("partition %0d frame 0: slot_wait %0d, port_wait %0d, queued %0d from the %s, all 0 expected", p,
+                        slot_wait_of(bits), port_wait_of(bits), queued_of(bits), source));
+      end
+      noise_seen[p][k] = 1;
+      noise_bits[p][k] = bits;
     endfunction
 
     function void check_statistic_sums();
@@ -496,6 +538,58 @@ package efe_tb_pkg;
       return most;
     endfunction
 
+    // frame rate at the noise source. Noise frame k of a partition starts at
+    // start(k0) + 768 (k - k0) + W(k) - W(k0), where W is the unwrapped sum of slot_wait and
+    // port_wait at the frame's first sample, so frames k0 to k1 - 1 take
+    // 768 + (W(k1) - W(k0)) / (k1 - k0) cycles each. k0 is first_frame, and k1 the last frame
+    // up to which the noise fields of every frame have been seen; a partition whose window
+    // holds fewer than least_span frames is not measured
+    real rate_cycles [MAX_PARTS];
+    real rate_iterations [MAX_PARTS];
+    int rate_first [MAX_PARTS];
+    int rate_last [MAX_PARTS];
+    longint rate_slot [MAX_PARTS];
+    longint rate_port [MAX_PARTS];
+
+    function real noise_frame_cycles(int first_frame, int least_span, output int worst);
+      real most;
+      most = -1.0;
+      worst = -1;
+      for (int p = 0; p < parts; p++) begin
+        int k;
+        longint updates;
+        rate_cycles[p] = -1.0;
+        rate_first[p] = first_frame;
+        rate_last[p] = first_frame;
+        rate_slot[p] = 0;
+        rate_port[p] = 0;
+        if (!noise_seen[p][first_frame]) begin
+          continue;
+        end
+        k = first_frame + 1;
+        while (k < frames_n && noise_seen[p][k]) begin
+          rate_slot[p] += (slot_wait_of(noise_bits[p][k]) - slot_wait_of(noise_bits[p][k - 1]) + SLOT_MODULUS) % SLOT_MODULUS;
+          rate_port[p] += (port_wait_of(noise_bits[p][k]) - port_wait_of(noise_bits[p][k - 1]) + PORT_MODULUS) % PORT_MODULUS;
+          k++;
+        end
+        rate_last[p] = k - 1;
+        if (rate_last[p] - first_frame < least_span) begin
+          continue;
+        end
+        updates = 0;
+        for (int j = first_frame; j < rate_last[p]; j++) begin
+          updates += updates_of(expected[p][j]);
+        end
+        rate_iterations[p] = real'(updates) / 4.0 / real'(rate_last[p] - first_frame);
+        rate_cycles[p] = real'(NOISE_CYCLES) + real'(rate_slot[p] + rate_port[p]) / real'(rate_last[p] - first_frame);
+        if (rate_cycles[p] > most) begin
+          most = rate_cycles[p];
+          worst = p;
+        end
+      end
+      return most;
+    endfunction
+
     // the statistics as read, explained by the reports; extra allows records that left the log
     function void account(string where, longint active, int head_part, int extra_max, bit use_floor);
       bit found;
@@ -517,6 +611,24 @@ package efe_tb_pkg;
         error($sformatf("%s: the run may have made %0d frames a partition, %s has %0d", where, most, run_name, frames_n));
         for (int p = 0; p < parts; p++) begin
           ceiling[p] = (ceiling[p] > frames_n) ? frames_n : ceiling[p];
+        end
+      end
+      // the reports taken from each partition, as its REPORTS register gives them, must lie
+      // within the schedule's bounds and then fix the search
+      if (reports_known) begin
+        longint total;
+        total = 0;
+        for (int p = 0; p < parts; p++) begin
+          total += reports_read[p];
+          if (reports_read[p] > ceiling[p] || reports_read[p] < floor_count[p]) begin
+            error($sformatf("%s: REPORTS of partition %0d reads %0d, the schedule gives %0d to %0d", where, p,
+                            reports_read[p], floor_count[p], ceiling[p]));
+          end
+          ceiling[p] = (reports_read[p] < frames_n) ? reports_read[p] : frames_n;
+          floor_count[p] = ceiling[p];
+        end
+        if (total != stat_frames) begin
+          error($sformatf("%s: REPORTS add up to %0d, FRAMES reads %0d", where, total, stat_frames));
         end
       end
       found = 0;
