@@ -1695,7 +1695,7 @@ module efe_tb;
   // ITER_LIMIT 0 is taken as 1, which changes no report of a scenario whose frames
   // all stop within four updates
   task automatic test_floor();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     power_on();
     load_scenario("floor");
     if (sb.most_updates_staged() > 4) begin
@@ -1732,6 +1732,18 @@ module efe_tb;
       end
     end
 
+    // samples planted by seed in frame 0 of partitions 0 to 3, from the smallest values of
+    // u0 and at the sign change of a channel LLR; every frame fails, so frame 0 of every
+    // partition must leave its record
+    begin_scenario("tail");
+    poll_frames_until(run_until(sb.run_start_cycle + 4000), 0);
+    pause_and_account("tail");
+    sb.check_reporting("tail");
+    for (int p = 0; p < sb.parts; p++) begin
+      if (!sb.record_seen[p][0]) begin
+        error($sformatf("tail: no record of frame 0 of partition %0d", p));
+      end
+    end
   endtask
 
   // memory BIST

@@ -42,11 +42,27 @@ def write(directory, name):
     return updates, failed
 
 
+def planted_samples(spec):
+    """whether each planted (u0, u1) comes out of the generators where it was planted"""
+    seeds = scenarios.seeds(spec["stream"])
+    found = []
+    for partition, pair, u0, u1 in scenarios.PLANTED.get(spec["stream"], []):
+        a = noise.Generator(seeds[partition][0:3]).outputs(pair + 1)[-1:]
+        b = noise.Generator(seeds[partition][3:6]).outputs(pair + 1)[-1:]
+        got = noise.uniforms(a, b)
+        found.append((int(got[0][0]), int(got[1][0])) == (u0, u1))
+    return found
+
+
 def main(directory):
     os.makedirs(directory, exist_ok=True)
-    for name in scenarios.SCENARIOS:
+    for name, spec in scenarios.SCENARIOS.items():
         updates, failed = write(directory, name)
         if name == "peak" and not ((updates == 48).all() and failed.all()):
             print("peak: not every frame ran to the limit and failed")
+            return 1
+        planted = planted_samples(spec)
+        if planted and not (all(planted) and failed.all()):
+            print(f"{name}: a planted sample is missing or a frame converged")
             return 1
     return 0
