@@ -43,7 +43,6 @@ module efe_top #(
   wire core_clk;
   wire core_rst_n;
   wire axil_clk;
-  wire axil_rst_n;
 
   efe_clock_gen u_clock_gen (
     .clk          (clk),
@@ -52,7 +51,6 @@ module efe_top #(
     .rst_n        (rst_n),
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
-    .axil_rst_n   (axil_rst_n),
     .axil_clk     (axil_clk),
     .axil_clk_out (axil_clk_out)
   );
@@ -79,6 +77,8 @@ module efe_top #(
   wire [24*36-1:0]    hist_syn;
   wire [23:0]         hist_syn_filled;
   wire [63:0]         frames;
+  wire [32*N-1:0]     reports;
+  wire [26*N-1:0]     noise;
   wire [4:0]          log_count;
   wire [63:0]         bist_fail_macros;
 
@@ -86,7 +86,7 @@ module efe_top #(
     .NUM_PARTITIONS (N)
   ) u_axil_slave (
     .axil_clk           (axil_clk),
-    .axil_rst_n         (axil_rst_n),
+    .axil_rst_n         (core_rst_n),
     .s_axil_aresetn     (s_axil_aresetn),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),
@@ -118,6 +118,8 @@ module efe_top #(
     .hist_syn           (hist_syn),
     .hist_syn_filled    (hist_syn_filled),
     .frames             (frames),
+    .reports            (reports),
+    .noise              (noise),
     .log_count          (log_count),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
@@ -178,6 +180,8 @@ module efe_top #(
     .hist_syn        (hist_syn),
     .hist_syn_filled (hist_syn_filled),
     .frames        (frames),
+    .reports       (reports),
+    .noise         (noise),
     .log_count     (log_count)
   );
 
