@@ -51,16 +51,22 @@ def main():
     messages = [line for line in compiled.stderr.splitlines() if "sorry: ifnone" not in line]
     if compiled.returncode:
         fail("cannot run: iverilog stopped\n" + "\n".join(messages[-20:]))
-    try:
-        run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=SECONDS)
-    except subprocess.TimeoutExpired:
-        fail(f"cannot run: the simulation still ran after {SECONDS} s")
-    verdict = re.search(r"^FOUR STATE (PASS|FAIL) (.*)$", run.stdout, re.M)
-    if not verdict:
-        fail("cannot run: no verdict from the bench\n" + run.stdout[-1000:])
-    if verdict.group(1) == "FAIL":
-        fail(verdict.group(2))
-    print(f"four_state: PASS, efe_top RTL (NUM_PARTITIONS default) in Icarus, {verdict.group(2)} "
+
+    # the divider powers up at either value, and both must pass
+    results = []
+    for start in (0, 1):
+        try:
+            run = subprocess.run(["vvp", "-n", image, f"+divider={start}"], capture_output=True, text=True,
+                                 timeout=SECONDS)
+        except subprocess.TimeoutExpired:
+            fail(f"cannot run: the simulation still ran after {SECONDS} s")
+        verdict = re.search(r"^FOUR STATE (PASS|FAIL) (.*)$", run.stdout, re.M)
+        if not verdict:
+            fail("cannot run: no verdict from the bench\n" + run.stdout[-1000:])
+        if verdict.group(1) == "FAIL":
+            fail(verdict.group(2))
+        results.append(verdict.group(2))
+    print(f"four_state: PASS, efe_top RTL (NUM_PARTITIONS default) in Icarus, {'; '.join(results)} "
           "(AXI4-Lite ready, valid and response, s_axil_phase, axil_clk_out, m_axis_tvalid and tlast, "
           "bist_done, bist_fail, scan_out; read data and stream data where valid)")
 

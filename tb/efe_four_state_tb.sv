@@ -68,16 +68,42 @@ module efe_four_state_tb;
     .bist_fail(bist_fail)
   );
 
+  // The divider has no reset, so it gets its power-up value, 0 or 1, before the first
+  // core edge; left unknown it would stay unknown.
+  int divider_start;
+
   initial begin
+    if (!$value$plusargs("divider=%d", divider_start)) divider_start = 0;
+    dut.u_clock_gen.axil_divider = divider_start[0];
     clk = 1'b0;
     forever #0.5 clk = ~clk;
   end
+
 
   // control outputs at every core edge once both resets are released; data only where valid
   logic checking;
   int unknown;
   int cycles;
   string first;
+
+  // every axil_clk_out period is two core periods, resets included
+  real forward_edge;
+  int bad_periods;
+
+  initial begin
+    forward_edge = -1.0;
+    bad_periods = 0;
+  end
+
+  always @(posedge axil_clk_out) begin
+    if (forward_edge >= 0.0 && ($realtime - forward_edge > 2.001 || $realtime - forward_edge < 1.999)) begin
+      bad_periods++;
+      if (first == "") begin
+        first = $sformatf("axil_clk_out period %0.3f ns at %0.1f ns", $realtime - forward_edge, $realtime);
+      end
+    end
+    forward_edge = $realtime;
+  end
 
   task automatic judge(input string name, input logic [63:0] value, input int width);
     bit known;
@@ -217,10 +243,12 @@ module efe_four_state_tb;
       axil_read(16'h0040, data);
     end
 
-    if (unknown == 0) begin
-      $display("FOUR STATE PASS %0d cycles after reset, no unknown control output", cycles);
+    if (unknown == 0 && bad_periods == 0) begin
+      $display("FOUR STATE PASS %0d cycles after reset, no unknown control output, every axil_clk_out period 2.0 ns (divider from %0d)",
+               cycles, divider_start);
     end else begin
-      $display("FOUR STATE FAIL %0d unknown samples in %0d cycles after reset, first %s", unknown, cycles, first);
+      $display("FOUR STATE FAIL %0d unknown samples in %0d cycles after reset, %0d axil_clk_out periods not 2.0 ns, first %s (divider from %0d)",
+               unknown, cycles, bad_periods, first, divider_start);
     end
     $finish;
   end

@@ -50,6 +50,8 @@ module efe_count_tb;
   );
 
   // the slave on the same clock, for the LO and HI reads
+  logic [32*6-1:0] reports;
+  logic [26*6-1:0] noise;
   logic arvalid;
   wire arready;
   logic [15:0] araddr;
@@ -94,6 +96,8 @@ module efe_count_tb;
     .hist_syn           ({24 * 36{1'b0}}),
     .hist_syn_filled    (24'd0),
     .frames             (frames),
+    .reports            (reports),
+    .noise              (noise),
     .log_count          (5'd0),
     .bist_done          (1'b0),
     .bist_fail          (8'd0),
@@ -245,6 +249,8 @@ module efe_count_tb;
     arvalid = 1'b0;
     araddr = 16'd0;
     rready = 1'b0;
+    reports = '0;
+    noise = '0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
@@ -278,6 +284,24 @@ module efe_count_tb;
     if (word != 32'hF) begin
       fail($sformatf("FRAMES_HI after a later LO read of HIST_ERR[%0d] reads 0x%08h, the holding register has 0xf", BIN,
                      word));
+    end
+
+    // a REPORTS and NOISE pair whose report is taken between LO and HI
+    @(negedge clk);
+    reports[32 * 2 +: 32] = 32'd41;
+    noise[26 * 2 +: 26] = 26'h2AB_CDEF;
+    read_word(16'h0510, word);
+    reports[32 * 2 +: 32] = 32'd42;
+    noise[26 * 2 +: 26] = 26'h154_3210;
+    read_word(16'h0514, word);
+    checks++;
+    if (word != {26'h2AB_CDEF, 6'd0}) begin
+      fail($sformatf("NOISE[2] reads 0x%08h after REPORTS[2] read 41, expected 0x%08h", word, {26'h2AB_CDEF, 6'd0}));
+    end
+    read_pair(16'h0510, value);
+    checks++;
+    if (value != {26'h154_3210, 6'd0, 32'd42}) begin
+      fail($sformatf("REPORTS[2] and NOISE[2] read 0x%016h", value));
     end
 
     // FRAMES near the 32-bit, 48-bit and 64-bit boundaries, counting on every cycle

@@ -123,18 +123,18 @@ module efe_order_tb;
 
   // releases as they leave, one key and report each
   logic [62:0] released_key [$];
-  logic [37:0] released_report [$];
+  logic [63:0] released_report [$];
 
   always @(posedge clk) begin
     if (rst_n && release_valid) begin
       released_key.push_back(release_key);
-      released_report.push_back(release_report[37:0]);
+      released_report.push_back(release_report);
     end
   end
 
   // the entries of one round, two a partition in frame order, sorted by frame number
   logic [62:0] entry_key [$];
-  logic [37:0] entry_report [$];
+  logic [63:0] entry_report [$];
 
   // Partition 7 keeps a frame in flight at blocker_stamp while the entries go in, so
   // that only entries older than that frame may leave. Partitions 0 to 6 take two
@@ -184,13 +184,13 @@ module efe_order_tb;
     repeat (4) @(negedge clk);
     for (int e = 0; e < 2; e++) begin
       for (int p = 0; p < 7; p++) begin
-        logic [37:0] report;
-        report = {$urandom, $urandom} & 38'h3F_FFFF_FFFF;
+        logic [63:0] report;
+        report = {$urandom, $urandom};
         report[10:0] = 11'd1 + 11'(p);
         insert_valid = 1'b1;
         insert_partition = 3'(p);
         insert_stamp = stamps[p][e][59:0];
-        insert_report = {26'd0, report};
+        insert_report = report;
         entry_key.push_back({stamps[p][e][59:0], 3'(p)});
         entry_report.push_back(report);
         // the stamp queue pops on the edge at which the entry goes in
@@ -249,7 +249,7 @@ module efe_order_tb;
       end
       checks++;
       if (j < 0 || released_report[i] !== entry_report[j]) begin
-        fail($sformatf("%s: release %0d carries report 0x%010h, not its entry's", name, i, released_report[i]));
+        fail($sformatf("%s: release %0d carries report 0x%016h, not its entry's", name, i, released_report[i]));
       end
     end
     if (count != 5'd0) begin
