@@ -913,6 +913,10 @@ module efe_tb;
   task automatic poll_noise_until(input longint until_cycle);
     longint value;
     longint previous;
+    longint began;
+    int rounds;
+    began = now();
+    rounds = 0;
     previous = -1;
     poll_count = 0;
     for (int p = 0; p < sb.parts; p++) begin
@@ -950,7 +954,10 @@ module efe_tb;
         poll_count++;
       end
       previous = value;
+      rounds++;
     end
+    $display("poll: %0d rounds of REPORTS over every partition, %0.1f cycles a round", rounds,
+             real'(now() - began) / real'((rounds > 0) ? rounds : 1));
   endtask
 
   // mean cycles between successive reports of a partition, least squares over the steady part
@@ -1015,6 +1022,8 @@ module efe_tb;
     begin_scenario("workload");
     stop_at = run_until(sb.run_start_cycle + 60000);
     poll_noise_until(stop_at);
+    sb.check_back_to_back();
+    $display("workload: %0d pairs of records checked for back-to-back starts through queued frames", sb.chains_checked);
     mean = frame_cycles_figure(STEADY_FRAME * sb.parts);
     $display("workload: mean over all partitions %0.1f cycles a report, least squares on FRAMES from %0d reports to cycle %0d of the run",
              mean, STEADY_FRAME * sb.parts, stop_at - sb.run_start_cycle);

@@ -590,6 +590,45 @@ package efe_tb_pkg;
       return most;
     endfunction
 
+    // Where frame m + 1 was complete when the decoder started frame m (queued of frame m at
+    // least 1), m + 1 starts exactly its decoder time and start gap after m. Two records j
+    // and k with every frame between them queued that way must therefore lie exactly that
+    // sum apart; the stream must not have been held
+    int chains_checked;
+
+    function void check_back_to_back();
+      chains_checked = 0;
+      for (int p = 0; p < parts; p++) begin
+        int j;
+        j = -1;
+        for (int k = 0; k < frames_n; k++) begin
+          if (!record_seen[p][k]) begin
+            continue;
+          end
+          if (j >= 0) begin
+            bit queued_through;
+            longint expected_stamp;
+            queued_through = 1;
+            expected_stamp = record_stamp[p][j];
+            for (int m = j; m < k; m++) begin
+              if (!noise_seen[p][m] || queued_of(noise_bits[p][m]) == 0) begin
+                queued_through = 0;
+              end
+              expected_stamp += decode_cycles(expected[p][m]) + start_gap(expected[p][m]);
+            end
+            if (queued_through) begin
+              chains_checked++;
+              if (record_stamp[p][k] != expected_stamp) begin
+                error($sformatf("partition %0d frame %0d started at cycle %0d; every frame from %0d on was queued behind the one before, so %0d",
+                                p, k, record_stamp[p][k], j, expected_stamp));
+              end
+            end
+          end
+          j = k;
+        end
+      end
+    endfunction
+
     // the statistics as read, explained by the reports; extra allows records that left the log
     function void account(string where, longint active, int head_part, int extra_max, bit use_floor);
       bit found;
