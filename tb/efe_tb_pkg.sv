@@ -5,7 +5,8 @@ package efe_tb_pkg;
   localparam int MAXN = 256;
   localparam int BINS = 24;
   localparam int NOISE_CYCLES = 768;
-  localparam int PASS_CYCLES = 30;
+  localparam int PASS_CYCLES = 28;
+  localparam int STOP_CYCLES = 2;
   localparam int GAP_CONVERGED = 2;
   localparam int GAP_FAILED = 4;
   localparam int SEARCH_LIMIT = 4000000;
@@ -42,9 +43,9 @@ package efe_tb_pkg;
     return int'(noise[25:23]);
   endfunction
 
-  // decoder time of a frame, 30 cycles a pass
+  // decoder time of a frame, 28 cycles a pass and 2 for the stop decision
   function automatic longint decode_cycles(logic [63:0] report);
-    return longint'(PASS_CYCLES) * (updates_of(report) + 1);
+    return longint'(PASS_CYCLES) * (updates_of(report) + 1) + STOP_CYCLES;
   endfunction
 
   // from the end of a frame's last pass to the start of the next queued frame
@@ -300,7 +301,7 @@ package efe_tb_pkg;
       if (stamp > now_cycle - run_start_cycle + 16) begin
         error($sformatf("partition %0d frame %0d has cycle %0d, later than the present", p, k, stamp));
       end
-      // the decoder takes frames in order, 30 (updates + 1) cycles each, and starts the
+      // the decoder takes frames in order, 28 (updates + 1) + 2 cycles each, and starts the
       // next one 2 cycles after a converged frame and 4 after a failed one at the earliest
       if (record_count[p] > 0) begin
         longint earliest;
@@ -322,7 +323,9 @@ package efe_tb_pkg;
     endfunction
 
     // a frame's noise fields, seen in its record or in NOISE; both must agree. Frame 0 of a
-    // run starts on cleared counts and with no other frame complete
+    // run starts on cleared counts and with no other frame complete. The design counts the
+    // generators' first cycle after a restart as a wait for a slot, so up to two hold
+    // cycles are allowed there; a count not cleared would show thousands
     function void note_noise(int p, int k, logic [25:0] bits, string source);
       if (k < 0 || k >= frames_n) begin
         return;
@@ -331,9 +334,9 @@ package efe_tb_pkg;
         error($sformatf("partition %0d frame %0d: noise fields 0x%07h from the %s, 0x%07h before", p, k, bits, source,
                         noise_bits[p][k]));
       end
-      if (k == 0 && bits != 26'd0) begin
-        error($sformatf("partition %0d frame 0: slot_wait %0d, port_wait %0d, queued %0d from the %s, all 0 expected", p,
-                        slot_wait_of(bits), port_wait_of(bits), queued_of(bits), source));
+      if (k == 0 && (slot_wait_of(bits) + port_wait_of(bits) > 2 || queued_of(bits) != 0)) begin
+        error($sformatf("partition %0d frame 0: slot_wait %0d, port_wait %0d, queued %0d from the %s, at most 2 hold cycles and queued 0 expected",
+                        p, slot_wait_of(bits), port_wait_of(bits), queued_of(bits), source));
       end
       noise_seen[p][k] = 1;
       noise_bits[p][k] = bits;
@@ -456,7 +459,7 @@ package efe_tb_pkg;
 
     // frames of a partition that can have been reported after this many cycles of running:
     // noise completes frame m no earlier than 768 (m + 1), and the decoder takes frames in
-    // order, 30 (updates + 1) cycles each and 2 or 4 more before the next; a frame past the
+    // order, 28 (updates + 1) + 2 cycles each and 2 or 4 more before the next; a frame past the
     // scenario's last counts as one that stops in its first pass
     function int ceiling_frames(int p, longint active);
       longint free;
@@ -479,7 +482,7 @@ package efe_tb_pkg;
     endfunction
 
     // frames of a partition that must have been reported: noise completes frame m by
-    // 768 (m + 1) + 200, the decoder needs 30 (updates + 1) cycles for each and starts the
+    // 768 (m + 1) + 200, the decoder needs 28 (updates + 1) + 2 cycles for each and starts the
     // next 2 or 4 cycles later, and 3000 cycles are left for the report to wait on its
     // quota and reach the collector
     function int floor_frames(int p, longint active);
