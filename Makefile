@@ -155,6 +155,7 @@ clean-top:
 # the top's flow and the project's own checks
 -include flow/$(TOP)/rules.mk
 -include scripts/checks.mk
+include tb/unit.mk
 
 # reference model
 model:
@@ -197,7 +198,7 @@ signoff:
 # every step runs and leaves its exit status; the model and the function checks of both levels run beside
 # the flow, whose global placement leaves cores idle
 CI_OUT := $(BUILD)/ci
-CI_PARALLEL := model signoff-function-top signoff-function-partition ci-flow
+CI_PARALLEL := model unit-benches signoff-function-top signoff-function-partition ci-flow
 CI_AFTER := check-flow-fails check-floorplan-fails-global
 CI_STEPS := $(CI_PARALLEL) $(CI_AFTER)
 
