@@ -51,8 +51,8 @@ Modules
      - writes the scenario case files
    * - ``python3 model/run.py calibrate``
      - LLR step, scenario and throughput tables below
-   * - ``python3 model/run.py schedule [--frames N]``
-     - noise-source rate and hold cycles by cause of both decoder schedules at every word phase, at the workload point and at the window's mean plus two standard deviations
+   * - ``python3 model/run.py schedule [--frames N] [--design NAME]``
+     - noise-source rate and hold cycles by cause of every decoder schedule (or the one named) at every word phase, at the workload point and at the window's mean plus two standard deviations
    * - ``python3 model/run.py trace NAME P K [--words]``
      - passes of frame K of partition P in a scenario, with the words each pass writes
    * - ``python3 model/base_matrix.py``
@@ -121,8 +121,8 @@ samples.
      - Every case file matches the model, and the scalar decoder gives every report.
      - one report bit flipped in a copy of the files
    * - schedule
-     - At every word phase the decoder never reads and writes one bank in the same cycle, a partner slot is always found, the write buffer never holds more than three words, and the noise source never waits for a bank port except while words held back by a wait for a slot drain.
-     - two-word write buffer; a 28-cycle pass without the forwarded column
+     - For the forwarded design and the three proposals below: every column's Q, message and bank word are ready when its P is formed, and at every word phase the decoder never reads and writes one bank in the same cycle, a partner slot is always found, the queue stays within its slots, the write buffer never holds more than three words, and the noise source never waits for a bank port except while words held back by a wait for a slot drain.
+     - two-word write buffer; a 28-cycle pass without the forwarded column; a 27-cycle pass with one forwarded column; a 27-cycle pass with two forwarded columns whose messages do not take the next state; a 26-cycle pass with three forwarded columns
 
 Noise source
 ~~~~~~~~~~~~
@@ -317,6 +317,277 @@ The loss falls quickly with the mean iteration count:
      - 0.037
      - 768.0
      - 768.0
+
+Proposed schedules
+~~~~~~~~~~~~~~~~~~
+
+Three more designs run in the same model as named options of
+``model/run.py schedule --design NAME``. Each keeps the read-to-write
+latency of 6 cycles, one column per cycle into the check-node units, the
+limit of 12 iterations, the result of every frame and the three banks of two
+``fakeram7_64x256``. The model also holds each design to its column
+dependencies: a column's Q, its message and, for a column read from a bank,
+the bank word must be ready in the cycle its P is formed. A message formed in
+cycle u - 1 for a P in cycle u sees the columns that entered the check-node
+units by cycle u - 2.
+
+The model now also counts the bank read that the pass after a frame's last
+one issues before the stop drops it (cycle 29 of the last pass in the 28-cycle
+design). The frozen and forwarded figures in the table above are unchanged
+by it.
+
+Packed waiting frames (``packed``)
+''''''''''''''''''''''''''''''''''
+
+The channel LLRs lie in -31 to 31, so a frame fits in 18 bank words at 6 bits
+a value, where the decoder needs 24 words at 8 bits. The noise source writes
+every frame packed, and each bank holds three slots:
+
+.. list-table:: Bank words in the packed layout
+   :header-rows: 1
+
+   * - Words
+     - Use
+   * - 0 to 23
+     - 8-bit slot: column c of a frame that the decoder holds in word c, or one packed frame in words 0 to 17
+   * - 24 to 41
+     - packed slot
+   * - 42 to 59
+     - packed slot
+   * - 60 to 63
+     - unused
+
+The decoder holds two 8-bit slots in two banks, so seven of the nine slots
+can hold waiting frames, and the report's 3-bit queue count still covers the
+queue. The west macro keeps lanes 0 to 31 and the east macro lanes 32 to 63.
+A half-column h(c) is then 32 values of 6 bits (value r in bits 6r + 5 to
+6r), 192 bits, and the half-columns 4g to 4g + 3 fill words 3g to 3g + 2 of
+the slot in each macro (g = 0 to 5):
+
+.. list-table:: Macro word of a packed frame, by 64-bit quarter
+   :header-rows: 1
+
+   * - Word
+     - Bits 63:0
+     - Bits 127:64
+     - Bits 191:128
+     - Bits 255:192
+   * - 3g
+     - h(4g) 63:0
+     - h(4g) 127:64
+     - h(4g) 191:128
+     - h(4g + 1) 63:0
+   * - 3g + 1
+     - h(4g + 1) 127:64
+     - h(4g + 1) 191:128
+     - h(4g + 2) 63:0
+     - h(4g + 2) 127:64
+   * - 3g + 2
+     - h(4g + 2) 191:128
+     - h(4g + 3) 63:0
+     - h(4g + 3) 127:64
+     - h(4g + 3) 191:128
+
+The noise source still completes a half-column every 16 cycles, west and
+east in turn. Each macro has a 192-bit carry register. The first half-column
+of a group of four goes into the carry, and each of the other three completes
+a word from the carry and the new values, leaving the rest in the carry. A
+frame therefore gives 36 writes instead of 48, six in every 128 cycles and
+none in the first 32 cycles of each group. In the model the noise ticks every
+16 cycles and the ticks at positions 0 and 1 of every eight write nothing.
+
+Pass 0 of a packed frame reads word 3g + i of its slot in cycle 4g + i for
+i = 0 to 2 and nothing in cycle 4g + 3. A 192-bit register in each macro's
+read path keeps bits 255:64 of the last word read, and column c is taken as
+follows, each 6-bit value then sign-extended to 8 bits:
+
+.. list-table:: Columns of pass 0 from a packed slot
+   :header-rows: 1
+
+   * - c mod 4
+     - Word read in cycle c
+     - Half-column taken from
+   * - 0
+     - 3g
+     - the word, bits 191:0
+   * - 1
+     - 3g + 1
+     - the word's bits 127:0 above the register's bits 255:192
+   * - 2
+     - 3g + 2
+     - the word's bits 63:0 above the register's bits 255:128
+   * - 3
+     - none
+     - the register, bits 255:64
+
+Every column thus reaches the P adder in the cycle an 8-bit read would give
+it, and pass 0 keeps its 24 cycles, with its bank idle in six of them. A
+frame that waits in a packed slot frees it at the end of pass 0 (cycle 24),
+and pass 1 writes a third 8-bit slot outside the partner's bank. A frame that
+waits in an 8-bit slot is decoded in place, pass 1 writing over the packed
+words that pass 0 has read. The partner is an 8-bit slot in another bank.
+Since a frame ends by freeing two 8-bit slots in two banks and an idle decoder
+leaves two 8-bit slots free, the next frame always finds both. The noise
+source claims a slot in a bank that the decoder does not hold if there is one,
+a packed slot before an 8-bit one.
+
+Two forwarded columns (``two forwarded``)
+'''''''''''''''''''''''''''''''''''''''''
+
+The pass takes 27 cycles. Pass p + 1 begins with the last two columns of
+pass p, which are neither written nor read:
+
+.. list-table:: First columns of pass p + 1, in cycles of pass p
+   :header-rows: 1
+
+   * - Column of pass p + 1
+     - Column of pass p
+     - P formed
+     - Q from
+     - Message needs
+   * - first
+     - last (23 in pass p's order)
+     - 29
+     - the Qnew register, in cycle 29
+     - columns 0 to 22, the last entering in 28
+   * - second
+     - 22
+     - 30
+     - the word register, which keeps column 22's Qnew from cycle 28
+     - every column but 22, the last entering in 29
+   * - third
+     - 21
+     - 31
+     - the bank, read in 29 (written in 27)
+     - every column, complete in 30
+
+The first two messages need a column that enters only one cycle before the
+message is formed, so the check-node units must merge it: the first column's
+min1 and sign parity are loaded from the units' next state in the cycle
+column 22 enters, and the complete results (min1, min2, idx, sgn) in the
+cycle the last column enters, one cycle earlier than in the 28-cycle pass.
+The Qnew register feeds the P adder directly for the first column. Pass p
+writes columns 0 to 21 in cycles 6 to 27, and pass p + 1 first reads that
+bank in cycle 29, so the single port holds. A bank that the decoder uses is
+read in 22 and written in 22 of every 54 cycles and idle in 10. The syndrome
+is still complete in cycle 29, when three columns of the next pass have been
+issued and are dropped, so a frame that stops after pass p holds the decoder
+for 27 (p + 1) + 3 cycles.
+
+A 26-cycle pass would form the first column's P in cycle 28, before the last
+column's Qnew is formed and while column 22's only enters the units, and the
+model's dependency check rejects it with any number of forwarded columns.
+Going below 27 cycles needs a read-to-write latency of 5.
+
+The combined design (``packed, two forwarded``) takes the packed layout with
+the 27-cycle pass.
+
+Results
+'''''''
+
+.. list-table:: Rate at the noise source of the proposals, phases 0 to 15 (``model/run.py schedule``)
+   :header-rows: 1
+
+   * - Point
+     - Design
+     - Cycles per frame
+     - Slot waits per frame
+     - Port waits per frame
+     - Queue peak
+   * - workload, 6.03 iterations
+     - packed, 28-cycle pass
+     - 770.3
+     - 2.31 to 2.34
+     - 0
+     - 7
+   * - workload, 6.03 iterations
+     - two forwarded, 27-cycle pass
+     - 774.0 to 774.1
+     - 5.73 to 5.84
+     - 0.26 to 0.30
+     - 4
+   * - workload, 6.03 iterations
+     - packed, two forwarded
+     - 768.6
+     - 0.61
+     - 0
+     - 7
+   * - window mean + 2 sigma, 6.98 iterations
+     - packed, 28-cycle pass
+     - 817.9 to 818.0
+     - 49.90 to 49.96
+     - 0
+     - 7
+   * - window mean + 2 sigma, 6.98 iterations
+     - two forwarded, 27-cycle pass
+     - 810.4 to 810.6
+     - 40.63 to 40.79
+     - 1.80 to 1.82
+     - 4
+   * - window mean + 2 sigma, 6.98 iterations
+     - packed, two forwarded
+     - 794.4 to 794.5
+     - 26.43 to 26.48
+     - 0
+     - 7
+
+At every phase and both points the write buffer peaks at three words, a
+partner is always found and no port wait falls outside the drain after a
+slot wait. The packed designs have no port wait at all, since a frame needs
+a quarter fewer writes and pass 0 leaves its bank idle in six cycles.
+
+No proposal meets 768 at the workload point. The combined design comes
+nearest, 0.6 cycles a frame above it. In the window at phase 0 its noise
+source waits three times (``hold_cause`` of ``schedule.Partition``), for 462,
+192 and 538 cycles, each during a run of
+frames at the limit that fills all seven waiting slots. The loss is set by the
+storage: the three banks hold 192 words, the decoder needs 48, and seven
+packed frames take 126 of the other 144, so an eighth waiting frame could only
+span banks. At phase 0 the same call with ``buffer_words=20`` still gives
+768.4 cycles, and with both gaps set to 0 768.6. The decoder is busy for 683.2 cycles a frame on average
+at the workload point with the 27-cycle pass (707.3 with the 28-cycle one).
+At the window's mean plus two standard deviations it is busy for 786.6 and
+814.5 cycles, more than 768, so no queue can meet the goal there.
+
+.. list-table:: Cost estimate of the proposals, not synthesized
+   :header-rows: 1
+
+   * - Design
+     - Flops
+     - Multiplexer bits
+     - Estimated area
+     - Utilization
+   * - packed
+     - 1,030: noise carries 384, read-path register 384, slot states, queue and slot registers about 80, stamp queue of 16 instead of 8 entries 184
+     - 384 four-input (column select), 448 three-input (noise word and carry), 512 two-input (packed or 8-bit), 184 two-input (stamp read)
+     - 720 um2
+     - 42.1%
+   * - two forwarded
+     - about 10 in the sequencer
+     - 512 two-input (Qnew register into the P adder), 512 two-input (word register hold), 64 two-input (Rnew sign); the check-node results take the next state instead of the state
+     - 190 um2
+     - 41.1%
+   * - packed, two forwarded
+     - about 1,040
+     - the sum of both
+     - 910 um2
+     - 42.4%
+
+The estimate counts 0.36 um2 a scan flop (0.29 um2 for the flop and 0.07 um2
+for the scan swap, as in the first synthesis), 0.09, 0.17 and 0.26 um2 for a
+two-, three- and four-input multiplexer bit, and 15% for placement repair, on
+the partition's core of 53,100 um2 at 40.7% today. Every design stays below
+47%.
+
+The risks lie in timing rather than area. The packed read adds a four-input
+and a two-input multiplexer between the bank's read data and the word
+register. The two-forwarded pass puts normalization after the check-node
+compare-select in the results' load path, and the Qnew register and its sign
+in front of the P adder. The packed layout also changes the noise source's
+words, so ``noise_seed1.hex`` and the testbench's noise comparison would need
+a packed form. The 2,000-frame sample shows only three slot waits in the
+combined design, so its rate at the workload point rests on a few runs of
+frames at the limit.
 
 Channel LLR scaling
 -------------------

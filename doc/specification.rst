@@ -251,6 +251,13 @@ against 877.6 at the mean plus two standard deviations of a 64-frame window
 (:doc:`model`). Both points still miss 768, because runs of frames at the
 limit (1,374 cycles each) fill the four waiting slots.
 
+The model also judges waiting frames packed at 6 bits in nine slots, a
+27-cycle pass with two forwarded columns, and both together (:doc:`model`).
+None of them is adopted. Both together come nearest, at 768.6 cycles a frame
+at the workload point and 794.4 at the window's mean plus two standard
+deviations, and are limited by the frame buffer, which holds at most seven
+waiting frames when every one of them is packed.
+
 Frame slots
 ~~~~~~~~~~~
 

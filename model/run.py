@@ -55,17 +55,23 @@ def schedule_figures(args):
     points = [(f"workload, Eb/N0 {workload['ebn0']} dB", frames),
               (f"mean + 2 sigma of a {workload['frames']}-frame window ({target:.2f} iterations), "
                f"Eb/N0 {WINDOW_EBN0} dB", checks.scenario_frames(WINDOW_EBN0, args.frames))]
+    designs = [schedule.NAMED[args.design]] if args.design else schedule.DESIGNS + schedule.PROPOSALS
     failed = False
     for name, point in points:
         result = checks.Result(name)
         print(f"{name}: {len(point)} frames, mean iterations {((point[:, 0] - 1) / 4).mean():.2f}, "
               f"at the limit {np.mean(point[:, 0] == 49):.3f}")
-        for design in schedule.DESIGNS:
+        for design in designs:
             checks.schedule_table(result, point, design)
         failed = failed or bool(result.failures)
         for failure in result.failures:
             print(f"  FAIL {failure}")
     return 1 if failed else 0
+
+
+def schedule_names():
+    from efe_model import schedule
+    return schedule.NAMED
 
 
 def trace(args):
@@ -104,8 +110,9 @@ def main():
     trace_parser.add_argument("--words", action="store_true",
                               help="also the words each pass writes, lane 0 in bits 7:0")
     trace_parser.set_defaults(action=trace)
-    figures = commands.add_parser("schedule", help="noise-source rate of both decoder schedules at every word phase")
+    figures = commands.add_parser("schedule", help="noise-source rate of the decoder schedules at every word phase")
     figures.add_argument("--frames", type=int, default=2000)
+    figures.add_argument("--design", choices=sorted(schedule_names()), help="one schedule only")
     figures.set_defaults(action=schedule_figures)
     commands.add_parser("calibrate", help="LLR step, scenario SNRs and cycles per frame").set_defaults(
         action=calibrate)

@@ -199,6 +199,8 @@ def workload_passes(frames):
 def schedule_table(result, frames, design, buffer_words=3):
     """noise-source rate and stalls by cause at every word phase"""
     rows = []
+    for error in schedule.dependency_errors(design):
+        result.expect(False, f"{design.name}: {error}")
     for phase in range(schedule.WORD_CYCLES):
         run = schedule.Partition(frames, phase, design, buffer_words=buffer_words).run()
         result.expect(not run.errors, f"{design.name} phase {phase}: {run.errors[:1]}")
@@ -208,8 +210,8 @@ def schedule_table(result, frames, design, buffer_words=3):
         first, last = run.window()
         rows.append((phase, run.noise_rate(), stalls["slot"] / (last - first),
                      stalls["port"] / (last - first), run.buffer_peak, run.queue_peak, run.port_stalls_alone))
-    result.say(f"{design.name}: {design.pass_cycles}-cycle pass, column forwarded: "
-               f"{'yes' if design.forward else 'no'}")
+    result.say(f"{design.name}: {design.pass_cycles}-cycle pass, columns forwarded: {design.forward}, "
+               f"slots: {len(design.slot_banks)}{', waiting frames packed' if design.packed else ''}")
     result.say("phase  cycles/frame at the noise  slot stalls/frame  port stalls/frame  "
                "port stalls outside a slot wait  buffer peak  queue peak")
     for row in rows:
@@ -290,6 +292,12 @@ def wrong_inputs(quick, updates):
                   {"buffer_words": 2, "updates": updates}))
     wrong.append(("schedule, 28-cycle pass without the forwarded column", check_schedule,
                   {"design": schedule.UNFORWARDED, "updates": updates}))
+    wrong.append(("schedule, 27-cycle pass with one forwarded column", check_schedule,
+                  {"design": schedule.ONE_FORWARDED_27, "updates": updates}))
+    wrong.append(("schedule, 27-cycle pass with two forwarded columns and no merge", check_schedule,
+                  {"design": schedule.UNMERGED_27, "updates": updates}))
+    wrong.append(("schedule, 26-cycle pass with three forwarded columns", check_schedule,
+                  {"design": schedule.THREE_FORWARDED_26, "updates": updates}))
 
     missed = []
     for name, function, kwargs in wrong:
@@ -309,6 +317,8 @@ def main(self_test=False, quick=False):
     schedule_result = Result("schedule")
     print("check schedule")
     updates = check_schedule(schedule_result, quick=quick)
+    for design in schedule.PROPOSALS:
+        check_schedule(schedule_result, updates=updates, design=design)
     for failure in schedule_result.failures:
         print(f"  FAIL {failure}")
     print(f"  {'PASS' if not schedule_result.failures else 'FAIL'} schedule")
