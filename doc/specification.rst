@@ -255,7 +255,7 @@ limit (1,374 cycles each) fill the four waiting slots.
 The model also judges waiting frames packed at 6 bits in nine slots, a
 27-cycle pass with two forwarded columns, and both together (:doc:`model`).
 None of them is adopted. Both together come nearest, at 768.6 cycles a frame
-at the workload point and 794.4 at the window's mean plus two standard
+at the workload point and 794.4 to 794.5 at the window's mean plus two standard
 deviations, and are limited by the frame buffer, which holds at most seven
 waiting frames when every one of them is packed.
 
