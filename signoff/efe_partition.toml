@@ -47,3 +47,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains after floorplan; the RTL ties scan_out low"
+
+# review cases of the decoder's schedule, run on the whole top as the main bench is
+[[extra_bench]]
+top = "efe_review_tb"
+files = [
+  "rtl/efe_top.v",
+  "rtl/efe_axil_slave.v",
+  "rtl/efe_bist_seq.v",
+  "rtl/efe_clock_gen.v",
+  "rtl/efe_collector.v",
+  "rtl/efe_top_command.v",
+  "rtl/efe_clock_mux.v",
+  "rtl/efe_reset_sync.v",
+  "rtl/efe_col_arbiter.v",
+  "rtl/efe_col_counter.v",
+  "rtl/efe_col_histogram.v",
+  "rtl/efe_col_stamp_queue.v",
+  "rtl/efe_error_log.v",
+  "rtl/efe_stream_out.v",
+  "rtl/efe_col_increment.v",
+  "rtl/efe_col_older.v",
+  "rtl/efe_col_less.v",
+  "tb/efe_tb_pkg.sv",
+  "tb/efe_review_tb.sv",
+]
+plusargs = ["+test=pause", "+test=restart", "+test=bist", "+test=limit"]

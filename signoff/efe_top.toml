@@ -93,3 +93,10 @@ reason = "RRESP is always OKAY and BRESP is OKAY or SLVERR, 2'b10 (Interface, AX
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "bits 1:0 of both addresses are ignored (Interface, AXI4-Lite slave)"
+
+# review cases of the decoder's schedule: pauses across a frame's start and end, restarts
+# and a core reset in mid-frame and with the log full, BIST in mid-frame, ITER_LIMIT above 12
+[[extra_bench]]
+top = "efe_review_tb"
+files = ["tb/efe_tb_pkg.sv", "tb/efe_review_tb.sv"]
+plusargs = ["+test=pause", "+test=restart", "+test=bist", "+test=limit"]
