@@ -312,6 +312,60 @@ Runs
 R8 to R10 and R12 are covered by scan, timing and power-grid runs outside the
 bench.
 
+Schedule review bench
+~~~~~~~~~~~~~~~~~~~~~
+
+A second bench of the same top, ``efe_review_tb`` (``tb/efe_review_tb.sv``,
+with ``tb/efe_tb_pkg.sv``), works through pauses, restarts and BIST at the
+decoder's frame boundaries. It is listed as an extra bench in both sign-off
+configurations and judged the same way. Except in ``test=limit`` it runs
+the tail scenario, in which every frame fails, so the stream shows every
+frame's stamp. A reference run first records the stamps of frames 0 to 3 of
+every partition. Each later run starts with ``CTRL.START``, pauses after
+frame 3 has reported and checks that ``REPORTS`` reads 4 for every
+partition, that ``FRAMES`` is their sum and ``LOG_COUNT`` is 0, and that the
+records are frames 0 to 3 in frame order with the case file's reports.
+
+A write lands only on an ``axil_clk`` edge, so the run cycle at which a pause
+or start acts can be chosen in steps of two core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``test=pause``
+     - A pause of 20 cycles written in steps of two from 8 cycles before to
+       4 after the cycle at which partition 0's frame 2 was stamped, then
+       from 8 before to 6 after the cycle at which that frame's last pass
+       ends. Every stamp equals the reference run's or is later by exactly
+       the pause. Each sweep must include runs in which the frame was
+       delayed and runs in which it was not.
+   * - ``test=restart``
+     - ``CTRL.START`` 0 and 40 cycles after frame 2's stamp (the decoder
+       in mid-frame with the stamp in the collector's queue), and a core
+       reset 40 cycles after it. Then ``m_axis_tready`` held low from the
+       start, so that the log holds two entries of every partition and each
+       partition holds a report for its credit and a finished frame, and
+       ``CTRL.START`` in that gap. The stream is released 100 cycles after
+       it. At most one record of the run before (the one on the stream) may
+       complete, and every stamp of the new run equals the reference run's.
+       Again with the stream held until frame 3's stamp in the new run, where
+       stamps may only be later.
+   * - ``test=bist``
+     - ``BIST_CTRL.START`` in mid-frame with ``bist_mode`` 0 changes
+       nothing. With ``bist_mode`` 1, BIST in mid-frame while running and
+       while paused passes with every background. After a resume without
+       ``CTRL.START``, only the stream's rules are checked, because the
+       specification leaves that run undefined. After ``CTRL.START`` the
+       stamps and reports equal the reference run's.
+   * - ``test=limit``
+     - The peak scenario (``ITER_LIMIT`` 12) written with ``ITER_LIMIT`` 13,
+       then 15. At a pause after 9,000 cycles every record matches the case
+       file with at most 48 updates, and ``FRAMES``, ``LOG_COUNT`` and both
+       histograms equal the sums over the reports that ``REPORTS`` counts.
+
 Peak power window
 ~~~~~~~~~~~~~~~~~
 

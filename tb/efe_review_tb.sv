@@ -746,6 +746,27 @@ module efe_review_tb;
     check_records("restart with the log full, stream held after", LATER, 0);
   endtask
 
+  // records in increasing frame order, whatever their reports
+  task automatic check_order(input string where);
+    int matching;
+    matching = 0;
+    for (int i = first_record + 1; i < record_count; i++) begin
+      if ({record_head[i][59:0], record_head[i][62:60]} <= {record_head[i - 1][59:0], record_head[i - 1][62:60]}) begin
+        error($sformatf("%s: record head 0x%016h after 0x%016h", where, record_head[i], record_head[i - 1]));
+      end
+    end
+    for (int i = first_record; i < record_count; i++) begin
+      for (int k = 0; k < frames_n; k++) begin
+        if (record_report[i][37:0] == expected(int'(record_head[i][62:60]), k)[37:0]) begin
+          matching++;
+          break;
+        end
+      end
+    end
+    $display("%s: %0d records since the START, %0d of them with a report of the case file", where,
+             record_count - first_record, matching);
+  endtask
+
   // BIST requested in mid-frame
   task automatic bist_run(input string where);
     longint began;
@@ -808,7 +829,7 @@ module efe_review_tb;
     wait_cycles(20);
     axil_write(REG_CTRL, 32'h1);
     wait_cycles(3 * NOISE_CYCLES);
-    $display("resume after a BIST without START: %0d records since", record_count - first_record);
+    check_order("resume after a BIST without START");
     start_run(1);
     wait_until_cycle(start_cycle + run_end + 20);
     check_counts("START after a BIST while paused", frames_used);
