@@ -336,10 +336,9 @@ or start acts can be chosen in steps of two core cycles.
    * - Run
      - Checks
    * - ``test=pause``
-     - A pause of 20 cycles written in steps of two from 8 cycles before to
-       4 after the cycle at which partition 0's frame 2 was stamped, then
-       from 8 before to 6 after the cycle at which that frame's last pass
-       ends. Every stamp equals the reference run's or is later by exactly
+     - A pause of 20 cycles written in steps of two from 6 cycles before to
+       the cycle at which partition 0's frame 2 was stamped, then from 4
+       before to 2 after the cycle at which that frame's last pass ends. Every stamp equals the reference run's or is later by exactly
        the pause. Each sweep must include runs in which the frame was
        delayed and runs in which it was not.
    * - ``test=restart``
