@@ -36,14 +36,14 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 # an asynchronous input has no hold relation to the core clock
 set_false_path -hold -from [get_ports rst_n]
 
-# AXI4-Lite, against the mean arrival of axil_clk
-set axil [at_mean_arrival axil_clk]
+# AXI4-Lite, against axil_clk_out at its pin: the bridge launches and samples on the forwarded clock,
+# whose propagated arrival at the port the timer adds to every delay
 set axil_inputs [get_ports {s_axil_aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
 set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] s_axil_phase}]
-set_input_delay {*}$axil -max 1000 $axil_inputs
-set_input_delay {*}$axil -min 0 $axil_inputs
-set_output_delay {*}$axil -max 1000 $axil_outputs
-set_output_delay {*}$axil -min 0 $axil_outputs
+set_input_delay -clock axil_clk_out -max 1000 $axil_inputs
+set_input_delay -clock axil_clk_out -min 0 $axil_inputs
+set_output_delay -clock axil_clk_out -max 1000 $axil_outputs
+set_output_delay -clock axil_clk_out -min 0 $axil_outputs
 
 # AXI4-Stream and bist status, against the mean arrival of clk
 set core [at_mean_arrival clk]
