@@ -6,3 +6,6 @@ set_wire_rc -clock -layer M5
 if {[llength [get_clocks -quiet axil_clk]]} {
   set_output_delay -clock axil_clk 0 [get_ports axil_clk_out]
 }
+
+# M8 and M9 resistance for the grid checks
+source flow/efe_top/layers.tcl

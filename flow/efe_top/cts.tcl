@@ -3,6 +3,8 @@ source flow/efe_top/eco.tcl
 # the collector's own tree: the stock builder with SLVT buffers, gated subtrees levelled
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_leaf_sinks 12
+set clock_leaf_diameter_um 30
 
 # trunk: a root buffer at the clock mux, a riser to the channel and one branch a partition pair, each
 # of the same number of SLVT buffers, spaced at most this far apart along the channel; the mux becomes
@@ -20,9 +22,10 @@ set trunk_segment_um 250.0
 set trunk_ndr_width {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
 
 # balancing at the slow corner: trunk leaves to each other, and the collector's registers to the
-# partitions' registers, whose latency behind the clock pin the partition's Liberty gives; the plan's
-# 270 ps stands in while the view has no tree
-set partition_clock_budget_ps 270
+# partitions' registers, at the mean latency of the partition's own tree behind its clock pin. The view
+# gives only its earliest and latest sink, whose midpoint (254 ps) lay 59 ps short of the mean that
+# make clock-insertion measured on the finished partition (run record 16), so that mean stands in
+set partition_clock_mean_ps 313
 set clock_balance_tolerance_ps 8
 set clock_delay_cells {HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 
@@ -68,8 +71,11 @@ proc build_clock_tree {} {
   if {[llength [get_clocks -quiet axil_clk_out]]} {
     delete_generated_clock [get_clocks axil_clk_out]
   }
+  # leaf clusters smaller than the builder's default (20 sinks over 50 um): record 16's leaves left the
+  # collector's clock pins at up to 68 ps of slew where its registers spread out
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter_um \
+    -apply_ndr none
 
   # the builder moves the mux, a gate on the clock path, to its sinks' centroid (122 um up the column in
   # the trial), so the clock ran up to it and back down to the root buffer at the pin: it is put back at
@@ -87,14 +93,13 @@ proc build_clock_tree {} {
   }
   set root_net [[$root findITerm Y] getNet]
 
-  # trunk: the root buffer's riser ends where the column meets the channel, at the heads of the
-  # branches, one a column of partitions; every branch has the same number of repeaters, and its last
-  # segment ends at two leaves, one beside each partition's clock pin. The leaves' few microns to the
-  # pins stay on the default rule, since the wide rule found no access to a pin inside the block's
-  # obstruction (DRT-0073)
-  lassign [collector_column] column_left column_right
+  # trunk: the root buffer's riser runs from the clk pin up to the channel between the rows, to the
+  # heads of the branches, one a column of partitions; every branch has the same number of repeaters,
+  # and its last segment ends at two leaves, one beside each partition's clock pin. The leaves' few
+  # microns to the pins stay on the default rule, since the wide rule found no access to a pin inside
+  # the block's obstruction (DRT-0073)
   lassign [channel_rows] channel_low channel_high
-  set centre_x [expr {($column_left + $column_right) / 2}]
+  set centre_x [expr {$pin_x / 1000.0}]
   set channel_y [expr {($channel_low + $channel_high) / 2}]
   set trunk_nets [list $root_net]
 
@@ -157,27 +162,8 @@ proc trunk_buffer_at {name x y input} {
   return $output
 }
 
-# the partition's register latency behind its clock pin: the midpoint of the Liberty's shortest and longest
-# clock tree paths at the slow corner
 proc partition_clock_latency {} {
-  global block_views partition_clock_budget_ps
-  set handle [open [dict get $block_views efe_partition slow]]
-  set text [read $handle]
-  close $handle
-  set start [string first {pin("clk")} $text]
-  set clock_pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
-  set pattern {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
-  set values {}
-  foreach kind {min max} {
-    if {[regexp $kind$pattern $clock_pin -> value]} {
-      lappend values $value
-    }
-  }
-  if {[llength $values] != 2 || [lindex $values 1] > 1000} {
-    puts "clock: the partition's view gives no usable tree latency ($values), so the budget of $partition_clock_budget_ps ps stands in"
-    return $partition_clock_budget_ps
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  return $::partition_clock_mean_ps
 }
 
 # mean latency in ps at the slow corner of the core clock's registers, of the registers behind each gate

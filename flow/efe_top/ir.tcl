@@ -3,38 +3,49 @@
 source flow/lib/common.tcl
 source flow/efe_top/setup.tcl
 set corners {typical TT}
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 read_platform
-read_db $out/final.odb
+read_db $out/$stage.odb
 set_layer_parasitics
 read_mode_sdc func
 source flow/efe_top/clock.tcl
 set_propagated_clock [all_clocks]
-if {[file exists $out/final.spef]} {
+if {$stage eq "final" && [file exists $out/final.spef]} {
   read_spef $out/final.spef
 } else {
   estimate_parasitics -placement
 }
 
-# the kit gives M8 and M9 no resistance, which stops the analysis (PSM-0021); they take M7's sheet
-# resistance, as sign-off does
-set tech [ord::get_db_tech]
-set m7 [$tech findLayer M7]
-foreach name {M8 M9} {
-  set layer [$tech findLayer $name]
-  if {[$layer getResistance] == 0} {
-    $layer setResistance [$m7 getResistance]
-  }
-}
+source flow/efe_top/layers.tcl
 
-set_power_activity -global -activity $ir_activity
 set chip [ord::get_db_block]
-dict for {index inst} [partition_instances] {
+set partitions [partition_instances]
+dict for {index inst} $partitions {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$partition_power_mw / 1000.0}]
+}
+# the top's own cells at a default activity on the finished top; before it, the timer's power is not a
+# number on the placement estimate, so the cells share sign-off's figure for the top's own power evenly
+if {$stage eq "final"} {
+  set_power_activity -global -activity $ir_activity
+} else {
+  set cells {}
+  foreach inst [$chip getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} { lappend cells [$inst getName] }
+  }
+  foreach name $cells {
+    set_pdnsim_inst_power -inst $name -power [expr {$top_power_mw / 1000.0 / [llength $cells]}]
+  }
 }
 set supply [expr {[info exists ir_supply] ? $ir_supply : 0.70}]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getResistance] > 0} {
+    puts [format "ir: %s %.4f ohm%s" [$layer getName] [$layer getResistance] [expr {[$layer getType] eq "CUT" ? " a cut" : " a square"}]]
+  }
+}
 file mkdir $out/ir
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -voltage_file $out/ir/$net.voltage.csv

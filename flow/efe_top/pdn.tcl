@@ -50,14 +50,12 @@ set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set v8 [$tech findLayer V8]
 
-proc microns {value} { return [expr {round($value * 1000)}] }
-
 set straps {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
   foreach swire [[$chip findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $m8} {
-        dict lappend straps $net_name [list [$box yMin] [$box yMax]]
+        dict lappend straps $net_name [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
       }
     }
   }
@@ -120,6 +118,46 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "pdn: [dict get $pads VDD] VDD and [dict get $pads VSS] VSS bump pads on M9, $crossings strap crossings under them"
+
+# M9 straps over the core's height in the gaps between the bump columns, VDD and VSS in turn, each on
+# V8 arrays at every M8 strap of its net: with M8 alone the current spread across the rows through M7
+set columns [lsort -real -unique [lmap bump $bumps {lindex $bump 3}]]
+set pad_half [expr {([lindex [lindex [lindex $bumps 0] 5] end 2] - [lindex [lindex [lindex $bumps 0] 5] 0 0]) / 2}]
+set edges [list [expr {[$core xMin] / 1000.0}]]
+foreach x $columns {
+  lappend edges [expr {$x - $pad_half - $m9_clearance}] [expr {$x + $pad_half + $m9_clearance}]
+}
+lappend edges [expr {[$core xMax] / 1000.0}]
+set m9_straps {VDD 0 VSS 0}
+set m9_crossings 0
+set swires [dict create VDD [odb::dbSWire_create [$chip findNet VDD] ROUTED] VSS [odb::dbSWire_create [$chip findNet VSS] ROUTED]]
+foreach {left right} $edges {
+  set pairs [expr {int(floor(($right - $left + $m9_spacing) / $m9_pitch))}]
+  set start [expr {($left + $right) / 2 - ($pairs * $m9_pitch - $m9_spacing) / 2}]
+  for {set k 0} {$k < 2 * $pairs} {incr k} {
+    set net_name [expr {$k % 2 ? "VSS" : "VDD"}]
+    set strap_left [microns [expr {$start + $k * $m9_pitch / 2}]]
+    set strap_right [expr {$strap_left + [microns $m9_width]}]
+    set bottom [$core yMin]
+    set top [$core yMax]
+    set swire [dict get $swires $net_name]
+    set under [lmap strap [dict get $straps $net_name] {
+      lassign $strap low high west east
+      expr {$west <= $strap_left && $east >= $strap_right ? $strap : [continue]}
+    }]
+    # a strap beyond the M8 straps' ends would hang unconnected
+    if {![llength $under]} continue
+    odb::dbSBox_create $swire $m9 $strap_left $bottom $strap_right $top STRIPE
+    foreach strap $under {
+      lassign $strap low high
+      set via [pad_via $chip [expr {$strap_right - $strap_left}] [expr {$high - $low}]]
+      odb::dbSBox_create $swire $via [expr {($strap_left + $strap_right) / 2}] [expr {($low + $high) / 2}] STRIPE
+      incr m9_crossings
+    }
+    dict incr m9_straps $net_name
+  }
+}
+puts "pdn: [dict get $m9_straps VDD] VDD and [dict get $m9_straps VSS] VSS straps on M9, $m9_crossings crossings with M8"
 puts [format "pdn: M7 VDD straps at %.3f + %.1f k um, VSS %.1f um east; in partition coordinates VDD at %.3f + %.1f k" \
   [expr {$core_left + $m7_offset}] $m7_pitch [expr {$m7_pitch / 2}] \
   [expr {fmod($partition_centre - ([[$first getBBox] xMin] / 1000.0), $m7_pitch)}] $m7_pitch]

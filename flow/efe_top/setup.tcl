@@ -20,17 +20,21 @@ if {[info commands set_thread_count] ne ""} {
   set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 }
 
-# floorplan: partitions in two rows around the collector column, each in a cell of its outline plus
-# the channel; the column and its two half channels span one bump pair
+# floorplan: partitions in two rows, each in a cell of its outline plus the channel, with the collector
+# in a band between the rows; the band and its two half channels span one bump pair. The column
+# arrangement puts the collector between two cells of each row instead.
+set arrangement [expr {[info exists ::env(TOP_ARRANGEMENT)] ? $::env(TOP_ARRANGEMENT) : "band"}]
 set channel 12.0
-set column_width 88.0
+set collector_width 88.0
 set collector_slot 2
 set core_margin 1.08
 set macro_halo 1.08
 
-# top pins at the foot of the collector column, on the vertical signal layers
+# top pins on the south edge, on the vertical signal layers; in the band arrangement within this
+# reach of a vertical channel's centre
 set pin_layers {M3 M5}
 set pin_spacing 0.48
+set pin_reach 40.0
 
 # power grid: M7 pairs every 10 um, VDD on every partition's centre line; M8 pairs every 5 um, so
 # that every 16 um bump pad lands on three straps of its net; the pads come from scripts/bumps.tcl
@@ -38,10 +42,17 @@ set m7_width 0.544
 set m7_pitch 10.0
 set m8_width 1.44
 set m8_pitch 5.0
+# M9 straps between the pad columns, a pair every 5 um, 1 um clear of the pads
+set m9_width 1.5
+set m9_pitch 5.0
+set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
+set m9_clearance 1.0
 
-# static drop at the typical corner: the routed partition drew 108.5 mW over the peak run's window in
-# sign-off's power check (run record 11), macros included
-set partition_power_mw 108.5
+# static drop at the typical corner: the routed partition drew 110.9 mW over the peak run's window in
+# sign-off's power check (run record 15), macros included, and the top's own cells 5.7 mW of the top's
+# 671.3 mW (run records 15 and 16)
+set partition_power_mw 110.9
+set top_power_mw 5.7
 set ir_activity 0.2
 
 # placement: the top's own logic in the collector column, spread thin
@@ -58,9 +69,13 @@ set synchronizer_first_stage {*u_reset_sync.stage_0*}
 set signal_routing_layers {M2 M3 M4 M5 M6 M7}
 set supply_pin_layer M9
 
-# repair after the tree
+# repair after the tree; hold keeps 20 ps, since detailed routing and extraction took up to 21 ps
+# from the hold slack of the global route (u_command.cfg_wr[5] to a partition pin, run record 16)
 set setup_margin_ps 5
-set hold_margin_ps 10
+set hold_margin_ps 20
+
+# a tie cell for every load, this far from it
+set tie_separation 2.0
 
 # floorplan queries; the top's chains run through the partitions, so its stitch replaces the library's
 source flow/efe_top/plan.tcl
