@@ -5,3 +5,16 @@ set clock_routing_layers {M4 M7}
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
 
 set route_iterations 64
+
+# a global route with the stage's layers and adjustments, for a session that reads a database whose
+# routes the timer no longer sees
+proc route_globally {} {
+  global signal_routing_layers clock_routing_layers layer_adjustments
+  set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
+    -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+}

@@ -38,7 +38,7 @@ $(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/synth.v $(TOP_OUT)/block_views.md5 flow/s
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/floorplan.tcl > $(TOP_OUT)/floorplan.log 2>&1 || (tail -20 $(TOP_OUT)/floorplan.log; exit 1)
 	grep "^floorplan:\|^pdn:\|^stage" $(TOP_OUT)/floorplan.log
 
-$(TOP_OUT)/2_1_global.odb: $(TOP_OUT)/1_floorplan.odb flow/stages/global_place.tcl $(TOP_DIR)/clock.tcl
+$(TOP_OUT)/2_1_global.odb: $(TOP_OUT)/1_floorplan.odb flow/stages/global_place.tcl $(TOP_DIR)/clock.tcl $(TOP_DIR)/layers.tcl
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/global_place.tcl > $(TOP_OUT)/global_place.log 2>&1 || (tail -20 $(TOP_OUT)/global_place.log; exit 1)
 	grep "^check:\|^scan chain\|^stage" $(TOP_OUT)/global_place.log
 
@@ -50,9 +50,14 @@ $(TOP_OUT)/3_cts.odb: $(TOP_OUT)/2_place.odb flow/stages/cts.tcl flow/lib/clock_
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/cts.tcl > $(TOP_OUT)/cts.log 2>&1 || (tail -20 $(TOP_OUT)/cts.log; exit 1)
 	grep "^clock\|^stage" $(TOP_OUT)/cts.log
 
-$(TOP_OUT)/4_1_grt.odb: $(TOP_OUT)/3_cts.odb flow/stages/grt.tcl $(TOP_DIR)/route.tcl
+# the stage, then the top's own repair on its global route: slew and ties, hold in shift, func again
+$(TOP_OUT)/4_1_grt.odb: $(TOP_OUT)/3_cts.odb flow/stages/grt.tcl $(TOP_DIR)/route.tcl $(TOP_DIR)/grt_repair.tcl
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/grt.tcl > $(TOP_OUT)/grt.log 2>&1 || (tail -20 $(TOP_OUT)/grt.log; exit 1)
 	grep "^stage\|^clock\|^global route" $(TOP_OUT)/grt.log
+	for step in slew shift func; do \
+	  BLOCK=$(TOP) STEP=$$step $(TOP_OPENROAD) $(TOP_DIR)/grt_repair.tcl > $(TOP_OUT)/grt_$$step.log 2>&1 || { tail -20 $(TOP_OUT)/grt_$$step.log; exit 1; }; \
+	  grep "^stage" $(TOP_OUT)/grt_$$step.log; \
+	done
 
 $(TOP_OUT)/4_2_route.odb: $(TOP_OUT)/4_1_grt.odb flow/stages/drt.tcl
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/drt.tcl > $(TOP_OUT)/drt.log 2>&1 || (tail -20 $(TOP_OUT)/drt.log; exit 1)
@@ -71,9 +76,11 @@ $(TOP_OUT)/final.odb: $(TOP_OUT)/4_2_route.odb flow/stages/finish.tcl flow/stage
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb scripts/stream_gds.sh
 	scripts/stream_gds.sh $(TOP_OUT) $(TOP) $(PART_OUT)/$(PARTITION).lef $(TOP_BLOCK_GDS) > $(TOP_OUT)/stream.log 2>&1 || (tail -20 $(TOP_OUT)/stream.log; exit 1)
 
-# static drop from the bump pads, with the partitions at their estimated power
-$(TOP_OUT)/ir/VDD.txt: $(TOP_OUT)/final.odb flow/$(TOP)/ir.tcl
-	BLOCK=$(TOP) $(TOP_OPENROAD) flow/$(TOP)/ir.tcl > $(TOP_OUT)/ir.log 2>&1 || (tail -20 $(TOP_OUT)/ir.log; exit 1)
+# static drop from the bump pads, with the partitions at their estimated power; TOP_IR_STAGE=2_place
+# analyses the placed database before the top is finished
+TOP_IR_STAGE ?= final
+$(TOP_OUT)/ir/VDD.txt: $(TOP_OUT)/$(TOP_IR_STAGE).odb flow/$(TOP)/ir.tcl
+	BLOCK=$(TOP) STAGE=$(TOP_IR_STAGE) $(TOP_OPENROAD) flow/$(TOP)/ir.tcl > $(TOP_OUT)/ir.log 2>&1 || (tail -20 $(TOP_OUT)/ir.log; exit 1)
 	grep "^ir" $(TOP_OUT)/ir.log
 
 TOP_IMAGE_STAGE ?= final

@@ -1,0 +1,47 @@
+# repair on the global route's parasitics after the stage, one mode a session: the stage repairs timing
+# in func alone and no slew, so slew and ties come first, then hold in shift, then func as in the stage
+source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
+source flow/$block/setup.tcl
+
+set step $::env(STEP)
+set mode [expr {$step eq "shift" ? "shift" : "func"}]
+set ::clock_tree_built 1
+load_stage 4_1_grt $mode
+set_propagated_clock [all_clocks]
+source flow/$block/clock.tcl
+source flow/$block/cts.tcl
+source flow/$block/route.tcl
+set_dont_use $dont_use_cells
+route_globally
+
+if {$step eq "slew"} {
+  # one tie cell beside each load: synthesis maps every constant of the design to a single tie cell
+  foreach tie [list $tie_low $tie_high] {
+    lassign $tie cell port
+    repair_tie_fanout -separation $tie_separation [get_lib_pins */$cell/$port]
+  }
+  unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
+  repair_design {*}$repair_design_args
+  set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
+} elseif {$step eq "shift"} {
+  # in shift the AXI4-Lite inputs count from the scan clock's mean arrival, while their registers sit
+  # behind the AXI4-Lite gate; no other stage repairs hold against these constraints
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+} else {
+  unset_case_analysis [get_ports bist_mode]
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  set_case_analysis 0 [get_ports bist_mode]
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+}
+
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_latency_spread
+report_stage 4_1_grt_$step
+save_stage 4_1_grt
