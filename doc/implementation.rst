@@ -256,34 +256,68 @@ Top floorplan and clock trunk
 
 The top places ``NUM_PARTITIONS`` (6) copies of the partition in two rows of
 three, the north row R0 and the south row R180, each in a cell of its outline
-plus the 12 um channel (300 x 200 um), so that every pin edge faces the
-horizontal channel between the rows. The collector column and its two half
-channels span 100 um and stand between the second and third cells of each
-row. The die is 3 x 300 + 100 = 1000 um by 2 x 200 = 400 um; with eight
-partitions the architecture's rule gives 1300 x 400 um. Every partition cell
+plus the 12 um channel (300 x 200 um), so that every pin edge faces the band
+between the rows. The band and its two half channels span 100 um and hold
+the collector, whose logic soft blockages keep between the south row's two
+vertical channels (x = 300 to 600 um). The die is 3 x 300 = 900 um by
+2 x 200 + 100 = 500 um (450,000 um2). The AXI4-Lite pins stand on the south
+edge within 40 um of the western vertical channel, every other pin and
+``clk`` within 40 um of the eastern one. The column arrangement of the
+architecture (1000 x 400 um) stays selectable with ``TOP_ARRANGEMENT=column``;
+run record 17 gives the trial that chose the band. Every partition cell
 starts on a multiple of 100 um, so the 50 um checkerboard of bumps maps onto
 itself under R180 and every copy sees the same supply pattern.
-``scripts/bumps.py`` writes the bump list for the die
-(``scripts/bumps.toml``, 80 VDD and 80 VSS pads on M9); the floorplan stage
-reads it, and sign-off takes the same points as the top's power sources. M7
-straps at a 10 um pitch cross the partitions' M6 pins, VDD on every
-partition's centre line and VSS 5 um east, and M8 straps at 5 um carry the
-M9 pads. The top's own logic is kept in the collector column by soft
-blockages over the rest of the core. The core grid reaches the M1 and M2
-rails in the collector column by via stacks from M7 with a cut pitch of
-78 nm, so that their V6 cuts stand 46 nm apart against the deck's 45 nm.
-With pdngen's default arrays (34 nm apart) sign-off's DRC had found 73,263
-breaks of the V6 spacing rule there (run record 15), and it found none in
-run record 16. Static drop over the die was 3.6% on VDD and 5.2% on VSS
-against the top's 1.9% share (run records 15 and 16).
 
-``clk`` enters at the foot of the collector column and passes the scan clock
-mux (``AO21x2_ASAP7_75t_SL``) and a root buffer (``BUFx12f_ASAP7_75t_SL``)
+``scripts/bumps.py`` writes the bump list for the die (``scripts/bumps.toml``,
+90 VDD and 90 VSS pads on M9); the floorplan stage reads it, and sign-off
+takes the same points as the top's power sources. M7 straps at a 10 um pitch
+cross the partitions' M6 pins, VDD on every partition's centre line and VSS
+5 um east. M8 straps at 5 um carry the M9 pads, and M9 straps between the
+pad columns, a pair every 5 um, join every M8 strap of their net through V8
+arrays. The core grid reaches the M1 and M2 rails by via stacks from M7 with
+a cut pitch of 78 nm, so that their V6 cuts stand 46 nm apart against the
+deck's 45 nm (73,263 breaks of that rule with pdngen's default arrays in run
+record 15, none in record 16).
+
+.. list-table:: Top grid resistance (kit values as the flow sets them; M8 and M9 take M7's)
+   :header-rows: 1
+
+   * - Level
+     - Drawn
+     - Resistance
+   * - M9 straps, per net
+     - 1.5 um every 5 um between the pad columns, about 9 um in every 50 um
+     - 0.401 ohm a square, 2.2 ohm a square across the die upright
+   * - V8, strap or pad on M8
+     - 40 nm cuts at 120 nm, about 130 a crossing
+     - 6.3 ohm a cut, 0.05 ohm a crossing
+   * - M8, per net
+     - 1.44 um every 5 um
+     - 0.401 ohm a square, 1.39 ohm a square across the die
+   * - V7, M8 on M7
+     - cut pitch 78 nm, about 100 cuts a crossing
+     - 8.2 ohm a cut, 0.08 ohm a crossing
+   * - M7, per net
+     - 0.544 um every 10 um
+     - 0.401 ohm a square, 7.4 ohm a square upright
+   * - V6, M7 on a partition's M6 pin
+     - cut pitch 0.34 x 0.08 um, 986 crossings a partition and net
+     - 8.2 ohm a cut
+
+The spread from a pad over the M8 and M7 straps alone, about 3.2 ohm a
+square, would cost about 8 mV at the 10.7 mA of one VDD bump; with the M9
+straps the upright spread falls from 7.4 to 1.7 ohm a square. The analysis
+on the old grid found 3.6% and 5.1% at every partition alike (run record 17),
+so most of the drop lies where each partition's current enters, not in the
+spread over the die. The drop per level of the stack has not been measured.
+
+``clk`` enters at the foot of the eastern vertical channel and passes the
+scan clock mux (``AO21x2_ASAP7_75t_SL``) and a root buffer (``BUFx12f_ASAP7_75t_SL``)
 at the pin. The root net carries the collector's own tree, built by
 ``clock_tree_synthesis`` with the partitions' clock pins disconnected, and
-three trunk branches, one for each column of partitions. Each branch has the
-same number of ``BUFx16f_ASAP7_75t_SL`` repeaters, at most 250 um apart along
-the channel, and ends in one leaf buffer beside each partition's clock pin.
+three trunk branches, one for each column of partitions, which start at the
+top of the channel's riser in the band. Each branch has the same number of
+``BUFx16f_ASAP7_75t_SL`` repeaters, at most 250 um apart along the band, and ends in one leaf buffer beside each partition's clock pin.
 The trunk's nets carry a non-default rule of double spacing on M2 to M7, and
 the widest legal width above M3. The tree builder moves the mux, a gate on
 the clock path, to its sinks' centroid; the stage puts it back at the pin,
@@ -292,12 +326,13 @@ trial.
 
 Balancing works on a global route's parasitics at SS. Delay cells ahead of
 the nearer branches bring every partition's clock pin to the farthest one's
-arrival. The partition's registers then sit at that arrival plus the mean
-of the shortest and longest clock paths that the partition's slow Liberty
-view gives (254 ps), while the partition's own tree puts them between 230
-and 338 ps behind the pin at SS, with a mean of 313 ps (each pin's early and
-late arrival averaged, as ``make clock-insertion`` reads them). The view's
-figure is thus 59 ps short of the mean, and the partition's own spread of
+arrival. The partition's registers are taken to sit at that arrival plus
+313 ps, the mean latency of the partition's own tree at SS (between 230 and
+338 ps behind the pin, each pin's early and late arrival averaged, as
+``make clock-insertion`` read them in run record 16). The midpoint of the
+shortest and longest clock paths in the partition's slow Liberty view
+(254 ps), which the flow took before, is 59 ps short of that mean, and the
+partition's own spread of
 108 ps adds to the top's. Together they are part of the 297 ps of skew over
 both levels that the flat clock check read at SS in run record 16 (275 ps in
 record 15); the rest has not been traced. Delay cells ahead of all of the collector's subtrees bring its

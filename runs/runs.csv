@@ -50,3 +50,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 16_top_second_pass,4_1_grt,3.8,0.0,10.0,0,,4524.4,28754
 16_top_second_pass,4_2_route,164.4,0.0,-53.1,,0,4524.4,28754
 16_top_second_pass,final after eco (func and bist),-33.6,-48.3,-7.6,,0,4524.4,28754
+17_top_arrangement,column: record 16 at 4_1_grt read again (into the top's registers),101.5,,,,,4524.4,28754
+17_top_arrangement,column: same with every signal layer at M7's RC (bound),263.9,,,,,4524.4,28754
+17_top_arrangement,band with the logic over the whole band: 2_place,-68.2,-235.6,0.4,,,3601.1,19796
+17_top_arrangement,band with the logic at the middle: 2_place,-731.6,-15589.2,3.7,,,3748.9,21588

@@ -74,7 +74,7 @@ proc build_clock_tree {} {
   # leaf clusters smaller than the builder's default (20 sinks over 50 um): record 16's leaves left the
   # collector's clock pins at up to 68 ps of slew where its registers spread out
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter_um \
+    -sink_clustering_enable -sink_clustering_size $::clock_leaf_sinks -sink_clustering_max_diameter $::clock_leaf_diameter_um \
     -apply_ndr none
 
   # the builder moves the mux, a gate on the clock path, to its sinks' centroid (122 um up the column in
