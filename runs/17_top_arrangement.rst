@@ -137,7 +137,38 @@ drop is mostly local to each partition's connection and not the spread over
 the die. The analysis reports one voltage per partition at its centre, and
 the drop at each level of the stack (bump, M9, M8, M7, partition pin) could
 not be read from it: ``analyze_power_grid`` writes voltages for instance
-pins only. The new grid's figures are below if the analysis ended in time.
+pins only.
+
+.. code-block:: text
+
+   M9 straps added, band with the logic at the middle, placed (STAGE=2_place flow/efe_top/ir.tcl):
+     ir VDD: worst 21.38 mV (3.05%) at gen_partition\[1\].u_partition
+     ir VSS: worst 32.56 mV (4.65%) at gen_partition\[4\].u_partition
+     top cells: worst 14.6 mV on VDD
+
+.. list-table:: Static drop at TT, 0.70 V, partitions at 110.9 mW
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Share
+   * - M7 and M8, pads on M9 (records 15 and 16, and this band)
+     - 3.58%
+     - 5.13%
+     - 1.4%
+   * - M9 straps added
+     - 3.05%
+     - 4.65%
+     - 1.4%
+
+The M9 straps cut the drop by about half a percent on each net, which is
+what the spread over the die was worth. The remainder stands at every
+partition alike, so it lies where the analysis puts each partition's current
+into the grid, and the top's straps alone cannot bring it to 1.4%. How the
+analysis distributes a hardened block's current over its M6 pins has not
+been established; the V6 arrays (0.34 x 0.08 um cut pitch, 986 crossings a
+partition and net) are the next level to size once it is.
 
 AXI4-Lite and shift
 -------------------
@@ -166,11 +197,29 @@ The collector is balanced to the partition's measured mean of 313 ps behind
 its clock pin (``partition_clock_mean_ps``), in place of the view's
 midpoint of 254 ps. The collector's leaf clusters take at most 12 sinks over
 30 um.
+In the band the balancing ended as follows (placement estimate with the
+global route's offsets, SS):
+
+.. code-block:: text
+
+   clock: balanced, partitions in slot 0 at 281.5 ps, their registers at 594.5
+   clock: balanced, partitions in slot 1 at 293.6 ps, their registers at 606.6
+   clock: balanced, partitions in slot 2 at 293.7 ps, their registers at 606.7
+   clock: balanced, collector registers at 637.9 ps
+
+With the partition's latest register 338 ps behind its pin, that is about
+632 ps of insertion over both levels, over the 600 ps budget, and the
+collector lands 31 ps behind the partitions' mean. The trunk's riser is the
+first place to look: it is 57 ps slower than the column's.
 
 Not run or not checked
 ----------------------
 
 - Detailed route, finish and sign-off were not run on the band.
-- The drop per level of the stack was not measured.
+- The drop per level of the stack was not measured; the drop stays over the
+  1.4% share on both nets.
+- The global route and the repair steps after it had not ended when this
+  record was written, so setup, hold in shift, slew and clock slew of the
+  band at the global route are not in it.
 - The column with promoted buses was measured as a bound, not routed.
 - The cause of the middle band's placement result was not traced.
