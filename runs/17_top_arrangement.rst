@@ -218,6 +218,16 @@ Not run or not checked
 - Detailed route, finish and sign-off were not run on the band.
 - The drop per level of the stack was not measured; the drop stays over the
   1.4% share on both nets.
+- The band's tree stage ended far from record 16 (``stage 3_cts: wns
+  -1027.4 ps, tns -78026.8 ps, hold -836.6 ps, cells 35334``, against -28.0,
+  -43.1 and 28,185): hold repair found 4,294 endpoints and inserted 12,442
+  buffers (RSZ-0046, RSZ-0032), which takes the top over its 34,000 cells.
+  Two causes stand out in the log and were not separated: the collector now
+  sits 59 ps later against the partitions than the partition's view (whose
+  arcs still carry the 254 ps tree) tells the timer, and the placement
+  estimate puts the band's riser 200 to 310 ps late (``slot_0 at 283.7 ps by
+  global_route, -310.6 over the placement estimate``). The 313 ps target
+  should wait for the partition's new view, whose arcs carry the same tree.
 - The global route and the repair steps after it had not ended when this
   record was written, so setup, hold in shift, slew and clock slew of the
   band at the global route are not in it.

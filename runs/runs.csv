@@ -55,3 +55,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 17_top_arrangement,band with the logic over the whole band: 2_place,-68.2,-235.6,0.4,,,3601.1,19796
 17_top_arrangement,band with the logic at the middle: 2_place,-731.6,-15589.2,3.7,,,3748.9,21588
 17_top_arrangement,band at the middle: static drop on 2_place with M9 straps (VDD / VSS %),,,,,,3.05 / 4.65,
+17_top_arrangement,band at the middle: 3_cts,-1027.4,-78026.8,-836.6,,,4952.4,35334
