@@ -19,7 +19,9 @@ set frame_buffer_east_pattern {u_ram_b[012]e}
 # the M1 and M2 rails between straps (run record 11); the datapath leaves most of M5 free
 set datapath_m5_pitch 5.4
 set column_m5_pitch 2.7
+set column_m5_width 0.312
 set m6_pitch 5.4
+set m6_width 0.864
 
 # placement: spread over the band, one timing reweight at 30% overflow
 set place_density 0.50
@@ -33,9 +35,15 @@ set synchronizer_first_stage {*u_reset_sync.stage_0*}
 
 # kept free of cells around every macro; the halo also spaces the stacked macros
 set macro_halo 2.16
+# the column grid's reach beside a macro, 2.16 um of keep-out and 3.24 um (12 rows) of cells
+set column_reach 5.4
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set utilization_ceiling 55
 set pin_span 80.0
 set signal_routing_layers {M2 M3 M4 M5}
 set supply_pin_layer M6
+
+# static drop estimate: the sign-off power of run record 15, of which each macro drew its own share there
+set ir_total_mw 110.9
+set ir_macro_mw {fakeram7_64x256 6.9 fakeregfile_128x64 7.5}
