@@ -3,7 +3,8 @@ source flow/lib/platform.tcl
 set block $::env(BLOCK)
 set out $build_root/$block
 file mkdir $out
-set_thread_count 8
+# thread count from make, as at the top
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 proc read_platform {} {
   global tech_lef cell_lefs macro_lefs macro_libs corners platform_dir
@@ -117,3 +118,26 @@ proc report_stage {stage {overflow ""} {drc ""}} {
   puts "stage $stage: wns $wns ps, tns $tns ps, hold $hold ps, cells [dict get $counts cells], area [format %.1f [dict get $counts area]] um2, flops [dict get $counts flops], slvt [dict get $counts slvt], utilization [format %.1f [utilization]]%"
 }
 
+
+# setup, hold and electrical figures of every mode on the session's parasitics, after the stage is saved
+proc report_modes {stage} {
+  global out block
+  file mkdir $out/reports
+  foreach mode {func shift bist} {
+    set ::clock_tree_built 1
+    read_mode_sdc $mode
+    if {[file exists flow/$block/clock.tcl]} { source flow/$block/clock.tcl }
+    set_propagated_clock [all_clocks]
+    set wns [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts [format "timing %s %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+      $stage $mode $wns $hold $slews $caps]
+    sta::redirect_file_begin $out/reports/$stage.$mode.txt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+    sta::redirect_file_end
+  }
+}

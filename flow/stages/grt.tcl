@@ -21,15 +21,26 @@ set overflow 0
 puts "global route: overflow $overflow"
 estimate_parasitics -global_routing
 
-# antenna rules, where the technology has any, then timing on global-route parasitics
+# antenna rules, where the technology has any, then slew and capacitance on the routed wire, with the
+# mode pins free: the tree stage's repair saw placement's wire, and routing left 678 pins of the
+# partition over the slew limit in run record 13
 repair_antennas
+if {![info exists repair_design_args]} { set repair_design_args {} }
+unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
+repair_design {*}$repair_design_args
+set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
+
+# timing on global-route parasitics
 # setup with bist_mode free, so that the functional and the BIST paths are repaired together: record 11
 # missed setup by 38.5 ps in func and by 65.1 ps in bist at the same frame-buffer inputs, and the flow
 # had repaired func alone
 unset_case_analysis [get_ports bist_mode]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 set_case_analysis 0 [get_ports bist_mode]
+# hold with every mode pin free, so that the shift paths are repaired as well as the functional ones
+unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -40,3 +51,6 @@ estimate_parasitics -global_routing
 report_clock_latency_spread
 report_stage 4_1_grt $overflow
 save_stage 4_1_grt
+
+# every mode on the same parasitics
+report_modes 4_1_grt
