@@ -1,14 +1,18 @@
-# tree: SLVT buffers, which the 270 ps share of insertion delay needs
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_root_buffer BUFx12f_ASAP7_75t_SL
+# tree: SLVT buffers, which the 270 ps share of insertion delay needs. Leaf clusters of up to 20 sinks
+# within 40 um on BUFx8 to BUFx16f halved the registers' spread in a trial on run record 15's placement
+# (36 ps against 66 at SS on placement's wire), at the same mean (294 ps against 291)
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_tree_args {-sink_clustering_size 20 -sink_clustering_max_diameter 40}
 
 # the architectural gates drive whole subtrees; the wrapper's ICGx1 took 100 ps at 186 ps of slew
 set gate_masters {ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_SL}
 
 # the sram clock pins hang on the memory gate alone, away from the registers' subtrees, and are
-# brought to this lead over the registers' mean
-set sram_clock_lead_ps 50
-set sram_clock_tolerance_ps 20
+# brought to this lead over the registers' mean; the lead counts in the spread over every sink, so it
+# is kept small and the hold repair pays for the rest
+set sram_clock_lead_ps 25
+set sram_clock_tolerance_ps 15
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 
 # repair after the tree
@@ -16,7 +20,7 @@ set hold_margin_ps 10
 set setup_margin_ps 5
 
 proc build_clock_tree {} {
-  global clock_buffers clock_root_buffer gate_masters
+  global clock_buffers clock_root_buffer gate_masters clock_tree_args
   lassign $gate_masters weak strong
   set strong_master [[ord::get_db] findMaster $strong]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -25,7 +29,7 @@ proc build_clock_tree {} {
     }
   }
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -apply_ndr none
+    -sink_clustering_enable -apply_ndr none {*}$clock_tree_args
 }
 
 # macro clock pins: about 50 ps ahead of the registers' mean at the slow corner. A late pin moves to a new
