@@ -5,15 +5,17 @@ import klayout.lay as lay
 
 boxes, image = sys.argv[1], sys.argv[2]
 
-# cells in grey, macros in orange, M5 straps in green, M6 straps in red, pins in black
-styles = {
-    "cell": (1, 0x9aa0b4, 0),
-    "macro": (2, 0xd89a3c, 0),
-    "M5": (3, 0x2f9e44, 0),
-    "M6": (4, 0xc92a2a, 0),
+# placement density from white (empty) to dark blue (full), macros in orange, M6 straps as a light red
+# hatch, M5 straps in green, pins in black
+shades = ["#f8f9fb", "#e3e8f3", "#cdd6ec", "#b4c2e3", "#9aaed9", "#7f98cc", "#6482bf", "#4a6bb0", "#33569e", "#1f428a"]
+styles = {f"density{level}": (10 + level, int(shade[1:], 16), 0) for level, shade in enumerate(shades)}
+styles.update({
+    "M6": (4, 0xe03131, 9),
+    "M5": (3, 0x2b8a3e, 0),
+    "macro": (2, 0xe8a33d, 0),
     "pin": (5, 0x000000, 0),
     "die": (6, 0x000000, 1),
-}
+})
 
 layout = db.Layout()
 layout.dbu = 0.001
