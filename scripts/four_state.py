@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 SECONDS = 600
+NETLIST_SECONDS = 5400
 
 # a register left without its reset, for the check to catch
 BAD_FILE = "efe_stream_out.v"
@@ -20,12 +21,51 @@ def fail(text):
     sys.exit(1)
 
 
+def netlists(args):
+    """The same bench on the top's netlist with the partition's netlist in every copy."""
+    for path in args.netlists:
+        if not os.path.exists(path):
+            fail(f"cannot run: no netlist {path}")
+    models = os.path.join(args.out, "cells.v")
+    made = subprocess.run([sys.executable, "scripts/cell_models.py", models] + args.netlists,
+                          capture_output=True, text=True)
+    if made.returncode:
+        fail(f"cannot run: {made.stdout[-300:]}{made.stderr[-300:]}")
+    sources = ["tb/efe_four_state_outputs_tb.sv", "tb/efe_four_state_tb.sv", models] \
+        + sorted(glob.glob("tb/models/*.sv")) + args.netlists
+    image = os.path.join(args.out, "netlists.vvp")
+    compiled = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "efe_four_state_outputs_tb"] + sources,
+                              capture_output=True, text=True, timeout=NETLIST_SECONDS)
+    if compiled.returncode:
+        fail("cannot run: iverilog stopped\n" + compiled.stderr[-2000:])
+    try:
+        run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=NETLIST_SECONDS)
+    except subprocess.TimeoutExpired:
+        fail(f"cannot run: the simulation still ran after {NETLIST_SECONDS} s")
+    with open(os.path.join(args.out, "netlists.log"), "w") as handle:
+        handle.write(run.stdout)
+    verdict = re.search(r"^FOUR STATE (PASS|FAIL) (.*)$", run.stdout, re.M)
+    if not verdict:
+        fail("cannot run: no verdict from the bench\n" + run.stdout[-1000:])
+    outputs = re.findall(r"^OUTPUT (\S+) unknown (\d+) last ([\d.]+)$", run.stdout, re.M)
+    unknown = [f"{name} in {count} samples, last at {last} ns" for name, count, last in outputs if int(count)]
+    if verdict.group(1) == "FAIL":
+        fail(f"final netlists {' and '.join(args.netlists)}: {verdict.group(2)}; unknown: {'; '.join(unknown)}")
+    print(f"four_state: PASS, final netlists {' and '.join(args.netlists)} in Icarus (every partition copy its "
+          f"netlist, cells from their Liberty functions), {verdict.group(2)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/checks/four_state")
     parser.add_argument("--bad", action="store_true", help="run on a copy of the RTL with one reset removed")
+    parser.add_argument("--netlists", nargs=2, metavar=("PARTITION", "TOP"),
+                        help="the final netlists of both levels in place of the RTL")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    if args.netlists:
+        netlists(args)
+        return
 
     rtl = "rtl"
     if args.bad:
