@@ -14,7 +14,7 @@ PART_DIR := flow/$(PARTITION)
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 PART_SDC := $(foreach mode,$(MODES),constraints/$(PARTITION)_$(mode).sdc)
 
-.PHONY: all synth floorplan place cts route final views timing signoff ir-sources top-synth early early-partition early-top model cases ci \
+.PHONY: all synth floorplan place cts route final partition-views timing signoff ir-sources top-synth early early-partition early-top model cases ci \
         signoff-function signoff-function-top signoff-function-partition check-floorplan-fails-global \
         check-floorplan check-floorplan-fails check-flow-fails ci-flow layout-image final-image clean-partition clean-top
 
@@ -51,7 +51,7 @@ $(PART_OUT)/2_place.odb: $(PART_OUT)/2_1_global.odb flow/stages/detail_place.tcl
 cts: $(PART_OUT)/3_cts.odb
 route: $(PART_OUT)/4_2_route.odb
 final: $(PART_OUT)/final.gds
-views: $(PART_OUT)/$(PARTITION).lef $(foreach corner,slow typical fast,$(PART_OUT)/$(PARTITION)_$(corner).lib)
+partition-views: $(PART_OUT)/$(PARTITION).lef $(foreach corner,slow typical fast,$(PART_OUT)/$(PARTITION)_$(corner).lib)
 
 $(PART_OUT)/3_cts.odb: $(PART_OUT)/2_place.odb flow/stages/cts.tcl flow/lib/clock_tree.tcl $(PART_DIR)/cts.tcl
 	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/cts.tcl > $(PART_OUT)/cts.log 2>&1 || (tail -20 $(PART_OUT)/cts.log; exit 1)
@@ -155,6 +155,7 @@ clean-top:
 # the top's flow and the project's own checks
 -include flow/$(TOP)/rules.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 # reference model
 model:
@@ -182,7 +183,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) final views
+	$(MAKE) final partition-views
 	signoff run $(PARTITION_SIGNOFF) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(PARTITION) > $(SIGNOFF_OUT)/$(PARTITION).log 2>&1; \
 	  echo "$$?" > $(SIGNOFF_OUT)/$(PARTITION).status; tail -3 $(SIGNOFF_OUT)/$(PARTITION).log
 	$(MAKE) top-final
@@ -190,6 +191,7 @@ signoff:
 	  echo "$$?" > $(SIGNOFF_OUT)/$(TOP).status; tail -3 $(SIGNOFF_OUT)/$(TOP).log
 	$(MAKE) -k own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1; echo "$$?" > $(SIGNOFF_OUT)/own_checks.status; \
 	  tail -12 $(SIGNOFF_OUT)/own_checks.log
+	$(MAKE) views > $(SIGNOFF_OUT)/views.log 2>&1; echo "$$?" > $(SIGNOFF_OUT)/views.status; tail -1 $(SIGNOFF_OUT)/views.log
 	@grep -h "^SIGNOFF" $(SIGNOFF_OUT)/$(PARTITION).log $(SIGNOFF_OUT)/$(TOP).log
 	@test "$$(cat $(SIGNOFF_OUT)/*.status | sort -u)" = "0"
 

@@ -5,7 +5,7 @@ $(shell mkdir -p $(CHECKS))
 CHECK_OPENROAD := openroad -threads 3 -exit -no_init
 CHECK_PART := build/efe_partition
 CHECK_TOP := build/efe_top
-OWN_CHECKS := scan-shift four-state clock-insertion flat-timing slvt-share utilization idle-power
+OWN_CHECKS := scan-shift four-state clock-insertion flat-timing slvt-share utilization idle-power ir-drop bist-netlist
 
 .PHONY: own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) flat-timing-preview
 
@@ -59,9 +59,10 @@ scan-shift-fails: $(SCAN_PARTITION_NETLIST)
 	grep "^scan_shift" $(CHECKS)/scan_shift_bad.log; \
 	grep -q "chain 0 gives" $(CHECKS)/scan_shift_bad.log && echo "scan-shift-fails: PASS, the short chain was caught"
 
-# four-state simulation of the RTL
+# four-state simulation of the RTL, then of both levels' final netlists
 four-state:
 	@python3 scripts/four_state.py
+	@python3 scripts/four_state.py --out $(CHECKS)/four_state_netlist --netlists $(CHECK_PART)/final.v $(CHECK_TOP)/final.v
 
 four-state-fails:
 	@if python3 scripts/four_state.py --bad > $(CHECKS)/four_state_bad.log 2>&1; then \
@@ -135,17 +136,13 @@ utilization-fails:
 	grep "^utilization" $(CHECKS)/utilization_bad.log; \
 	grep -q "partition 75.0% over 70%" $(CHECKS)/utilization_bad.log && echo "utilization-fails: PASS, the crowded partition was caught"
 
-# idle against peak power from the bench's activity
+# idle against peak power from gate-level activity of both levels' final netlists
 idle-power:
-	@python3 scripts/idle_power.py
+	@python3 scripts/gate_power.py
 
-# the peak run's window given as the idle one, on the latest databases that have a clock tree
-POWER_PARTITION_DB ?= $(firstword $(wildcard $(CHECK_PART)/final.odb $(CHECK_PART)/3_cts.odb $(CHECK_PART)/3_1_tree.odb))
-POWER_TOP_DB ?= $(firstword $(wildcard $(CHECK_TOP)/final.odb $(CHECK_TOP)/3_cts.odb $(CHECK_TOP)/3_1_tree.odb))
-
+# the peak run's window given as the idle one
 idle-power-fails:
-	@if python3 scripts/idle_power.py --idle-test peak --partition-db $(POWER_PARTITION_DB) --top-db $(POWER_TOP_DB) \
-	  --out $(CHECKS)/bad/power > $(CHECKS)/idle_power_bad.log 2>&1; then \
+	@if python3 scripts/gate_power.py --idle-test peak --out $(CHECKS)/bad/power > $(CHECKS)/idle_power_bad.log 2>&1; then \
 	  echo "idle-power-fails: FAIL, a busy window passed as idle"; exit 1; fi; \
-	grep "^idle_power" $(CHECKS)/idle_power_bad.log; \
+	grep "^gate_power" $(CHECKS)/idle_power_bad.log; \
 	grep -q "= 100.0%" $(CHECKS)/idle_power_bad.log && echo "idle-power-fails: PASS, the busy window was caught"

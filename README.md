@@ -117,10 +117,11 @@ in `$FLOW_HOME/platforms/asap7` (read in place, never copied).
 | `make top-synth` | the top with the partition as a black box |
 | `make early` | `signoff run --early` at both levels |
 | `make layout-image` | the placed partition's picture |
-| `make final views` | the partition to GDS, with its LEF and a Liberty view for each corner |
+| `make final partition-views` | the partition to GDS, with its LEF and a Liberty view for each corner |
+| `make views` | the hand-off views of both finished levels in `build/handoff/` (GDS, LEF, Liberty by corner, netlists with and without physical cells, SPEF by corner, SDC by mode) |
 | `make top-final` | the top to GDS, from the partition's views |
 | `make final-image`, `make top-image` | the pictures of the routed partition and top in `runs/` |
-| `make own-checks` | the project's own checks: scan shift, four-state reset, clock insertion, flat timing, SLVT share, utilization, idle power |
+| `make own-checks` | the project's own checks: scan shift and four-state reset on the final netlists, clock insertion, flat timing, SLVT share, utilization, idle power from gate-level activity, IR drop at 1.25 x peak, BIST on the final netlists |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` at each level, then the own checks; hours, outside CI |
 
 `.ci/run` installs what is missing and runs `make ci`.
