@@ -42,6 +42,13 @@ to_ns = "peak_end_ns"
 
 # test pins and the reset have no budget of their own in the limits; they get
 # the stream's, the tighter of the two
+# the forwarded AXI4-Lite clock, which the AXI4-Lite port budgets count from, has the AXI4-Lite clock's limits
+[[timing.clock]]
+name = "axil_clk_out"
+modes = ["func", "bist"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.030]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.45]
