@@ -74,6 +74,12 @@ compares what leaves the chip with these reports.
      - 12
      - 72 of 72
      - floor
+   * - ``tail``
+     - 2.0 dB
+     - 1
+     - 6
+     - 36 of 36
+     - floor
 
 A run never goes past what its scenario can check. It ends at
 768 (N - 1) - 200 cycles of running after the ``CTRL.START``, since a
@@ -86,10 +92,22 @@ rounding of the channel LLR leaves the largest share of them negative (about
 31%). Frames there keep 438 to 541 residual errors, and 4 of the 60 that the
 run records carry 512 or more, so bit 9 of ``residual_errors`` is seen set.
 
+``tail`` plants one sample by seed in frame 0 of partitions 0 to 3. The
+output of a taus88 generator after n steps is linear over GF(2) in its loaded
+state, so ``scenarios.plant()`` solves for seed registers that give a chosen
+(u0, u1) at a chosen sample pair, with bit 4 of each component set as the load
+sets it. Two of the samples have u0 below 2^8 (0x3f and 0x81), where the
+logarithm normalizes by its last byte group, with u1 at the negative channel
+LLR nearest the sign change. The other two have F * |cos a| within one step of
+F of that sign change, with bit 14 of the square root's interpolation product
+set. A small error in the radius therefore changes the sign of one channel
+LLR and with it ``channel_errors``, and every frame of the scenario fails, so
+every report leaves as a record.
+
 The bench takes the decoder's schedule from the specification. A frame that
-stops after ``updates`` layer updates takes 30 (updates + 1) cycles of
-decoder time, and the next queued frame starts 2 cycles after its last pass,
-or 4 when the frame failed, once the report register is free. In every
+stops after ``updates`` layer updates takes 28 (updates + 1) + 2 cycles of
+decoder time, and the next queued frame starts 2 cycles after it, or 4 when
+the frame failed, once the report register is free. In every
 scenario the failed frames are exactly those whose final syndrome is not
 zero, so the two readings of "failed" (``residual_errors`` not zero,
 ``converged`` 0) agree for every expected report.
@@ -112,7 +130,7 @@ Stream records
 ~~~~~~~~~~~~~~
 
 Each record is matched with the next failed report of its partition, in that
-partition's order. A record must equal the report word exactly, and the
+partition's order. A record must equal the report word in bits 37:0, and the
 reports that it skips must all have ``residual_errors`` zero, so a failed
 frame without a record shows up as a mismatch at the next record. Records
 must leave in strictly increasing frame number, ordered by ``frame_cycle``
@@ -121,13 +139,31 @@ and then by partition, so none is repeated or out of order. A frame's
 its noise cannot yet be complete, nor later than the present. A record
 after a core reset, or before the first ``CTRL.START``, is an error. Two
 records of one partition, frames j and k, must start at least the sum of
-30 (updates + 1) plus the start gap (2 or 4) over frames j to k - 1 apart,
+the decoder time plus the start gap (2 or 4) over frames j to k - 1 apart,
 since the decoder takes its frames in order.
 
 The stream monitor checks the AXI4-Stream rules on every edge: once
 ``m_axis_tvalid`` is 1, it, ``m_axis_tdata`` and ``m_axis_tlast`` hold until
 ``m_axis_tready`` is 1. Beat 0 has ``tlast`` 0 and bit 63 clear, and beat 1
 has ``tlast`` 1.
+
+Noise-source fields
+~~~~~~~~~~~~~~~~~~~
+
+Bits 63:38 of a report (``slot_wait``, ``port_wait`` and ``queued``) are not
+in the model's reports. The bench takes them from each record and from
+``NOISE[p]``, read as the HI word after ``REPORTS[p]``, which gives them for
+report ``REPORTS[p]`` - 1. Both sources must agree for one frame. Frame 0 of
+a run must show ``queued`` 0 and at most two hold cycles, so a count that a
+restart failed to clear is seen. The design counts one, the generators'
+first cycle after the restart, as a wait for a slot.
+
+Where frame m + 1 was complete when the decoder started frame m (``queued``
+of frame m at least 1), m + 1 starts exactly the decoder time and start gap
+of m after m. In ``test=workload`` two records j and k of a partition must
+then lie exactly that sum apart whenever every frame from j to k - 1 was
+queued that way. This is the only check that sees the decoder time of
+converged frames, whose reports never leave as records.
 
 Statistics
 ~~~~~~~~~~
@@ -140,15 +176,17 @@ add up to ``FRAMES``. The bench then searches for the number of reports
 taken from each partition, n(p), such that the first n(p) expected reports
 of every partition give ``FRAMES`` and every bin of both histograms exactly,
 and such that the failed ones among them that have not left as records add
-up to ``LOG_COUNT``, at most two for each partition. Each n(p) is bounded by
-the schedule of the specification:
+up to ``LOG_COUNT``, at most two for each partition. ``REPORTS[p]`` is read
+with the statistics. It must lie within the bounds below, the counts must add
+up to ``FRAMES``, and the search then takes n(p) = ``REPORTS[p]``. Each n(p)
+is bounded by the schedule of the specification:
 
 - no higher than the frames that partition could have finished, with noise
   completing frame m no earlier than 768 (m + 1) cycles after the start and
-  the decoder taking its frames in order, 30 (updates + 1) cycles each and
-  the start gap before the next;
+  the decoder taking its frames in order, each for its decoder time and the
+  start gap before the next;
 - no lower than the frames whose report is overdue, taking noise complete by
-  768 (m + 1) + 200, 30 (updates + 1) cycles a frame and the start gap, and
+  768 (m + 1) + 200, the decoder time of each frame and the start gap, and
   3000 cycles more for a report to wait on its quota and reach the collector
   (this bound is left out where the stream was held back for long);
 - no lower than the last record of the partition.
@@ -156,8 +194,8 @@ the schedule of the specification:
 A count of a report that was never made, a report counted twice or lost, a
 wrong bin, or a log entry too many or too few leaves no solution. Where
 frames share their bins more than one solution may exist, and the search
-takes the first. In the workload run it is 61 56 59 60 57 57
-reports.
+takes the first. With ``REPORTS`` the solution is unique. In the workload
+run it is 61 56 60 60 60 59 reports.
 
 Where the stream was not held back for long, every failed report that is
 overdue by 3,000 cycles more than the lower bound above must also have left
@@ -176,12 +214,17 @@ checks, on every ``axil_clk`` edge:
   ready;
 - a write response only after both its address and data have been taken, a
   read response only after its address, and ``RRESP`` always OKAY;
-- ``s_axil_phase`` toggles at every edge once the core reset has ended, and
-  ``axil_clk_out`` has a period of 2 ns then;
+- ``s_axil_phase`` toggles at every edge once the core reset has ended;
 - no transfer is accepted while ``rst_n`` is low, or between its rise and the
   first edge at which ``s_axil_phase`` toggles;
 - no transfer is accepted, and the ready and response valid outputs are 0,
   while the slave is in ``s_axil_aresetn``.
+
+A separate monitor checks every period of ``axil_clk_out`` against two core
+periods in every run, from its first edge after power-up and through both
+edges of both resets. On the RTL of 0bdfa39, whose gate passed every core
+pulse during the core reset, it fails in every run at power-on (21 periods
+of 1.0 ns).
 
 Both resets are synchronous where they act, so the bench allows the one
 ``axil_clk`` edge at which a reset is first sampled, and the first two
@@ -200,10 +243,12 @@ Runs
      - What it checks beyond the above
      - Findings
    * - ``test=workload``
-     - Workload scenario for 48,184 cycles while ``FRAMES`` is polled as LO
-       and HI pairs. Prints ``FIGURE frame_cycles``, the mean cycles between
-       successive reports of the worst partition in steady state, as set out
-       below, and the mean over all partitions from the slope of ``FRAMES``.
+     - Workload scenario for 48,184 cycles while ``REPORTS`` and ``NOISE`` of
+       every partition and ``FRAMES`` are polled as LO and HI pairs. Prints
+       ``FIGURE frame_cycles`` and ``FIGURE mean_iterations``, measured at the
+       noise source as set out below, with the window's wait cycles by cause
+       and its queue at both ends, and the mean over all partitions from the
+       slope of ``FRAMES``. Checks back-to-back starts through queued frames.
      - R1, R2, R3, R4
    * - ``test=peak``
      - Peak scenario (every frame at 12 iterations). Prints
@@ -227,7 +272,8 @@ Runs
        from ``SEED``; address bits 1:0 ignored; widths of the RW registers;
        writes to read-only registers ignored; SLVERR and no change for
        ``WSTRB`` 0x0, 0x1, 0x3, 0x7, 0xE and 0x8; data 4 edges after the
-       address and the address 5 edges after the data; ``BREADY`` and
+       address and the address 5 edges after the data; ``REPORTS`` and
+       ``NOISE`` at 0 and unchanged by writes; ``BREADY`` and
        ``RREADY`` late; a read and a write of one register presented on one
        edge (accepted together, the read gives the old value) for
        ``LLR_OFFSET``, ``ITER_LIMIT`` and ``BIST_CTRL``; a HI read with no LO
@@ -242,7 +288,8 @@ Runs
        ``ITER_LIMIT`` and a write are presented in the ``axil_clk`` cycle that
        follows the first toggle of ``s_axil_phase`` and must both be taken at
        the next edge; the read gives 12. Every register is then at its reset
-       value, the collector is empty and no record comes. The scenario is
+       value (``REPORTS`` of every partition included), the collector is
+       empty and no record comes. The scenario is
        written and started again and runs from frame 0.
      - R6, R7
    * - ``test=axil_reset``
@@ -285,7 +332,8 @@ Runs
        since no frame of the scenario needs more than four updates. Then the
        noisiest scenario for 8,248 cycles: every frame fails and leaves its
        record, and at least one record must carry 512 or more residual
-       errors.
+       errors. Then the tail scenario for up to 4,000 cycles, in which frame 0
+       of every partition must leave its record.
      - R2
    * - ``test=bist``
      - ``bist_mode`` 1. BIST with all four backgrounds and with each alone:
@@ -337,19 +385,35 @@ frame 0 starts. The window is refused if it is shorter than
 Throughput figure
 ~~~~~~~~~~~~~~~~~
 
-``frame_cycles`` is the mean number of cycles between successive reports of
-one partition in steady state, for the worst partition. The bench sees a
-partition's reports only through its records. A failed frame k reports a
-fixed number of cycles after its start (``frame_cycle``) plus its decoder
-time, 30 (updates + 1), as long as its report register is free, which holds
-with the stream never held. Two records of one partition, frames j and k, so
-give the mean report interval over frames j to k. For each partition, j is
-its first recorded frame from frame 6 on, by which time the queue of four
-has had time to fill, and k its last recorded frame of the run. A partition
-whose records span fewer than 8 frames is not measured, and the run fails if
-none is. The figure is the largest of the partitions' means, and the run
-prints each partition's value and span. It also prints the mean over all
-partitions from the slope of ``FRAMES`` against time, from 48 reports on.
+The frame rate is measured where it is set, at the noise source. Noise frame
+k of a partition starts at start(k0) + 768 (k - k0) + W(k) - W(k0), where W is
+the sum of ``slot_wait`` and ``port_wait`` of frame k, unwrapped
+(:doc:`interface`, Report word). For each partition
+
+    frame_cycles(p) = 768 + (W(k1) - W(k0)) / (k1 - k0)
+
+over noise frames k0 to k1 - 1. k0 is frame 8, by when a queue of four frames
+can have filled. k1 is the last frame up to which the bench has seen the
+fields of every frame, so every frame of the window has been reported, in
+order, and is counted in ``REPORTS``. The counts are unwrapped from frame to
+frame, modulo 4,096 and 2,048. That holds because a slot frees whenever the
+decoder ends a frame, at most 1,374 cycles apart, and the stream is never
+held in this run. A partition whose window holds fewer than 32 frames is not
+measured, and the run fails if none is.
+
+``FIGURE frame_cycles`` is the largest of the partitions' figures, and
+``FIGURE mean_iterations`` the mean of ``updates`` / 4 over the same frames
+k0 to k1 - 1 of that partition, from the expected reports.
+``FIGURE slot_wait_cycles`` and ``FIGURE port_wait_cycles`` are its wait
+cycles over the window by cause, and ``FIGURE queue_start`` and
+``FIGURE queue_end`` the ``queued`` field of frames k0 and k1. The run also
+prints every partition's figure and window, and, for comparison, the older
+mean from report to report over each partition's records from frame 6 on.
+
+The poll reads ``REPORTS`` of each partition in turn, and ``NOISE`` when the
+count has moved, with ``FRAMES`` once a round. A round takes about 50 cycles,
+against at least 86 cycles between two reports of one partition, and the run
+prints how many reports it did not see.
 
 Measured results
 ----------------
@@ -366,7 +430,7 @@ at its default ``NUM_PARTITIONS`` of 6 (``CONFIG`` reads 6 in every run):
      - Numbers
    * - ``test=workload``
      - pass
-     - ``FIGURE frame_cycles 866.1`` (partition 4 over frames 13 to 45); the other partitions 750.8 to 834.4; mean over all partitions from ``FRAMES`` 795.5; reports taken at the end 61 56 59 60 57 57
+     - ``FIGURE frame_cycles 788.47`` (partition 4, noise frames 8 to 58), ``FIGURE mean_iterations 6.196``, 1,018 slot and 26 port wait cycles, ``queued`` 0 at both ends; the other partitions 768.00 to 780.94; every report seen (a poll round of 50 cycles); 18 record pairs checked for back-to-back starts; mean over all partitions from ``FRAMES`` 785.8
    * - ``test=peak``
      - pass
      - ``FIGURE peak_start_ns 1080.500``, ``FIGURE peak_end_ns 6345.500`` (frame 0 starts at cycle 797 of the collector's count, the first stall is possible at 6109); 18 starts of queued frames, each exactly 30 (48 + 1) + 4 cycles after the one before; after the restart in the stall every partition's frame 0 leaves its record again
@@ -405,15 +469,27 @@ The twelve runs take about 11 s of simulation in all (Verilator, one thread),
 the longest being ``test=workload`` at about 3 s and ``test=start`` at
 about 2.5 s.
 
-``frame_cycles`` misses the goal of 768. Partition 4 reports every 866.1
-cycles between frames 13 and 45, which is exactly its decoder time plus the
-start gaps over those frames, so its decoder never waits there. Over all 64
-frames its decoder time and start gaps come to 779.7 cycles a frame. The
-mean over all partitions, from ``FRAMES``, is 795.5 cycles, close to the
-reference model's long-run figure of about 800 cycles at this
-signal-to-noise ratio. The miss follows from the schedule of the
-specification: one partition's decoder time stays above 768 cycles a frame
-over long stretches, which a queue of four frames cannot carry.
+``frame_cycles`` misses the goal of 768 with the 28-cycle pass. Partition 4's
+noise source waited 1,018 cycles for a slot and 26 for a bank port over 50
+frames whose mean is 6.196 iterations, so the goal of at least 6.0 iterations
+is met at 3.32 dB and the operating point is unchanged. These figures come
+from ``signoff run signoff/efe_top.toml -j 3 --only lock,design,bench,coverage``
+and the same for the partition, both of which passed.
+
+Unit benches
+~~~~~~~~~~~~
+
+``make unit-benches`` builds ``tb/unit/efe_order_tb.sv`` and
+``tb/unit/efe_count_tb.sv`` with Verilator and runs them outside the twelve
+runs (about 40 s, in CI). The first compares frame numbers at the 48-bit
+boundary and below 2^60 in ``efe_col_less`` and ``efe_col_older`` and releases
+entries of ``efe_error_log`` with such stamps in frame order while a frame is
+in flight. The second counts a histogram bin into saturation, FRAMES over the
+32-, 48- and 64-bit boundaries, and reads both, and a ``REPORTS`` and ``NOISE``
+pair, as LO then HI over ``efe_axil_slave`` while they move. Neither unit has
+a load port, so the bench writes the bin and counter registers directly.
+``make unit-benches-fail`` runs both with one expected value made wrong, and
+both fail.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -431,14 +507,14 @@ and ``mutants``) over all twelve runs, with six partitions.
      - Mutants, all modules
      - Mutants, control logic
    * - ``efe_top``
-     - 97.9% (1,317 of 1,345)
-     - 95.8% (707 of 738)
+     - 98.2%
+     - 96.3%
      - 26 of 30
      - 20 of 20
    * - ``efe_partition``
-     - 97.1% (935 of 963)
-     - 94.9% (535 of 564)
-     - 25 of 30 (26 needed)
+     - 97.4%
+     - 95.6%
+     - 28 of 30
      - 19 of 20
 
 The lines and branches not reached are the noise source's logarithm for
@@ -467,15 +543,15 @@ a credit register inverted in partition 5. The four survivors are:
    * - bit 5 of a column's count of hard ones stuck at 0 (partition 5)
      - needs 32 or more residual errors among the 64 bits of one column; noisiest frames have about 20 a column, and a channel at ``LLR_OFFSET`` 0 (half the bits wrong) would be needed
 
-The partition's survivors are the first byte group of the logarithm (needs a
-48-bit u0 below 2^8), a low product bit of the square-root interpolation, the
-decoder-bank hint for the noise's slot choice, the initial sign of one
-check-node unit (inverted 24 times a pass, so its result is unchanged), lane 7
-of the layer-3 syndrome rotator inverted at rotations of 32 or more, and, in
-control logic, the reset value of the message store's sign write, whose stray
-write is overwritten before any read. The rotator mutant changes no syndrome
-in any run, although every converged frame would show a changed check, so
-its inversions appear to cancel within a pass.
+After the 28-cycle pass and the tail scenario the partition's survivors are
+bit 0 of the partition's ``stamp_read`` increment at reset, the decoder-bank
+hint for the noise's slot choice (it only moves noise writes between idle
+banks) and, in control logic, the reset value of the message store's sign
+write (overwritten before any read). The tail scenario catches the first byte
+group of the logarithm and the low product bit of the square root, which
+survived before (partition lines and branches, and the top's figures, from
+the top-rtl and rtl merges; mutants from
+``signoff run signoff/efe_partition.toml -j 3 --only mutants``, 544 s).
 
 Faults planted in a copy of the RTL, each alone, and the run that caught them
 (the first five rows with the shorter scenarios of the first bench, the
@@ -532,14 +608,12 @@ unknown 407 cycles after reset. Both are in record 14.
 Open points
 -----------
 
-- The partition's mutant bar is missed at 25 of 30 (see above); no survivor
-  there is within reach of a run of this length.
 - A scenario at ``LLR_OFFSET`` 0 with a useful gain, which would give columns
   with half their bits wrong, cannot be written from an Eb/N0 alone: the
   reference model derives both values from it, and the offset reaches 0 only
   where the gain is below 32. The noisiest scenario is the nearest that it
   can give.
-- ``frame_cycles`` is 866.1 against the goal of 768.
+- ``frame_cycles`` is 788.47 against the goal of 768.
 - Histogram saturation and the coherence of the holding register above
   2^32 cannot be reached in a simulation of this length. The bench checks
   only that HI reads are 0 and LO reads never go back.
