@@ -59,8 +59,9 @@ instance name.
 
 .. figure:: ../runs/efe_partition_place.png
 
-   The placed partition: cells grey, macros orange, M5 straps green, M6
-   straps dark.
+   The placed partition (run record 18, ``make layout-image``): placement
+   density in 2.7 um squares from white (empty) to dark blue (full), macros
+   orange, M5 straps green, M6 straps hatched red.
 
 Pins
 ~~~~
@@ -90,28 +91,78 @@ Power grid
    * - M5 over the datapath
      - vertical
      - 0.12, 0.072
-     - 10.8
-     - sparse: about 4% of the M5 tracks
+     - 5.4
+     - sparse: about 7% of the M5 tracks
    * - M5 over the macro columns
      - vertical
-     - 0.12, 0.072
+     - 0.312, 0.072
      - 2.7
-     - dense: a pair every 2.7 um across the macros' M4 rails
+     - dense, across the macros' M4 rails and 3.24 um onto the rows beside
+       each column
    * - M6
      - horizontal
-     - 0.288, 0.096
+     - 0.864, 0.096
      - 5.4
      - straps and block pins
 
-A pair of M5 straps over the datapath takes about eight of the 225 tracks in
-each 10.8 um pitch, so the posterior buses keep 96% of M5 in the band. Over the
-macro columns no signal needs M5 except to cross, so the straps there stand
-four times as dense and feed the macros' M4 rails, which run across the whole
-macro width every 0.768 um. M6 carries no signal in the partition. The top's
-M7 straps cross the M6 straps at the same places in every copy, and the
-partition's drop is analysed with its sources there. Sign-off's analysis of
-the routed block (run records 13 and 15) read 0.91% on VDD and 1.24% on VSS
-against the 0.5% share, so these pitches do not yet meet it.
+The grid is sized from a budget of resistance per level, taken from the
+platform's RC table (the ``set_layer_rc`` values of the ASAP7 platform in
+OpenROAD-flow-scripts), which sign-off also uses: per micron of a minimum-width
+wire, 70.4 ohm on M1, 46.2 on M2, 20.3 on M4, 19.3 on M5 and 11.9 on M6 at
+widths of 18, 18, 24, 24 and 32 nm, and per cut 17.2 ohm on V1 to V3, 11.8 on
+V4 and V5 and 8.2 on V6. At the widths of the grid this gives the figures
+below. The loads are those of run record 15's sign-off power (110.9 mW at
+0.70 V), of which the eight macros drew about half: 6.9 mW in each frame buffer
+and 7.5 mW in each message store. The cells draw about 1.8 uA per um2. The
+share is 1.0%, 7 mV.
+
+.. list-table:: Drop budget at the typical corner, from the M6 pins down
+   :header-rows: 1
+
+   * - Level
+     - Resistance
+     - Worst load
+     - Drop (estimate)
+   * - M6, fed every 10 um where the top's M7 crosses
+     - 0.44 ohm/um
+     - a message store, 10.7 mA into an 8.4 um wide macro that one source
+       column of each net crosses
+     - 3.2 mV (9.5 mV at the former 0.288 um width)
+   * - V5 and M5 over the macros
+     - 1.5 ohm/um, fed by M6 every 5.4 um
+     - 3.6 mA in each of a message store's three straps of a net
+     - 0.6 mV
+   * - V4 and the macros' M4 rails
+     - 5.1 ohm/um, fed by M5 every 2.7 um
+     - 0.24 mA on each of a message store's 44 rails
+     - 0.1 mV
+   * - M2 to M5 vias (V2 to V4)
+     - 46 ohm a crossing, every 5.4 um along a row
+     - a clock buffer (about 60 uA)
+     - 1.1 mV
+   * - M1 and M2 rails
+     - 27.9 ohm/um in parallel
+     - the same clock buffer, fed from both sides
+     - 1.3 mV; 6.3 mV at a row end fed from one side
+   * - M6 and M5 over the datapath
+     - 0.44 and 3.9 ohm/um
+     - the cells' own load between straps
+     - under 0.2 mV
+
+Over the datapath the drop of every level is small against the share, so the
+M5 straps there stay sparse and the 512-bit buses keep about 93% of M5. Two
+places bind. A message store draws 10.7 mA through a narrow macro that only
+one source column of each net crosses, so most of its drop is along M6, and
+the M6 straps are three times as wide as before. Sign-off's worst VDD point
+of run record 15 was a clock buffer at the row end beside the west column's
+keep-out, 2.2 um from the first core strap and fed from one side. Its
+figure (6.3 mV, 0.905%) equals the budget's for that case. The column grid
+therefore reaches 3.24 um past the keep-out and meets the rails there, so
+every row end is fed from both sides. The top's M7 straps cross the M6
+straps at the same places in every copy, and the partition's drop is
+analysed with its sources there (``make ir-sources``).
+``flow/efe_partition/ir.tcl`` estimates the drop on a database with its
+tree. Its results and those of sign-off are given in the run records.
 
 Taps (``TAPCELL_ASAP7_75t_L``) stand 25 um apart in every row, with one at each
 row end and at each row cut beside a macro. The early sign-off run finds every
@@ -222,26 +273,36 @@ balancing took the registers' mean latency to 509 ps (run record 10).
 
 The cts stage swaps the four gates from the wrapper's ``ICGx1_ASAP7_75t_R``
 to ``ICGx4_ASAP7_75t_SL``, since each drives a whole subtree, and then builds
-the tree with ``clock_tree_synthesis`` from SLVT ``BUFx4``, ``BUFx8`` and
-``BUFx12f`` buffers with sink clustering. Clock wires are estimated on M5,
-whose resistance per micron is about a third of the platform's default
-estimate, and the tree is routed on M4 and M5.
+the tree with ``clock_tree_synthesis`` from SLVT ``BUFx8``, ``BUFx12f`` and
+``BUFx16f`` buffers, rooted at a ``BUFx16f``, with leaf clusters of up to 20
+sinks within 40 um. Clock wires are estimated on M5, whose resistance per
+micron is about a third of the platform's default estimate, and the tree is
+routed on M4 and M5. The leaf clusters took the registers' spread at SS from
+66 to 36 ps on placement's wire, at the same mean latency (a trial on run
+record 15's placement).
 
 The memory gate feeds only the eight SRAM clock pins, so they sit on a branch
-of their own. ``balance_macro_clocks`` brings each pin towards a lead of 50 ps
-over the registers' mean at SS. A late pin moves to a new ``BUFx12f`` fed one
+of their own. ``balance_macro_clocks`` brings each pin towards a lead of 25 ps
+over the registers' mean at SS. A late pin moves to a new ``BUFx16f`` fed one
 level up its branch, never above its gate. An early pin gets a delay buffer.
-The lead lets the SRAM inputs' 50 ps hold time be met without long chains of
-hold buffers, and it stays within the 100 ps skew budget.
+The lead counts in the spread over every sink, which is budgeted at about
+60 ps, so it is kept small and the hold repair buffers the SRAM inputs for
+the rest of their 50 ps hold time.
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port delays follow the registers' mean arrival. Setup is repaired
 with a margin of 5 ps, then hold with a margin of 10 ps at the SS and FF
 corners together, with ``test_mode``, ``scan_en`` and ``bist_mode`` free so
-that shift and BIST paths are repaired too. The same repairs run again on the
-global route's parasitics, there with a setup margin of 50 ps and with
-``bist_mode`` free, so that the functional and BIST paths into the frame
-buffers are repaired together. Run record 11 had lost 43.5 ps of setup between
+that shift and BIST paths are repaired too. On the global route's
+parasitics, slew and capacitance are repaired again with every mode pin
+free, since routing had left 678 pins over the slew limit (run record 13).
+Setup is then repaired with a margin of 50 ps and ``bist_mode`` free, so
+that the functional and BIST paths into the frame buffers are repaired
+together, and hold with every mode pin free. With the pins free the
+functional constraints hold every hold check of ``shift``, whose port delays
+and clock edges are the same, and the stage reports setup, hold and slew in
+each mode's own constraints. Every signal port has a buffer
+(``buffer_ports`` in placement, with the mode pins free). Run record 11 had lost 43.5 ps of setup between
 the global route (+5.0 ps) and sign-off (-38.5 ps in ``func``, -65.1 ps in
 ``bist``), where the flow had repaired ``func`` alone.
 
@@ -250,6 +311,15 @@ since that gate's SRAM sinks stand in two clusters, one in each column. The
 clone is kept: sign-off's ``rtl`` check accepts cloned gates, and a trial that
 replaced the clone by a buffer on the gate's output left the SRAM clock pins
 98 ps behind the registers' mean instead of 30 ps ahead of it.
+
+Each timing view is written in a session with its own corner alone. The
+clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give
+the registers' earliest and latest measured arrival at that corner, each
+register's early and late arrival averaged. The library comment also gives
+the mean, and ``build/efe_partition/efe_partition_CORNER_clock.csv`` gives
+all three for the top. The model's own arcs counted the early derate and the
+macros' clock pins, and gave 196 ps where the earliest register stood at
+293 ps (run record 15).
 
 Top floorplan and clock trunk
 -----------------------------
@@ -416,7 +486,7 @@ Flow
 The flow is a sequence of OpenROAD and Yosys scripts, one for each stage,
 that read the block's settings from ``flow/BLOCK/``. Each stage writes its
 database to ``build/BLOCK/`` and a line of figures to a ``.csv`` beside it.
-OpenROAD runs with eight threads. Synthesis lists the RTL files that its
+OpenROAD runs with the thread count of ``THREADS`` (eight by default). Synthesis lists the RTL files that its
 level uses in ``synth.d``, which make reads, so that an edit of the top's RTL
 does not rebuild the partition.
 

@@ -50,3 +50,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 16_top_second_pass,4_1_grt,3.8,0.0,10.0,0,,4524.4,28754
 16_top_second_pass,4_2_route,164.4,0.0,-53.1,,0,4524.4,28754
 16_top_second_pass,final after eco (func and bist),-33.6,-48.3,-7.6,,0,4524.4,28754
+18_partition_closure,2_place,41.3,0.0,2.0,,,10843.3,73797
+18_partition_closure,3_cts,6.9,0.0,8.3,,,11220.0,76370
+18_partition_closure,4_1_grt,30.5,0.0,10.0,0,,11548.6,79407
+18_partition_closure,4_2_route,26.4,0.0,-57.3,,0,11548.6,79407

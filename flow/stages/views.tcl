@@ -47,14 +47,15 @@ if {[info exists ::clock_tree_built]} {
   set end [string first {pin(} $text [expr {$start + 1}]]
   set clock_pin [string range $text $start [expr {$end - 1}]]
   foreach kind {min max} value [list $earliest $latest] {
-    regsub "(${kind}_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")\[0-9.\]+" $clock_pin "\\1[format %.5f $value]" clock_pin
-    regsub "(${kind}_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("\[0-9.\]+"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")\[0-9.\]+" \
-      $clock_pin "\\1[format %.5f $value]" clock_pin
+    set pattern [format {(%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+} $kind]
+    regsub $pattern $clock_pin "\\1[format %.5f $value]" clock_pin
+    set pattern [format {(%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[0-9.]+"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+} $kind]
+    regsub $pattern $clock_pin "\\1[format %.5f $value]" clock_pin
   }
   set summary [format "clock insertion at clk, %d registers: mean %.1f ps, earliest %.1f ps, latest %.1f ps; %d macro clock pins %.1f to %.1f ps" \
     [llength $times] $mean $earliest $latest [llength $macro_times] [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
   set text "[string range $text 0 [expr {$start - 1}]]$clock_pin[string range $text $end end]"
-  regsub {comment\s*: "[^"]*";} $text "comment : \"$summary\";" text
+  regsub {comment\s*: "[^"]*";} $text [format {comment : "%s";} $summary] text
   set handle [open $view w]
   puts -nonewline $handle $text
   close $handle
