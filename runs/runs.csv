@@ -56,3 +56,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 17_top_arrangement,band with the logic at the middle: 2_place,-731.6,-15589.2,3.7,,,3748.9,21588
 17_top_arrangement,band at the middle: static drop on 2_place with M9 straps (VDD / VSS %),,,,,,3.05 / 4.65,
 17_top_arrangement,band at the middle: 3_cts,-1027.4,-78026.8,-836.6,,,4952.4,35334
+18_partition_closure,2_place,41.3,0.0,2.0,,,10843.3,73797
+18_partition_closure,3_cts,6.9,0.0,8.3,,,11220.0,76370
+18_partition_closure,4_1_grt,30.5,0.0,10.0,0,,11548.6,79407
+18_partition_closure,4_2_route,26.4,0.0,-57.3,,0,11548.6,79407
