@@ -19,11 +19,17 @@ columns, M7 straps over the die and the clock trunk along the horizontal
 channel. `runs/efe_partition_layout.png` shows M4 to M6 of the routed
 partition (run records 13 and 15) and `runs/efe_partition_place.png` the placed one.
 
-**Status.** The RTL is frozen at commit 0bdfa39 (see below). Both levels have
-been taken from RTL to GDS. `make signoff` has run `signoff run --record` in
-full at both levels (run record 15). The top was then built again with the
-fixes that run called for, and both levels were signed off again by hand
-(run record 16). Neither level is signed off.
+**Status.** Neither level is signed off. The last finished databases are
+those of run record 16 (the RTL frozen at 0bdfa39). Since then the RTL was
+changed, with the reasons in the commits: the decoder's schedule (28-cycle
+passes, the last column forwarded; specification, "Schedule"), the report's
+noise-status fields with the collector's ``REPORTS`` and ``NOISE`` registers,
+and an AXI4-Lite divider that keeps dividing through both resets. The bench,
+coverage and mutants pass on the new RTL at the partition and the bench and
+coverage at the top; the top's mutant figure (80%) is open. The top's
+floorplan is now the central band (900 x 500 um, record 17) and the
+partition's flow repairs slew and hold after the global route (record 18);
+neither has been taken to GDS yet. The hand-off analyses are in record 19.
 
 - Partition: SIGNOFF OPEN, every failed item listed, unchanged since record
   15. It passes routing, DRC, LVS, equivalence, the RTL match, crossings,
@@ -63,7 +69,7 @@ message.
 | Hold at FF | met | partition -1.8 ps at one scan input; top -11.1 ps at FF in func at one partition input, and in shift -30.9 ps at FF, -59.1 ps at SS at the AXI4-Lite inputs; flat -80 ps | runs/16_top_second_pass.rst | missed |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | sign-off at the top: every port budget met in func and bist, a buffer at every switching port | runs/16_top_second_pass.rst | met |
 | Insertion delay, skew | 600 ps, 100 ps | partition alone: 338 ps at SS, skew 108 ps (share 270 ps); top alone: 503 ps, skew 57 ps; flat 743 ps, skew 297 ps | `make clock-insertion`, runs/16_top_second_pass.rst | missed |
-| Frame rate per partition | 768 cycles | 866.1 cycles, worst partition (mean 795.5) | bench `test=workload`, 98f66f2 | missed, see below |
+| Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 3.4% over the chip (15.5 of 457.7 mW), estimate from RTL activity on both final databases | `make idle-power`, runs/16_top_second_pass.rst | met (estimate) |
 | SLVT share | 32% of cells | 9.6% of the whole design (partition 9.7%, top 8.0%), final databases | `make slvt-share`, runs/16_top_second_pass.rst | met |
 | Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | partition 0.91% VDD, 1.24% VSS; top 3.62% VDD, 5.17% VSS | runs/15_make_signoff.rst, runs/16_top_second_pass.rst | missed |
