@@ -88,11 +88,6 @@ reason = "one bit per partition, and the bits of absent partitions are 0 (Interf
 
 [[allow]]
 what = "constant_output"
-names = ["m_axis_tdata[63]"]
-reason = "bit 63 is zero in both beats of a record: beat 0 defines it so, and beat 1 is a report word, whose bits 63:38 are zero (Interface, Stream records and Report word)"
-
-[[allow]]
-what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp"]
 reason = "RRESP is always OKAY and BRESP is OKAY or SLVERR, 2'b10 (Interface, AXI4-Lite slave)"
 

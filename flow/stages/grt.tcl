@@ -10,6 +10,24 @@ source flow/$block/cts.tcl
 source flow/$block/route.tcl
 set_dont_use $dont_use_cells
 
+# wide wire on the tree's upper nets: with the stock width the router took the long nets below the
+# gates down to M2 and M3, 52 ps later on average than the same tree on a wide M4 and M5
+if {[info exists clock_wide_layers]} {
+  set rule {}
+  foreach layer $clock_wide_layers {
+    set tech [ord::get_db_tech]
+    lappend rule $layer [expr {2.0 * [[$tech findLayer $layer] getWidth] / [$tech getDbUnitsPerMicron]}]
+  }
+  create_ndr -name clock_wide -width $rule -spacing $rule
+  set wide 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match *leaf* [$net getName]]} continue
+    assign_ndr -ndr clock_wide -net [$net getName]
+    incr wide
+  }
+  puts "clock: wide rule on $wide nets above the leaves"
+}
+
 set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
   -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
 foreach {layer adjustment} $layer_adjustments {
