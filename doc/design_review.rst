@@ -192,7 +192,7 @@ named here.
    * - W4
      - BIST started in mid-frame, then a resume without ``CTRL.START``: the specification gives the host's duty but no outcome. Reports made after such a resume reach the collector with contents that match no frame.
      - medium
-     - None yet. The specification states only that ``CTRL.START`` must follow a BIST.
+     - The specification now gives the outcome: reports still follow the frame and stream rules, and their contents are undefined until ``CTRL.START``.
      - ``test=bist`` of the review bench checks the stream rules and frame order after such a resume, and the case file from frame 0 after ``CTRL.START``.
    * - W5
      - ``ITER_LIMIT`` above 12 is not defined, and a frame at 15 would hold the decoder for 1,710 cycles.
@@ -202,7 +202,7 @@ named here.
    * - W6
      - The cycle numbering of a pass, the stage at which the forwarded word joins, and the first cycle of the next frame are not stated as absolute cycles.
      - low
-     - None yet in the specification; the model's pass timing table holds them.
+     - The specification's pass timing table gives every event as a cycle of the pass, the forwarded column at cycle 28, and the next frame's start two or four cycles after a frame's last cycle.
      - ``model/run.py schedule`` (every bank use checked cycle by cycle).
    * - W7
      - The specification said that a pass writes 24 words, while the forwarded word is never written.
@@ -212,5 +212,5 @@ named here.
    * - W8
      - The 6-cycle read-to-write latency is not broken into stages, and the 28-cycle pass has no slack (7 cycles would give 786 cycles a frame).
      - low
-     - None yet in the specification.
-     - Not covered.
+     - The specification now lists the six register stages from read to write. No stage can go, and the pass has no spare cycle, which is stated.
+     - No test of its own. The stage list was read against the RTL, and the model's schedule (``model/run.py schedule``) assumes the same 6 cycles.

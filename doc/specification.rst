@@ -216,6 +216,41 @@ source needs 3.5 of them, one for each 256-bit word.
    * - syndrome complete, stop decided
      - 29
 
+The six cycles from read to write are six register stages. A column's word
+is captured by the macro at its read edge and lands in each register below
+one edge after the one before it. The macro's write port takes the ``qnew``
+register directly, so the write is the sixth edge after the read. Every
+stage is needed for the clock, and the pass length leaves no spare cycle: a
+seventh stage would make every pass 29 cycles.
+
+.. list-table:: Read-to-write stages
+   :header-rows: 1
+
+   * - Edge after the read
+     - Register
+     - Work ahead of it
+   * - 0
+     - macro read address (``efe_ram_64x256``)
+     - bank read issued
+   * - 1
+     - ``word``
+     - bank select, or the forwarded ``qnew``
+   * - 2
+     - ``posterior``
+     - P = sat(Q + Rnew)
+   * - 3
+     - shifter ``middle``
+     - rotation by the low three bits of the amount
+   * - 4
+     - shifter ``lanes_out``
+     - rotation by the high three bits
+   * - 5
+     - ``qnew``
+     - Qnew = sat(P - Rold)
+   * - 6
+     - macro write, check-node units, message store
+     - write of Qnew, its signs and the check-node update
+
 Passes at a boundary and the stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -239,7 +274,12 @@ valid bits, the forwarding state with them, the frame queue, the filling
 slot and the write buffer, and frees every slot. Nothing of the interrupted
 frame is reported. A BIST run leaves test patterns in the frame buffer and
 the message store, and the decoder state is not kept across it, so
-``CTRL.START`` must follow before a functional run.
+``CTRL.START`` must follow before a functional run. If the run is resumed
+without it, every partition goes on from whatever the macros hold: it still
+reports one result for each frame that it finishes, and the collector still
+counts every report and streams the failed ones in frame order, but the
+contents of those reports match no generated frame and must be discarded by
+the host.
 
 Throughput
 ~~~~~~~~~~
