@@ -143,8 +143,10 @@ layout-image: $(PART_OUT)/2_place.odb
 	python3 scripts/layout_image.py $(PART_OUT)/2_place.boxes runs/efe_partition_place.png
 
 # the finished partition's routing on M4 to M6, drawn from its GDS
-final-image: $(PART_OUT)/final.gds scripts/gds_image.py
-	$${PYTHON_EXE:-python3} scripts/gds_image.py $(PART_OUT)/final.gds runs/efe_partition_layout.png --width 1600 --layers M4,M5,M6
+# the routed layers read as one mass at this scale, so the finished partition is drawn as the placed one
+final-image: $(PART_OUT)/final.odb scripts/layout_boxes.tcl scripts/layout_image.py
+	BLOCK=$(PARTITION) STAGE=final $(OPENROAD) scripts/layout_boxes.tcl > $(PART_OUT)/layout_boxes_final.log 2>&1
+	python3 scripts/layout_image.py $(PART_OUT)/final.boxes runs/efe_partition_layout.png
 
 clean-partition:
 	rm -rf $(PART_OUT)/*.odb $(PART_OUT)/synth.v $(PART_OUT)/reports
