@@ -598,6 +598,11 @@ and R = 5/6. The step decodes as well as any finer one tried, and better than
 coarser ones. Positive LLRs beyond 7.75 are clamped, which costs nothing
 measurable because only the small and negative LLRs carry doubt.
 
+The ``unbiased`` scenario gives its registers in place of an Eb/N0:
+``LLR_OFFSET`` 0, which no Eb/N0 reaches with a useful gain, and the peak
+scenario's ``LLR_GAIN`` of 0xD01. Its channel LLRs then take the sign of the
+noise alone.
+
 .. list-table:: LLR step at 3.5 dB, 1,000 frames (``model/run.py calibrate``)
    :header-rows: 1
 

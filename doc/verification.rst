@@ -80,6 +80,12 @@ compares what leaves the chip with these reports.
      - 6
      - 36 of 36
      - floor
+   * - ``unbiased``
+     - none (``LLR_OFFSET`` 0, ``LLR_GAIN`` 0xD01)
+     - 1
+     - 4
+     - 24 of 24
+     - floor
 
 A run never goes past what its scenario can check. It ends at
 768 (N - 1) - 200 cycles of running after the ``CTRL.START``, since a
@@ -91,8 +97,15 @@ weight over many frames. ``noisiest`` has a noise sigma of 4, where the
 rounding of the channel LLR leaves the largest share of them negative (about
 31%). Frames there keep 438 to 541 residual errors, and 4 of the 60 that the
 run records carry 512 or more, so bit 9 of ``residual_errors`` is seen set.
+No Eb/N0 gives an ``LLR_OFFSET`` of 0 with a useful gain, so ``unbiased``
+names its registers instead of a channel. With no offset the sign of a
+channel LLR is that of the noise alone, and 713 to 773 of a frame's 1,536
+hard decisions are ones (713 to 781 after the pass). About half the columns
+of 64 hold 32 or more ones (at least 8 of the 24 in the channel LLRs of every
+frame of the first six partitions), where bit 5 of the decoder's column count
+is set.
 
-``tail`` plants one sample by seed in frame 0 of partitions 0 to 3. The
+``tail`` plants one sample by seed in frame 0 of partitions 0 to 4. The
 output of a taus88 generator after n steps is linear over GF(2) in its loaded
 state, so ``scenarios.plant()`` solves for seed registers that give a chosen
 (u0, u1) at a chosen sample pair, with bit 4 of each component set as the load
@@ -100,9 +113,11 @@ sets it. Two of the samples have u0 below 2^8 (0x3f and 0x81), where the
 logarithm normalizes by its last byte group, with u1 at the negative channel
 LLR nearest the sign change. The other two have F * |cos a| within one step of
 F of that sign change, with bit 14 of the square root's interpolation product
-set. A small error in the radius therefore changes the sign of one channel
-LLR and with it ``channel_errors``, and every frame of the scenario fails, so
-every report leaves as a record.
+set. The fifth, in partition 4, has a root whose low four bits are 14 or 15
+and whose table base has bit 1 clear, and X0 rounds to an LLR of 0, so a root
+larger by 2 gives -1. A small error in the radius therefore changes the sign
+of one channel LLR and with it ``channel_errors``, and every frame of the
+scenario fails, so every report leaves as a record.
 
 The bench takes the decoder's schedule from the specification. A frame that
 stops after ``updates`` layer updates takes 28 (updates + 1) + 2 cycles of
@@ -333,7 +348,8 @@ Runs
        noisiest scenario for 8,248 cycles: every frame fails and leaves its
        record, and at least one record must carry 512 or more residual
        errors. Then the tail scenario for up to 4,000 cycles, in which frame 0
-       of every partition must leave its record.
+       of every partition must leave its record, and the unbiased scenario
+       for 2,104 cycles, in which frames 0 and 1 of every partition must.
      - R2
    * - ``test=bist``
      - ``bist_mode`` 1. BIST with all four backgrounds and with each alone:
@@ -507,7 +523,7 @@ at its default ``NUM_PARTITIONS`` of 6 (``CONFIG`` reads 6 in every run):
      - frame 0's reports read 1,176 to 2,292 cycles after the start; 38 limit2 reports a partition, 224 records
    * - ``test=floor``
      - pass
-     - 19 reports a partition, none failed; then 10 noisiest reports a partition, all 60 recorded, 4 of them with 512 or more residual errors
+     - 19 reports a partition, none failed; then 10 noisiest reports a partition, all 60 recorded, 4 of them with 512 or more residual errors; then 4 tail and 2 unbiased reports a partition, all recorded
    * - ``test=bist``
      - pass
      - 5,132 cycles for four backgrounds, 1,295 for one
@@ -661,11 +677,6 @@ unknown 407 cycles after reset. Both are in record 14.
 Open points
 -----------
 
-- A scenario at ``LLR_OFFSET`` 0 with a useful gain, which would give columns
-  with half their bits wrong, cannot be written from an Eb/N0 alone: the
-  reference model derives both values from it, and the offset reaches 0 only
-  where the gain is below 32. The noisiest scenario is the nearest that it
-  can give.
 - ``frame_cycles`` is 788.47 against the goal of 768.
 - Histogram saturation and the coherence of the holding register above
   2^32 cannot be reached in a simulation of this length. The bench checks

@@ -78,7 +78,7 @@ def trace(args):
     import numpy as np
     from efe_model import decoder, scenarios
     spec = scenarios.SCENARIOS[args.scenario]
-    _, offset, gain = scenarios.scale(spec["ebn0"])
+    _, offset, gain = scenarios.registers(spec)
     seeds = scenarios.seeds(spec["stream"])[args.partition]
     llr = noise.llrs(seeds, offset, gain, args.frame + 1)[args.frame]
     print(f"// {args.scenario} partition {args.partition} frame {args.frame}, "

@@ -1741,9 +1741,9 @@ module efe_tb;
       end
     end
 
-    // samples planted by seed in frame 0 of partitions 0 to 3, from the smallest values of
-    // u0 and at the sign change of a channel LLR; every frame fails, so frame 0 of every
-    // partition must leave its record
+    // samples planted by seed in frame 0 of partitions 0 to 4, from the smallest values of
+    // u0, at the sign change of a channel LLR and at a carry of the root into its bit 4;
+    // every frame fails, so frame 0 of every partition must leave its record
     begin_scenario("tail");
     poll_frames_until(run_until(sb.run_start_cycle + 4000), 0);
     pause_and_account("tail");
@@ -1751,6 +1751,18 @@ module efe_tb;
     for (int p = 0; p < sb.parts; p++) begin
       if (!sb.record_seen[p][0]) begin
         error($sformatf("tail: no record of frame 0 of partition %0d", p));
+      end
+    end
+
+    // LLR_OFFSET 0 leaves about half the hard decisions at one, so most columns of a pass
+    // count 32 or more of them
+    begin_scenario("unbiased");
+    poll_frames_until(run_until(sb.run_start_cycle + 3000), 0);
+    pause_and_account("unbiased");
+    sb.check_reporting("unbiased");
+    for (int p = 0; p < sb.parts; p++) begin
+      if (!sb.record_seen[p][0] || !sb.record_seen[p][1]) begin
+        error($sformatf("unbiased: no record of frame 0 or 1 of partition %0d", p));
       end
     end
   endtask

@@ -29,7 +29,7 @@ def main(frames=2000):
     print(f"\nscenarios, {frames} frames each at ITER_LIMIT 12 and LLR step {scenarios.LLR_STEP}")
     print("Eb/N0  sigma   mean iterations  failed  stopped by pass 1  scenario")
     for name, spec in scenarios.SCENARIOS.items():
-        if spec["limit"] != 12:
+        if spec["limit"] != 12 or "ebn0" not in spec:
             continue
         sigma, _, _, updates, failed, _ = run(spec["ebn0"], frames)
         print(f"{spec['ebn0']:<5}  {sigma:.4f}  {updates.mean() / 4:5.2f}            "

@@ -14,7 +14,7 @@ def reports(seeds, offset, gain, limit, frames):
 
 def scenario(name):
     spec = scenarios.SCENARIOS[name]
-    sigma, offset, gain = scenarios.scale(spec["ebn0"])
+    sigma, offset, gain = scenarios.registers(spec)
     seeds = scenarios.seeds(spec["stream"])
     words = [reports(s, offset, gain, spec["limit"], spec["frames"]) for s in seeds]
     return spec, sigma, offset, gain, seeds, words
@@ -24,8 +24,9 @@ def write(directory, name):
     spec, sigma, offset, gain, seeds, words = scenario(name)
     n = spec["frames"]
     config = [v for partition in seeds for v in partition] + [offset, gain, spec["limit"], n]
+    channel = f"Eb/N0 {spec['ebn0']} dB, sigma {sigma:.4f}" if sigma else "registers as given"
     with open(os.path.join(directory, f"{name}.cfg.hex"), "w") as f:
-        f.write(f"// {COMMAND} ({name}: Eb/N0 {spec['ebn0']} dB, sigma {sigma:.4f})\n")
+        f.write(f"// {COMMAND} ({name}: {channel})\n")
         f.writelines(f"{v:08x}\n" for v in config)
     with open(os.path.join(directory, f"{name}.reports.hex"), "w") as f:
         f.write(f"// {COMMAND} ({name}: line p N + k is partition p, frame k)\n")
@@ -35,7 +36,8 @@ def write(directory, name):
     updates = np.array([r["updates"] for r in fields])
     failed = np.array([r["residual_errors"] > 0 for r in fields])
     early = np.mean(updates <= 1)
-    print(f"{name:9s} Eb/N0 {spec['ebn0']:5.2f} dB  sigma {sigma:.4f}  LLR_OFFSET 0x{offset:04x}  "
+    channel = f"Eb/N0 {spec['ebn0']:5.2f} dB  sigma {sigma:.4f}" if sigma else f"{'registers as given':30s}"
+    print(f"{name:9s} {channel}  LLR_OFFSET 0x{offset:04x}  "
           f"LLR_GAIN 0x{gain:04x}  ITER_LIMIT {spec['limit']:2d}  N {n:2d}  "
           f"mean iterations {updates.mean() / 4:5.2f}  failed {failed.mean():.3f}  "
           f"stopped in pass 0 or 1 {early:.3f}")

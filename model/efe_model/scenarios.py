@@ -14,23 +14,29 @@ SCENARIOS = {
     # sigma 4, where rounding leaves the most channel LLRs negative (about 31%), so a few
     # frames keep 512 or more residual errors
     "noisiest": {"ebn0": -14.26, "limit": 1, "frames": 12, "stream": 10},
-    # every frame fails, so every report leaves as a record; partitions 0 to 3 carry one
+    # every frame fails, so every report leaves as a record; partitions 0 to 4 carry one
     # planted sample each in frame 0
     "tail": {"ebn0": 2.0, "limit": 1, "frames": 6, "stream": 11},
+    # LLR_OFFSET 0, which no Eb/N0 gives with a useful gain: half the hard decisions are
+    # ones, so most columns hold 32 or more of them
+    "unbiased": {"offset": 0, "gain": 0xD01, "limit": 1, "frames": 4, "stream": 12},
 }
 
 # Samples planted by seed for a stream: (partition, pair index after the restart, u0, u1).
 # In the first and third u0 is below 2^8, where the logarithm normalizes by its last byte
 # group, and u1 puts X0 at the negative channel LLR nearest the sign change, so that a
-# radius 1.5% short changes its sign. In the other two F * |cos a| lies at that sign
-# change to within one step of F, and the square root's interpolation product has bit
-# 14 set, so the low bits of the product decide the sign.
+# radius 1.5% short changes its sign. In the second and fourth F * |cos a| lies at that
+# sign change to within one step of F, and the square root's interpolation product has
+# bit 14 set, so the low bits of the product decide the sign. In the fifth the root's low
+# four bits are 14 or 15 and bit 1 of its table base is 0, and X0 rounds to an LLR of 0,
+# so a root two higher gives -1.
 PLANTED = {
     11: [
         (0, 200, 0x00000000003F, 0x48F4),
         (1, 301, 0x3B9AA43B8D11, 0x76C5),
         (2, 455, 0x000000000081, 0x4911),
         (3, 622, 0x1FF811383BAD, 0x66DD),
+        (4, 700, 0x3C8489524DE9, 0x77C0),
     ],
 }
 
@@ -41,6 +47,13 @@ def scale(ebn0):
     sigma = noise.sigma_of(ebn0)
     offset, gain = noise.llr_scale(sigma, LLR_STEP)
     return sigma, offset, gain
+
+
+def registers(spec):
+    """noise sigma (None where the scenario gives its registers), LLR_OFFSET and LLR_GAIN"""
+    if "ebn0" in spec:
+        return scale(spec["ebn0"])
+    return None, spec["offset"], spec["gain"]
 
 
 def seeds(stream):
