@@ -581,7 +581,7 @@ and ``mutants``) over all twelve runs, with six partitions.
      - 26 of 30
      - 20 of 20
    * - ``efe_partition``
-     - 97.4%
+     - 97.5%
      - 95.6%
      - 28 of 30
      - 19 of 20
@@ -590,12 +590,20 @@ The lines and branches not reached are the noise source's logarithm for
 the smallest values of u0 (scale-table entries from 19 on and the fifth byte
 group), which a run of this length cannot draw, the scan side of the clock
 mux, the write of a saturated histogram bin and the last arm of the BIST
-engine's drain. Run side by side on six cores each, the top's checks took
-598 s (595 s of them mutants) and the partition's 303 s.
+engine's drain. The top's figures come from ``make signoff-function-top
+SIGNOFF_JOBS=2`` (``signoff run signoff/efe_top.toml -j 2 --only
+lock,design,bench,coverage,mutants``) on two cores, where the bench took
+944 s, coverage 989 s and mutants 2,520 s.
 
 At the top, the noisiest phase of ``test=floor`` catches bit 9 of the taken
 report stuck at 0, which no other run does, and ``test=backpressure`` catches
-a credit register inverted in partition 5. The four survivors are:
+a credit register inverted in partition 5. The fifth planted sample of the
+tail scenario catches bit 1 of the square root's table base stuck at 1 in
+partition 4 (record 0x0000000210027855 of frame 0, expected
+0x000000020e827057), and the unbiased scenario catches bit 5 of the decoder's
+column count stuck at 0 in partition 5 (record 0x00000002100d01a0, expected
+0x00000002101702e0), both in ``test=floor``. Four survivors remain, and they
+count as misses:
 
 .. list-table::
    :header-rows: 1
@@ -603,14 +611,30 @@ a credit register inverted in partition 5. The four survivors are:
 
    * - Mutant
      - Why no run catches it
-   * - bit 1 of the square-root base stuck at 1 (partition 4)
-     - moves F by one step in about one sample in 16, which changes a channel LLR far too rarely to reach a failed frame's record
+   * - bit 28 of partition 1's ``REPORTS`` held at 0 at the input of its segment adder
+     - not observable in a bench run: the bit is 1 only from report 2^28 on, and a partition makes at most 64 reports in a run
+   * - ``~a[28]`` stuck at 0 in the stamp compare of the error log's second round (``gen_round_2[0]``)
+     - not observable in a bench run: the compare goes wrong only for two fronts whose stamps first differ in bit 28, and a stamp is the cycle count since ``CTRL.START``, which has no load and reaches 2^28 only after 0.27 s of running (about eight hours of simulation)
+   * - partition 4's term of bit 58 of the taken report (``port_wait`` bit 8) held at 0
+     - not observable in a bench run: the record's noise fields would then differ from ``NOISE[4]`` for a report of partition 4 with a ``port_wait`` of 256 or more, but the largest count in any run is 26 (``test=workload``), about one every two frames, so some 500 frames (380,000 cycles) would be needed
    * - the BIST engine's ``op_even`` not cleared at reset or start (partition 4)
-     - not analysed; every BIST run of the bench, with and without a planted fault, gives the expected result with it
-   * - ``~a[k]`` stuck at 0 in one bit of a frame-number compare of the error log's second round
-     - not analysed (the bit is not known); records stay in order and are released on time in every run
-   * - bit 5 of a column's count of hard ones stuck at 0 (partition 5)
-     - needs 32 or more residual errors among the 64 bits of one column; noisiest frames have about 20 a column, and a channel at ``LLR_OFFSET`` 0 (half the bits wrong) would be needed
+     - equivalent at the ports, as shown below
+
+Without its clear, ``op_even`` takes ``pattern_even`` at an edge where the
+engine's reset or ``start`` acts, where it would take 0. At that same edge
+``op_read``, ``op_write``, ``op_ram_ce`` and ``op_ram_we`` are cleared, so in
+the following cycle every macro sees its test enables at 0, and the stale
+value reaches only write data that the macros ignore (the models write only
+with ``ce_in`` and ``we_in``, or ``wen_in``). At the next edge ``check_even``
+takes it, but ``check_ram`` and ``check_rf`` take 0 at that edge, and no
+compare uses ``check_even`` without one of them. From then on ``op_even`` is
+loaded from the same sequencer state as in the design, since the
+sequencer's own registers keep their clear. The engine's clock is gated off
+only while it is idle, and it then holds a value that only the write data
+of disabled macros sees. No output can therefore differ. In signoff's own
+analysis the change reaches the cut-out macros' pins (its spread check shows
+it in frame 21), and the mutant was not set aside, so it stands as a
+survivor.
 
 After the 28-cycle pass and the tail scenario the partition's survivors are
 bit 0 of the partition's ``stamp_read`` increment at reset, the decoder-bank
@@ -618,9 +642,9 @@ hint for the noise's slot choice (it only moves noise writes between idle
 banks) and, in control logic, the reset value of the message store's sign
 write (overwritten before any read). The tail scenario catches the first byte
 group of the logarithm and the low product bit of the square root, which
-survived before (partition lines and branches, and the top's figures, from
-the top-rtl and rtl merges; mutants from
-``signoff run signoff/efe_partition.toml -j 3 --only mutants``, 544 s).
+survived before. The partition's figures come from ``make
+signoff-function-partition SIGNOFF_JOBS=2`` on two cores, where the bench
+took 760 s, coverage 766 s and mutants 2,018 s.
 
 Faults planted in a copy of the RTL, each alone, and the run that caught them
 (the first five rows with the shorter scenarios of the first bench, the
@@ -660,6 +684,10 @@ first nine with eight partitions):
      - ``test=floor``: partition 4 report 2 of noisiest, record 0x000000021b90a014, expected 0x000000021b90a214 (``test=workload`` and ``test=start`` pass)
    * - the stream held for 3/20 of the back-pressure run in place of 16/20 (a copy of the bench)
      - ``test=backpressure``: 0 of 6 partitions reached their quota
+   * - bit 1 of the square root's table base stuck at 1 in partition 4 (signoff's mutated top, mutant 8)
+     - ``test=floor``: partition 4 report 0 of tail, record 0x0000000210027855, expected 0x000000020e827057
+   * - bit 5 of the decoder's column count stuck at 0 in partition 5 (signoff's mutated top, mutant 27)
+     - ``test=floor``: partition 5 report 0 of unbiased, record 0x00000002100d01a0, expected 0x00000002101702e0
 
 Layout-level checks
 -------------------

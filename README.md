@@ -25,8 +25,9 @@ changed, with the reasons in the commits: the decoder's schedule (28-cycle
 passes, the last column forwarded; specification, "Schedule"), the report's
 noise-status fields with the collector's ``REPORTS`` and ``NOISE`` registers,
 and an AXI4-Lite divider that keeps dividing through both resets. The bench,
-coverage and mutants pass on the new RTL at the partition and the bench and
-coverage at the top; the top's mutant figure (80%) is open. The top's
+coverage and mutants pass on the new RTL at both levels; the top's mutants
+reach 26 of 30 with the tail scenario's fifth planted sample and the
+unbiased scenario in ``test=floor``. The top's
 floorplan is now the central band (900 x 500 um, record 17) and the
 partition's flow repairs slew and hold after the global route (record 18);
 neither has been taken to GDS yet. The hand-off analyses are in record 19.
@@ -78,8 +79,8 @@ message.
 | Top cells of its own | about 17,000 (ceiling 34,000) | 18,043 synthesized, 28,754 routed (612 hold buffers) at six partitions | runs/16_top_second_pass.rst | |
 | Total placed cells | about 241,000 | 506,456 at six partitions (routed) | `make slvt-share` | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
-| Testbench | passes at both levels | 12 of 12 runs pass; coverage 97.9% of lines, 95.8% of branches (top), 97.1% and 94.9% (partition); BIST passes on the routed partition netlist | `signoff run`, doc/verification.rst, runs/11_routed_partition.rst | met; coverage in CI |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 and 20; partition 25 and 19 | the same run | partition open |
+| Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST passes on the routed partition netlist | `make signoff-function-top`, `make signoff-function-partition`, doc/verification.rst, runs/11_routed_partition.rst | met; coverage in CI |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 and 20; partition 28 and 19 | the same runs | met |
 
 The frame rate at the point where the reference model's mean
 is six iterations misses 768: about 800 cycles a frame in the model's
