@@ -125,10 +125,11 @@ def check_decoding(result, quick=False, rnew_after_shift=False):
     result.say(f"scalar and vector decoders agree on {same} of {len(cases)} frames")
     result.expect(same == len(cases), "scalar and vector decoders differ")
 
+    # processor time, so that a loaded machine does not fail the check
     frame = cases[0][0]
-    start = time.perf_counter()
+    start = time.process_time()
     words = decoder.decode(frame, 12)
-    elapsed = time.perf_counter() - start
+    elapsed = time.process_time() - start
     result.say(f"one frame to the limit of 12 iterations ({decoder.unpack_report(words)['updates']} "
                f"updates) takes {elapsed * 1000:.1f} ms")
     result.expect(elapsed < 0.1, f"one frame takes {elapsed:.3f} s")
