@@ -64,6 +64,8 @@ set place_reweight_overflow 30
 set scan_chains 4
 set scan_row_height 5.4
 set synchronizer_first_stage {*u_reset_sync.stage_0*}
+# each chain ends on a flop that the shortest reset defines: two AXI4-Lite cycles, four core cycles
+set scan_reset_cycles 4
 
 # signals on M2 to M7; M8 and M9 carry the grid alone
 set signal_routing_layers {M2 M3 M4 M5 M6 M7}
