@@ -33,26 +33,47 @@ def netlists(args):
         fail(f"cannot run: {made.stdout[-300:]}{made.stderr[-300:]}")
     sources = ["tb/efe_four_state_outputs_tb.sv", "tb/efe_four_state_tb.sv", models] \
         + sorted(glob.glob("tb/models/*.sv")) + args.netlists
+
+    # the divider's flop, whose state the bench sets to each power-up value
+    with open(args.netlists[1]) as handle:
+        flops = re.findall(r"^\s*(\w+_ASAP7\w*)\s+\\(u_clock_gen\.axil_divider\$\S*)\s", handle.read(), re.M)
+    if len(flops) != 1:
+        fail(f"cannot run: {len(flops)} divider flops (u_clock_gen.axil_divider) in {args.netlists[1]}, not one")
+    with open(models) as handle:
+        model = re.search(rf"^module {flops[0][0]}\b.*?^endmodule", handle.read(), re.M | re.S)
+        if not model or not re.search(r"^\s*reg IQN;", model.group(0), re.M):
+            fail(f"cannot run: the model of {flops[0][0]} has no state IQN")
+    state = f"dut.\\{flops[0][1]} .IQN"
+
     image = os.path.join(args.out, "netlists.vvp")
-    compiled = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "efe_four_state_outputs_tb"] + sources,
-                              capture_output=True, text=True, timeout=NETLIST_SECONDS)
+    compiled = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "efe_four_state_outputs_tb",
+                               f"-DDIVIDER_QN={state}"] + sources, capture_output=True, text=True,
+                              timeout=NETLIST_SECONDS)
     if compiled.returncode:
         fail("cannot run: iverilog stopped\n" + compiled.stderr[-2000:])
-    try:
-        run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=NETLIST_SECONDS)
-    except subprocess.TimeoutExpired:
-        fail(f"cannot run: the simulation still ran after {NETLIST_SECONDS} s")
-    with open(os.path.join(args.out, "netlists.log"), "w") as handle:
-        handle.write(run.stdout)
-    verdict = re.search(r"^FOUR STATE (PASS|FAIL) (.*)$", run.stdout, re.M)
-    if not verdict:
-        fail("cannot run: no verdict from the bench\n" + run.stdout[-1000:])
-    outputs = re.findall(r"^OUTPUT (\S+) unknown (\d+) last ([\d.]+)$", run.stdout, re.M)
-    unknown = [f"{name} in {count} samples, last at {last} ns" for name, count, last in outputs if int(count)]
-    if verdict.group(1) == "FAIL":
-        fail(f"final netlists {' and '.join(args.netlists)}: {verdict.group(2)}; unknown: {'; '.join(unknown)}")
-    print(f"four_state: PASS, final netlists {' and '.join(args.netlists)} in Icarus (every partition copy its "
-          f"netlist, cells from their Liberty functions), {verdict.group(2)}")
+    results = []
+    failures = []
+    for start in (0, 1):
+        try:
+            run = subprocess.run(["vvp", "-n", image, f"+divider={start}"], capture_output=True, text=True,
+                                 timeout=NETLIST_SECONDS)
+        except subprocess.TimeoutExpired:
+            fail(f"cannot run: the simulation still ran after {NETLIST_SECONDS} s")
+        with open(os.path.join(args.out, f"netlists_divider_{start}.log"), "w") as handle:
+            handle.write(run.stdout)
+        verdict = re.search(r"^FOUR STATE (PASS|FAIL) (.*)$", run.stdout, re.M)
+        if not verdict:
+            fail("cannot run: no verdict from the bench\n" + run.stdout[-1000:])
+        outputs = re.findall(r"^OUTPUT (\S+) unknown (\d+) last ([\d.]+)$", run.stdout, re.M)
+        unknown = [f"{name} in {count} samples, last at {last} ns" for name, count, last in outputs if int(count)]
+        if verdict.group(1) == "FAIL":
+            failures.append(f"{verdict.group(2)}; unknown: {'; '.join(unknown) or 'none'}")
+        else:
+            results.append(verdict.group(2))
+    if failures:
+        fail(f"netlists {' and '.join(args.netlists)}: {' | '.join(failures)}")
+    print(f"four_state: PASS, netlists {' and '.join(args.netlists)} in Icarus (every partition copy its "
+          f"netlist, cells from their Liberty functions, divider flop {flops[0][1]}), {'; '.join(results)}")
 
 
 def main():

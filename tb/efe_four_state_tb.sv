@@ -69,12 +69,17 @@ module efe_four_state_tb;
   );
 
   // The divider has no reset, so it gets its power-up value, 0 or 1, before the first
-  // core edge; left unknown it would stay unknown.
+  // core edge; left unknown it would stay unknown. In a netlist it is a flop whose state
+  // holds the inverse, named by DIVIDER_QN.
   int divider_start;
 
   initial begin
     if (!$value$plusargs("divider=%d", divider_start)) divider_start = 0;
+`ifdef DIVIDER_QN
+    `DIVIDER_QN = ~divider_start[0];
+`else
     dut.u_clock_gen.axil_divider = divider_start[0];
+`endif
     clk = 1'b0;
     forever #0.5 clk = ~clk;
   end
