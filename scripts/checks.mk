@@ -59,10 +59,13 @@ scan-shift-fails: $(SCAN_PARTITION_NETLIST)
 	grep "^scan_shift" $(CHECKS)/scan_shift_bad.log; \
 	grep -q "chain 0 gives" $(CHECKS)/scan_shift_bad.log && echo "scan-shift-fails: PASS, the short chain was caught"
 
-# four-state simulation of the RTL, then of both levels' final netlists
-four-state:
+# four-state simulation of the RTL, then of both levels' final netlists; FOUR_STATE_TOP takes another
+# top netlist, such as one written from a placed database
+FOUR_STATE_TOP ?= $(CHECK_TOP)/final.v
+
+four-state: $(filter $(CHECKS)/%,$(FOUR_STATE_TOP))
 	@python3 scripts/four_state.py
-	@python3 scripts/four_state.py --out $(CHECKS)/four_state_netlist --netlists $(CHECK_PART)/final.v $(CHECK_TOP)/final.v
+	@python3 scripts/four_state.py --out $(CHECKS)/four_state_netlist --netlists $(CHECK_PART)/final.v $(FOUR_STATE_TOP)
 
 four-state-fails:
 	@if python3 scripts/four_state.py --bad > $(CHECKS)/four_state_bad.log 2>&1; then \
@@ -136,13 +139,16 @@ utilization-fails:
 	grep "^utilization" $(CHECKS)/utilization_bad.log; \
 	grep -q "partition 75.0% over 70%" $(CHECKS)/utilization_bad.log && echo "utilization-fails: PASS, the crowded partition was caught"
 
-# idle against peak power from gate-level activity of both levels' final netlists
+# idle against peak power from gate-level activity of both levels' final netlists; GATE_POWER_ARGS can name
+# a bench already built on them (--bench) or take the windows' SAIF of an earlier run (--reuse)
+GATE_POWER_ARGS ?=
+
 idle-power:
-	@python3 scripts/gate_power.py
+	@python3 scripts/gate_power.py $(GATE_POWER_ARGS)
 
 # the peak run's window given as the idle one
 idle-power-fails:
-	@if python3 scripts/gate_power.py --idle-test peak --out $(CHECKS)/bad/power > $(CHECKS)/idle_power_bad.log 2>&1; then \
+	@if python3 scripts/gate_power.py $(GATE_POWER_ARGS) --idle-test peak --out $(CHECKS)/bad/power > $(CHECKS)/idle_power_bad.log 2>&1; then \
 	  echo "idle-power-fails: FAIL, a busy window passed as idle"; exit 1; fi; \
 	grep "^gate_power" $(CHECKS)/idle_power_bad.log; \
 	grep -q "= 100.0%" $(CHECKS)/idle_power_bad.log && echo "idle-power-fails: PASS, the busy window was caught"
