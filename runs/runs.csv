@@ -60,3 +60,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 18_partition_closure,3_cts,6.9,0.0,8.3,,,11220.0,76370
 18_partition_closure,4_1_grt,30.5,0.0,10.0,0,,11548.6,79407
 18_partition_closure,4_2_route,26.4,0.0,-57.3,,0,11548.6,79407
+21_handoff_netlists,1_floorplan (current RTL and record 16 partition views),291.8,0.0,-0.8,,,3626.9,19902
+21_handoff_netlists,2_1_global (reset-defined chain tails),-260.8,-1895.5,2.7,,,3715.7,20453

@@ -29,7 +29,7 @@ coverage and mutants pass on the new RTL at the partition and the bench and
 coverage at the top; the top's mutant figure (80%) is open. The top's
 floorplan is now the central band (900 x 500 um, record 17) and the
 partition's flow repairs slew and hold after the global route (record 18);
-neither has been taken to GDS yet. The hand-off analyses are in record 19.
+neither has been taken to GDS yet. The hand-off analyses are in record 19, and the four-state and idle power checks on the netlists in record 21.
 
 - Partition: SIGNOFF OPEN, every failed item listed, unchanged since record
   15. It passes routing, DRC, LVS, equivalence, the RTL match, crossings,
@@ -70,7 +70,7 @@ message.
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | sign-off at the top: every port budget met in func and bist, a buffer at every switching port | runs/16_top_second_pass.rst | met |
 | Insertion delay, skew | 600 ps, 100 ps | partition alone: 338 ps at SS, skew 108 ps (share 270 ps); top alone: 503 ps, skew 57 ps; flat 743 ps, skew 297 ps | `make clock-insertion`, runs/16_top_second_pass.rst | missed |
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
-| Idle standard-cell power | 15% of peak | 3.4% over the chip (15.5 of 457.7 mW), estimate from RTL activity on both final databases | `make idle-power`, runs/16_top_second_pass.rst | met (estimate) |
+| Idle standard-cell power | 15% of peak | 3.6% over the chip (15.3 of 421.7 mW at TT), gate-level activity of both final netlists of record 16 with their parasitics | `make idle-power`, runs/21_handoff_netlists.rst | met |
 | SLVT share | 32% of cells | 9.6% of the whole design (partition 9.7%, top 8.0%), final databases | `make slvt-share`, runs/16_top_second_pass.rst | met |
 | Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | partition 0.91% VDD, 1.24% VSS; top 3.62% VDD, 5.17% VSS | runs/15_make_signoff.rst, runs/16_top_second_pass.rst | missed |
 | Partition utilization | 47%, 1.2:1 | 40.7% of the core, cells, taps and macros, final database; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
