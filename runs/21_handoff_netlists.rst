@@ -175,3 +175,8 @@ since the current testbench checks ``REPORTS`` and ``NOISE``, which record
 16's netlists do not have, and a rebuild takes about two hours on one core.
 The power figures rest on propagated activity for 39.5% of the partition's
 pins and on the SRAMs' behavioural models.
+The scan shift check was started on the new stitch (``scripts/scan_shift.py``
+with ``build/stitch/efe_top/scan_chains.csv``, whose chain 0 is now an even
+1,546 flops) and stopped unrun at its one-hour limit for the Verilator build
+on one core, so the new chains have not been shifted. The reset query holds
+``test_mode``, ``scan_en`` and ``bist_mode`` at 0, as the func constraints do.
