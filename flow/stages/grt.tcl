@@ -21,7 +21,8 @@ if {[info exists clock_wide_layers]} {
   create_ndr -name clock_wide -width $rule -spacing $rule
   set wide 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match *leaf* [$net getName]]} continue
+    # the port's own net stays at the stock rule: a wide wire at the clk pin left three M5 markers
+    if {[$net getSigType] ne "CLOCK" || [string match *leaf* [$net getName]] || [llength [$net getBTerms]]} continue
     assign_ndr -ndr clock_wide -net [$net getName]
     incr wide
   }
