@@ -21,11 +21,16 @@ set trunk_segment_um 250.0
 # W.3 rules), so the trunk takes the next legal width there, with double spacing throughout
 set trunk_ndr_width {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
 
+# once the tree is built, clock wires are estimated at the trunk's rule, M5 at 0.12 um (a fifth of the
+# minimum width's resistance). At the minimum width the estimate put the band's riser 160 ps and the
+# farthest branch another 110 ps behind the global route, and the repairs after the tree work on the
+# estimate alone; at this rule the trunk is within 4 ps of the global route and the collector's own
+# tree, which keeps the default rule, about 20 ps early
+set trunk_wire_rc {-resistance 0.00386 -capacitance 0.19}
+
 # balancing at the slow corner: trunk leaves to each other, and the collector's registers to the
-# partitions' registers, at the mean latency of the partition's own tree behind its clock pin. The view
-# gives only its earliest and latest sink, whose midpoint (254 ps) lay 59 ps short of the mean that
-# make clock-insertion measured on the finished partition (run record 16), so that mean stands in
-set partition_clock_mean_ps 313
+# partitions' registers, at the mean latency of the partition's own tree behind its clock pin, as the
+# views that the top reads give it
 set clock_balance_tolerance_ps 8
 set clock_delay_cells {HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 
@@ -37,7 +42,7 @@ proc build_clock_tree {} {
   # the column, 13 fF a stage), and the balancing below delays its registers by some 300 ps more; setup
   # is repaired here first, so that the repair after the tree starts near closure
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
   detailed_placement
   set partitions [partition_instances]
 
@@ -56,14 +61,8 @@ proc build_clock_tree {} {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
 
-  foreach clock [all_clocks] {
-    if {![$clock is_generated]} continue
-    foreach origin [$clock sources] {
-      set inst [$chip findInst [get_full_name [$origin instance]]]
-      if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
-        $inst swapMaster [[ord::get_db] findMaster $generated_clock_gate]
-      }
-    }
+  foreach gate [dict keys [generated_clock_gates]] {
+    [$chip findInst $gate] swapMaster [[ord::get_db] findMaster $generated_clock_gate]
   }
 
   # the forwarded clock shares axil_clk's net, which stops the builder (CTS-0114); the stage reads the
@@ -76,6 +75,7 @@ proc build_clock_tree {} {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $::clock_leaf_sinks -sink_clustering_max_diameter $::clock_leaf_diameter_um \
     -apply_ndr none
+  merge_gate_clones
 
   # the builder moves the mux, a gate on the clock path, to its sinks' centroid (122 um up the column in
   # the trial), so the clock ran up to it and back down to the root buffer at the pin: it is put back at
@@ -141,6 +141,7 @@ proc build_clock_tree {} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
   puts "clock: [llength $trunk_nets] trunk nets on the clock_trunk rule"
+  set_wire_rc -clock {*}$::trunk_wire_rc
 }
 
 proc mux_output {inst} {
@@ -162,8 +163,82 @@ proc trunk_buffer_at {name x y input} {
   return $output
 }
 
+# the builder and the repair clone the AXI4-Lite gate, and a clone carries none of the generated clock
+# that the constraints define on the gate: in run record 17 the clone drove the forwarded clock's port,
+# so the AXI4-Lite inputs were timed from a clock of no latency (hold -837 ps, 12,442 hold buffers).
+# The repair is told not to clone, and the builder, which has no such option, has each clone's loads
+# moved back onto the gate's own net.
+proc merge_gate_clones {} {
+  set chip [ord::get_db_block]
+  foreach gate [dict keys [generated_clock_gates]] {
+    set output [[$chip findInst $gate] findITerm GCLK]
+    foreach clone [get_cells -quiet clone_*_$gate] {
+      set name [get_full_name $clone]
+      set inst [$chip findInst $name]
+      set clock_input [[$inst findITerm CLK] getNet]
+      set clone_net [[$inst findITerm GCLK] getNet]
+      foreach iterm [$clone_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect [$output getNet]
+      }
+      foreach bterm [$clone_net getBTerms] {
+        $bterm disconnect
+        $bterm connect [$output getNet]
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $clone_net
+      set removed [remove_unloaded_clock_buffers $clock_input]
+      puts "clock: $name merged into $gate, $removed unloaded buffers removed"
+    }
+  }
+}
+
+# gates that make a generated clock, by the clock they make
+proc generated_clock_gates {} {
+  set chip [ord::get_db_block]
+  set gates {}
+  foreach clock [all_clocks] {
+    if {![$clock is_generated]} continue
+    foreach origin [$clock sources] {
+      set inst [$chip findInst [get_full_name [$origin instance]]]
+      if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+        dict set gates [$inst getName] [get_name $clock]
+      }
+    }
+  }
+  return $gates
+}
+
+# the partition's tree behind its clock pin at one corner, {mean earliest latest} in ps, from the file
+# that flow/stages/views.tcl writes beside the Liberty views
+proc partition_clock_insertion {corner} {
+  set view [dict get $::block_views efe_partition $corner]
+  set name [file join [file dirname $view] efe_partition_${corner}_clock.csv]
+  if {![file exists $name]} {
+    error "clock: $name is missing; the top balances to the insertion that the partition's views come with"
+  }
+  set handle [open $name]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set header [split [lindex $lines 0] ,]
+  foreach line [lrange $lines 1 end] {
+    set row [split $line ,]
+    if {[lindex $row 0] ne $corner} continue
+    foreach key $header value $row { dict set fields $key $value }
+  }
+  foreach key {mean_ps earliest_ps latest_ps} {
+    if {![info exists fields] || ![dict exists $fields $key] || ![string is double -strict [dict get $fields $key]]} {
+      error "clock: $name gives no $key for the $corner corner"
+    }
+  }
+  return [list [dict get $fields mean_ps] [dict get $fields earliest_ps] [dict get $fields latest_ps]]
+}
+
 proc partition_clock_latency {} {
-  return $::partition_clock_mean_ps
+  lassign [partition_clock_insertion slow] mean earliest latest
+  puts [format "clock: partition's tree at SS from its views: mean %.1f ps, earliest %.1f, latest %.1f" $mean $earliest $latest]
+  return $mean
 }
 
 # mean latency in ps at the slow corner of the core clock's registers, of the registers behind each gate
@@ -318,6 +393,11 @@ proc remove_clock_buffer {inst} {
 # the routed database is balanced again on its extraction (flow/efe_top/final_repair.tcl)
 proc balance_macro_clocks {} {
   global signal_routing_layers clock_routing_layers layer_adjustments
+  foreach gate [dict keys [generated_clock_gates]] {
+    if {[llength [get_cells -quiet clone_*_$gate]]} {
+      error "clock: $gate has a clone, which carries none of the generated clock"
+    }
+  }
   source flow/efe_top/route.tcl
   set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
     -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
@@ -334,17 +414,7 @@ proc balance_clock_groups {reference} {
   set chip [ord::get_db_block]
   set clock_changed {}
 
-  # gates that make a generated clock, by the clock they make
-  set clock_gates {}
-  foreach clock [all_clocks] {
-    if {![$clock is_generated]} continue
-    foreach origin [$clock sources] {
-      set inst [$chip findInst [get_full_name [$origin instance]]]
-      if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
-        dict set clock_gates [$inst getName] [get_name $clock]
-      }
-    }
-  }
+  set clock_gates [generated_clock_gates]
 
   # delay cells of an earlier balancing ahead of the branch heads go first, so a branch can also speed up
   foreach head [$chip getInsts] {
@@ -408,8 +478,10 @@ proc balance_clock_groups {reference} {
   }
 
   lassign [clock_arrivals] means pairs
+  lassign [partition_clock_insertion slow] mean earliest latest
   dict for {slot arrival} $pairs {
-    puts [format "clock: balanced, partitions in slot %d at %.1f ps, their registers at %.1f" $slot $arrival [expr {$arrival + $internal}]]
+    puts [format "clock: balanced, partitions in slot %d at %.1f ps, their registers at %.1f, the latest at %.1f" $slot $arrival \
+      [expr {$arrival + $internal}] [expr {$arrival + $latest}]]
   }
   puts [format "clock: balanced, collector registers at %.1f ps" [dict get $means clk]]
   foreach gate [dict keys $clock_gates] {

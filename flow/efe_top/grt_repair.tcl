@@ -32,6 +32,7 @@ if {$step eq "slew"} {
   unset_case_analysis [get_ports bist_mode]
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
   set_case_analysis 0 [get_ports bist_mode]
+  partition_input_hold_margin
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
 }
 

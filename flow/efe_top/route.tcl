@@ -18,3 +18,14 @@ proc route_globally {} {
   global_route -congestion_iterations 50
   estimate_parasitics -global_routing
 }
+
+# 10 ps more hold at the partitions' inputs than the flow's margin, through the uncertainty at their clock
+# pins (the constraints give 8 ps): detailed routing and extraction took up to 21 ps of hold slack there
+# from the global route (u_command.cfg_wr[5], run record 16)
+proc partition_input_hold_margin {} {
+  set pins {}
+  dict for {index inst} [partition_instances] {
+    lappend pins [get_full_name [sta::find_pin [[$inst findITerm clk] getName]]]
+  }
+  set_clock_uncertainty -hold 18 [get_pins $pins]
+}

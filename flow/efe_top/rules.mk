@@ -46,7 +46,10 @@ $(TOP_OUT)/2_place.odb: $(TOP_OUT)/2_1_global.odb flow/stages/detail_place.tcl $
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/detail_place.tcl > $(TOP_OUT)/detail_place.log 2>&1 || (tail -20 $(TOP_OUT)/detail_place.log; exit 1)
 	grep "^stage" $(TOP_OUT)/detail_place.log
 
-$(TOP_OUT)/3_cts.odb: $(TOP_OUT)/2_place.odb flow/stages/cts.tcl flow/lib/clock_tree.tcl $(TOP_DIR)/cts.tcl
+# the collector is balanced to the partition's tree as its views measured it
+TOP_BLOCK_CLOCK := $(PART_OUT)/$(PARTITION)_slow_clock.csv
+
+$(TOP_OUT)/3_cts.odb: $(TOP_OUT)/2_place.odb flow/stages/cts.tcl flow/lib/clock_tree.tcl $(TOP_DIR)/cts.tcl $(TOP_BLOCK_CLOCK)
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/cts.tcl > $(TOP_OUT)/cts.log 2>&1 || (tail -20 $(TOP_OUT)/cts.log; exit 1)
 	grep "^clock\|^stage" $(TOP_OUT)/cts.log
 

@@ -69,10 +69,11 @@ set synchronizer_first_stage {*u_reset_sync.stage_0*}
 set signal_routing_layers {M2 M3 M4 M5 M6 M7}
 set supply_pin_layer M9
 
-# repair after the tree; hold keeps 20 ps, since detailed routing and extraction took up to 21 ps
-# from the hold slack of the global route (u_command.cfg_wr[5] to a partition pin, run record 16)
+# repair after the tree. Hold keeps 10 ps: the top's scan inputs, whose paths carry no logic, took
+# 4,337 endpoints and 8,434 hold cells in the tree stage at 20 ps, against 2,285 and 5,614 at 10 ps (run
+# record 20). The partitions' inputs keep 10 ps more after the global route (flow/efe_top/route.tcl).
 set setup_margin_ps 5
-set hold_margin_ps 20
+set hold_margin_ps 10
 
 # a tie cell for every load, this far from it
 set tie_separation 2.0
