@@ -394,22 +394,39 @@ the clock path, to its sinks' centroid; the stage puts it back at the pin,
 which cut the collector registers' latency from 457 to 310 ps at SS in a
 trial.
 
+The tree builder clones the AXI4-Lite clock gate where its registers stand
+in two clusters, and the setup repair before the tree clones it as well. A
+clone carries none of the generated clock that the constraints define on the
+gate, so the stage tells the repair not to clone gates and moves each clone's
+loads back onto the gate's own net. In run record 17 the clone drove the
+forwarded clock's port, and the AXI4-Lite inputs were timed from a clock of
+no latency.
+
+Once the tree is built, clock wires are estimated at the trunk's rule (M5 at
+0.12 um, 3.86 ohm/um and 0.19 fF/um), where the platform's M5 figure is for
+the minimum width of 24 nm. At the minimum width the estimate put the band's
+riser 160 ps and the farthest branch another 110 ps behind the global route,
+and the repairs after the tree see only the estimate. At the trunk's rule
+the trunk lies within 4 ps of the global route and the collector's own tree,
+which keeps the default rule, about 20 ps early (run record 20).
+
 Balancing works on a global route's parasitics at SS. Delay cells ahead of
 the nearer branches bring every partition's clock pin to the farthest one's
-arrival. The partition's registers are taken to sit at that arrival plus
-313 ps, the mean latency of the partition's own tree at SS (between 230 and
-338 ps behind the pin, each pin's early and late arrival averaged, as
-``make clock-insertion`` read them in run record 16). The midpoint of the
-shortest and longest clock paths in the partition's slow Liberty view
-(254 ps), which the flow took before, is 59 ps short of that mean, and the
-partition's own spread of
-108 ps adds to the top's. Together they are part of the 297 ps of skew over
-both levels that the flat clock check read at SS in run record 16 (275 ps in
-record 15); the rest has not been traced. Delay cells ahead of all of the collector's subtrees bring its
-registers to the same time, and the AXI4-Lite clock gate gets a branch of its
-own from the root net. Setup is repaired once on ideal clocks before the
+arrival. The partition's registers are taken to sit at that arrival plus the
+mean insertion of the partition's own tree at SS, which the stage reads from
+``efe_partition_slow_clock.csv`` beside the partition's views, so that the
+target follows the tree that the views' arcs carry. The stage stops if the
+file is missing. Delay cells ahead of all of the collector's subtrees bring
+its registers to the same time, and the AXI4-Lite clock gate gets a branch of
+its own from the root net. Setup is repaired once on ideal clocks before the
 tree, since the collector's logic leaves placement up to 700 ps short, and
-setup and hold are repaired after it as in the partition.
+setup and hold are repaired after it as in the partition, with a hold margin
+of 10 ps. The top's scan inputs, whose paths carry no logic, bind the
+margin: 20 ps gave 4,337 hold endpoints and 8,434 hold cells in the tree
+stage, 10 ps gave 2,285 and 5,614 (run record 20). The repair after the global route gives the partitions'
+inputs 10 ps more, through the hold uncertainty at their clock pins, since
+detailed routing and extraction took up to 21 ps of hold slack there in run
+record 16.
 
 Scan
 ----

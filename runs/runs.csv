@@ -60,3 +60,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 18_partition_closure,3_cts,6.9,0.0,8.3,,,11220.0,76370
 18_partition_closure,4_1_grt,30.5,0.0,10.0,0,,11548.6,79407
 18_partition_closure,4_2_route,26.4,0.0,-57.3,,0,11548.6,79407
+20_top_band_clock,run A (target from the views' clock file; clone merged): 3_cts,-51.7,-217.4,-219.5,,,4803.2,33538
+20_top_band_clock,run B (A; clock wires estimated at the trunk's rule): 3_cts,-46.3,-147.2,-165.6,,,4643.0,31344
+20_top_band_clock,run C (B; hold margin 10 ps): 3_cts,-46.1,-89.4,-175.6,,,4437.4,28524
