@@ -181,17 +181,66 @@ the error histogram's bins.
 Global route
 ------------
 
-The global route stage was started on run C's database
-(``flow/stages/grt.tcl``, then ``flow/efe_top/grt_repair.tcl`` for slew,
-shift and func, as ``make top-route`` runs them). Its router ended with no
-overflow (``global route: overflow 0``, 738,155 um of wire) and 1,205 hold
-endpoints at the 10 ps margin. Its repairs had not ended when this record
-was written.
+The global route stage ran on run C's database (``flow/stages/grt.tcl``, by
+the stage's command as above). The router ended with no overflow (738,155 um
+of wire), and the stage's repairs found 143 setup and 1,205 hold endpoints.
+The stage wrote ``4_1_grt.odb`` and then stopped in its report of every mode,
+which reads the three constraint files in one session:
+
+.. code-block:: text
+
+   stage 4_1_grt: wns -36.5 ps, tns -80.6 ps, hold -64.9 ps, cells 31451, area 4665.8 um2, flops 5320, slvt 2954, utilization 73.9%
+   timing 4_1_grt func: setup -27.7 ps, hold -64.9 ps, 9 slew and 0 capacitance violations
+   Error: efe_top_shift.sdc, 36 scan_in[3] already has an input delay with a reference pin, which OpenSTA can't replace or unset
+
+The figures below come from that database in a session of its own, routed
+globally once more (``build/trial_clock/grt_figures.tcl``, not committed),
+which stopped on the same error at ``shift``. Hold is given at FF in the
+two-corner session.
+
+.. list-table:: Band at the global route, run C after the stage's repairs
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, ``func`` and ``bist``, SS
+     - -37.0 ps
+   * - worst setup from a partition's output into the top's registers, SS
+     - +22.5 ps (partition 2's ``scan_out[0]`` to partition 3's ``scan_in[0]``); into the collector +267.5 ps at ``u_collector.valid_q[0]``
+   * - hold, ``func`` and ``bist``, FF
+     - -46.6 ps at ``s_axil_arready`` (AXI4-Lite outputs), -29.9 ps at the AXI4-Lite registers' scan inputs, -2.8 ps at the collector's scan inputs
+   * - hold, ``func`` and ``bist``, SS
+     - -0.3 ps at a collector scan input
+   * - hold in ``shift``
+     - not measured (the session stops on the shift constraints)
+   * - slew and capacitance violations
+     - 11 and 0
+   * - partitions' clock pins, SS
+     - 290.9 to 303.9 ps
+   * - partitions' registers, SS (pins plus the file's mean, latest)
+     - 545 to 558 ps, latest 642 ps
+   * - collector's registers, SS
+     - 438.8 to 588.4 ps, mean 554.3 ps (spread 149.5 ps)
+   * - AXI4-Lite registers, SS
+     - 445.9 to 557.7 ps
+   * - skew over both levels, SS
+     - about 203 ps (438.8 to 642 ps)
+   * - cells
+     - 31,451 (2,927 more than the tree stage)
+
+The repair steps of ``flow/efe_top/grt_repair.tcl`` were started after the
+stage. The first (``slew``) stopped in ``repair_tie_fanout`` on a floating
+point exception in ``dpl::Opendp::pointOffMacro``, while it placed the first
+new tie cell: nothing in that session had set up the legalizer. The step now
+runs ``detailed_placement`` first. GRT_REPAIR_RESULTS
 
 Not run or not checked
 ----------------------
 
 - Detailed routing, finish and sign-off were not run.
+- ``report_modes`` stops at the global route stage on the shift constraints
+  when it reads them after ``func`` in one session, so ``make top-route``
+  stops there too. The stage's database is written before that.
 - The target alone (313 against 254.4 ps with everything else fixed) was
   not run. The file's mean is the midpoint of the old view's arcs, not a
   measured mean, and ``make clock-insertion`` measured 313 ps on the same

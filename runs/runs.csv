@@ -63,3 +63,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 20_top_band_clock,run A (target from the views' clock file; clone merged): 3_cts,-51.7,-217.4,-219.5,,,4803.2,33538
 20_top_band_clock,run B (A; clock wires estimated at the trunk's rule): 3_cts,-46.3,-147.2,-165.6,,,4643.0,31344
 20_top_band_clock,run C (B; hold margin 10 ps): 3_cts,-46.1,-89.4,-175.6,,,4437.4,28524
+20_top_band_clock,run C: 4_1_grt (the stage's repairs),-36.5,-80.6,-64.9,0,,4665.8,31451

@@ -16,7 +16,10 @@ set_dont_use $dont_use_cells
 route_globally
 
 if {$step eq "slew"} {
-  # one tie cell beside each load: synthesis maps every constant of the design to a single tie cell
+  # one tie cell beside each load: synthesis maps every constant of the design to a single tie cell.
+  # The legalizer is set up first: without it the tie repair stopped on a floating point exception in
+  # dpl::Opendp::pointOffMacro, placing the first new tie cell (run record 20)
+  detailed_placement
   foreach tie [list $tie_low $tie_high] {
     lassign $tie cell port
     repair_tie_fanout -separation $tie_separation [get_lib_pins */$cell/$port]
