@@ -195,7 +195,8 @@ which reads the three constraint files in one session:
 
 The figures below come from that database in a session of its own, routed
 globally once more (``build/trial_clock/grt_figures.tcl``, not committed),
-which stopped on the same error at ``shift``. Hold is given at FF in the
+which stopped on the same error at ``shift``, so ``shift`` was read in a
+third session. Hold is given at FF in the
 two-corner session.
 
 .. list-table:: Band at the global route, run C after the stage's repairs
@@ -211,8 +212,8 @@ two-corner session.
      - -46.6 ps at ``s_axil_arready`` (AXI4-Lite outputs), -29.9 ps at the AXI4-Lite registers' scan inputs, -2.8 ps at the collector's scan inputs
    * - hold, ``func`` and ``bist``, SS
      - -0.3 ps at a collector scan input
-   * - hold in ``shift``
-     - not measured (the session stops on the shift constraints)
+   * - ``shift``, in a session of its own (``build/trial_clock/shift_figures.tcl``)
+     - setup +628.2 ps, hold +7.4 ps at FF (partition 4's ``rpt_valid`` to ``u_collector.valid_q[4]``), 10 slew violations
    * - slew and capacitance violations
      - 11 and 0
    * - partitions' clock pins, SS
@@ -231,13 +232,23 @@ two-corner session.
 The repair steps of ``flow/efe_top/grt_repair.tcl`` were started after the
 stage. The first (``slew``) stopped in ``repair_tie_fanout`` on a floating
 point exception in ``dpl::Opendp::pointOffMacro``, while it placed the first
-new tie cell: nothing in that session had set up the legalizer. The step now
-runs ``detailed_placement`` first. GRT_REPAIR_RESULTS
+new tie cell: nothing in that session had set up the legalizer. With
+``detailed_placement`` first the ties were placed (18 ``TIELOx1`` and 6
+``TIEHIx1``), and ``repair_design`` then stopped on ``EST-0104`` (inconsistent
+parasitics state), since the new tie nets had no global route. The step now
+places the ties ahead of its global route. Run so, its global route of the
+whole design stopped on congestion (``GRT-0116``, ``route_globally`` has no
+``-allow_congestion``), where the stage's own route of the same database
+had ended with none. The cause was not traced, and the ``shift`` and
+``func`` repair steps were not run, so the band has no database past the
+stage at the global route.
 
 Not run or not checked
 ----------------------
 
-- Detailed routing, finish and sign-off were not run.
+- The repair steps after the global route did not run to the end (tie
+  repair, then congestion in the slew step's global route), and detailed
+  routing, finish and sign-off were not run.
 - ``report_modes`` stops at the global route stage on the shift constraints
   when it reads them after ``func`` in one session, so ``make top-route``
   stops there too. The stage's database is written before that.

@@ -13,17 +13,21 @@ source flow/$block/clock.tcl
 source flow/$block/cts.tcl
 source flow/$block/route.tcl
 set_dont_use $dont_use_cells
-route_globally
 
+# one tie cell beside each load, ahead of the global route, since the tie nets would have no route on
+# it (EST-0104): synthesis maps every constant of the design to a single tie cell. The legalizer is set up
+# first: without it the tie repair stopped on a floating point exception in dpl::Opendp::pointOffMacro,
+# placing the first new tie cell (run record 20)
 if {$step eq "slew"} {
-  # one tie cell beside each load: synthesis maps every constant of the design to a single tie cell.
-  # The legalizer is set up first: without it the tie repair stopped on a floating point exception in
-  # dpl::Opendp::pointOffMacro, placing the first new tie cell (run record 20)
   detailed_placement
   foreach tie [list $tie_low $tie_high] {
     lassign $tie cell port
     repair_tie_fanout -separation $tie_separation [get_lib_pins */$cell/$port]
   }
+}
+route_globally
+
+if {$step eq "slew"} {
   unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
   repair_design {*}$repair_design_args
   set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
