@@ -60,5 +60,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 18_partition_closure,3_cts,6.9,0.0,8.3,,,11220.0,76370
 18_partition_closure,4_1_grt,30.5,0.0,10.0,0,,11548.6,79407
 18_partition_closure,4_2_route,26.4,0.0,-57.3,,0,11548.6,79407
+20_top_band_clock,run A (target from the views' clock file; clone merged): 3_cts,-51.7,-217.4,-219.5,,,4803.2,33538
+20_top_band_clock,run B (A; clock wires estimated at the trunk's rule): 3_cts,-46.3,-147.2,-165.6,,,4643.0,31344
+20_top_band_clock,run C (B; hold margin 10 ps): 3_cts,-46.1,-89.4,-175.6,,,4437.4,28524
+20_top_band_clock,run C: 4_1_grt (the stage's repairs),-36.5,-80.6,-64.9,0,,4665.8,31451
 21_handoff_netlists,1_floorplan (current RTL and record 16 partition views),291.8,0.0,-0.8,,,3626.9,19902
 21_handoff_netlists,2_1_global (reset-defined chain tails),-260.8,-1895.5,2.7,,,3715.7,20453
