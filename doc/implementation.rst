@@ -281,6 +281,15 @@ routed on M4 and M5. The leaf clusters took the registers' spread at SS from
 66 to 36 ps on placement's wire, at the same mean latency (a trial on run
 record 15's placement).
 
+The clock nets above the leaves are given a rule of twice the width and
+spacing on M4 and M5 before the global route, and the ``clk`` port's own net
+keeps the stock rule. At the stock width the router took the long nets below
+the gates down to M2 and M3, and the registers came out 53 ps later and
+53 ps wider on the global route than on placement (run record 18). With the
+rule the global route matched placement's estimate within 1 ps of the mean,
+and the finished partition's slow view measures the registers at 238.5 to
+278.0 ps from the pin, mean 257.2 ps (run record 22).
+
 The memory gate feeds only the eight SRAM clock pins, so they sit on a branch
 of their own. ``balance_macro_clocks`` brings each pin towards a lead of 25 ps
 over the registers' mean at SS. A late pin moves to a new ``BUFx16f`` fed one

@@ -11,14 +11,18 @@ source flow/$block/route.tcl
 set_dont_use $dont_use_cells
 
 # wide wire on the tree's upper nets: with the stock width the router took the long nets below the
-# gates down to M2 and M3, 52 ps later on average than the same tree on a wide M4 and M5
+# gates down to M2 and M3, 52 ps later on average than the same tree on a wide M4 and M5. The width is
+# three times the minimum, since the deck bars even multiples on M4 and M5 (M4.W.3, M5.W.3)
 if {[info exists clock_wide_layers]} {
-  set rule {}
+  set widths {}
+  set spacings {}
   foreach layer $clock_wide_layers {
     set tech [ord::get_db_tech]
-    lappend rule $layer [expr {2.0 * [[$tech findLayer $layer] getWidth] / [$tech getDbUnitsPerMicron]}]
+    set width [expr {double([[$tech findLayer $layer] getWidth]) / [$tech getDbUnitsPerMicron]}]
+    lappend widths $layer [expr {3 * $width}]
+    lappend spacings $layer [expr {2 * $width}]
   }
-  create_ndr -name clock_wide -width $rule -spacing $rule
+  create_ndr -name clock_wide -width $widths -spacing $spacings
   set wide 0
   foreach net [[ord::get_db_block] getNets] {
     # the port's own net stays at the stock rule: a wide wire at the clk pin left three M5 markers
