@@ -94,3 +94,97 @@ the ``clk`` port's own net at the pin, which had taken the wide rule too:
 The stage now leaves the port's net at the stock rule (commit ee79692). That
 change came after this run's global route, so this database was routed with
 the rule on the port's net, and the next build will route the net again.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL efe_partition (not signed off): 21 passed; failed: routing, drc, clocks, electrical; open: ir, slack, goals
+
+Clocks and electrical failed only on their pending rows, which had nothing
+left under them: the clock slew at ``u_bist.check_even`` and the 678 slew
+misses of record 15 are gone, and those rows were removed. Gate-level
+simulation, LVS, equivalence, the RTL match, crossings, power, mutants
+(28 of 30) and coverage (97.5% and 95.6%) passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Record 15
+     - This run
+   * - Setup at SS
+     - +10.5 ps
+     - +12.8 ps
+   * - Hold at FF
+     - -1.8 ps, 1 endpoint
+     - -8.0 ps, 23 endpoints (-34.0 ps in all)
+   * - Slew over 320 ps at SS
+     - 678 pins
+     - 0
+   * - Clock slew over 60 ps at TT
+     - 1 pin (105.4 ps)
+     - 0
+   * - IR drop, VDD and VSS
+     - 0.905%, 1.242%
+     - 1.252%, 1.146%
+   * - Routing and DRC markers judged
+     - 0
+     - 3 (routing), 114 (drc)
+   * - Cells routed
+     - 79,617
+     - 81,600
+
+The new misses have causes in the flow:
+
+- Hold: the worst five are short hops, four of them scan-chain hops into
+  ``SI``, that the flow repaired at a 10 ps margin on the global route and
+  that extraction took below zero (the flow's own estimate on the extracted
+  parasitics read the same -8.0 ps). No hold ECO on the routed database was
+  run.
+- DRC: 40 ``M4.W.3`` and 15 ``M5.W.3`` markers (a width may not be an even
+  multiple of the minimum) sit on the tree's wide rule, which was twice the
+  minimum width; the rule now takes three times (commit after this run). 59
+  ``M6.W.2`` markers (at most 0.64 um) sit on the M6 straps, which record 18
+  widened to 0.864 um. The grid budget has to be redone at a legal width,
+  with a denser pitch to keep the conductance.
+- IR drop: both nets' worst point is now ``clkbuf_1_1_0_memory_clk``, the
+  memory branch's buffer beside the east column, as record 18's estimate
+  found (0.903% and 0.886% there, with the cells' power 5% high), but
+  sign-off reads it at 1.25% and 1.15%.
+
+The top on these views
+----------------------
+
+The top was synthesized from the current RTL and taken through the tree stage
+(``make top-cts TOP_THREADS=4``) on these views, with record 20's flow, to see
+the balancing against the measured insertion. It is far from closure, and
+nothing of it was routed:
+
+.. code-block:: text
+
+   stage 2_place: wns -322.3 ps, tns -57710.6 ps, hold -13.0 ps, cells 23257
+   clock: balanced, partitions in slot 0 at 713.7 ps, their registers at 970.9, the latest at 991.7
+   clock: balanced, collector registers at 962.8 ps
+   stage 3_cts: wns -75.1 ps, tns -2892.7 ps, hold -392.2 ps, cells 32042
+
+The placed top's worst paths lie inside the collector's error log, from
+``first_valid`` through the first round's 60-bit stamp compare into
+``pick_1_q`` and ``pick_3_q``, about 15 cells and a chain of placement repair
+buffers long, with the log's logic spread along the band. The error log has
+carried whole reports since the RTL change after record 16, and record 17's
+trials used record 16's netlist, so these paths were not seen there. The
+tree stage put the partitions' clock pins near 700 ps, against 291 to 304 ps
+in record 20's run on record 16's views, so the insertion over both levels
+is about 970 ps against 600. Neither cause was traced in this run.
+
+Not run or not checked
+----------------------
+
+- No ECO on the routed database, for hold or anything else.
+- The grid was not changed, so the M6 width and the drop stay open.
+- The three wide-rule changes after this run (the port's net, three times
+  the width) have not been routed.
+- The top was not routed, and ``make clock-insertion``, ``make flat-timing``
+  and the other own checks were not run on this partition.

@@ -66,3 +66,12 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 20_top_band_clock,run C: 4_1_grt (the stage's repairs),-36.5,-80.6,-64.9,0,,4665.8,31451
 21_handoff_netlists,1_floorplan (current RTL and record 16 partition views),291.8,0.0,-0.8,,,3626.9,19902
 21_handoff_netlists,2_1_global (reset-defined chain tails),-260.8,-1895.5,2.7,,,3715.7,20453
+22_partition_rebuild,1_floorplan,91.0,0.0,-15.5,,,10876.7,76208
+22_partition_rebuild,2_place,11.3,0.0,2.0,,,11180.6,77350
+22_partition_rebuild,3_cts,7.8,0.0,5.0,,,11589.6,80315
+22_partition_rebuild,4_1_grt (wide rule on the tree),50.1,0.0,10.0,0,,11781.6,81600
+22_partition_rebuild,4_2_route,53.3,0.0,-41.1,,3,11781.6,81600
+22_partition_rebuild,final_eco (extracted),12.8,0.0,-8.0,,,11781.6,81600
+22_partition_rebuild,sign-off (SS setup; FF hold; routing and drc markers),12.8,0.0,-8.0,,117,11782,81600
+22_partition_rebuild,top on these views: 2_place,-322.3,-57710.6,-13.0,,,4155.2,23257
+22_partition_rebuild,top on these views: 3_cts,-75.1,-2892.7,-392.2,,,5012.5,32042
