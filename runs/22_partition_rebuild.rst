@@ -184,7 +184,7 @@ Not run or not checked
 
 - No ECO on the routed database, for hold or anything else.
 - The grid was not changed, so the M6 width and the drop stay open.
-- The three wide-rule changes after this run (the port's net, three times
-  the width) have not been routed.
+- The two changes to the wide rule after this run (the port's net, three
+  times the width) have not been routed.
 - The top was not routed, and ``make clock-insertion``, ``make flat-timing``
   and the other own checks were not run on this partition.

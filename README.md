@@ -16,45 +16,35 @@ The picture is the routed top (1000 x 400 um, run record 16): six partitions
 (288 x 188 um each) in two rows of three, the north row R0 and the south row
 R180, the collector's logic in the column between the second and third
 columns, M7 straps over the die and the clock trunk along the horizontal
-channel. `runs/efe_partition_layout.png` shows M4 to M6 of the routed
-partition (run records 13 and 15) and `runs/efe_partition_place.png` the placed one.
+channel. `runs/efe_partition_layout.png` shows the finished partition of run
+record 22 (macros, grid and placement density) and
+`runs/efe_partition_place.png` the placed one.
 
-**Status.** Neither level is signed off. The last finished databases are
-those of run record 16 (the RTL frozen at 0bdfa39). Since then the RTL was
-changed, with the reasons in the commits: the decoder's schedule (28-cycle
+**Status.** Neither level is signed off. The RTL was changed after the freeze
+at 0bdfa39, with the reasons in the commits: the decoder's schedule (28-cycle
 passes, the last column forwarded; specification, "Schedule"), the report's
 noise-status fields with the collector's ``REPORTS`` and ``NOISE`` registers,
 and an AXI4-Lite divider that keeps dividing through both resets. The bench,
-coverage and mutants pass on the new RTL at both levels; the top's mutants
-reach 26 of 30 with the tail scenario's fifth planted sample and the
-unbiased scenario in ``test=floor``. The top's
-floorplan is now the central band (900 x 500 um, record 17) and the
-partition's flow repairs slew and hold after the global route (record 18);
-neither has been taken to GDS yet. The hand-off analyses are in record 19, and the four-state and idle power checks on the netlists in record 21.
+coverage and mutants pass on the new RTL at both levels.
 
-- Partition: SIGNOFF OPEN, every failed item listed, unchanged since record
-  15. It passes routing, DRC, LVS, equivalence, the RTL match, crossings,
-  gate-level simulation with BIST on the final netlist and setup (+10.5 ps at
-  SS); it misses hold by 1.8 ps at one scan input, slew at 678 pins, clock
-  slew at one pin, IR drop (0.91% and 1.24% against 0.5%), the mutant bar and
-  the frame-rate goal.
-- Top: SIGNOFF FAIL in record 16. Equiv, rtl and DRC passed every item but
-  their pending rows, which are now removed. Crossings failed on the scan
-  inputs, which outside shift are no longer timed for setup and so count as
-  asynchronous; they are now listed as static, and crossings and equiv then
-  passed in a run of those two checks alone. The top passes DRC (no V6
-  spacing marker; 73,263 in record 15), LVS, routing, the grid, the port
-  buffers and budgets, gate-level simulation with BIST on its final netlist
-  (the partitions as RTL there) and power. It misses setup by 90 ps into the
-  collector from the western partitions, hold by 11 ps at FF at one partition
-  input and by 59 ps in shift at the AXI4-Lite inputs, slew at 225 pins,
-  clock slew at 7 pins and IR drop (3.6% and 5.2% against 1.9%).
+- Partition: SIGNOFF FAIL in run record 22, its first build on the new RTL
+  (flow of commit 2a198c3). It passes LVS, equivalence, the RTL match,
+  crossings, gate-level simulation, power, mutants, slew, clock slew and
+  setup (+12.8 ps at SS). It misses hold at FF by 8.0 ps at 23 endpoints,
+  IR drop (1.25% and 1.15% against its 1.0% share), routing (three markers
+  at the clk pin) and DRC (the tree's wide rule at an even multiple of the
+  minimum width, and M6 straps wider than the deck allows), and the
+  frame-rate goal. The flow has since been corrected for the routing and
+  wide-rule markers, not yet rebuilt.
+- Top: SIGNOFF FAIL in record 16, on the frozen RTL; it has not been rebuilt
+  since. On the partition views of record 22 its tree stage puts the
+  insertion over both levels near 970 ps, and its placed setup misses by
+  322 ps inside the collector's error log (record 22). The band floorplan
+  (900 x 500 um) was chosen in record 17 and its tree reworked in record 20.
 
-The causes found in the reports, each with the fix for the next pass, are in
-`runs/16_top_second_pass.rst`. The project's own checks (record 16): scan
-shift, four-state, SLVT share, utilization and idle power pass; flat timing
-and clock insertion fail. Every open item, with its figure, is in
-`signoff/pending`.
+The causes found in the reports are in the run records, and every open item,
+with its figure, is in `signoff/pending`. The project's own checks were last
+run in full on record 16's databases (records 16, 19 and 21).
 
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
 coverage above 90% at both levels and coverage in CI. A later RTL change
@@ -65,29 +55,29 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +10.5 ps; top -90.2 ps into the collector (bist_fail from partition 3); flat -89 ps | runs/16_top_second_pass.rst | met by the partition |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +12.8 ps (record 22); top -90.2 ps into the collector, flat -89 ps (record 16) | runs/22_partition_rebuild.rst, runs/16_top_second_pass.rst | met by the partition |
 | Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,737 ps (partition, record 15), met at the top (record 16) | runs/16_top_second_pass.rst | met for setup; hold below |
-| Hold at FF | met | partition -1.8 ps at one scan input; top -11.1 ps at FF in func at one partition input, and in shift -30.9 ps at FF, -59.1 ps at SS at the AXI4-Lite inputs; flat -80 ps | runs/16_top_second_pass.rst | missed |
+| Hold at FF | met | partition -8.0 ps at 23 endpoints (record 22); top -11.1 ps at FF in func at one partition input, and in shift -30.9 ps at FF, -59.1 ps at SS at the AXI4-Lite inputs; flat -80 ps (record 16) | runs/22_partition_rebuild.rst, runs/16_top_second_pass.rst | missed |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | sign-off at the top: every port budget met in func and bist, a buffer at every switching port | runs/16_top_second_pass.rst | met |
-| Insertion delay, skew | 600 ps, 100 ps | partition alone: 338 ps at SS, skew 108 ps (share 270 ps); top alone: 503 ps, skew 57 ps; flat 743 ps, skew 297 ps | `make clock-insertion`, runs/16_top_second_pass.rst | missed |
+| Insertion delay, skew | 600 ps, 100 ps | partition alone from its pin at SS: registers 238.5 to 278.0 ps, mean 257.2 ps, every sink within 61.9 ps (share 270 ps, about 60 ps; record 22's slow view); flat over both levels 743 ps, skew 297 ps (record 16) | `make clock-insertion`, runs/22_partition_rebuild.rst, runs/16_top_second_pass.rst | missed |
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 3.6% over the chip (15.3 of 421.7 mW at TT), gate-level activity of both final netlists of record 16 with their parasitics | `make idle-power`, runs/21_handoff_netlists.rst | met |
 | SLVT share | 32% of cells | 9.6% of the whole design (partition 9.7%, top 8.0%), final databases | `make slvt-share`, runs/16_top_second_pass.rst | met |
-| Static IR drop at 1.25 x peak | 3% per rail (0.5% partition, 1.9% top) | partition 0.91% VDD, 1.24% VSS; top 3.62% VDD, 5.17% VSS | runs/15_make_signoff.rst, runs/16_top_second_pass.rst | missed |
-| Partition utilization | 47%, 1.2:1 | 40.7% of the core, cells, taps and macros, final database; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
-| Partition cells | about 28,000 (ceiling 56,000) | 72,355 synthesized, 79,617 routed | runs/13_partition_full_pass.rst | far above the plan |
+| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | partition 1.252% VDD, 1.146% VSS (record 22); top 3.62% VDD, 5.17% VSS (record 16); 5.66% and 8.01% over both levels at 1.25 x (record 19) | runs/22_partition_rebuild.rst, runs/16_top_second_pass.rst, `make ir-drop` | missed |
+| Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 22; outline 288 x 188 um (the rounding rule) | runs/22_partition_rebuild.rst | as the rule gives |
+| Partition cells | 72,000 estimated (ceiling 144,000) | 76,216 synthesized, 81,600 routed (record 22) | runs/22_partition_rebuild.rst | met |
 | Top cells of its own | about 17,000 (ceiling 34,000) | 18,043 synthesized, 28,754 routed (612 hold buffers) at six partitions | runs/16_top_second_pass.rst | |
 | Total placed cells | about 241,000 | 506,456 at six partitions (routed) | `make slvt-share` | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
 | Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST passes on the routed partition netlist | `make signoff-function-top`, `make signoff-function-partition`, doc/verification.rst, runs/11_routed_partition.rst | met; coverage in CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 20; partition 28 and 19 | the same runs | met |
 
-The frame rate at the point where the reference model's mean
-is six iterations misses 768: about 800 cycles a frame in the model's
-long-run schedule and 866 for the slowest partition in the bench's 64-frame
-run (review case S7 in doc/design_review.rst). The stop pass and the quarter
-of frames that run to the iteration limit keep the decoder 98% busy, so the
-frame queue fills.
+The figures come from the run records named in the table: the partition's
+from record 22 (RTL of a44bb0f, flow of 2a198c3), the top's physical figures
+from record 16 (RTL of 0bdfa39), the bench figures from record 22's sign-off run. The
+frame rate misses 768 after the schedule redesign and two further designs
+judged in the model (review case W1 in doc/design_review.rst): runs of frames
+at the iteration limit fill the waiting slots.
 
 ## Layout of the repository
 
