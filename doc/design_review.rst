@@ -154,7 +154,7 @@ and the outline goals) and read again by a reviewer with no part in it.
      - The SRAM clock lead and the registers' own spread gave 108 ps inside the partition, over the 100 ps for both levels.
      - medium
      - The lead and the spread are budgeted together in the partition's 60 ps; the SRAM input hold cells are counted and checked at both corners.
-     - ``make clock-insertion`` over both levels; the partition's hold repair with its cell count (run records).
+     - ``make clock-insertion`` over both levels; the partition's hold repair with its cell count. Run record 22: every sink within 61.9 ps at SS on the finished partition's slow view, the SRAM clock pins leading the registers' mean by 21.6 ps at the global route, 2,703 hold buffers, hold at FF missed by 8.0 ps at sign-off. ``make clock-insertion`` was not run on it.
 
 Review of the schedule redesign
 -------------------------------
