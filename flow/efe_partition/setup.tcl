@@ -20,8 +20,10 @@ set frame_buffer_east_pattern {u_ram_b[012]e}
 set datapath_m5_pitch 5.4
 set column_m5_pitch 2.7
 set column_m5_width 0.312
-set m6_pitch 5.4
-set m6_width 0.864
+# M6 below the deck's 0.64 um width limit (M6.W.2: 59 markers at 0.864 um in run record 22), at twice
+# the strap count, so that the M6 metal per micron rises from 16% to 21%
+set m6_pitch 2.7
+set m6_width 0.576
 
 # placement: spread over the band, one timing reweight at 30% overflow
 set place_density 0.50
