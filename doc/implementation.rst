@@ -101,8 +101,8 @@ Power grid
        each column
    * - M6
      - horizontal
-     - 0.864, 0.096
-     - 5.4
+     - 0.576, 0.096
+     - 2.7
      - straps and block pins
 
 The grid is sized from a budget of resistance per level, taken from the
@@ -124,10 +124,10 @@ share is 1.0%, 7 mV.
      - Worst load
      - Drop (estimate)
    * - M6, fed every 10 um where the top's M7 crosses
-     - 0.44 ohm/um
+     - 0.66 ohm/um a strap, three straps of each net over a message store
      - a message store, 10.7 mA into an 8.4 um wide macro that one source
        column of each net crosses
-     - 3.2 mV (9.5 mV at the former 0.288 um width)
+     - 2.4 mV (3.2 mV at 0.864 um every 5.4 um, 9.5 mV at 0.288 um)
    * - V5 and M5 over the macros
      - 1.5 ohm/um, fed by M6 every 5.4 um
      - 3.6 mA in each of a message store's three straps of a net
@@ -152,8 +152,10 @@ share is 1.0%, 7 mV.
 Over the datapath the drop of every level is small against the share, so the
 M5 straps there stay sparse and the 512-bit buses keep about 93% of M5. Two
 places bind. A message store draws 10.7 mA through a narrow macro that only
-one source column of each net crosses, so most of its drop is along M6, and
-the M6 straps are three times as wide as before. Sign-off's worst VDD point
+one source column of each net crosses, so most of its drop is along M6. The
+M6 straps are 0.576 um wide every 2.7 um, since the deck bars M6 wider than
+0.64 um (59 markers of rule M6.W.2 at 0.864 um in run record 22); twice the
+straps at two thirds of the width give a third more M6 metal than before. Sign-off's worst VDD point
 of run record 15 was a clock buffer at the row end beside the west column's
 keep-out, 2.2 um from the first core strap and fed from one side. Its
 figure (6.3 mV, 0.905%) equals the budget's for that case. The column grid
