@@ -14,7 +14,7 @@ PART_DIR := flow/$(PARTITION)
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 PART_SDC := $(foreach mode,$(MODES),constraints/$(PARTITION)_$(mode).sdc)
 
-.PHONY: all synth floorplan place cts route final partition-views timing signoff ir-sources top-synth early early-partition early-top model cases ci \
+.PHONY: all synth floorplan place cts route eco final partition-views timing signoff ir-sources top-synth early early-partition early-top model cases ci \
         signoff-function signoff-function-top signoff-function-partition check-floorplan-fails-global \
         check-floorplan check-floorplan-fails check-flow-fails ci-flow layout-image final-image clean-partition clean-top
 
@@ -50,6 +50,7 @@ $(PART_OUT)/2_place.odb: $(PART_OUT)/2_1_global.odb flow/stages/detail_place.tcl
 # clock tree, routing and the finished layout
 cts: $(PART_OUT)/3_cts.odb
 route: $(PART_OUT)/4_2_route.odb
+eco: $(PART_OUT)/4_3_eco.odb
 final: $(PART_OUT)/final.gds
 partition-views: $(PART_OUT)/$(PARTITION).lef $(foreach corner,slow typical fast,$(PART_OUT)/$(PARTITION)_$(corner).lib)
 
@@ -65,9 +66,14 @@ $(PART_OUT)/4_2_route.odb: $(PART_OUT)/4_1_grt.odb flow/stages/drt.tcl $(PART_DI
 	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/drt.tcl > $(PART_OUT)/drt.log 2>&1 || (tail -20 $(PART_OUT)/drt.log; exit 1)
 	grep "^stage" $(PART_OUT)/drt.log
 
+# hold ECO on the routed database: delay buffers at the endpoints that miss hold on extracted wire
+$(PART_OUT)/4_3_eco.odb: $(PART_OUT)/4_2_route.odb flow/stages/eco_hold.tcl
+	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/eco_hold.tcl > $(PART_OUT)/eco_hold.log 2>&1 || (tail -20 $(PART_OUT)/eco_hold.log; exit 1)
+	grep "^eco_hold\|^stage" $(PART_OUT)/eco_hold.log
+
 # fill and extraction, then the threshold-swap ECO on the extracted parasitics
-$(PART_OUT)/final.odb: $(PART_OUT)/4_2_route.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl
-	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/finish.tcl > $(PART_OUT)/finish.log 2>&1 || (tail -20 $(PART_OUT)/finish.log; exit 1)
+$(PART_OUT)/final.odb: $(PART_OUT)/4_3_eco.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl
+	BLOCK=$(PARTITION) ROUTED_STAGE=4_3_eco $(OPENROAD) flow/stages/finish.tcl > $(PART_OUT)/finish.log 2>&1 || (tail -20 $(PART_OUT)/finish.log; exit 1)
 	grep "^stage" $(PART_OUT)/finish.log
 	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/eco_swap.tcl > $(PART_OUT)/eco_swap.log 2>&1 || (tail -20 $(PART_OUT)/eco_swap.log; exit 1)
 	grep "^eco\|^stage" $(PART_OUT)/eco_swap.log

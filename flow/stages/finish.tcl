@@ -2,7 +2,8 @@ source flow/lib/common.tcl
 source flow/$block/setup.tcl
 
 set ::clock_tree_built 1
-load_stage 4_2_route func
+# the routed database, or the hold ECO's where the block has one
+load_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "4_2_route"}] func
 set_propagated_clock [all_clocks]
 
 # fill every row; decaps first, since the grid wants them and they carry no signal pins; every

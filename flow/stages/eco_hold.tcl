@@ -1,0 +1,113 @@
+source flow/lib/common.tcl
+source flow/$block/setup.tcl
+
+# hold ECO on the routed database, before fill: each endpoint that misses hold on the extracted wire gets
+# a delay buffer in front of its pin, placed beside it, and only the touched nets are routed again. The
+# global route's repair sees estimated wire, and record 22 lost up to 18 ps of hold between the two
+set ::clock_tree_built 1
+load_stage 4_2_route func
+set_propagated_clock [all_clocks]
+source flow/$block/clock.tcl
+source flow/$block/route.tcl
+
+# every mode's paths at once: with the mode pins free, the shift and bist paths are timed beside func
+unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+set hold_target_ps 5.0
+set setup_keep_ps 20.0
+set delay_cell BUFx2_ASAP7_75t_R
+set max_buffers_per_pin 4
+set chip [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$tech getDbUnitsPerMicron]
+
+set hold_start [sta::worst_slack -min]
+set setup_start [sta::worst_slack -max]
+puts [format "eco_hold: start hold %.1f ps, setup %.1f ps, target %.1f ps" $hold_start $setup_start $hold_target_ps]
+
+# existing cells stay where they are; only the new buffers are legalized
+set statuses {}
+foreach inst [$chip getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+
+global_route -start_incremental
+
+set inserted 0
+set touched {}
+set skipped {}
+for {set round 0} {$round < $max_buffers_per_pin} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+              -slack_max $hold_target_ps -sort_by_slack]
+  if {![llength $ends]} break
+  # pins and slacks first: an inserted buffer frees the search's path ends
+  set misses {}
+  foreach path_end $ends {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} continue
+    lappend misses $pin [$path_end slack]
+  }
+  set count 0
+  foreach {pin slack} $misses {
+    set name [get_full_name $pin]
+    if {[dict exists $skipped $name]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $setup_keep_ps} {
+      dict set skipped $name $setup
+      puts [format "eco_hold: %s hold %.1f ps left, setup %.1f ps leaves no room" $name $slack $setup]
+      continue
+    }
+    # beside the pin itself, which on a macro is far from the instance's origin
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set touched [get_full_name [get_nets -of_objects $pin]] 1
+    incr inserted
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    dict set touched [get_full_name [get_nets -of_objects $pin]] 1
+    incr count
+  }
+  puts [format "eco_hold: round %d, %d buffers, hold %.1f ps" $round $count [sta::worst_slack -min]]
+  if {!$count} break
+}
+
+if {$inserted} {
+  foreach inst [$chip getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$chip findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
+
+  # the nets whose pins changed lose their wire and take a new global and detailed route
+  foreach name [dict keys $touched] {
+    set net [$chip findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $out/4_3_congestion.rpt
+global_connect
+
+if {$inserted} {
+  set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
+    -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
+  detailed_route -output_drc $out/4_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+set markers [expr {$inserted ? [drt::detailed_route_num_drvs] : ""}]
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+puts [format "eco_hold: end hold %.1f ps, setup %.1f ps, %d buffers on %d nets, %d pins left for setup, %s markers" \
+  [sta::worst_slack -min] [sta::worst_slack -max] $inserted [dict size $touched] [dict size $skipped] $markers]
+set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
+report_stage 4_3_eco "" $markers
+save_stage 4_3_eco
