@@ -18,6 +18,9 @@ set frame_buffer_east_pattern {u_ram_b[012]e}
 # the first pass at 10.8 um dropped 1.5% (VDD) and 1.9% (VSS) against the 0.5% share, most of it along
 # the M1 and M2 rails between straps (run record 11); the datapath leaves most of M5 free
 set datapath_m5_pitch 5.4
+# the straps nearest the two columns' row ends stand 2.2 um inside them, the least that a 5.4 um pitch
+# allows for both ends at once (the row ends are 215.0 um apart)
+set datapath_m5_offset 5.078
 set column_m5_pitch 2.7
 set column_m5_width 0.312
 # M6 below the deck's 0.64 um width limit (M6.W.2: 59 markers at 0.864 um in run record 22), at twice
@@ -37,8 +40,6 @@ set synchronizer_first_stage {*u_reset_sync.stage_0*}
 
 # kept free of cells around every macro; the halo also spaces the stacked macros
 set macro_halo 2.16
-# the column grid's reach beside a macro, 2.16 um of keep-out and 3.24 um (12 rows) of cells
-set column_reach 5.4
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set utilization_ceiling 55
