@@ -97,8 +97,7 @@ Power grid
      - vertical
      - 0.312, 0.072
      - 2.7
-     - dense, across the macros' M4 rails and 3.24 um onto the rows beside
-       each column
+     - dense, across the macros' M4 rails, over the macros alone
    * - M6
      - horizontal
      - 0.576, 0.096
@@ -155,12 +154,19 @@ places bind. A message store draws 10.7 mA through a narrow macro that only
 one source column of each net crosses, so most of its drop is along M6. The
 M6 straps are 0.576 um wide every 2.7 um, since the deck bars M6 wider than
 0.64 um (59 markers of rule M6.W.2 at 0.864 um in run record 22); twice the
-straps at two thirds of the width give a third more M6 metal than before. Sign-off's worst VDD point
-of run record 15 was a clock buffer at the row end beside the west column's
-keep-out, 2.2 um from the first core strap and fed from one side. Its
-figure (6.3 mV, 0.905%) equals the budget's for that case. The column grid
-therefore reaches 3.24 um past the keep-out and meets the rails there, so
-every row end is fed from both sides. The top's M7 straps cross the M6
+straps at two thirds of the width give a third more M6 metal than before. 
+
+The other place is the row ends beside the columns, where the memory clock's
+drivers (``BUFx16f_ASAP7_75t_SL``) sit as close as they can to the macros'
+clock pins. Sign-off's worst VDD point of run record 15 was such a buffer
+2.2 um from the first core strap, fed from one side (6.3 mV, 0.905%, the
+budget's figure for that case). Records 18 and 22 widened the column grid's
+halo to 5.4 um to reach over those rows, but a macro grid's straps cover the
+macro alone and its halo clears the core's straps, so the core strap nearest
+the east row ends was removed and the drivers there were fed from 6 um away.
+The halo is now the 2.16 um keep-out, and the datapath straps are offset so
+that the nearest pair stands 2.2 um inside both columns' row ends, the least
+that one 5.4 um pitch allows at both ends (they are 215.0 um apart). The top's M7 straps cross the M6
 straps at the same places in every copy, and the partition's drop is
 analysed with its sources there (``make ir-sources``).
 ``flow/efe_partition/ir.tcl`` estimates the drop on a database with its
