@@ -594,6 +594,10 @@ does not rebuild the partition.
      - ``flow/stages/drt.tcl``
      - ``4_2_route.odb``
      - ``detailed_route`` on the global route's guides
+   * - hold ECO (partition only)
+     - ``flow/stages/eco_hold.tcl``
+     - ``4_3_eco.odb``
+     - on extracted parasitics with the mode pins free: a ``BUFx2_ASAP7_75t_R`` beside each endpoint pin under a 5 ps hold target, up to four a pin, none where setup at the pin is under 20 ps; only the new buffers are legalized, and only the touched nets are routed again
    * - finish
      - ``flow/stages/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
