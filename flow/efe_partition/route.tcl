@@ -12,6 +12,3 @@ set route_iterations 64
 # had read +5.0 ps on the global route: 43.5 ps lost between the two
 set setup_margin_ps 50
 
-# hold repair on the global route with more margin than after the tree: run record 22's scan-in hops
-# read +10 ps there and -8.0 ps at FF on extracted wire, 18 ps lost between the two
-set hold_margin_ps 25
