@@ -6,7 +6,8 @@ export BUILD_ROOT := $(BUILD)
 PART_OUT := $(BUILD)/$(PARTITION)
 TOP_OUT := $(BUILD)/$(TOP)
 
-OPENROAD := openroad -threads 8 -exit -no_init
+FLOW_THREADS ?= 8
+OPENROAD = THREADS=$(FLOW_THREADS) openroad -threads $(FLOW_THREADS) -exit -no_init
 YOSYS := TMPDIR=/tmp yosys
 MODES := func shift bist
 
@@ -16,7 +17,8 @@ PART_SDC := $(foreach mode,$(MODES),constraints/$(PARTITION)_$(mode).sdc)
 
 .PHONY: all synth floorplan place cts route final partition-views timing signoff ir-sources top-synth early early-partition early-top model cases ci \
         signoff-function signoff-function-top signoff-function-partition check-floorplan-fails-global \
-        check-floorplan check-floorplan-fails check-flow-fails ci-flow layout-image final-image clean-partition clean-top
+        check-floorplan check-floorplan-fails check-flow-fails ci-flow layout-image final-image clean-partition clean-top \
+        partition-global check-floorplan-global early-partition-global
 
 all: place timing top-synth
 
@@ -103,14 +105,16 @@ $(TOP_OUT)/synth.v: flow/stages/synth.tcl flow/lib/platform.tcl flow/$(TOP)/setu
 # sign-off's early checks: constraints and taps before routing
 PARTITION_SIGNOFF ?= signoff/$(PARTITION).toml
 TOP_SIGNOFF ?= signoff/$(TOP).toml
+# every core unless EARLY_JOBS is given
+EARLY_ARGS = $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
 
 early: early-partition early-top
 
 early-partition: $(PART_OUT)/2_place.odb
-	signoff run $(PARTITION_SIGNOFF) --early $(PART_OUT)/2_place.odb --out $(BUILD)/signoff_early_partition
+	signoff run $(PARTITION_SIGNOFF) $(EARLY_ARGS) --early $(PART_OUT)/2_place.odb --out $(BUILD)/signoff_early_partition
 
 early-top: $(TOP_OUT)/synth.v
-	signoff run $(TOP_SIGNOFF) --early $(TOP_OUT)/synth.v --out $(BUILD)/signoff_early_top
+	signoff run $(TOP_SIGNOFF) $(EARLY_ARGS) --early $(TOP_OUT)/synth.v --out $(BUILD)/signoff_early_top
 
 # floorplan and scan targets
 CHECK_DATABASE ?= $(PART_OUT)/2_place.odb
@@ -134,9 +138,7 @@ check-flow-fails: $(PART_OUT)/2_1_global.odb
 
 # ci: the partition through global placement, its floorplan check and the early checks of both levels
 ci-flow: $(PART_OUT)/2_1_global.odb top-synth
-	$(MAKE) check-floorplan CHECK_DATABASE=$(PART_OUT)/2_1_global.odb CHECK_ENV=UNLEGALIZED=1
-	signoff run $(PARTITION_SIGNOFF) --early $(PART_OUT)/2_1_global.odb --out $(BUILD)/signoff_early_partition
-	signoff run $(TOP_SIGNOFF) --early $(TOP_OUT)/synth.v --out $(BUILD)/signoff_early_top
+	$(MAKE) check-floorplan-global early-partition-global early-top
 
 layout-image: $(PART_OUT)/2_place.odb
 	BLOCK=$(PARTITION) $(OPENROAD) scripts/layout_boxes.tcl > $(PART_OUT)/layout_boxes.log 2>&1
@@ -170,15 +172,17 @@ cases:
 
 # sign-off's function checks, which need only the sources
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_PARTITION_JOBS ?= $(SIGNOFF_JOBS)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function: signoff-function-top signoff-function-partition
 
 signoff-function-top:
-	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_top
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_TOP_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_top
 
 signoff-function-partition:
-	signoff run $(PARTITION_SIGNOFF) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_partition
+	signoff run $(PARTITION_SIGNOFF) -j $(SIGNOFF_PARTITION_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_partition
 
 # full sign-off from a clean checkout: both levels to GDS, the sign-off command at each level, then the
 # project's own checks; every step runs, and the target fails at the end if any of them failed
@@ -199,17 +203,23 @@ signoff:
 	@test "$$(cat $(SIGNOFF_OUT)/*.status | sort -u)" = "0"
 
 # continuous integration
-# every step runs and leaves its exit status; the model and the function checks of both levels run beside
-# the flow, whose global placement leaves cores idle
+# every step runs and leaves its exit status, in one make run, so that each step starts once its
+# input is built; a step whose input step failed is recorded as failed and not run
 CI_OUT := $(BUILD)/ci
-CI_PARALLEL := model unit-benches signoff-function-top signoff-function-partition ci-flow
-CI_AFTER := check-flow-fails check-floorplan-fails-global
-CI_STEPS := $(CI_PARALLEL) $(CI_AFTER)
+CI_JOBS ?= 12
+CI_STEPS := signoff-function-partition signoff-function-top partition-global top-synth model unit-benches \
+  early-top check-floorplan-global early-partition-global check-flow-fails check-floorplan-fails-global
+CI_PLACED := check-floorplan-global early-partition-global check-flow-fails check-floorplan-fails-global
+
+# cores on 15: the top's function checks take eight, since their mutants run longest, the partition's
+# four, the flow's placement about one and a half of its eight threads and the model one; the early runs
+# take five, the top's at the start while the function checks are still building, the partition's once
+# the partition's function checks are done
+CI_SETTINGS ?= SIGNOFF_TOP_JOBS=8 SIGNOFF_PARTITION_JOBS=4 EARLY_JOBS=5
 
 ci:
 	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
-	-$(MAKE) -k -j4 $(addprefix ci-step-,$(CI_PARALLEL)) SIGNOFF_JOBS=4
-	-$(MAKE) -k $(addprefix ci-step-,$(CI_AFTER))
+	-$(MAKE) -k -j$(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS)) $(CI_SETTINGS)
 	@passed=$$(grep -lx 0 $(CI_OUT)/*.status 2>/dev/null | wc -l); \
 	recorded=$$(ls $(CI_OUT)/*.status 2>/dev/null | wc -l); \
 	failed=$$(( $(words $(CI_STEPS)) - passed )); \
@@ -219,8 +229,24 @@ ci:
 	echo "ci: $$passed passed, $$failed failed, of $(words $(CI_STEPS)) steps ($$recorded with a status)"; \
 	test $$failed -eq 0
 
+$(addprefix ci-step-,$(CI_PLACED)): ci-step-partition-global
+ci-step-early-top: ci-step-top-synth
+
 ci-step-%:
-	@$(MAKE) --no-print-directory $*; echo $$? > $(CI_OUT)/$*.status
+	@for input in $(patsubst ci-step-%,%,$(filter ci-step-%,$^)); do \
+	  if [ "$$(cat $(CI_OUT)/$$input.status 2>/dev/null)" != 0 ]; then \
+	    echo "ci: $* not run, since $$input failed"; echo 1 > $(CI_OUT)/$*.status; exit 0; fi; \
+	done; \
+	start=$$(date +%s); $(MAKE) --no-print-directory $*; status=$$?; \
+	echo $$status > $(CI_OUT)/$*.status; echo "ci: $* took $$(( $$(date +%s) - start )) s, status $$status"
+
+partition-global: $(PART_OUT)/2_1_global.odb
+
+check-floorplan-global: $(PART_OUT)/2_1_global.odb
+	$(MAKE) check-floorplan CHECK_DATABASE=$(PART_OUT)/2_1_global.odb CHECK_ENV=UNLEGALIZED=1
+
+early-partition-global: $(PART_OUT)/2_1_global.odb
+	signoff run $(PARTITION_SIGNOFF) $(EARLY_ARGS) --early $(PART_OUT)/2_1_global.odb --out $(BUILD)/signoff_early_partition
 
 check-floorplan-fails-global: $(PART_OUT)/2_1_global.odb
 	$(MAKE) check-floorplan-fails CHECK_STAGE=2_1_global CHECK_ENV=UNLEGALIZED=1
