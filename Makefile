@@ -105,16 +105,17 @@ $(TOP_OUT)/synth.v: flow/stages/synth.tcl flow/lib/platform.tcl flow/$(TOP)/setu
 # sign-off's early checks: constraints and taps before routing
 PARTITION_SIGNOFF ?= signoff/$(PARTITION).toml
 TOP_SIGNOFF ?= signoff/$(TOP).toml
-# every core unless EARLY_JOBS is given
-EARLY_ARGS = $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
+# every core unless a job count is given
+EARLY_PARTITION_ARGS = $(if $(EARLY_PARTITION_JOBS),-j $(EARLY_PARTITION_JOBS))
+EARLY_TOP_ARGS = $(if $(EARLY_TOP_JOBS),-j $(EARLY_TOP_JOBS))
 
 early: early-partition early-top
 
 early-partition: $(PART_OUT)/2_place.odb
-	signoff run $(PARTITION_SIGNOFF) $(EARLY_ARGS) --early $(PART_OUT)/2_place.odb --out $(BUILD)/signoff_early_partition
+	signoff run $(PARTITION_SIGNOFF) $(EARLY_PARTITION_ARGS) --early $(PART_OUT)/2_place.odb --out $(BUILD)/signoff_early_partition
 
 early-top: $(TOP_OUT)/synth.v
-	signoff run $(TOP_SIGNOFF) $(EARLY_ARGS) --early $(TOP_OUT)/synth.v --out $(BUILD)/signoff_early_top
+	signoff run $(TOP_SIGNOFF) $(EARLY_TOP_ARGS) --early $(TOP_OUT)/synth.v --out $(BUILD)/signoff_early_top
 
 # floorplan and scan targets
 CHECK_DATABASE ?= $(PART_OUT)/2_place.odb
@@ -212,10 +213,10 @@ CI_STEPS := signoff-function-partition signoff-function-top partition-global top
 CI_PLACED := check-floorplan-global early-partition-global check-flow-fails check-floorplan-fails-global
 
 # cores on 15: the top's function checks take eight, since their mutants run longest, the partition's
-# four, the flow's placement about one and a half of its eight threads and the model one; the early runs
-# take five, the top's at the start while the function checks are still building, the partition's once
-# the partition's function checks are done
-CI_SETTINGS ?= SIGNOFF_TOP_JOBS=8 SIGNOFF_PARTITION_JOBS=4 EARLY_JOBS=5
+# four, the flow's placement about one and a half of its eight threads and the model one. The top's early
+# run takes four while the function checks are still building. The partition's takes nine, one for each
+# mode and corner, since it ends the flow's path.
+CI_SETTINGS ?= SIGNOFF_TOP_JOBS=8 SIGNOFF_PARTITION_JOBS=4 EARLY_TOP_JOBS=4 EARLY_PARTITION_JOBS=9
 
 ci:
 	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
@@ -246,7 +247,7 @@ check-floorplan-global: $(PART_OUT)/2_1_global.odb
 	$(MAKE) check-floorplan CHECK_DATABASE=$(PART_OUT)/2_1_global.odb CHECK_ENV=UNLEGALIZED=1
 
 early-partition-global: $(PART_OUT)/2_1_global.odb
-	signoff run $(PARTITION_SIGNOFF) $(EARLY_ARGS) --early $(PART_OUT)/2_1_global.odb --out $(BUILD)/signoff_early_partition
+	signoff run $(PARTITION_SIGNOFF) $(EARLY_PARTITION_ARGS) --early $(PART_OUT)/2_1_global.odb --out $(BUILD)/signoff_early_partition
 
 check-floorplan-fails-global: $(PART_OUT)/2_1_global.odb
 	$(MAKE) check-floorplan-fails CHECK_STAGE=2_1_global CHECK_ENV=UNLEGALIZED=1

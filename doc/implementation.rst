@@ -662,5 +662,7 @@ its column edge and passes only if the check rejects it.
      - the flow checks' rejection of four bad inputs
    * - ``ci-flow``
      - the partition through global placement with its checks, the top's synthesis, the floorplan check and the early checks of both levels
+   * - ``partition-global``, ``check-floorplan-global``, ``early-partition-global``
+     - the partition through global placement, and the floorplan check and early checks on that database, as ``make ci`` runs them
    * - ``layout-image``
      - a picture of the placed partition in ``runs/``
