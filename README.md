@@ -107,7 +107,7 @@ in `$FLOW_HOME/platforms/asap7` (read in place, never copied).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff` lock, design, bench and mutants at both levels, the partition through global placement with its floorplan and flow checks, and the early sign-off of both levels |
+| `make ci` | the test command: model checks, unit benches, `signoff` lock, design, bench, coverage and mutants at both levels, the partition through global placement with its floorplan and flow checks, and the early sign-off of both levels |
 | `make model` | the reference model's checks with their self-test |
 | `make cases` | rewrites `tests/cases/` from the model |
 | `make place timing` | the partition through detailed placement and its timing by mode |
@@ -121,4 +121,11 @@ in `$FLOW_HOME/platforms/asap7` (read in place, never copied).
 | `make own-checks` | the project's own checks: scan shift and four-state reset on the final netlists, clock insertion, flat timing, SLVT share, utilization, idle power from gate-level activity, IR drop at 1.25 x peak, BIST on the final netlists |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` at each level, then the own checks; hours, outside CI |
 
-`.ci/run` installs what is missing and runs `make ci`.
+`.ci/run` installs what is missing and runs `make ci`. Its steps run in one
+make run, each as soon as its input is built, and each leaves its exit status
+in `build/ci/`. The top's function checks and the partition's flow through its
+early run are the two long paths. Estimated from step times on three cores,
+each takes about 11 minutes on 15 cores, or about 23 minutes if CI runs twice
+as slowly as those measurements, as it did before the change (30 to 35
+minutes). The whole run took 35 minutes on three cores (run record 24), and it
+has not been timed on 15 cores since the change.
