@@ -71,9 +71,12 @@ longest taking 167 s. The bench runs themselves are short (0.1 to 4.6 s
 each). The partition's run has the same shape, with 3 min 30 s before its
 first mutant and 7 min 30 s of mutants.
 
-Global placement kept 1.25 cores busy on average of its three threads. Its
-stage was not timed step by step, and its settings belong to the design's
-flow, so they are not CI's to change. The partition's early run is nine
+Global placement kept 1.25 cores busy on average of its three threads. A
+second run of its stage, stopped just after the ``global_placement`` command,
+spent 11 s loading the floorplan and 7 min 50 s in that command (8 min 2 s in
+all, with the other cores busier). The command is therefore nearly the whole
+stage, and its settings belong to the design's flow, so they are not CI's to
+change. The partition's early run is nine
 timing sessions of 22 to 36 s, one for each mode and corner. The SS session
 of each mode is followed by an audit, and the two together took 127 to 155 s.
 
