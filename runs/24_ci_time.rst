@@ -62,7 +62,7 @@ alone need 54 of them. Their report gives::
    PASS  coverage     3 of 3 items passed, 313 s
    PASS  mutants      2 of 2 items passed, 1140 s
 
-The mutants take the whole run. Their first simulation started 6 min 20 s
+The mutants check lasts 1,140 of the run's 1,142 s. Its first simulation started 6 min 20 s
 after the run began, behind the reading of the RTL (42 s), the mutated design
 (48 s), the proof model (3 min 24 s) and the build of the mutant bench
 (2 min 20 s). The simulations of all 52 mutants took 87 s in total. Most of
@@ -76,9 +76,11 @@ second run of its stage, stopped just after the ``global_placement`` command,
 spent 11 s loading the floorplan and 7 min 50 s in that command (8 min 2 s in
 all, with the other cores busier). The command is therefore nearly the whole
 stage, and its settings belong to the design's flow, so they are not CI's to
-change. The partition's early run is nine
-timing sessions of 22 to 36 s, one for each mode and corner. The SS session
-of each mode is followed by an audit, and the two together took 127 to 155 s.
+change.
+
+The partition's early run is nine timing sessions of 22 to 36 s, one for each
+mode and corner. The SS session of each mode is followed by an audit, and the
+two together took 127 to 155 s.
 
 Critical path
 -------------
@@ -97,10 +99,10 @@ the longer of the top's function checks and the whole of ``ci-flow``, plus
 ``make ci`` is now one make run at ``-j12``, and each step starts as soon as
 its input exists. The flow is split into steps. The top's synthesis starts at
 once, beside the function checks, the model and the partition's synthesis,
-and the top's early run follows it. The floorplan check, the partition's early run and
-both bad-input checks start together when global placement has written its
-database. A step whose input step failed is recorded as failed and is not
-run. The job counts follow the work. The top's function checks
+and the top's early run follows it. The floorplan check, the partition's
+early run and both bad-input checks start together when global placement has
+written its database. A step whose input step failed is recorded as failed
+and is not run. The job counts follow the work. The top's function checks
 take eight jobs and the partition's four. The top's early run takes four,
 and the partition's nine, which is one session for each mode and corner.
 OpenROAD keeps the flow's eight threads, so CI places the partition exactly
@@ -155,9 +157,9 @@ mutant phase is scaled by the job count.
      - 11 min
 
 The estimate for the old arrangement is 16 minutes, where CI took 30 to 35.
-The steps therefore ran about twice as slowly in CI as in these measurements,
-for a reason that was not measured here. At the same ratio, the new ``make
-ci`` takes about 23 minutes. The flow and the top's function checks then end
+Either the steps ran about twice as slowly in CI as in these measurements, or
+the estimate misses a cause, and neither was measured here. If the ratio
+holds, the new ``make ci`` takes about 23 minutes. The flow and the top's function checks then end
 together, so the aim of 20 minutes is not assured.
 
 Not measured: ``make ci`` on 15 cores, before or after the change, the
