@@ -1,8 +1,8 @@
 source flow/lib/common.tcl
 source flow/$block/setup.tcl
 
-# hold ECO on the routed database, before fill: each endpoint that misses hold on the extracted wire gets
-# a delay buffer in front of its pin, placed beside it, and only the touched nets are routed again. The
+# ECO on the routed database, before fill: each endpoint that misses hold on the extracted wire gets a
+# delay buffer in front of its pin, placed beside it, and only the touched nets are routed again. The
 # global route's repair sees estimated wire, and record 22 lost up to 18 ps of hold between the two
 set ::clock_tree_built 1
 load_stage 4_2_route func
@@ -13,7 +13,17 @@ source flow/$block/route.tcl
 # every mode's paths at once: with the mode pins free, the shift and bist paths are timed beside func
 unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# one extraction, read back for every corner: extract_parasitics alone annotates one corner and leaves
+# the fast one without wire
+proc extract_all_corners {name} {
+  global out platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+extract_all_corners 4_2_route
 
 set hold_target_ps 5.0
 set setup_keep_ps 20.0
@@ -29,14 +39,30 @@ puts [format "eco_hold: start hold %.1f ps, setup %.1f ps, target %.1f ps" $hold
 
 # existing cells stay where they are; only the new buffers are legalized
 set statuses {}
+set touched {}
 foreach inst [$chip getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
 
 global_route -start_incremental
 
+# a clock net on the wide rule that reaches a macro's pin goes back to the stock rule and is routed again:
+# the wide wire at a frame buffer's M4 clock pin broke the macro's spacing (record 25)
+set stock_rule 0
+foreach net [$chip getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set macro_pin 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin 1 }
+  }
+  if {!$macro_pin} continue
+  $net setNonDefaultRule NULL
+  dict set touched [$net getName] 1
+  incr stock_rule
+}
+puts "eco_hold: $stock_rule clock nets at a macro pin back to the stock rule"
+
 set inserted 0
-set touched {}
 set skipped {}
 for {set round 0} {$round < $max_buffers_per_pin} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
@@ -86,26 +112,26 @@ if {$inserted} {
     [$chip findInst $name] setPlacementStatus $status
   }
   check_placement -verbose
+}
 
-  # the nets whose pins changed lose their wire and take a new global and detailed route
-  foreach name [dict keys $touched] {
-    set net [$chip findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# the nets whose pins or rule changed lose their wire and take a new global and detailed route
+foreach name [dict keys $touched] {
+  set net [$chip findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -congestion_report_file $out/4_3_congestion.rpt
 global_connect
 
-if {$inserted} {
+if {[dict size $touched]} {
   set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
     -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
   detailed_route -output_drc $out/4_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
-set markers [expr {$inserted ? [drt::detailed_route_num_drvs] : ""}]
+set markers [expr {[dict size $touched] ? [drt::detailed_route_num_drvs] : ""}]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_all_corners 4_3_eco
 puts [format "eco_hold: end hold %.1f ps, setup %.1f ps, %d buffers on %d nets, %d pins left for setup, %s markers" \
   [sta::worst_slack -min] [sta::worst_slack -max] $inserted [dict size $touched] [dict size $skipped] $markers]
 set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]

@@ -25,8 +25,14 @@ if {[info exists clock_wide_layers]} {
   create_ndr -name clock_wide -width $widths -spacing $spacings
   set wide 0
   foreach net [[ord::get_db_block] getNets] {
-    # the port's own net stays at the stock rule: a wide wire at the clk pin left three M5 markers
+    # the port's own net stays at the stock rule: a wide wire at the clk pin left three M5 markers. So do
+    # nets that reach a macro's pin, where a wide wire broke the macro's M4 spacing (record 25)
     if {[$net getSigType] ne "CLOCK" || [string match *leaf* [$net getName]] || [llength [$net getBTerms]]} continue
+    set macro_pin 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin 1 }
+    }
+    if {$macro_pin} continue
     assign_ndr -ndr clock_wide -net [$net getName]
     incr wide
   }
