@@ -69,7 +69,8 @@ $(PART_OUT)/4_2_route.odb: $(PART_OUT)/4_1_grt.odb flow/stages/drt.tcl $(PART_DI
 	grep "^stage" $(PART_OUT)/drt.log
 
 # hold ECO on the routed database: delay buffers at the endpoints that miss hold on extracted wire
-$(PART_OUT)/4_3_eco.odb: $(PART_OUT)/4_2_route.odb flow/stages/eco_hold.tcl
+$(PART_OUT)/4_3_eco.odb: $(PART_OUT)/4_2_route.odb flow/stages/eco_hold.tcl scripts/extract_spef.tcl
+	DATABASE=$(PART_OUT)/4_2_route.odb OUTPUT=$(PART_OUT)/4_2_route.spef CORNER=SS $(OPENROAD) scripts/extract_spef.tcl > $(PART_OUT)/eco_extract.log 2>&1 || (tail -20 $(PART_OUT)/eco_extract.log; exit 1)
 	BLOCK=$(PARTITION) $(OPENROAD) flow/stages/eco_hold.tcl > $(PART_OUT)/eco_hold.log 2>&1 || (tail -20 $(PART_OUT)/eco_hold.log; exit 1)
 	grep "^eco_hold\|^stage" $(PART_OUT)/eco_hold.log
 

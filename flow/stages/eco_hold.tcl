@@ -13,17 +13,11 @@ source flow/$block/route.tcl
 # every mode's paths at once: with the mode pins free, the shift and bist paths are timed beside func
 unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
 
-# one extraction, read back for every corner: extract_parasitics alone annotates one corner and leaves
-# the fast one without wire
-proc extract_all_corners {name} {
-  global out platform_dir corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/$name.spef
-  foreach corner [dict keys $corners] {
-    read_spef -corner $corner $out/$name.spef
-  }
+# the routed database's parasitics come from a session of their own, since extraction drops the router's
+# patches from the database that it reads; one extraction serves every corner
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $out/4_2_route.spef
 }
-extract_all_corners 4_2_route
 
 set hold_target_ps 5.0
 set setup_keep_ps 20.0
@@ -131,9 +125,17 @@ if {[dict size $touched]} {
 }
 set markers [expr {[dict size $touched] ? [drt::detailed_route_num_drvs] : ""}]
 
-extract_all_corners 4_3_eco
+set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
+save_stage 4_3_eco
+
+# figures on the new wire, after the database is written
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/4_3_eco.spef
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $out/4_3_eco.spef
+}
+unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
 puts [format "eco_hold: end hold %.1f ps, setup %.1f ps, %d buffers on %d nets, %d pins left for setup, %s markers" \
   [sta::worst_slack -min] [sta::worst_slack -max] $inserted [dict size $touched] [dict size $skipped] $markers]
 set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
 report_stage 4_3_eco "" $markers
-save_stage 4_3_eco
