@@ -75,3 +75,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 22_partition_rebuild,sign-off (SS setup; FF hold; routing and drc markers),12.8,0.0,-8.0,,117,11782,81600
 22_partition_rebuild,top on these views: 2_place,-322.3,-57710.6,-13.0,,,4155.2,23257
 22_partition_rebuild,top on these views: 3_cts,-75.1,-2892.7,-392.2,,,5012.5,32042
+25_partition_grid_and_eco,2_place,11.3,0.0,2.0,,,11180.6,77350
+25_partition_grid_and_eco,3_cts,7.8,0.0,5.0,,,11589.6,80315
+25_partition_grid_and_eco,4_1_grt,41.2,0.0,10.0,0,,11757.5,81440
+25_partition_grid_and_eco,4_2_route,48.4,0.0,-54.6,,1,11757.5,81440
+25_partition_grid_and_eco,4_3_eco (routed ECO; extracted; hold with mode pins free),1.7,0.0,2.6,,0,11780.1,81749
+25_partition_grid_and_eco,final_eco (extracted),15.4,0.0,2.6,,,11780.1,81749
