@@ -59,6 +59,10 @@ set ir_activity 0.2
 set place_density 0.45
 set place_padding 1
 set place_reweight_overflow 30
+# the timing-driven step's buffers are not kept. They were placed at 29% overflow, on wires that later
+# shrank, and left a buffer in most stages of the error log's stamp compares and select trees of up to seven
+# (2,286 buffers, -367 ps at placement in run record 23); repair_design rebuffers on the placed cells
+set place_keep_resize_below_overflow 0
 
 # scan: the top's flops end the four chains, behind the last partition
 set scan_chains 4
