@@ -61,6 +61,11 @@ proc build_clock_tree {} {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
 
+  # the builder balances its macro sinks (the clock gates, with their subtrees) against the registers, and
+  # the AXI4-Lite gate's registers reach down to the pins: it put 23 and 25 delay buffers (about 450 ps at
+  # SS) ahead of the collector's gate and register trees for a gate that gets a branch of its own below,
+  # and the trunk was then delayed as much to meet the collector (run record 23). The stage balances the
+  # collector itself, so the builder inserts none (a derate of 0).
   foreach gate [dict keys [generated_clock_gates]] {
     [$chip findInst $gate] swapMaster [[ord::get_db] findMaster $generated_clock_gate]
   }
@@ -74,8 +79,13 @@ proc build_clock_tree {} {
   # collector's clock pins at up to 68 ps of slew where its registers spread out
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $::clock_leaf_sinks -sink_clustering_max_diameter $::clock_leaf_diameter_um \
-    -apply_ndr none
+    -apply_ndr none -delay_buffer_derate 0
   merge_gate_clones
+  merge_mux_clones $mux
+  set removed [restore_port_net $mux clk]
+  puts "clock: $removed buffers removed between the clk port and the mux"
+  set removed [remove_delay_chains [[$mux findITerm [mux_output $mux]] getNet]]
+  puts "clock: $removed delay buffers of the builder removed from the mux's output"
 
   # the builder moves the mux, a gate on the clock path, to its sinks' centroid (122 um up the column in
   # the trial), so the clock ran up to it and back down to the root buffer at the pin: it is put back at
@@ -92,16 +102,35 @@ proc build_clock_tree {} {
     if {[$iterm isInputSignal]} { set root [$iterm getInst] }
   }
   set root_net [[$root findITerm Y] getNet]
+  $mux_net setSigType CLOCK
+  $root_net setSigType CLOCK
+  buffer_root_registers $root_net
+
+  # the collector's subtrees and the gates hang on a buffer of their own at the top of the riser, so that
+  # the root drives the riser alone: with them on its net it took 130 fF and 123 ps of slew, and the trunk
+  # heads 127 ps (run record 23)
+  lassign [channel_rows] channel_low channel_high
+  set centre_x [expr {$pin_x / 1000.0}]
+  set channel_y [expr {($channel_low + $channel_high) / 2}]
+  set collector_root [odb::dbInst_create $chip [[ord::get_db] findMaster $clock_root_buffer] clock_collector_root]
+  $collector_root setLocation [expr {round($centre_x * 1000)}] [expr {round(($channel_y - 2.0) * 1000)}]
+  $collector_root setPlacementStatus PLACED
+  set collector_net [odb::dbNet_create $chip clock_collector_root]
+  $collector_net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $collector_net
+  }
+  [$collector_root findITerm A] connect $root_net
+  [$collector_root findITerm Y] connect $collector_net
 
   # trunk: the root buffer's riser runs from the clk pin up to the channel between the rows, to the
   # heads of the branches, one a column of partitions; every branch has the same number of repeaters,
   # and its last segment ends at two leaves, one beside each partition's clock pin. The leaves' few
   # microns to the pins stay on the default rule, since the wide rule found no access to a pin inside
   # the block's obstruction (DRT-0073)
-  lassign [channel_rows] channel_low channel_high
-  set centre_x [expr {$pin_x / 1000.0}]
-  set channel_y [expr {($channel_low + $channel_high) / 2}]
-  set trunk_nets [list $root_net]
+  set trunk_nets [list $root_net $collector_net]
 
   set per_row [expr {[dict size $partitions] / 2}]
   set pairs {}
@@ -192,6 +221,102 @@ proc merge_gate_clones {} {
       puts "clock: $name merged into $gate, $removed unloaded buffers removed"
     }
   }
+}
+
+# the builder also clones the clock mux where its sinks stand in two clusters (the collector, and a single
+# cfg_wr register by partition 2's pins in run record 23) and buffers the port's net out to both copies in
+# the band; the mux goes back to the pin, so the port then ran some 250 um up to those buffers and back. A
+# clone becomes a buffer fed by the mux where it stood
+proc merge_mux_clones {mux} {
+  global clock_buffers
+  set chip [ord::get_db_block]
+  set output [[$mux findITerm [mux_output $mux]] getNet]
+  foreach clone [get_cells -quiet clone_*_[$mux getName]] {
+    set name [get_full_name $clone]
+    set inst [$chip findInst $name]
+    set clone_net [[$inst findITerm [mux_output $inst]] getNet]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    lassign [$inst getLocation] x y
+    odb::dbInst_destroy $inst
+    set buffer [odb::dbInst_create $chip [[ord::get_db] findMaster [lindex $clock_buffers 0]] clock_${name}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $clone_net
+    $output setSigType CLOCK
+    set removed 0
+    foreach net $inputs { incr removed [remove_unloaded_clock_buffers $net] }
+    puts "clock: $name replaced by a buffer on [$mux getName]'s output, $removed unloaded buffers removed"
+  }
+}
+
+# registers that the builder left on the mux itself get a leaf buffer beside them, since a register on the
+# root net takes the net off the clock wire estimate
+proc buffer_root_registers {net} {
+  global clock_buffers
+  set chip [ord::get_db_block]
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer [odb::dbInst_create $chip [[ord::get_db] findMaster [lindex $clock_buffers 0]] clock_root_leaf_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $chip clock_root_leaf_$count]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    incr count
+  }
+  puts "clock: $count registers on the root net moved behind leaf buffers"
+}
+
+# the builder's own latency balancing hangs chains of delay buffers on the mux's output (45 ahead of a
+# single register in run record 23); the stage balances the collector and the trunk itself
+proc remove_delay_chains {net} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match delaybuf_* [[$iterm getInst] getName]]} continue
+      remove_clock_buffer [$iterm getInst]
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# the mux's input takes the port's own net again, and the buffers that the builder put between them go
+proc restore_port_net {inst port} {
+  set chip [ord::get_db_block]
+  set port_net [[$chip findBTerm $port] getNet]
+  set removed 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq $port_net} continue
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set upstream [[$driver findITerm A] getNet]
+      if {$upstream eq $port_net} {
+        $iterm disconnect
+        $iterm connect $port_net
+        incr removed [remove_unloaded_clock_buffers $net]
+        break
+      }
+      set driver [net_driver $upstream]
+    }
+  }
+  return $removed
 }
 
 # gates that make a generated clock, by the clock they make
@@ -435,44 +560,41 @@ proc balance_clock_groups {reference} {
     close_clock_gap clock_trunk_$slot [list clock_trunk_${slot}_0/A] [list trunk_gap $slot $latest]
   }
 
-  # the collector's tree and the gates hang on the root net beside the trunk heads
+  # the collector's tree and the gates hang on the collector's root at the top of the riser
   lassign [clock_arrivals] means pairs
   set target [expr {[tcl::mathop::+ {*}[dict values $pairs]] / [dict size $pairs] + $internal}]
   puts [format "clock: collector registers at %.1f ps, partition registers at %.1f ps (pins plus %.1f)" [dict get $means clk] $target $internal]
   set root_net [net_driver_output [$chip findInst clock_trunk_0_0]]
-  set collector {}
+  set collector_net [[[$chip findInst clock_collector_root] findITerm Y] getNet]
   set trunk_roots {}
   foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set name [[$iterm getInst] getName]
-    if {[string match clock_trunk_* $name]} {
-      lappend trunk_roots $name/[[$iterm getMTerm] getName]
-    } elseif {![dict exists $clock_gates $name] && ![string match clock_gate_delay* $name]} {
-      lappend collector [chain_end $iterm]
+    if {[$iterm isInputSignal] && [string match clock_trunk_* [[$iterm getInst] getName]]} {
+      lappend trunk_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
   }
-  # every subtree of the collector's tree on the root net is delayed together: the builder gave it two
-  # (clkbuf_0_core_clk and a delay buffer of its own), and with only the last one delayed a trial left
-  # 1,371 registers at 310 ps and 3,725 at 620 ps, which hold repair could not close (-247 ps)
-  close_clock_gap clock_collector [lsort -unique $collector] [list collector_gap $internal]
+  # the collector's subtrees are delayed together, ahead of their root buffer: with only the last one
+  # delayed a trial left 1,371 registers at 310 ps and 3,725 at 620 ps, which hold repair could not close
+  # (-247 ps), and delay cells ahead of all of them stood by the first, 300 um from the others. The gates
+  # follow below.
+  close_clock_gap clock_collector [list clock_collector_root/A] [list collector_gap $internal]
   if {[collector_gap $internal] < -$::clock_balance_tolerance_ps} {
     close_clock_gap clock_trunk $trunk_roots [list trunk_lag $internal]
   }
 
-  # each gate gets its own branch from the root net: the stock builder takes the gate for a sink of the
+  # each gate gets its own branch from the collector's root: the stock builder takes the gate for a sink of the
   # core clock and delays it to the registers (about 350 ps of delay buffers ahead of it), which
   # leaves the generated clock's registers that much late
   foreach gate [dict keys $clock_gates] {
     set inst [$chip findInst $gate]
     set clock_pin [$inst findITerm CLK]
     set driver [net_driver [$clock_pin getNet]]
-    if {$driver ne "NULL" && ![string match clock_gate_delay* [$driver getName]] && [$clock_pin getNet] ne $root_net} {
+    if {$driver ne "NULL" && ![string match clock_gate_delay* [$driver getName]] && [$clock_pin getNet] ne $collector_net} {
       set old_net [$clock_pin getNet]
       $clock_pin disconnect
-      $clock_pin connect $root_net
-      lappend clock_changed [$root_net getName]
+      $clock_pin connect $collector_net
+      lappend clock_changed [$collector_net getName]
       set removed [remove_unloaded_clock_buffers $old_net]
-      puts "clock: $gate moved onto the root net, $removed unloaded buffers removed"
+      puts "clock: $gate moved onto the collector's root, $removed unloaded buffers removed"
     }
     close_clock_gap clock_gate [list $gate/CLK] [list gated_gap $gate]
   }
