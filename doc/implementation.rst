@@ -392,16 +392,32 @@ spread over the die. The drop per level of the stack has not been measured.
 
 ``clk`` enters at the foot of the eastern vertical channel and passes the
 scan clock mux (``AO21x2_ASAP7_75t_SL``) and a root buffer (``BUFx12f_ASAP7_75t_SL``)
-at the pin. The root net carries the collector's own tree, built by
-``clock_tree_synthesis`` with the partitions' clock pins disconnected, and
-three trunk branches, one for each column of partitions, which start at the
-top of the channel's riser in the band. Each branch has the same number of
+at the pin. The root buffer drives the channel's riser alone. At its top in
+the band stand the heads of three trunk branches, one for each column of
+partitions, and a second ``BUFx12f_ASAP7_75t_SL``, the collector's root,
+which carries the collector's own tree and the clock gates that make a
+generated clock. The collector's tree is built by ``clock_tree_synthesis``
+with the partitions' clock pins disconnected. Each branch has the same number of
 ``BUFx16f_ASAP7_75t_SL`` repeaters, at most 250 um apart along the band, and ends in one leaf buffer beside each partition's clock pin.
 The trunk's nets carry a non-default rule of double spacing on M2 to M7, and
 the widest legal width above M3. The tree builder moves the mux, a gate on
 the clock path, to its sinks' centroid; the stage puts it back at the pin,
 which cut the collector registers' latency from 457 to 310 ps at SS in a
-trial.
+trial. The builder may also clone the mux for a far cluster of sinks and
+buffer the port's net out to both copies in the band. The stage then turns
+the clone into a buffer where it stood and connects the mux straight to the
+port, since with the mux at the pin the port's net ran 250 um up to those
+buffers and back (run record 23). A register left on the root net gets a
+leaf buffer, because the estimate then treats the net as a signal wire.
+
+The builder is run with a delay-buffer derate of 0, and the chains of delay
+buffers that its own latency balancing hangs on the mux's output are
+removed. The builder balanced its macro sinks, the clock gates with their
+subtrees, against the registers, and since the AXI4-Lite gate's registers
+reach down to the pins it put about 450 ps of delay buffers ahead of the
+collector's trees. The stage moves that gate onto a branch of its own and
+balances the collector itself, so that delay only made the trunk later
+(run record 23).
 
 The tree builder clones the AXI4-Lite clock gate where its registers stand
 in two clusters, and the setup repair before the tree clones it as well. A
@@ -425,9 +441,12 @@ arrival. The partition's registers are taken to sit at that arrival plus the
 mean insertion of the partition's own tree at SS, which the stage reads from
 ``efe_partition_slow_clock.csv`` beside the partition's views, so that the
 target follows the tree that the views' arcs carry. The stage stops if the
-file is missing. Delay cells ahead of all of the collector's subtrees bring
-its registers to the same time, and the AXI4-Lite clock gate gets a branch of
-its own from the root net. Setup is repaired once on ideal clocks before the
+file is missing. Delay cells ahead of the collector's root bring its
+registers to the same time, and the AXI4-Lite clock gate gets a branch of
+its own from the collector's root. On the views of the partition's tree
+stage the partitions' clock pins stand at 245 to 252 ps at SS, their
+registers at 536 to 542 ps on the views' mean and at 566 ps on the latest,
+and the collector's registers at 560 ps (run record 23). Setup is repaired once on ideal clocks before the
 tree, since the collector's logic leaves placement up to 700 ps short, and
 setup and hold are repaired after it as in the partition, with a hold margin
 of 10 ps. The top's scan inputs, whose paths carry no logic, bind the
@@ -569,7 +588,7 @@ does not rebuild the partition.
    * - global placement
      - ``flow/stages/global_place.tcl``
      - ``2_1_global.odb``
-     - timing-driven placement at a density of 0.50 with one reweight, scan stitching, flow checks
+     - timing-driven placement at a density of 0.50 with one reweight (at the top 0.45, and the reweight's resizing is not kept, since its buffers were placed at 29% overflow), scan stitching, flow checks
    * - repair and detailed placement
      - ``flow/stages/detail_place.tcl``
      - ``2_2_repair.odb``, ``2_place.odb``

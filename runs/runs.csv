@@ -75,3 +75,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 22_partition_rebuild,sign-off (SS setup; FF hold; routing and drc markers),12.8,0.0,-8.0,,117,11782,81600
 22_partition_rebuild,top on these views: 2_place,-322.3,-57710.6,-13.0,,,4155.2,23257
 22_partition_rebuild,top on these views: 3_cts,-75.1,-2892.7,-392.2,,,5012.5,32042
+23_top_collector_and_trunk,flow of f321a21 on the partition's tree-stage views: 2_place,-366.7,-57616.7,-25.0,,,4155.4,23262
+23_top_collector_and_trunk,flow of f321a21 on the partition's tree-stage views: 3_cts,-81.8,-2275.1,-393.4,,,5016.2,32098
+23_top_collector_and_trunk,placement's timing-driven resizing not kept: 2_place,-512.7,-1681.9,-23.5,,,4162.1,23058
+23_top_collector_and_trunk,tree without the builder's delay buffers and mux clone; collector on its own root: 3_cts,-204.4,-5000.6,-228.2,,,4735.6,28438
+23_top_collector_and_trunk,the same flow: 4_1_grt (the stage alone; the mode report stopped on the shift constraints),-210.2,-5698.0,-94.4,0,,4954.6,31331

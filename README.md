@@ -37,10 +37,14 @@ coverage and mutants pass on the new RTL at both levels.
   frame-rate goal. The flow has since been corrected for the routing and
   wide-rule markers, not yet rebuilt.
 - Top: SIGNOFF FAIL in record 16, on the frozen RTL; it has not been rebuilt
-  since. On the partition views of record 22 its tree stage puts the
-  insertion over both levels near 970 ps, and its placed setup misses by
-  322 ps inside the collector's error log (record 22). The band floorplan
-  (900 x 500 um) was chosen in record 17 and its tree reworked in record 20.
+  since. On views from the partition's tree stage, its tree stage now puts
+  the partitions' latest register at 566 ps and the collector at 560 ps
+  (970 ps in record 22), and the error log's rounds miss by 49 ps at
+  placement (367 ps before). The tree stage still misses setup by 204 ps at
+  ports that reach the band through the channels and hold by 228 ps at the
+  AXI4-Lite ports; the global route after it ends with no overflow
+  (record 23). The band floorplan (900 x 500 um) was chosen in record 17
+  and its tree reworked in records 20 and 23.
 
 The causes found in the reports are in the run records, and every open item,
 with its figure, is in `signoff/pending`. The project's own checks were last
