@@ -81,3 +81,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 25_partition_grid_and_eco,4_2_route,48.4,0.0,-54.6,,1,11757.5,81440
 25_partition_grid_and_eco,4_3_eco (routed ECO; extracted; hold with mode pins free),1.7,0.0,2.6,,0,11780.1,81749
 25_partition_grid_and_eco,final_eco (extracted),15.4,0.0,2.6,,,11780.1,81749
+23_top_collector_and_trunk,flow of f321a21 on the partition's tree-stage views: 2_place,-366.7,-57616.7,-25.0,,,4155.4,23262
+23_top_collector_and_trunk,flow of f321a21 on the partition's tree-stage views: 3_cts,-81.8,-2275.1,-393.4,,,5016.2,32098
+23_top_collector_and_trunk,placement's timing-driven resizing not kept: 2_place,-512.7,-1681.9,-23.5,,,4162.1,23058
+23_top_collector_and_trunk,tree without the builder's delay buffers and mux clone; collector on its own root: 3_cts,-204.4,-5000.6,-228.2,,,4735.6,28438
+23_top_collector_and_trunk,the same flow: 4_1_grt (the stage alone; the mode report stopped on the shift constraints),-210.2,-5698.0,-94.4,0,,4954.6,31331
