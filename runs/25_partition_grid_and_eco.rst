@@ -128,3 +128,62 @@ run's global route, so a rebuild routes them at the stock rule from the start.
      - +1.7
      - +2.6
      - 81,749
+
+Sign-off of the first ECO
+-------------------------
+
+``signoff run signoff/efe_partition.toml -j 10 --record`` on the finished
+database of this ECO:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail opens: 1 of 83429 nets open: clknet_4_12_0_decoder_clk (clkbuf_5_25__f_decoder_clk/A on M1 at 182.547 105.705 um does not reach clkbuf_5_24__f_decoder_clk/A)
+   FAIL  parasitics   0 of 3 items passed
+   FAIL  slack        54 of 55 items passed
+           fail pending/*: nothing fails under the pending row efe_partition:slack: remove the row
+   OPEN  routing      4 of 7 items passed
+           fail rules/Metal_Spacing/M5: 1 ... _030467_ and clknet_2_3_0_decoder_clk at 196.104 117.132 um
+           fail rules/Min_Area/M4: 2 ... clknet_4_12_0_decoder_clk at 173.709 110.268 um, clknet_4_12_0_decoder_clk at 178.092 110.268 um
+   OPEN  drc          3 of 4 items passed
+           fail rule/M4.W.5: 2 of 'Min. horizontal width of M4 : 44nm' at (173.69, 110.27) in efe_partition, (173.73, 110.27) in efe_partition
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row efe_partition:ir: remove the row
+   SIGNOFF FAIL efe_partition (not signed off): 21 passed; failed: ir, lvs, parasitics, slack; open: routing, drc, goals
+
+Timing, drop, clock slew, slew, the M6 straps and the tree's wide rule all
+passed. Slack and ir failed only because their pending rows had nothing
+left under them, and those rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Record 22
+     - This run
+   * - Setup at SS (bist, the worst mode)
+     - +12.8 ps
+     - +15.4 ps
+   * - Hold at FF
+     - -8.0 ps, 23 endpoints
+     - +2.6 ps
+   * - IR drop, VDD and VSS
+     - 1.252%, 1.146%
+     - 0.512%, 0.534% (both at ``clkbuf_1_1_0_clonenet_1_memory_clk``)
+   * - DRC markers
+     - 114 (``M4.W.3``, ``M5.W.3``, ``M6.W.2``)
+     - 2 (``M4.W.5``)
+   * - Routing markers and opens
+     - 3 markers
+     - 3 markers, 1 open
+   * - Mutants, coverage
+     - 28 of 30; 97.5%, 95.6%
+     - 28 of 30 (93.3%); 97.5%, 95.6%
+
+The remaining markers and the open sit on two tree nets that the ECO did not
+touch, ``clknet_4_12_0_decoder_clk`` and ``clknet_2_3_0_decoder_clk``, both
+on the wide rule. The router's own checker (``drt::check_drc``) over their
+area found the same minimum-area and minimum-width markers on the ECO's
+database and none of them on the routed database before it, so the ECO's
+detailed route made them, and its own count (0) missed them.

@@ -38,6 +38,21 @@ foreach inst [$chip getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
 
+# the router's own checker on the routed database before any edit; its markers there are the baseline
+proc marker_nets {file} {
+  set markers {}
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach {- type sources box layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*) on Layer (\S+)} $text] {
+    set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    dict set markers "$type $layer $box" $nets
+  }
+  return $markers
+}
+drt::check_drc -output_file $out/4_3_eco_before.rpt
+set markers_before [marker_nets $out/4_3_eco_before.rpt]
+
 global_route -start_incremental
 
 # a clock net on the wide rule that reaches a macro's pin goes back to the stock rule and is routed again:
@@ -124,6 +139,35 @@ if {[dict size $touched]} {
   detailed_route -output_drc $out/4_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 set markers [expr {[dict size $touched] ? [drt::detailed_route_num_drvs] : ""}]
+
+# nets on a marker that the routed database did not have are routed once more: the first route of this
+# ECO left an open and two M4 minimum-area markers on a tree net that its own count missed (record 25)
+drt::check_drc -output_file $out/4_3_eco_after.rpt
+set rerouted {}
+dict for {key nets} [marker_nets $out/4_3_eco_after.rpt] {
+  if {[dict exists $markers_before $key]} continue
+  foreach name $nets {
+    set net [$chip findNet $name]
+    if {$net eq "NULL"} { set net [$chip findNet [string map {\\ {}} $name]] }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
+  }
+}
+puts "eco_hold: [dict size $rerouted] nets on new markers of the router's checker: [dict keys $rerouted]"
+if {[dict size $rerouted]} {
+  global_route -start_incremental
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/4_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+  drt::check_drc -output_file $out/4_3_eco_final.rpt
+  set left 0
+  dict for {key nets} [marker_nets $out/4_3_eco_final.rpt] {
+    if {![dict exists $markers_before $key]} { incr left }
+  }
+  puts "eco_hold: $left new markers of the router's checker left"
+}
 
 set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
 save_stage 4_3_eco
