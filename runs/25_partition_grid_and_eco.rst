@@ -187,3 +187,59 @@ on the wide rule. The router's own checker (``drt::check_drc``) over their
 area found the same minimum-area and minimum-width markers on the ECO's
 database and none of them on the routed database before it, so the ECO's
 detailed route made them, and its own count (0) missed them.
+
+Second ECO
+----------
+
+The ECO now runs the router's checker over the whole block before its edits
+and after its detailed route, and routes once more the nets on markers that
+the routed database did not have. Run again from the same routed database,
+it found no such marker in its own session:
+
+.. code-block:: text
+
+   eco_hold: 0 nets on new markers of the router's checker:
+   eco_hold: end hold 1.1 ps, setup 15.7 ps, 309 buffers on 613 nets, 0 pins left for setup, 0 markers
+
+The same checker in a new session on the database that it wrote found five
+new markers on ``clknet_2_3_0_decoder_clk`` (M4 minimum width and ``Rect
+Only`` at 181.6, 121.9 um), so the wiring that the session holds and the
+wiring that it saves differ on these nets. The route also differed from the
+first ECO's (hold +1.1 ps against +2.6 ps from the same inputs). Sign-off of
+the finished database:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail opens: 1 of 83429 nets open: clknet_4_13_0_decoder_clk (clkbuf_4_13_0_decoder_clk/Y on M1 at 171.812 121.806 um does not reach clkbuf_5_27__f_decoder_clk/A)
+   OPEN  routing      4 of 7 items passed
+           fail rules/Metal_Spacing/M4: 2 ... clknet_2_3_0_decoder_clk and net7364 at 217.691 121.296 um, ... at 218.791 121.224 um
+           fail rules/Min_Area/M5: 2 ... clknet_4_13_0_decoder_clk at 171.564 126.492 um, ... at 171.564 136.812 um
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row efe_partition:drc: remove the row
+   SIGNOFF FAIL efe_partition (not signed off): 23 passed; failed: drc, lvs, parasitics; open: routing, goals
+
+The deck's DRC is now clean, and the drc row was removed. Setup is +15.7 ps
+at SS, hold +1.1 ps at FF, the drop 0.512% (VDD) and 0.532% (VSS), all
+passing. Every remaining fault of the layout is one open and four markers on
+two nets of the decoder's tree that carry the wide rule and that the ECO did
+not touch. The cause was not found in this run. Both ECO runs put such
+faults on such nets and none elsewhere, and the routed database before the
+ECO had none in the checked area. A next attempt should build without the
+wide rule on the nets that the ECO's route can reach, or give the ECO's
+detailed route the wide-rule nets' wires as fixed, and compare the checker's
+markers in the ECO's session with those on the saved database.
+
+Not run or not checked
+----------------------
+
+- The routed database before the ECO was not signed off, so whether its
+  wide-rule nets were free of opens is known only for the area that the
+  checker was run over (x 160 to 205 um, y 95 to 125 um).
+- The global route no longer gives the wide rule to nets at a macro pin; this
+  run's global route predates that change, and the ECO did it instead.
+- ``make clock-insertion``, ``make flat-timing`` and the other own checks
+  need the top, which was not routed on these views.
+- The figures above come from RTL b98d346 and the flow of commit b36cf77, run
+  stage by stage; ``make final`` would rebuild from the global route, since
+  ``flow/stages/grt.tcl`` changed after it.

@@ -86,3 +86,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 23_top_collector_and_trunk,placement's timing-driven resizing not kept: 2_place,-512.7,-1681.9,-23.5,,,4162.1,23058
 23_top_collector_and_trunk,tree without the builder's delay buffers and mux clone; collector on its own root: 3_cts,-204.4,-5000.6,-228.2,,,4735.6,28438
 23_top_collector_and_trunk,the same flow: 4_1_grt (the stage alone; the mode report stopped on the shift constraints),-210.2,-5698.0,-94.4,0,,4954.6,31331
+25_partition_grid_and_eco,4_3_eco second ECO with the checker's reroute (extracted; hold with mode pins free),15.7,0.0,1.1,,0,11780.1,81749
+25_partition_grid_and_eco,final_eco second ECO (extracted),15.7,0.0,1.1,,,11780.1,81749

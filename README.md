@@ -27,15 +27,15 @@ noise-status fields with the collector's ``REPORTS`` and ``NOISE`` registers,
 and an AXI4-Lite divider that keeps dividing through both resets. The bench,
 coverage and mutants pass on the new RTL at both levels.
 
-- Partition: SIGNOFF FAIL in run record 22, its first build on the new RTL
-  (flow of commit 2a198c3). It passes LVS, equivalence, the RTL match,
-  crossings, gate-level simulation, power, mutants, slew, clock slew and
-  setup (+12.8 ps at SS). It misses hold at FF by 8.0 ps at 23 endpoints,
-  IR drop (1.25% and 1.15% against its 1.0% share), routing (three markers
-  at the clk pin) and DRC (the tree's wide rule at an even multiple of the
-  minimum width, and M6 straps wider than the deck allows), and the
-  frame-rate goal. The flow has since been corrected for the routing and
-  wide-rule markers, not yet rebuilt.
+- Partition: SIGNOFF FAIL in run record 25 (RTL of b98d346, flow of
+  b36cf77, with a scripted ECO on the routed database). Timing, drop and
+  electrical checks pass: setup +15.7 ps at SS, hold +1.1 ps at FF, IR drop
+  0.51% and 0.53% against its 1.0% share (1.25% and 1.15% in record 22),
+  no slew or clock slew miss, and the M6 straps and the tree's wide rule
+  now meet the deck (DRC clean). It fails on one open clock net with its
+  parasitics and four routing markers, all on two wide-rule nets of the
+  decoder's tree after the routed ECO's detailed route, and on the
+  frame-rate goal.
 - Top: SIGNOFF FAIL in record 16, on the frozen RTL; it has not been rebuilt
   since. On views from the partition's tree stage, its tree stage now puts
   the partitions' latest register at 566 ps and the collector at 560 ps
@@ -59,17 +59,17 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +12.8 ps (record 22); top -90.2 ps into the collector, flat -89 ps (record 16) | runs/22_partition_rebuild.rst, runs/16_top_second_pass.rst | met by the partition |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +15.7 ps (record 25); top -90.2 ps into the collector, flat -89 ps (record 16) | runs/25_partition_grid_and_eco.rst, runs/16_top_second_pass.rst | met by the partition |
 | Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,737 ps (partition, record 15), met at the top (record 16) | runs/16_top_second_pass.rst | met for setup; hold below |
-| Hold at FF | met | partition -8.0 ps at 23 endpoints (record 22); top -11.1 ps at FF in func at one partition input, and in shift -30.9 ps at FF, -59.1 ps at SS at the AXI4-Lite inputs; flat -80 ps (record 16) | runs/22_partition_rebuild.rst, runs/16_top_second_pass.rst | missed |
+| Hold at FF | met | partition +1.1 ps after the routed ECO (record 25); top -11.1 ps at FF in func at one partition input, and in shift -30.9 ps at FF, -59.1 ps at SS at the AXI4-Lite inputs; flat -80 ps (record 16) | runs/25_partition_grid_and_eco.rst, runs/16_top_second_pass.rst | met by the partition |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | sign-off at the top: every port budget met in func and bist, a buffer at every switching port | runs/16_top_second_pass.rst | met |
-| Insertion delay, skew | 600 ps, 100 ps | partition alone from its pin at SS: registers 238.5 to 278.0 ps, mean 257.2 ps, every sink within 61.9 ps (share 270 ps, about 60 ps; record 22's slow view); flat over both levels 743 ps, skew 297 ps (record 16) | `make clock-insertion`, runs/22_partition_rebuild.rst, runs/16_top_second_pass.rst | missed |
+| Insertion delay, skew | 600 ps, 100 ps | partition alone from its pin at SS: registers 242.9 to 277.4 ps, mean 259.7 ps, every sink within 56.4 ps (share 270 ps, about 60 ps; record 25's slow view); flat over both levels 743 ps, skew 297 ps (record 16) | `make clock-insertion`, runs/22_partition_rebuild.rst, runs/16_top_second_pass.rst | missed |
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 3.6% over the chip (15.3 of 421.7 mW at TT), gate-level activity of both final netlists of record 16 with their parasitics | `make idle-power`, runs/21_handoff_netlists.rst | met |
 | SLVT share | 32% of cells | 9.6% of the whole design (partition 9.7%, top 8.0%), final databases | `make slvt-share`, runs/16_top_second_pass.rst | met |
-| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | partition 1.252% VDD, 1.146% VSS (record 22); top 3.62% VDD, 5.17% VSS (record 16); 5.66% and 8.01% over both levels at 1.25 x (record 19) | runs/22_partition_rebuild.rst, runs/16_top_second_pass.rst, `make ir-drop` | missed |
-| Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 22; outline 288 x 188 um (the rounding rule) | runs/22_partition_rebuild.rst | as the rule gives |
-| Partition cells | 72,000 estimated (ceiling 144,000) | 76,216 synthesized, 81,600 routed (record 22) | runs/22_partition_rebuild.rst | met |
+| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | partition 0.512% VDD, 0.534% VSS (record 25); top 3.62% VDD, 5.17% VSS (record 16); 5.66% and 8.01% over both levels at 1.25 x (record 19) | runs/25_partition_grid_and_eco.rst, runs/16_top_second_pass.rst, `make ir-drop` | missed |
+| Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 25; outline 288 x 188 um (the rounding rule) | runs/22_partition_rebuild.rst | as the rule gives |
+| Partition cells | 72,000 estimated (ceiling 144,000) | 76,208 synthesized, 81,749 routed (record 25) | runs/25_partition_grid_and_eco.rst | met |
 | Top cells of its own | about 17,000 (ceiling 34,000) | 18,043 synthesized, 28,754 routed (612 hold buffers) at six partitions | runs/16_top_second_pass.rst | |
 | Total placed cells | about 241,000 | 506,456 at six partitions (routed) | `make slvt-share` | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
@@ -77,8 +77,8 @@ message.
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 20; partition 28 and 19 | the same runs | met |
 
 The figures come from the run records named in the table: the partition's
-from record 22 (RTL of a44bb0f, flow of 2a198c3), the top's physical figures
-from record 16 (RTL of 0bdfa39), the bench figures from record 22's sign-off run. The
+from record 25 (RTL of b98d346, flow of b36cf77), the top's physical figures
+from record 16 (RTL of 0bdfa39), the bench figures from record 25's sign-off run. The
 frame rate misses 768 after the schedule redesign and two further designs
 judged in the model (review case W1 in doc/design_review.rst): runs of frames
 at the iteration limit fill the waiting slots.
