@@ -17,7 +17,7 @@ The picture is the routed top (1000 x 400 um, run record 16): six partitions
 R180, the collector's logic in the column between the second and third
 columns, M7 straps over the die and the clock trunk along the horizontal
 channel. `runs/efe_partition_layout.png` shows the finished partition of run
-record 22 (macros, grid and placement density) and
+record 25 (macros, grid and placement density) and
 `runs/efe_partition_place.png` the placed one.
 
 **Status.** Neither level is signed off. The RTL was changed after the freeze
