@@ -133,6 +133,20 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_report_file $out/4_3_congestion.rpt
 global_connect
 
+# then every signal and clock net loses its wire and the detailed router routes the whole block again on
+# the kept guides. Routing the touched nets alone let the router move untouched neighbours, and twice
+# left an open and spacing and minimum-area markers on the decoder tree's wide-rule nets in the saved
+# database, which the router's checker in the same session did not see (record 25)
+if {[dict size $touched]} {
+  set cleared 0
+  foreach net [$chip getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco_hold: $cleared nets cleared for a full detailed route on the kept guides"
+}
+
 if {[dict size $touched]} {
   set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
     -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
