@@ -668,3 +668,14 @@ proc gated_gap {gate} {
   lassign [clock_arrivals] means pairs
   return [expr {[dict get $means clk] - [dict get $means $gate]}]
 }
+
+# with both corners in one session, OpenSTA gives the generated AXI4-Lite clocks one corner's latency up
+# to their gate at the other corner too: on the tree stage's database such a session read hold -207.5 ps
+# at FF and setup -177.8 ps at SS on these paths, where a session with one corner read -24.6 and -2.1 ps.
+# Their paths are therefore set false in the sessions of the tree and global route stages, and repaired
+# in sessions with one corner (grt_repair.tcl, steps hold_fast and setup_slow)
+if {[dict size $::corners] > 1 && [llength [get_clocks -quiet axil_clk]]} {
+  set_false_path -from [get_clocks axil_clk]
+  set_false_path -to [get_clocks axil_clk]
+  puts "clock: paths of axil_clk left to the sessions with one corner"
+}

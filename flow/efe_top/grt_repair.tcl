@@ -1,11 +1,18 @@
 # repair on the global route's parasitics after the stage, one mode a session: the stage repairs timing
-# in func alone and no slew, so slew and ties come first, then hold in shift, then func as in the stage
+# in func alone and no slew, so slew and ties come first, then hold in shift, then func as in the stage.
+# The last two steps load one corner, for the AXI4-Lite paths that the sessions with both leave out
+# (flow/efe_top/cts.tcl): setup at SS, then hold at FF
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/$block/setup.tcl
 
 set step $::env(STEP)
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
+if {$step eq "hold_fast"} {
+  set corners [dict filter $corners key fast]
+} elseif {$step eq "setup_slow"} {
+  set corners [dict filter $corners key slow]
+}
 set ::clock_tree_built 1
 load_stage 4_1_grt $mode
 set_propagated_clock [all_clocks]
@@ -31,6 +38,13 @@ if {$step eq "slew"} {
   unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
   repair_design {*}$repair_design_args
   set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
+} elseif {$step eq "hold_fast"} {
+  partition_input_hold_margin
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+} elseif {$step eq "setup_slow"} {
+  unset_case_analysis [get_ports bist_mode]
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  set_case_analysis 0 [get_ports bist_mode]
 } elseif {$step eq "shift"} {
   # in shift the AXI4-Lite inputs count from the scan clock's mean arrival, while their registers sit
   # behind the AXI4-Lite gate; no other stage repairs hold against these constraints
