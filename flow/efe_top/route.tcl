@@ -29,3 +29,27 @@ proc partition_input_hold_margin {} {
   }
   set_clock_uncertainty -hold 18 [get_pins $pins]
 }
+
+# every mode and corner in a session of its own, as sign-off reads them. The library's report reads the
+# modes one after another in the stage's session, where the shift constraints stop on the scan and
+# AXI4-Lite ports: their functional input delays have reference pins, which OpenSTA can neither replace
+# nor unset, and the functional exceptions would stay in force in the later modes. One corner a session
+# also times the AXI4-Lite clocks, which a session with both corners mistimes (flow/efe_top/cts.tcl)
+proc report_modes {stage} {
+  global out block corners
+  file mkdir $out/reports
+  estimate_parasitics -global_routing -spef_file $out/reports/$stage.spef
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+  foreach mode {func shift bist} {
+    foreach corner [dict keys $corners] {
+      set log $out/reports/$stage.$mode.$corner.log
+      exec env STAGE=$stage MODE=$mode CORNER=$corner openroad -threads $threads -exit -no_init \
+        flow/$block/report_mode.tcl > $log 2>@1
+      set handle [open $log]
+      set line [regexp -line -inline {^timing .*$} [read $handle]]
+      close $handle
+      if {$line eq ""} { error "$log: no timing line for $mode at $corner" }
+      puts [lindex $line 0]
+    }
+  }
+}
