@@ -24,13 +24,16 @@ set_dont_use $dont_use_cells
 # one tie cell beside each load, ahead of the global route, since the tie nets would have no route on
 # it (EST-0104): synthesis maps every constant of the design to a single tie cell. The legalizer is set up
 # first: without it the tie repair stopped on a floating point exception in dpl::Opendp::pointOffMacro,
-# placing the first new tie cell (run record 20)
+# placing the first new tie cell (run record 20). The ties are legalized before the route: the repair
+# put those of the north partitions' tied inputs 2 um from the pins, inside the blocks' edge, and their
+# nets left 15 overflows there that 50 iterations did not clear (GRT-0116, run record 26)
 if {$step eq "slew"} {
   detailed_placement
   foreach tie [list $tie_low $tie_high] {
     lassign $tie cell port
     repair_tie_fanout -separation $tie_separation [get_lib_pins */$cell/$port]
   }
+  detailed_placement
 }
 route_globally
 
