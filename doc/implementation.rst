@@ -451,10 +451,11 @@ mean insertion of the partition's own tree at SS, which the stage reads from
 target follows the tree that the views' arcs carry. The stage stops if the
 file is missing. Delay cells ahead of the collector's root bring its
 registers to the same time, and the AXI4-Lite clock gate gets a branch of
-its own from the collector's root. On the views of the partition's tree
-stage the partitions' clock pins stand at 245 to 252 ps at SS, their
-registers at 536 to 542 ps on the views' mean and at 566 ps on the latest,
-and the collector's registers at 560 ps (run record 23). Setup is repaired once on ideal clocks before the
+its own from the collector's root. On the finished partition's views (its
+tree's mean 259.7 ps at SS) the partitions' clock pins stand at 245 to
+251 ps at SS, their registers at 505 to 511 ps on the views' mean and at
+529 ps on the latest, and the collector's registers at 528 ps (run record
+26). Setup is repaired once on ideal clocks before the
 tree, since the collector's logic leaves placement up to 700 ps short, and
 setup and hold are repaired after it as in the partition, with a hold margin
 of 10 ps. The top's scan inputs, whose paths carry no logic, bind the
@@ -463,6 +464,31 @@ stage, 10 ps gave 2,285 and 5,614 (run record 20). The repair after the global r
 inputs 10 ps more, through the hold uncertainty at their clock pins, since
 detailed routing and extraction took up to 21 ps of hold slack there in run
 record 16.
+
+The AXI4-Lite clock is generated on its gate's output, and in a session with
+both corners loaded OpenSTA gives it one corner's latency up to the gate at
+the other corner as well. On the tree stage's database of run record 26 such
+a session read hold at -207.5 ps at FF and setup at -177.8 ps at SS on the
+AXI4-Lite paths, where a session with one corner read -24.6 and -2.1 ps, and
+the stage's hold repair added 3,951 cells, against 1,981 with those paths
+left out. The paths that start or end at ``axil_clk`` are therefore set false in
+the sessions of the tree and global route stages, and two steps after the
+global route repair them with one corner loaded: setup at SS, then hold at FF.
+The stage's report of every mode likewise runs one session for each mode and
+corner, on the global route's parasitics written as SPEF.
+
+The synchronized reset reaches the collector in the band and the stream's
+output gates at the south edge. Synthesis buffers its fanout, and placement
+put those buffers at the centroid of their loads in the band, so the output
+gates, 130 um from the synchronizer along the edge, took the reset up the
+channel and back (``m_axis_tvalid`` at -512.5 ps after placement). The
+placement stage removes those buffers before ``repair_design``, which buffers
+the net on the placed loads.
+
+The slew step after the global route places one tie cell beside each tied
+input and legalizes the ties before it routes: each partition has two tied
+inputs (``cfg_addr[4]`` and ``cfg_addr[5]``), and the tie repair puts the
+north row's ties inside the blocks' edge, where their nets had no capacity.
 
 Scan
 ----
@@ -600,7 +626,7 @@ does not rebuild the partition.
    * - repair and detailed placement
      - ``flow/stages/detail_place.tcl``
      - ``2_2_repair.odb``, ``2_place.odb``
-     - ``repair_design`` (``eco.tcl``) with the case analysis of the mode pins lifted, so that ``scan_en``, ``test_mode`` and ``bist_mode`` get buffer trees; legalization, mirroring
+     - ``repair_design`` (``eco.tcl``) with the case analysis of the mode pins lifted, so that ``scan_en``, ``test_mode`` and ``bist_mode`` get buffer trees (at the top, the synchronized reset's synthesis buffers are removed first); legalization, mirroring
    * - clock tree
      - ``flow/stages/cts.tcl``
      - ``3_1_tree.odb``, ``3_cts.odb``
@@ -608,7 +634,7 @@ does not rebuild the partition.
    * - global route
      - ``flow/stages/grt.tcl``
      - ``4_1_grt.odb``
-     - layers and capacity (``route.tcl``), global route with no overflow allowed, antenna repair, setup and hold repair on routed parasitics, incremental route
+     - layers and capacity (``route.tcl``), global route with no overflow allowed, antenna repair, setup and hold repair on routed parasitics, incremental route; at the top, every mode reported at each corner in a session of its own, then the repair steps of ``grt_repair.tcl``, one session each: ties and slew, hold in ``shift``, ``func`` again, setup at SS alone and hold at FF alone
    * - detailed route
      - ``flow/stages/drt.tcl``
      - ``4_2_route.odb``
