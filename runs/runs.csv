@@ -88,3 +88,15 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 23_top_collector_and_trunk,the same flow: 4_1_grt (the stage alone; the mode report stopped on the shift constraints),-210.2,-5698.0,-94.4,0,,4954.6,31331
 25_partition_grid_and_eco,4_3_eco second ECO with the checker's reroute (extracted; hold with mode pins free),15.7,0.0,1.1,,0,11780.1,81749
 25_partition_grid_and_eco,final_eco second ECO (extracted),15.7,0.0,1.1,,,11780.1,81749
+26_top_route,flow of a3d238c on record 25's finished views: 2_place,-512.5,-1681.7,-14.7,,,4162.1,23058
+26_top_route,flow of a3d238c on record 25's finished views: 3_cts (both corners in one session),-192.8,-4767.0,-207.5,,,4730.6,28368
+26_top_route,reset's synthesis buffers removed: 2_place,-179.9,-1169.1,-14.7,,,4160.3,23051
+26_top_route,and AXI4-Lite paths left to sessions of one corner: 3_cts (both corners; axil_clk paths false),-25.0,-86.5,5.4,,,4582.3,26369
+26_top_route,4_1_grt (the stage; axil_clk paths false),-5.2,-5.2,10.0,0,,4672.0,27468
+26_top_route,4_1_grt_slew (ties legalized before the route),-90.4,-210.2,6.1,0,,4674.7,27492
+26_top_route,4_1_grt_shift (shift constraints),822.3,0.0,10.3,0,,4675.3,27500
+26_top_route,4_1_grt_func,1.3,0.0,10.0,0,,4685.1,27641
+26_top_route,4_1_grt_setup_slow (SS alone),0.3,0.0,-130.5,0,,4684.6,27645
+26_top_route,4_1_grt_hold_fast (FF alone),149.9,0.0,10.0,0,,4737.7,28374
+26_top_route,4_2_route (both corners; axil_clk paths timed with the mixed latency),234.1,0.0,-179.1,,0,4737.7,28374
+26_top_route,final_eco (extracted; both corners; axil_clk paths timed with the mixed latency),-129.5,-3232.8,-182.5,,,4737.7,28374
