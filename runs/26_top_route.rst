@@ -70,9 +70,10 @@ AXI4-Lite timing with two corners
 
 The flow's sessions load the SS and FF corners together. The AXI4-Lite clock
 is generated on its gate's output, and in such a session it takes one
-corner's latency up to the gate at the other corner too (sign-off's help
-on closing, "Every kit"). On the tree stage's database of a3d238c, a session with both
-corners and one with a single corner read the same paths very differently:
+corner's latency up to the gate at the other corner too (sign-off's help on
+closing, "Every kit"). On the tree stage's database of a3d238c, a session
+with both corners and one with a single corner read the same paths very
+differently:
 
 .. code-block:: text
 
@@ -135,12 +136,12 @@ and ``make top-route`` went on from their result.
 
 Each step routes the whole design again, and the routes differ a little from
 one session to the next: after the slew step's route the ``func`` step
-started from -87.3 ps at ``bist_fail[4]``, and repaired it. The ``setup_slow`` line is the
-SS corner alone (its hold is the AXI4-Lite paths before the last step), and
-the ``hold_fast`` line the FF corner alone. A session with SS alone on the
-final global-route database, routed again, read setup -20.7 ps
-(``u_axil_slave.rdata_q[18]`` from the collector, and -11.0 ps at the
-enable of the clock gate ``_30869_``) and hold +20.3 ps.
+started from -87.3 ps at ``bist_fail[4]``, and repaired it. The
+``setup_slow`` line is the SS corner alone (its hold is the AXI4-Lite paths
+before the last step), and the ``hold_fast`` line the FF corner alone. A
+session with SS alone on the final global-route database, routed again, read
+setup -20.7 ps (``u_axil_slave.rdata_q[18]`` from the collector, and -11.0
+ps at the enable of the clock gate ``_30869_``) and hold +20.3 ps.
 
 Slew after the steps: the ``slew`` step's session left two clock pins at
 323.8 and 323.1 ps against 320 ps (``delaybuf_4_clk/A``,
