@@ -1,87 +1,100 @@
 Integration
 ===========
 
-``efe_top`` is a hard block of 1000 x 400 um that holds six copies of the
-partition ``efe_partition`` (288 x 188 um each) in two rows of three and the
-collector's logic in a column between the second and third columns. It runs
-on one core clock of 1.0 GHz, forwards its AXI4-Lite clock to the bridge,
-and is fed from bump pads on M9. This chapter gives what the chip team needs
-to place, time, feed and test it. Ports and registers are specified in
-:doc:`interface`, whose sections are cited below by name.
+``efe_top`` is a hard block of 900 x 500 um that holds six copies of the
+partition ``efe_partition`` (288 x 188 um each) in two rows of three. The
+north row (partitions 0, 1 and 2 from west to east) is placed in R0 and the
+south row (3, 4 and 5) in R180, so that every partition's pin edge faces the
+band between the rows. The collector's logic stands in that band between
+x = 300 and 600 um. The block runs on one core clock of 1.0 GHz, forwards
+its AXI4-Lite clock to the bridge, and is fed from bump pads on M9. Ports and
+registers are specified in :doc:`interface`, whose sections are cited below
+by name.
 
-Neither level is signed off. The figures here come from the finished
-databases of run records 16 (the layout) and 19 (the hand-off analyses), and
-the open items are listed at the end.
+Neither level is signed off. The top's figures come from run record 26,
+which routed and finished the top with the flow of commit 1c71582 on the
+views of run record 25's partition, and from that record's sign-off run
+without drc. The partition's figures come from run record 27, which rebuilt
+the partition with the flow of commit a3d238c, a routed ECO of 665 hold
+buffers followed by a full detailed route on the kept guides. It ended at
++18.7 ps of setup and +2.6 ps of hold on its own extraction. The top has not
+yet been built on record 27's partition. The partition's latest sign-off run
+failed on one open clock net and four routing markers on two nets of the
+decoder's tree (*earlier databases*, run record 25).
+
+A few checks have not yet been run on these databases. Their figures are
+quoted from the latest record that has them and marked *earlier databases*
+with that record's number, so that they can be replaced when the checks are
+repeated.
 
 Pins
 ----
 
-Every signal pin is on the south edge, between x = 600 um and x = 700 um,
-which is the foot of the collector column. The pins stand at y = 0 on M5, apart
-from a few on M3. Nothing else reaches the die edge, and the block uses no
-signal layer above M7.
+Every signal pin is on the south edge at y = 0, in two groups at the feet of
+the two vertical channels. The AXI4-Lite pins and ``axil_clk_out`` stand
+within 40 um of the western channel (x = 300 um), and every other pin within
+40 um of the eastern one (x = 600 um), where ``clk`` is placed. The block
+routes signals on M2 to M7 and uses M8 and M9 for the supply alone.
 
-.. list-table:: Top-level pins (final.def of run record 16)
+.. list-table:: Top-level pins, all on the south edge (final.def of run record 26)
    :header-rows: 1
-   :widths: 40 10 18 12 20
+   :widths: 46 10 24 20
 
    * - Pins
      - Count
      - x (um)
      - Layer
-     - Side
    * - ``clk``
      - 1
-     - 650.0
+     - 600.0
      - M5
-     - south
-   * - ``rst_n``, ``s_axil_aresetn``
-     - 2
-     - 618.5, 613.2
+   * - ``rst_n``
+     - 1
+     - 567.1
      - M5
-     - south
+   * - ``s_axil_aresetn``
+     - 1
+     - 332.7
+     - M3
    * - ``s_axil_*`` (five channels, ``s_axil_phase``)
      - 115
-     - 600.7 to 691.9
-     - M5, some address bits M3
-     - south
+     - 260.1 to 339.7
+     - M3
    * - ``axil_clk_out``
      - 1
-     - 693.4
-     - M5
-     - south
+     - 283.3
+     - M3
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
      - 67
-     - 602.7 to 692.9
+     - 560.4 to 598.8
      - M5
-     - south
    * - ``bist_done``, ``bist_fail[7:0]``
      - 9
-     - 606.0 to 690.5
+     - 565.2 to 599.3
      - M5
-     - south
    * - ``test_mode``, ``scan_en``, ``bist_mode``
      - 3
-     - 600.3 to 603.3
+     - 560.5 to 561.5
      - M3
-     - south
-   * - ``scan_clk``, ``scan_in[3:0]``
-     - 5
-     - 600.3 to 674.7
+   * - ``scan_clk``
+     - 1
+     - 591.1
      - M5
-     - south
+   * - ``scan_in[3:0]``
+     - 4
+     - 561.4 to 596.4
+     - M5
    * - ``scan_out[3:0]``
      - 4
-     - 698.2 to 699.6
-     - M5
-     - south
+     - 638.1 to 639.6
+     - M3
 
 Clocks
 ------
 
 .. list-table:: Clocks
    :header-rows: 1
-   :widths: 16 22 12 14 36
+   :widths: 16 26 10 14 34
 
    * - Clock
      - Source
@@ -89,7 +102,7 @@ Clocks
      - Modes
      - Use
    * - ``clk``
-     - port ``clk``
+     - port ``clk``, through the scan clock mux
      - 1.0 ns
      - func, bist
      - every core register and SRAM, the AXI4-Stream ports
@@ -104,10 +117,10 @@ Clocks
      - func, bist
      - the bridge's port registers
    * - ``scan_clk``
-     - port ``scan_clk``, through the clock mux
+     - port ``scan_clk``, through the scan clock mux
      - 10.0 ns
      - shift
-     - every scan flop; ``axil_clk_out`` follows it in shift
+     - every register of both levels, and ``axil_clk_out``
 
 ``axil_clk`` passes every second core pulse. Its rising edges are rising
 edges of ``clk``, and it is high for one core pulse in two. The bridge must
@@ -116,17 +129,16 @@ core clock, because the AXI4-Lite ports are timed against that pin.
 ``s_axil_phase`` toggles on every ``axil_clk`` edge, for a bridge that only
 samples the phase.
 
-The divider behind ``axil_clk`` keeps dividing through both resets
-(:doc:`interface`, sections Clocks and Resets). ``axil_clk`` and
+The divider behind ``axil_clk`` has no reset and keeps dividing through both
+resets (:doc:`interface`, sections Clocks and Resets). ``axil_clk`` and
 ``axil_clk_out`` therefore have exactly one pulse in every two core cycles, a
-period of 2.0 ns, in every state: before the first reset, while either reset
-is asserted, at both of its edges and after it. The divider has no reset, so
-it powers up at 0 or 1, and that value only decides which core edge of each
-pair carries the ``axil_clk`` edge. In scan shift ``test_mode`` opens the
-gate, and ``axil_clk_out`` follows ``scan_clk``. Note that the databases of
-run record 16 were built from the earlier divider, which let every core pulse
-through while the core reset was asserted. The change reaches the layout with
-the next pass through the flow.
+period of 2.0 ns, in every state, before the first reset, while either reset
+is asserted, at both of its edges and after it. The divider powers up at 0
+or 1, and that value only decides which core edge of each pair carries the
+``axil_clk`` edge. A four-state simulation of the chip must give it a value
+before the first edge of ``clk``. In scan shift ``test_mode`` opens the
+gate, and ``axil_clk_out`` follows ``scan_clk``. The top of run record 26
+was built from this RTL.
 
 The top's constraints are written by mode (``constraints/efe_top_func.sdc``,
 ``_shift.sdc`` and ``_bist.sdc``), with 30 ps of setup and 8 ps of hold
@@ -150,7 +162,11 @@ Port timing
    * - ``m_axis_*``, ``bist_done``, ``bist_fail`` in func and bist
      - 0, 450 ps
      - 0, 450 ps
-     - ``clk``
+     - mean arrival of ``clk`` at the registers
+   * - ``scan_in``, ``scan_out`` in func and bist
+     - 0, 600 ps, hold only
+     - 0, 600 ps, hold only
+     - mean arrival of ``clk`` at the registers
    * - ``test_mode``, ``scan_en``, ``bist_mode``
      - static
      -
@@ -162,26 +178,34 @@ Port timing
    * - ``scan_in``, ``scan_out`` in shift
      - 0, 4.0 ns
      - 0, 4.0 ns
-     - ``scan_clk``
+     - mean arrival of ``scan_clk`` at the registers
    * - other ports in shift
      - 0, 1.0 ns
      - 0, 1.0 ns
-     - ``scan_clk``
+     - mean arrival of ``scan_clk`` at the registers
 
 Every switching port has a buffer at the pin. Inputs are driven by a
 ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF. The AXI4-Lite budget is the
-specification's, against the forwarded clock at its pin. The constraints of
-the present databases still place it against the mean arrival of
-``axil_clk`` at the slave's registers, and are to follow the specification in
-the next pass. ``scan_in`` carries no data outside shift and is not timed for
-setup there.
+specification's, against the forwarded clock at its pin, and the timer adds
+that clock's propagated arrival at the port to every delay. ``scan_in``
+carries no data outside shift and ``scan_out`` is sampled only in shift, so
+neither is timed for setup in func and bist. Their hold checks stay, since
+they are the shift checks on the same wires and clock tree.
 
-Inside the top, every functional partition port is registered on both
-sides. The partition's constraints give each of its functional inputs and
-outputs 600 ps outside, which leaves 370 ps inside after uncertainty and
-about 500 ps for the top's channel wiring. The test pins cross the partition
-boundary without registers, so that case analysis reaches the clock gates and
-the shift path stays whole.
+In the sign-off run of run record 26 the port paths miss in three places. The input
+``m_axis_tready`` misses setup into the error log's clock gate ``_30869_`` by
+53.2 ps at SS, and the output ``bist_fail[0]`` by 17.8 ps at SS, both in
+func and bist. In shift the AXI4-Lite inputs miss hold by up to 98.8 ps at
+SS (``s_axil_wdata[28]`` into ``u_axil_slave.write_data[28]``), since their
+registers are clocked late against the scan clock's mean arrival (section
+Clock insertion at the partition pins). The AXI4-Lite outputs meet their
+budget by 583.8 ps or more at SS.
+
+Inside the top every functional partition port is registered on both
+sides. The partition's constraints give each functional input and output
+600 ps outside, which leaves 370 ps inside after the 30 ps of uncertainty.
+The test pins cross the partition boundary without registers, so that case
+analysis reaches the clock gates and the shift path stays whole.
 
 Clock insertion at the partition pins
 -------------------------------------
