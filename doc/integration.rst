@@ -210,44 +210,108 @@ analysis reaches the clock gates and the shift path stays whole.
 Clock insertion at the partition pins
 -------------------------------------
 
-The core clock enters at the south pin, passes the scan clock mux and a root
-buffer, and reaches each partition's clock pin over a trunk along the
-horizontal channel, with one branch for each column of partitions. The table
-gives the mean of each pin's early and late arrival, from ``make
-clock-insertion`` on the databases of run record 16.
+``clk`` enters at the foot of the eastern vertical channel, passes the scan
+clock mux and a root buffer beside the pin, and rises up the channel into
+the band. At the top of the riser (600, 248 um) stand the heads of three
+trunk branches, one for each column of partitions, and the collector's root
+buffer. Each branch ends in a leaf buffer beside each of its two partitions'
+clock pins, and delay cells ahead of the nearer branches bring every pin to
+the arrival of the farthest one. The collector's root also drives the
+AXI4-Lite clock gate at (370, 218 um), over a wire of about 230 um.
 
-.. list-table:: Arrival of ``clk`` at the partitions' clock pins (ps)
+.. list-table:: Arrival of ``clk`` at the partitions' clock pins (ps, run record 26)
    :header-rows: 1
+   :widths: 52 16 16 16
 
-   * - Partition
-     - Column
+   * - Pins and source
      - SS
      - TT
      - FF
-   * - 0 (north), 3 (south)
-     - west
-     - 431
-     - 393
-     - 375
-   * - 1 (north), 4 (south)
-     - middle
-     - 287
-     - 242
-     - 215
-   * - 2 (north), 5 (south)
-     - east
-     - 294
-     - 246
-     - 218
+   * - all six, the flow's estimate on the global route
+     - 242.5 to 251.4
+     - not reported
+     - 162.8 to 178.9
+   * - partition 4, early arrival in sign-off's hold paths on extracted wire
+     - 274.6
+     - 228.0
+     - 200.8
 
-Inside the partition its own tree puts the registers and SRAM clock pins
-between 230 and 338 ps behind its clock pin at SS, with a mean of 313 ps
-(180 to 271 ps at TT, 155 to 244 ps at FF). The partition's slow Liberty view
-states 254 ps. Over both levels the latest register is 743 ps from the pin
-at SS with 297 ps of skew (308 ps at TT, 332 ps at FF), against the
-specification's 600 ps and 100 ps. The western column's pins are 144 ps later
-than the others at SS, which is most of that skew. The top's own registers
-alone have 503 ps of insertion and 57 ps of skew.
+The flow balanced the six pins to within 8.9 ps at SS and 16.1 ps at FF on
+its estimate. Sign-off reports no other pin, so the spread of the pins on
+extracted wire has not been read.
+
+Inside the partition, its own tree puts the sinks behind its clock pin as
+the table gives. Each timing view carries the earliest and latest register
+as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, and the file ``efe_partition_CORNER_clock.csv`` beside the views gives
+the mean as well.
+
+.. list-table:: Insertion from the partition's clock pin (ps, views of run record 27)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Sinks
+     - SS
+     - TT
+     - FF
+   * - 11,935 registers, mean
+     - 258.9
+     - 211.0
+     - 186.9
+   * - registers, earliest to latest
+     - 241.5 to 274.9
+     - 194.0 to 229.4
+     - 167.2 to 207.4
+   * - 8 macro clock pins
+     - 215.9 to 263.2
+     - 178.5 to 218.7
+     - 159.4 to 196.7
+
+Every sink of the partition lies within 59.0 ps at SS (50.9 ps at TT and
+48.0 ps at FF). The latest register is 274.9 ps from the pin at SS, against
+the partition's share of 270 ps of the specification's 600 ps.
+
+.. list-table:: Mean arrival at the top's own port registers, sign-off of run record 26 (ps)
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - Clock
+     - Port skew limit
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 50
+     - 635.1 (skew 12.3)
+     - 517.0 (14.0)
+     - 449.1 (15.1)
+   * - ``axil_clk``
+     - 100
+     - 603.5 (125.6)
+     - 499.7 (110.7)
+     - 442.0 (103.5)
+   * - ``scan_clk``, shift
+     - 500
+     - 884.9 (271.9)
+     - 697.8 (221.2)
+     - 591.1 (194.4)
+
+The port budgets count from these means. The AXI4-Lite registers miss their
+port skew at every corner, behind the 416.7 ps of slew that the gate's clock
+input sees at TT at the end of its long wire.
+
+The partitions and the collector are not balanced at sign-off. Partition 4's
+registers sit at about 388 ps at FF (its pin plus the fast view's mean),
+while sign-off clocks the collector's ``data_q[314]`` at 488.1 ps, and the
+partition's ``rpt_data[58]`` misses hold into it by 59.5 ps. On the global
+route the flow's last session at FF put the latest of the top's registers at
+356.3 ps. Run record 26 did not trace the difference. The flow's last
+session at SS spread the top's own ``clk`` registers from 307.3 to 545.2 ps.
+
+``make clock-insertion`` measures insertion and skew flat over both levels
+from the ``clk`` port. Its latest figures are 743 ps of insertion at SS and
+297 ps of skew (308 ps at TT and 332 ps at FF), against the specification's
+600 ps and 100 ps (*earlier databases*, run record 16).
 
 Resets
 ------
