@@ -330,31 +330,36 @@ Resets, and is summarized here.
    * - ``rst_n``
      - Resets the whole chip, the AXI4-Lite slave included, and restarts every partition with its reset values. It is synchronized on ``axil_clk`` by two registers, so the slave sees it on at least two ``axil_clk`` edges however short the pulse, and the core and the slave leave reset on the same ``axil_clk`` edge. While it is asserted, and until its synchronized copy is released, no AXI4-Lite transfer is accepted and ``m_axis_tvalid`` is 0.
    * - ``s_axil_aresetn``
-     - Resets the slave's handshake alone. An access under way gets no response, every ready and valid output of the slave is 0, and the register values, the partitions, the collector and the stream are untouched, so a run goes on.
+     - Resets the slave's handshake alone. An access under way gets no response, though a write already accepted still changes its register. Every ready and valid output of the slave is 0 and the counter holding register is cleared. The register values, the partitions, the collector and the stream are untouched, so a run goes on.
 
 At power-up ``clk`` must run before ``rst_n`` is released. After either reset
 ends, the first access is accepted on the first ``axil_clk`` edge at which
-its valid is seen; after ``rst_n`` that is the edge at which ``s_axil_phase``
-first rises. Both resets are tested alone in mid-traffic by the testbench
-(``test=core_reset``, ``test=axil_reset``).
+its valid is seen. After ``rst_n`` that is the edge at which
+``s_axil_phase`` first rises. Both resets are tested alone in mid-traffic by
+the testbench (``test=core_reset``, ``test=axil_reset``). In the sign-off
+run of run record 26, ``rst_n`` reaches the synchronizer with 887.6 ps to
+spare at SS.
 
 Host sequence
 -------------
 
-A measurement at one signal-to-noise point:
+A measurement at one signal-to-noise point runs as follows.
 
 1. Write ``CTRL`` = 0 (pause).
 2. Write the six ``SEED`` registers of every partition, with different seeds
    in each partition, and ``LLR_OFFSET``, ``LLR_GAIN`` and ``ITER_LIMIT``.
 3. Write ``CTRL`` = 3 (``START`` and ``RUN``). The partitions restart with the
-   new settings, and the histograms, ``FRAMES`` and the log are cleared.
+   new settings, and the histograms, ``FRAMES``, ``REPORTS`` and the log are
+   cleared.
 4. Drain the AXI4-Stream continuously. Each record is a failed frame, in
    frame order.
-5. Read ``FRAMES`` and the histogram bins, LO word first, then HI.
+5. Read ``FRAMES`` and the histogram bins, LO word first, then HI, with no
+   other LO read between the two words of a pair.
 
-Back-pressure on the stream never loses a record. When the log is full for a
-partition, that partition's reports wait and its decoder stops, so a host
-that stops draining for long lowers the frame rate but not the result.
+Back-pressure on the stream never loses a record. When the log holds two
+entries of a partition, that partition's next failed report waits with its
+credit held back and its decoder stops, so a host that stops draining for
+long lowers the frame rate but not the result.
 
 Test modes and scan
 -------------------
