@@ -392,34 +392,58 @@ ports).
      - ``clk``, ``axil_clk``
 
 There are four chains. Chain k runs from ``scan_in[k]`` through the six
-partitions in index order, then through a quarter of the top's own flops, and
-ends at ``scan_out[k]``. Shift runs at 100 MHz from ``scan_clk``.
+partitions in index order, then through a quarter of the top's own flops
+(6,183 in all), and ends at ``scan_out[k]``. Shift runs at 100 MHz from
+``scan_clk``, so one load of the longest chain takes 19,451 cycles, or
+194.5 us. The kit's scan flops have only ``QN``, so every stage inverts and a
+segment of odd length inverts its data. The six partition segments of a
+chain together never invert, and the polarity at ``scan_out[k]`` is that of
+the top's segment.
 
-.. list-table:: Scan chains (final netlists of run record 16)
+.. list-table:: Scan chains (partition segment from run record 27, top segment from run record 26)
    :header-rows: 1
 
    * - Chain
-     - Partition segment
-     - Top segment
+     - Partition segment (flops)
+     - Top segment (flops)
      - Length
-     - Polarity at ``scan_out``
-   * - 0, 1, 2
-     - 2,884 flops, not inverting
-     - 1,329 flops, inverting
-     - 18,633
+     - Data at ``scan_out``
+   * - 0
+     - 2,983, inverting
+     - 1,546
+     - 19,444
+     - true
+   * - 1
+     - 2,984
+     - 1,547, inverting
+     - 19,451
+     - inverted
+   * - 2
+     - 2,984
+     - 1,545, inverting
+     - 19,449
      - inverted
    * - 3
-     - 2,885 flops, inverting
-     - 1,329 flops, inverting
-     - 18,639
+     - 2,984
+     - 1,545, inverting
+     - 19,449
      - inverted
 
 The segments of each level are listed in its ``scan_chains.csv``, with the
 first and last flop of each. ``make scan-shift`` shifts a random pattern
-through every chain of both final netlists and finds each chain's length and
-polarity as listed (run record 19). In functional mode ``scan_out`` shows the
-last flop of each chain, which has no reset, so it is unknown after reset
-until that flop is first loaded.
+through every chain of both final netlists and checks each chain's length
+and polarity against those files. It last passed on the chains of 2,884 and
+2,885 flops of an earlier partition (*earlier databases*, run record 19).
+
+In functional mode ``scan_out`` shows the last flop of each chain. In the
+top of run record 26 each chain ends on a flop with a synchronous reset
+(``u_command.cfg_wr[5]``, ``u_command.cfg_wr[2]``,
+``u_collector.u_stream_out.second`` and ``u_collector.u_stream_out.full``),
+so ``scan_out`` is defined after reset. ``make four-state`` checks this on
+the final netlists. Its latest run passed at global placement on a top
+netlist of the current RTL stitched in this way, for both values of the
+divider, and failed on the final netlists of run record 16, whose chains
+ended on flops without reset (*earlier databases*, run record 21).
 
 Memory BIST
 -----------
@@ -446,12 +470,14 @@ one bit for each partition that found a fault, ``BIST_STATUS`` repeats
    * - 7
      - minimum store ``u_rf_min``
 
+The macros hold test patterns after a BIST run, so a ``CTRL.START`` must
+follow before a functional run.
+
 ``make bist-netlist`` runs this on the top's final netlist with every
-partition's final netlist in place, at 1.0 GHz. All four backgrounds together
-and each alone find no fault, and a stuck-at-0 placed in ``u_rf_sign`` of
-partition 2 sets ``BIST_FAIL`` bit 22 and no other (run record 19). The
-macros hold test patterns after a BIST run, so a ``CTRL.START`` must follow
-before a functional run.
+partition's final netlist in place, at 1.0 GHz. In its latest run all four
+backgrounds together and each alone found no fault, and a stuck-at-0 placed
+in ``u_rf_sign`` of partition 2 set ``BIST_FAIL`` bit 22 and no other
+(*earlier databases*, run record 19).
 
 Supply
 ------
