@@ -483,48 +483,59 @@ Supply
 ------
 
 The block is fed at bump pads on M9, at a pitch of 50 um in both directions.
-Bump (i, j) stands at (25 + 50 i, 25 + 50 j) um from the die origin and is
-VDD where i + j is even, so the die has 80 VDD and 80 VSS bumps. Each pad is
-drawn as six M9 strips of 1.6 x 16 um at a pitch of 2.88 um, and these 480
-shapes of each net are its block pins. Horizontal M8 straps at 5 um carry the
-pads, and vertical M7 straps at 10 um cross every partition's M6 supply pins,
-VDD on each partition's centre line and VSS 5 um east of it. Every partition
-cell starts on a multiple of 100 um, so the north (R0) and south (R180)
-copies see the same pattern of bumps and straps.
+Bump (i, j), for i from 0 to 17 and j from 0 to 9, is centred at
+(25 + 50 i, 25 + 50 j) um from the die origin and is VDD where i + j is even,
+so the die has 90 VDD and 90 VSS bumps. Each pad is drawn as six M9 strips of
+1.6 x 16 um at a pitch of 2.88 um, and these 540 shapes of each net are its
+block pins. Horizontal M8 straps at 5 um carry the pads, and M9 straps
+between the pad columns join every M8 strap of their net. Vertical M7 straps
+at 10 um cross every partition's M6 supply pins, VDD on each partition's
+centre line and VSS 5 um east of it. The partition's pins are 69 M6 straps
+of each net, 0.576 um wide at a pitch of 2.7 um, across the block.
+Every partition cell starts on a multiple of 100 um, so the north (R0) and
+south (R180) copies see the same pattern of bumps and straps.
 
 The specification allows 3% of static drop on each rail at 0.70 V and 1.25
 times the peak workload's power. The drops of the two levels add, so the
 limit is shared between them.
 
-.. list-table:: IR drop budget and measured drop at 1.25 times peak (run record 19)
+.. list-table:: IR drop budget and measured drop (VDD, VSS)
    :header-rows: 1
+   :widths: 28 11 11 25 25
 
    * - Level
      - Share at 1.0 x peak
      - Share at 1.25 x peak
-     - Measured VDD
-     - Measured VSS
+     - Sign-off at 1.0 x peak
+     - ``make ir-drop`` at 1.25 x peak (*earlier databases*, run record 19)
    * - partition, from its M6 pins at the top's M7 crossings
      - 1.0%
      - 1.25%
-     - 1.13%
-     - 1.55%
+     - 0.512%, 0.532% (*earlier databases*, run record 25)
+     - 1.13%, 1.55%
    * - top, from the bumps to the partitions' pins and the top's cells
      - 1.4%
      - 1.75%
-     - 4.53%
-     - 6.46%
+     - 0.58%, 0.60% (run record 26, the top's cells alone)
+     - 4.53%, 6.46%
    * - both
      - 2.4%
      - 3.0%
-     - 5.66%
-     - 8.01%
+     - not measured
+     - 5.66%, 8.01%
 
-The power is that of the peak window of ``test=peak`` on the final netlists,
-with each SRAM at its Liberty power plus the specification's 4 mW
-(``fakeram7_64x256``) or 2 mW (``fakeregfile_128x64``), so the figures are
-estimates. The chip draws 671.3 mW at 1.0 x peak, each partition 110.9 mW of
-it.
+Sign-off loads the top's grid with the top's own cells alone, 5.85 mW at TT
+over the peak window of ``test=peak`` in run record 26, with ideal supplies
+at the 540 pad shapes of each net. The partitions' current, which enters
+through the same grid, is not part of that figure. ``make ir-drop`` solves
+each level with every instance, the partitions included at the top, at 1.25
+times its power over the peak window, with each SRAM at its Liberty power
+plus the specification's 4 mW (``fakeram7_64x256``) or 2 mW
+(``fakeregfile_128x64``), so its figures are estimates. Its latest run was
+made on the column floorplan of 1000 x 400 um, its 80 bumps of each net and
+its grid, where the top's drop was largest at the partitions' pin edges. It
+put the chip at 671.3 mW at 1.0 x peak, 110.9 mW in each partition
+(*earlier databases*, run record 19).
 
 Hand-off views
 --------------
