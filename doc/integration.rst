@@ -543,7 +543,10 @@ Hand-off views
 ``make views`` writes the views of both levels from their final databases
 into ``build/handoff/efe_partition/`` and ``build/handoff/efe_top/``, with a
 ``MANIFEST.txt`` that names the database of each level and the size and MD5
-sum of every file. The views are generated and never committed.
+sum of every file. The views are generated and never committed. The last set
+in a run record was written from run record 16's databases (run record 19).
+The partition's flow also writes its GDS, LEF and Liberty views beside its
+database, and this chapter quotes those of run record 27.
 
 .. list-table:: Views of each level (LEVEL is ``efe_partition`` or ``efe_top``)
    :header-rows: 1
@@ -565,32 +568,44 @@ sum of every file. The views are generated and never committed.
    * - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
      - constraints of each mode as OpenSTA writes them after reading the project's, at SS
 
+The partition's abstract of run record 27 is 288 x 188 um with 130 signal
+pins on M5 at the south edge, between x = 104.4 and 173.5 um with ``clk`` at
+144.0 um, and obstructs M1 to M6 over the block.
+
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure.
+Each item stands in ``signoff/pending`` with its figure. Those that concern
+integration are listed here.
 
 .. list-table:: Open items
    :header-rows: 1
-   :widths: 28 72
+   :widths: 22 60 18
 
    * - Item
      - Figure
-   * - top setup
-     - -90.2 ps at SS in func and bist, from the western partitions' ``bist_fail`` across about 600 um of channel to the collector
-   * - top hold
-     - -11.1 ps at FF in func (``cfg_wr`` to partition 5); in shift -59.1 ps at SS at the AXI4-Lite inputs
-   * - partition hold
-     - -1.8 ps at FF at ``scan_in[3]``
-   * - clock insertion and skew
-     - 743 ps and 297 ps at SS over both levels, against 600 ps and 100 ps
-   * - slew
-     - partition 678 pins over 320 ps at SS, top 225 pins; clock slew 105.4 ps (partition, one pin) and 68.1 ps (top, 7 pins) against 60 ps
-   * - IR drop
-     - 5.66% on VDD and 8.01% on VSS over both levels at 1.25 x peak, against 3%
+     - Source
+   * - top slack
+     - Setup -53.2 ps at SS in func and bist (11 endpoints, ``m_axis_tready`` into the enable of clock gate ``_30869_``) and -17.8 ps at the output ``bist_fail[0]``. Hold -59.5 ps at FF in func and bist (154 endpoints, partition 4's ``rpt_data[58]`` into ``u_collector.data_q[314]``) and -98.8 ps at SS in shift (113 endpoints, at the AXI4-Lite inputs).
+     - run record 26
+   * - top electrical
+     - 10 pins over the 320 ps slew limit in every mode and corner, the worst 479.8 ps at ``wire7319/A`` at SS and 416.7 ps at the AXI4-Lite gate's clock input at TT.
+     - run record 26
+   * - top clocks
+     - AXI4-Lite clock slew 147.6 ps at TT against 60 ps at 6 of 6,185 pins, and its port skew 125.6 ps at SS against 100 ps (30 of 137 port registers), in every mode.
+     - run record 26
    * - frame rate
-     - 866.1 cycles a frame for the slowest partition against 768
-   * - mutants
-     - partition 25 of 30 caught, against 85%
-   * - four-state reset on the final netlists
-     - ``scan_out`` unknown after reset (run record 19)
+     - 788.47 cycles a frame at the noise source for the slowest partition (partition 4, 6.196 iterations on average) in ``test=workload``, against 768. The reference model gives 779.5 at the same point.
+     - run record 26's sign-off bench
+   * - clock insertion
+     - Flat over both levels, 743 ps at SS against 600 ps and a skew of 297, 308 and 332 ps at SS, TT and FF against 100 ps.
+     - *earlier databases*, run record 16
+   * - flat timing
+     - Both final netlists in one session, setup -89 ps at SS in func and bist, hold -80 ps at FF in func and bist and -7 ps at FF in shift.
+     - *earlier databases*, run record 16
+   * - IR drop at 1.25 x peak
+     - 5.66% on VDD and 8.01% on VSS over both levels, against 3%.
+     - *earlier databases*, run record 19
+
+The top's sign-off also stays open until a run of the partition's own
+judges the partition's GDS in the same build.
