@@ -192,14 +192,15 @@ carries no data outside shift and ``scan_out`` is sampled only in shift, so
 neither is timed for setup in func and bist. Their hold checks stay, since
 they are the shift checks on the same wires and clock tree.
 
-In the sign-off run of run record 26 the port paths miss in three places. The input
-``m_axis_tready`` misses setup into the error log's clock gate ``_30869_`` by
-53.2 ps at SS, and the output ``bist_fail[0]`` by 17.8 ps at SS, both in
-func and bist. In shift the AXI4-Lite inputs miss hold by up to 98.8 ps at
-SS (``s_axil_wdata[28]`` into ``u_axil_slave.write_data[28]``), since their
-registers are clocked late against the scan clock's mean arrival (section
-Clock insertion at the partition pins). The AXI4-Lite outputs meet their
-budget by 583.8 ps or more at SS.
+In the sign-off run of run record 26 the port paths miss in three places.
+The input ``m_axis_tready`` misses setup by 53.2 ps at SS into the enable of
+clock gate ``_30869_``, which clocks the stream's beat register
+(``u_collector.u_stream_out.beat``), and the output ``bist_fail[0]`` misses
+by 17.8 ps at SS, both in func and bist. In shift the AXI4-Lite inputs miss hold by up to
+98.8 ps at SS (``s_axil_wdata[28]`` into ``u_axil_slave.write_data[28]``),
+since their registers are clocked late against the scan clock's mean arrival
+(section Clock insertion at the partition pins). The AXI4-Lite outputs meet
+their budget by 583.8 ps or more at SS.
 
 Inside the top every functional partition port is registered on both
 sides. The partition's constraints give each functional input and output
@@ -237,14 +238,13 @@ AXI4-Lite clock gate at (370, 218 um), over a wire of about 230 um.
      - 200.8
 
 The flow balanced the six pins to within 8.9 ps at SS and 16.1 ps at FF on
-its estimate. Sign-off reports no other pin, so the spread of the pins on
-extracted wire has not been read.
+its estimate. Sign-off's reports show no other pin, so the spread of the
+pins on extracted wire has not been read.
 
-Inside the partition, its own tree puts the sinks behind its clock pin as
-the table gives. Each timing view carries the earliest and latest register
-as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs, and the file ``efe_partition_CORNER_clock.csv`` beside the views gives
-the mean as well.
+The partition's own tree adds the insertion in the next table. Each timing
+view carries the earliest and latest register as the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the file
+``efe_partition_CORNER_clock.csv`` beside the views gives the mean as well.
 
 .. list-table:: Insertion from the partition's clock pin (ps, views of run record 27)
    :header-rows: 1
@@ -271,7 +271,7 @@ Every sink of the partition lies within 59.0 ps at SS (50.9 ps at TT and
 48.0 ps at FF). The latest register is 274.9 ps from the pin at SS, against
 the partition's share of 270 ps of the specification's 600 ps.
 
-.. list-table:: Mean arrival at the top's own port registers, sign-off of run record 26 (ps)
+.. list-table:: Mean arrival at the top's registers and port skew, sign-off of run record 26 (ps)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -296,14 +296,17 @@ the partition's share of 270 ps of the specification's 600 ps.
      - 697.8 (221.2)
      - 591.1 (194.4)
 
-The port budgets count from these means. The AXI4-Lite registers miss their
+The port budgets count from these means, and the port skew is the farthest
+port register's distance from the mean. The AXI4-Lite registers miss their
 port skew at every corner, behind the 416.7 ps of slew that the gate's clock
 input sees at TT at the end of its long wire.
 
-The partitions and the collector are not balanced at sign-off. Partition 4's
-registers sit at about 388 ps at FF (its pin plus the fast view's mean),
-while sign-off clocks the collector's ``data_q[314]`` at 488.1 ps, and the
-partition's ``rpt_data[58]`` misses hold into it by 59.5 ps. On the global
+The partitions and the collector are not balanced at sign-off. At SS the
+top's registers have a mean of 635.1 ps, against about 534 ps for partition
+4's registers (its pin plus the slow view's mean). At FF partition 4's
+registers sit at about 388 ps, while sign-off clocks the collector's
+``data_q[314]`` at 488.1 ps, and the partition's ``rpt_data[58]`` misses
+hold into it by 59.5 ps. On the global
 route the flow's last session at FF put the latest of the top's registers at
 356.3 ps. Run record 26 did not trace the difference. The flow's last
 session at SS spread the top's own ``clk`` registers from 307.3 to 545.2 ps.
@@ -392,7 +395,7 @@ ports).
      - ``clk``, ``axil_clk``
 
 There are four chains. Chain k runs from ``scan_in[k]`` through the six
-partitions in index order, then through a quarter of the top's own flops
+partitions in index order, then through a quarter of the top's scan flops
 (6,183 in all), and ends at ``scan_out[k]``. Shift runs at 100 MHz from
 ``scan_clk``, so one load of the longest chain takes 19,451 cycles, or
 194.5 us. The kit's scan flops have only ``QN``, so every stage inverts and a
@@ -564,7 +567,7 @@ database, and this chapter quotes those of run record 27.
    * - ``LEVEL_physical.v``
      - netlist with every instance and its supply pins
    * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - extracted parasitics; the kit has one rule set, so the three are equal
+     - extracted parasitics, equal at the three corners since the kit has one rule set
    * - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
      - constraints of each mode as OpenSTA writes them after reading the project's, at SS
 
