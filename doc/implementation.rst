@@ -642,7 +642,7 @@ does not rebuild the partition.
    * - hold ECO (partition only)
      - ``flow/stages/eco_hold.tcl``
      - ``4_3_eco.odb``
-     - on extracted parasitics with the mode pins free: a ``BUFx2_ASAP7_75t_R`` beside each endpoint pin under a 5 ps hold target, up to four a pin, none where setup at the pin is under 20 ps; only the new buffers are legalized, and only the touched nets are routed again; clock nets on the wide rule that reach a macro pin go back to the stock rule, and nets on markers of the router's checker (``drt::check_drc``) that the routed database did not have are routed once more. The routed database's parasitics come from a session of their own (``scripts/extract_spef.tcl``)
+     - on extracted parasitics with the mode pins free: a ``BUFx2_ASAP7_75t_R`` beside each endpoint pin under a 5 ps hold target, up to four a pin, none where setup at the pin is under 20 ps; only the new buffers are legalized; the touched nets take a new global route, and then every signal and clock net is routed again in detail on the kept guides, since a detailed route of the touched nets alone moved untouched wide-rule clock nets and left an open in the saved database (run record 25); clock nets on the wide rule that reach a macro pin go back to the stock rule, and nets on markers of the router's checker (``drt::check_drc``) that the routed database did not have are routed once more. The routed database's parasitics come from a session of their own (``scripts/extract_spef.tcl``)
    * - finish
      - ``flow/stages/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
