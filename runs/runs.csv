@@ -100,3 +100,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 26_top_route,4_1_grt_hold_fast (FF alone),149.9,0.0,10.0,0,,4737.7,28374
 26_top_route,4_2_route (both corners; axil_clk paths timed with the mixed latency),234.1,0.0,-179.1,,0,4737.7,28374
 26_top_route,final_eco (extracted; both corners; axil_clk paths timed with the mixed latency),-129.5,-3232.8,-182.5,,,4737.7,28374
+27_partition_full_route_eco,4_1_grt (no wide rule at macro pins),50.1,0.0,10.0,0,,11753.4,81393
+27_partition_full_route_eco,4_2_route (global-route parasitics),54.9,0.0,-54.6,,0,11753.4,81393
+27_partition_full_route_eco,4_3_eco full detailed route on kept guides (extracted; hold with mode pins free),5.5,0.0,2.6,,0,11801.9,82058
+27_partition_full_route_eco,final_eco (extracted),18.7,0.0,2.6,,,11801.9,82058
