@@ -5,14 +5,13 @@ import klayout.lay as lay
 
 boxes, image = sys.argv[1], sys.argv[2]
 
-# drawn in this order: cells grey, partitions orange, M7 straps blue, bump pads (M9) red,
-# trunk buffers and wires black
+# drawn in this order: cells grey, partitions orange, M7 straps as blue outlines, trunk buffers and
+# wires black; the M9 straps and pads are left out, since they cover the partitions
 styles = {
     "die": (1, 0x000000, 1),
     "macro": (2, 0xd89a3c, 0),
-    "M7": (3, 0x4c6ef5, 0),
+    "M7": (3, 0x4c6ef5, 1),
     "cell": (4, 0x9aa0b4, 0),
-    "M9": (5, 0xc92a2a, 0),
     "route": (6, 0x000000, 0),
     "trunk": (7, 0x000000, 0),
 }
@@ -24,6 +23,8 @@ layers = {kind: layout.layer(number, 0) for kind, (number, colour, pattern) in s
 with open(boxes) as handle:
     for line in handle:
         kind, *numbers = line.split()
+        if kind not in layers:
+            continue
         box = db.Box(*map(int, numbers))
         # trunk wires are a few tens of nm wide: drawn 2 um wide to be seen
         if kind == "route":
