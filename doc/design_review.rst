@@ -154,7 +154,7 @@ and the outline goals) and read again by a reviewer with no part in it.
      - The SRAM clock lead and the registers' own spread gave 108 ps inside the partition, over the 100 ps for both levels.
      - medium
      - The lead and the spread are budgeted together in the partition's 60 ps; the SRAM input hold cells are counted and checked at both corners.
-     - ``make clock-insertion`` over both levels; the partition's hold repair with its cell count. Run record 22: every sink within 61.9 ps at SS on the finished partition's slow view, the SRAM clock pins leading the registers' mean by 21.6 ps at the global route, 2,703 hold buffers, hold at FF missed by 8.0 ps at sign-off. Run record 25: every sink within 56.4 ps at SS on the slow view (registers 242.9 to 277.4 ps, SRAM clock pins 221.0 to 277.1 ps), 2,168 hold buffers at the tree stage, 437 at the global route and 309 in the routed ECO (2,914), hold at FF +1.1 ps after the ECO's extraction. ``make clock-insertion`` was not run on either.
+     - ``make clock-insertion`` over both levels; the partition's hold repair with its cell count. Run record 22: every sink within 61.9 ps at SS on the finished partition's slow view, the SRAM clock pins leading the registers' mean by 21.6 ps at the global route, 2,703 hold buffers, hold at FF missed by 8.0 ps at sign-off. Run record 25: every sink within 56.4 ps at SS on the slow view (registers 242.9 to 277.4 ps, SRAM clock pins 221.0 to 277.1 ps), 2,168 hold buffers at the tree stage, 437 at the global route and 309 in the routed ECO (2,914), hold at FF +1.1 ps after the ECO's extraction. ``make clock-insertion`` was not run on either. Run record 27: every sink within 59.0 ps at SS on the slow view (registers 241.5 to 274.9 ps, SRAM clock pins 215.9 to 263.2 ps), 403 hold buffers at the global route and 665 in the routed ECO, hold at FF +2.6 ps at sign-off; ``make clock-insertion`` on its database gives 59 ps of skew at SS over all 11,943 clock pins and the SRAM clocks 0 to 45 ps ahead of their launching registers' mean (record 28).
 
 Review of the schedule redesign
 -------------------------------
