@@ -9,18 +9,18 @@ efe_partition,bench_port_wait_cycles,26
 efe_partition,bench_queue_end,0
 efe_partition,bench_queue_start,0
 efe_partition,bench_slot_wait_cycles,1018
-efe_partition,cell_area_um2,11780.1
+efe_partition,cell_area_um2,11801.9
 efe_partition,core_area_um2,53094.3
 efe_partition,die_area_um2,54144
 efe_partition,excepted_endpoints,0
 efe_partition,exceptions,9
-efe_partition,hold_slack_ns,0.001058
+efe_partition,hold_slack_ns,0.002612
 efe_partition,period_ns,1
-efe_partition,power_mw,106.415
-efe_partition,setup_slack_ns,0.015681
+efe_partition,power_mw,106.482
+efe_partition,setup_slack_ns,0.018687
 efe_partition,synth_cells,76208
 efe_partition,timed_endpoints,77093
-efe_partition,wire_length_um,935950
+efe_partition,wire_length_um,936787
 efe_top,bench_frame_cycles,866.1
 efe_top,bench_idle_end_ns,10496
 efe_top,bench_idle_start_ns,6488
