@@ -150,3 +150,29 @@ the end of this record).
 The first sign-off run on this database was stopped by the kernel's
 out-of-memory killer after 15 minutes, while a sign-off run of the top ran
 beside it, and was started again alone.
+
+Sign-off with the rows removed
+------------------------------
+
+The same command on the same database, with the routing, lvs and parasitics
+rows gone from ``signoff/pending``, wrote the figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  goals        2 of 3 items passed
+   SIGNOFF OPEN efe_partition (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals the first run's. The frame-rate goal
+(``bench_frame_cycles``, 788.47 against 768) is the partition's one open
+item.
+
+Not run
+-------
+
+The partition was not built from an empty build folder: synthesis through
+the tree stage are record 25's, whose inputs did not change. ``make signoff``
+was not run in one piece.
