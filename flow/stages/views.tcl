@@ -35,11 +35,22 @@ write_timing_model -scene $corner -library_name ${design}_$corner $view
 # gives all three to the top
 if {[info exists ::clock_tree_built]} {
   lassign [clock_sink_latencies] registers macros
-  set times [lmap row $registers {expr {[dict get [lindex $row 1] clk $corner] * 1e12}}]
+  # the top's registers on the AXI4-Lite and scan clocks alone have no clk arrival
+  set times {}
+  foreach row $registers {
+    if {[dict exists [lindex $row 1] clk $corner]} {
+      lappend times [expr {[dict get [lindex $row 1] clk $corner] * 1e12}]
+    }
+  }
   set earliest [tcl::mathfunc::min {*}$times]
   set latest [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set macro_times [lmap row $macros {expr {[dict get [lindex $row 1] clk $corner] * 1e12}}]
+  set macro_times {}
+  foreach row $macros {
+    if {[dict exists [lindex $row 1] clk $corner]} {
+      lappend macro_times [expr {[dict get [lindex $row 1] clk $corner] * 1e12}]
+    }
+  }
   set handle [open $view]
   set text [read $handle]
   close $handle
