@@ -18,9 +18,8 @@ without drc. The partition's figures come from run record 27, which rebuilt
 the partition with the flow of commit a3d238c, a routed ECO of 665 hold
 buffers followed by a full detailed route on the kept guides. It ended at
 +18.7 ps of setup and +2.6 ps of hold on its own extraction. The top has not
-yet been built on record 27's partition. The partition's latest sign-off run
-failed on one open clock net and four routing markers on two nets of the
-decoder's tree (*earlier databases*, run record 25).
+yet been built on record 27's partition. The partition's sign-off run of record 27
+ended SIGNOFF OPEN, with every check passed and the frame-rate goal open.
 
 A few checks have not yet been run on these databases. Their figures are
 quoted from the latest record that has them and marked *earlier databases*
@@ -435,18 +434,18 @@ the top's segment.
 The segments of each level are listed in its ``scan_chains.csv``, with the
 first and last flop of each. ``make scan-shift`` shifts a random pattern
 through every chain of both final netlists and checks each chain's length
-and polarity against those files. It last passed on the chains of 2,884 and
-2,885 flops of an earlier partition (*earlier databases*, run record 19).
+and polarity against those files. It passed on the final netlists of records 26
+and 27, where every partition chain holds 2,983 or 2,984 flops and the top's
+chains 19,444 to 19,451 (run record 28).
 
 In functional mode ``scan_out`` shows the last flop of each chain. In the
 top of run record 26 each chain ends on a flop with a synchronous reset
 (``u_command.cfg_wr[5]``, ``u_command.cfg_wr[2]``,
 ``u_collector.u_stream_out.second`` and ``u_collector.u_stream_out.full``),
 so ``scan_out`` is defined after reset. ``make four-state`` checks this on
-the final netlists. Its latest run passed at global placement on a top
-netlist of the current RTL stitched in this way, for both values of the
-divider, and failed on the final netlists of run record 16, whose chains
-ended on flops without reset (*earlier databases*, run record 21).
+the final netlists. It passed on the final netlists of records 26 and
+27 for both values of the divider, with every ``axil_clk_out`` period at
+2.0 ns (run record 28).
 
 Memory BIST
 -----------
@@ -480,7 +479,7 @@ follow before a functional run.
 partition's final netlist in place, at 1.0 GHz. In its latest run all four
 backgrounds together and each alone found no fault, and a stuck-at-0 placed
 in ``u_rf_sign`` of partition 2 set ``BIST_FAIL`` bit 22 and no other
-(*earlier databases*, run record 19).
+(final netlists of records 26 and 27, run record 28).
 
 Supply
 ------

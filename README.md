@@ -12,12 +12,12 @@ times (6) around the collector.
 
 ![routed top](runs/efe_top_layout.png)
 
-The picture is the routed top (1000 x 400 um, run record 16): six partitions
-(288 x 188 um each) in two rows of three, the north row R0 and the south row
-R180, the collector's logic in the column between the second and third
-columns, M7 straps over the die and the clock trunk along the horizontal
-channel. `runs/efe_partition_layout.png` shows the finished partition of run
-record 25 (macros, grid and placement density) and
+The picture is the routed top of run record 26 (900 x 500 um): six
+partitions (288 x 188 um each) in two rows of three, the north row R0 and the
+south row R180, the collector's logic in the band between the rows, the M7
+straps as outlines and the clock trunk along the band (the M9 straps and bump
+pads are left out). `runs/efe_partition_layout.png` shows the finished
+partition of run record 25 (macros, grid and placement density) and
 `runs/efe_partition_place.png` the placed one.
 
 **Status.** Neither level is signed off. The RTL was changed after the freeze
@@ -27,28 +27,24 @@ noise-status fields with the collector's ``REPORTS`` and ``NOISE`` registers,
 and an AXI4-Lite divider that keeps dividing through both resets. The bench,
 coverage and mutants pass on the new RTL at both levels.
 
-- Partition: SIGNOFF FAIL in run record 25 (RTL of b98d346, flow of
-  b36cf77, with a scripted ECO on the routed database). Timing, drop and
-  electrical checks pass: setup +15.7 ps at SS, hold +1.1 ps at FF, IR drop
-  0.51% and 0.53% against its 1.0% share (1.25% and 1.15% in record 22),
-  no slew or clock slew miss, and the M6 straps and the tree's wide rule
-  now meet the deck (DRC clean). It fails on one open clock net with its
-  parasitics and four routing markers, all on two wide-rule nets of the
-  decoder's tree after the routed ECO's detailed route, and on the
-  frame-rate goal.
-- Top: SIGNOFF FAIL in record 16, on the frozen RTL; it has not been rebuilt
-  since. On views from the partition's tree stage, its tree stage now puts
-  the partitions' latest register at 566 ps and the collector at 560 ps
-  (970 ps in record 22), and the error log's rounds miss by 49 ps at
-  placement (367 ps before). The tree stage still misses setup by 204 ps at
-  ports that reach the band through the channels and hold by 228 ps at the
-  AXI4-Lite ports; the global route after it ends with no overflow
-  (record 23). The band floorplan (900 x 500 um) was chosen in record 17
-  and its tree reworked in records 20 and 23.
+- Partition: SIGNOFF OPEN in run record 27 (RTL of b98d346, flow of
+  a3d238c). Every check passes: setup +18.7 ps at SS, hold +2.6 ps at FF,
+  IR drop 0.51% and 0.54% against its 1.0% share, no slew, clock or
+  electrical miss, no open, no routing or DRC marker, mutants 28 of 30. The
+  one open item is the frame-rate goal (788.47 cycles against 768).
+- Top: routed and finished in run record 26 on record 25's partition views
+  (flow of 1c71582, band floorplan of 900 x 500 um), with a sign-off run
+  without DRC: SIGNOFF FAIL. Setup misses by 53.2 ps at SS (11 endpoints,
+  ``m_axis_tready`` to a clock gate's enable), hold by 59.5 ps at FF in
+  func (partition outputs into the collector) and by 98.8 ps at SS in shift
+  (AXI4-Lite inputs), 10 pins miss the slew limit, and the AXI4-Lite clock
+  misses its slew and port skew limits. LVS, routing, IR drop (0.58% and
+  0.60%), equivalence, gate-level simulation and mutants pass. The top's DRC
+  was not run on this layout.
 
-The causes found in the reports are in the run records, and every open item,
-with its figure, is in `signoff/pending`. The project's own checks were last
-run in full on record 16's databases (records 16, 19 and 21).
+Every open item, with its figure and cause, is in `signoff/pending`, and the
+causes found in the reports are in the run records. The project's own checks
+ran on the final netlists of records 26 and 27 (record 28).
 
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
 coverage above 90% at both levels and coverage in CI. A later RTL change
@@ -59,29 +55,44 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +15.7 ps (record 25); top -90.2 ps into the collector, flat -89 ps (record 16) | runs/25_partition_grid_and_eco.rst, runs/16_top_second_pass.rst | met by the partition |
-| Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,737 ps (partition, record 15), met at the top (record 16) | runs/16_top_second_pass.rst | met for setup; hold below |
-| Hold at FF | met | partition +1.1 ps after the routed ECO (record 25); top -11.1 ps at FF in func at one partition input, and in shift -30.9 ps at FF, -59.1 ps at SS at the AXI4-Lite inputs; flat -80 ps (record 16) | runs/25_partition_grid_and_eco.rst, runs/16_top_second_pass.rst | met by the partition |
-| AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | sign-off at the top: every port budget met in func and bist, a buffer at every switching port | runs/16_top_second_pass.rst | met |
-| Insertion delay, skew | 600 ps, 100 ps | partition alone from its pin at SS: registers 242.9 to 277.4 ps, mean 259.7 ps, every sink within 56.4 ps (share 270 ps, about 60 ps; record 25's slow view); flat over both levels 743 ps, skew 297 ps (record 16) | `make clock-insertion`, runs/22_partition_rebuild.rst, runs/16_top_second_pass.rst | missed |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top -53.2 ps at 11 endpoints (record 26); flat FLAT_SETUP | runs/27_partition_full_route_eco.rst, runs/26_top_route.rst, `make flat-timing` | met by the partition |
+| Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,668 ps (partition, record 27), met at the top (record 26) | the same records | met for setup; hold below |
+| Hold at FF | met | partition +2.6 ps (record 27); top -59.5 ps in func at FF, -98.8 ps in shift at SS at the AXI4-Lite inputs (record 26); flat FLAT_HOLD | runs/27_partition_full_route_eco.rst, runs/26_top_route.rst | met by the partition |
+| AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin; `m_axis_tready` misses setup by 53.2 ps and `bist_fail[0]` its output budget by 17.8 ps at SS (record 26) | runs/26_top_route.rst | missed at two ports |
+| Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; top alone 729 ps at SS with 367 ps of skew, set by the AXI4-Lite clock's registers (record 26); CLOCK_FLAT | `make clock-insertion` | missed |
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
-| Idle standard-cell power | 15% of peak | 3.6% over the chip (15.3 of 421.7 mW at TT), gate-level activity of both final netlists of record 16 with their parasitics | `make idle-power`, runs/21_handoff_netlists.rst | met |
-| SLVT share | 32% of cells | 9.6% of the whole design (partition 9.7%, top 8.0%), final databases | `make slvt-share`, runs/16_top_second_pass.rst | met |
-| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | partition 0.512% VDD, 0.534% VSS (record 25); top 3.62% VDD, 5.17% VSS (record 16); 5.66% and 8.01% over both levels at 1.25 x (record 19) | runs/25_partition_grid_and_eco.rst, runs/16_top_second_pass.rst, `make ir-drop` | missed |
-| Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 25; outline 288 x 188 um (the rounding rule) | runs/22_partition_rebuild.rst | as the rule gives |
-| Partition cells | 72,000 estimated (ceiling 144,000) | 76,208 synthesized, 81,749 routed (record 25) | runs/25_partition_grid_and_eco.rst | met |
-| Top cells of its own | about 17,000 (ceiling 34,000) | 18,043 synthesized, 28,754 routed (612 hold buffers) at six partitions | runs/16_top_second_pass.rst | |
-| Total placed cells | about 241,000 | 506,456 at six partitions (routed) | `make slvt-share` | far above the plan |
+| Idle standard-cell power | 15% of peak | 4.5% over the chip (17.9 of 393.5 mW of standard cells at TT), from gate-level activity of the final netlists of records 26 and 27 with sign-off's TT parasitics; the SRAMs' read data come from their behavioural models, so the figure is an estimate there | `make idle-power` (record 28) | met |
+| SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.5%), final databases of records 26 and 27 | `make slvt-share` | met |
+| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 0.58% and 0.60% of its own cells' current (record 26); IR_SCALED | runs/27_partition_full_route_eco.rst, runs/26_top_route.rst, `make ir-drop` | IR_STATE |
+| Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 27; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
+| Partition cells | 72,000 estimated (ceiling 144,000) | 76,208 synthesized, 82,058 routed (record 27) | runs/27_partition_full_route_eco.rst | met |
+| Top cells of its own | about 17,000 (ceiling 34,000) | 19,708 synthesized, 28,374 routed at six partitions (record 26) | runs/26_top_route.rst | met |
+| Total placed cells | about 241,000 | 520,722 at six partitions (routed) | `make slvt-share` | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
-| Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST passes on the routed partition netlist | `make signoff-function-top`, `make signoff-function-partition`, doc/verification.rst, runs/11_routed_partition.rst | met; coverage in CI |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 and 20; partition 28 and 19 | the same runs | met |
+| Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST with all four backgrounds passes on the final netlists of both levels at 1.0 GHz, and one stuck-at fault in one macro sets exactly its `BIST_FAIL` bit; scan shift and four-state reset pass on the same netlists | `make signoff-function-top`, `make signoff-function-partition`, `make bist-netlist scan-shift four-state`, doc/verification.rst | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 and 20 (record 26); partition 28 and 19 (record 27) | the same runs | met |
 
 The figures come from the run records named in the table: the partition's
-from record 25 (RTL of b98d346, flow of b36cf77), the top's physical figures
-from record 16 (RTL of 0bdfa39), the bench figures from record 25's sign-off run. The
+from record 27 (RTL of b98d346, flow of a3d238c), the top's from record 26
+(flow of 1c71582, on record 25's partition views), the own checks' from
+record 28, which ran them on the final netlists and databases of both. The
 frame rate misses 768 after the schedule redesign and two further designs
 judged in the model (review case W1 in doc/design_review.rst): runs of frames
 at the iteration limit fill the waiting slots.
+
+## Release 1.0
+
+The tag `v1.0` marks the commit that carries the figures above. The design is
+not signed off at release 1.0: the partition's sign-off is OPEN on the frame
+rate alone, and the top misses setup, hold, slew and the AXI4-Lite clock's
+limits (`signoff/pending` gives each with its figure and cause). The release
+goes on from the best routed databases, those of records 26 and 27.
+
+The figures were not made by one `make signoff` from a clean checkout. The
+partition was rebuilt from its global route (record 27) and the top from its
+floorplan (record 26) through the same make targets, on views of record 25's
+partition, and the sign-off and own checks ran on those databases (record
+28). RELEASE_RUNS
 
 ## Layout of the repository
 
