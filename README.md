@@ -55,11 +55,11 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top -53.2 ps at 11 endpoints (record 26); flat FLAT_SETUP | runs/27_partition_full_route_eco.rst, runs/26_top_route.rst, `make flat-timing` | met by the partition |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top -53.2 ps at 11 endpoints (record 26); flat over both final netlists -51.9 ps at SS in func and bist (13 endpoints; record 28) | runs/27_partition_full_route_eco.rst, runs/26_top_route.rst, `make flat-timing` | met by the partition |
 | Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,668 ps (partition, record 27), met at the top (record 26) | the same records | met for setup; hold below |
-| Hold at FF | met | partition +2.6 ps (record 27); top -59.5 ps in func at FF, -98.8 ps in shift at SS at the AXI4-Lite inputs (record 26); flat FLAT_HOLD | runs/27_partition_full_route_eco.rst, runs/26_top_route.rst | met by the partition |
+| Hold at FF | met | partition +2.6 ps (record 27); top -59.5 ps in func at FF, -98.8 ps in shift at SS at the AXI4-Lite inputs (record 26); flat over both final netlists -71.3 ps at FF and -48.4 ps at SS in every mode (162 and 111 endpoints; record 28) | runs/27_partition_full_route_eco.rst, runs/26_top_route.rst | met by the partition |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin; `m_axis_tready` misses setup by 53.2 ps and `bist_fail[0]` its output budget by 17.8 ps at SS (record 26) | runs/26_top_route.rst | missed at two ports |
-| Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; top alone 729 ps at SS with 367 ps of skew, set by the AXI4-Lite clock's registers (record 26); CLOCK_FLAT | `make clock-insertion` | missed |
+| Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; top alone 729 ps at SS with 367 ps of skew, set by the AXI4-Lite clock's registers (record 26); flat over both levels 729 ps at SS and 367, 315 and 291 ps of skew at SS, TT and FF, set by the top's registers (record 28) | `make clock-insertion` | missed |
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 4.5% over the chip (17.9 of 393.5 mW of standard cells at TT), from gate-level activity of the final netlists of records 26 and 27 with sign-off's TT parasitics; the SRAMs' read data come from their behavioural models, so the figure is an estimate there | `make idle-power` (record 28) | met |
 | SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.5%), final databases of records 26 and 27 | `make slvt-share` | met |
