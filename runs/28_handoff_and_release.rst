@@ -45,8 +45,8 @@ Own checks
      - fail
      - flat over both levels 729 ps of insertion at SS against 600 ps, skew 367, 315 and 291 ps at SS, TT and FF against 100 ps, all between the top's own registers (latest ``u_axil_slave.rvalid_q`` behind the AXI4-Lite gate, earliest ``u_command.cfg_wr[2]``); the partition alone 309 ps at SS with 59 ps of skew, its SRAM clocks 0 to 45 ps ahead of their launching registers' mean
    * - ``ir-drop``
-     - IR_RESULT
-     - IR_ROW
+     - fail
+     - at 1.25 x the peak window's power: VDD 2.91% and VSS 3.37% over both levels against 3%; partition 0.64% and 0.67% (share 1.25%), top 2.27% and 2.70% (share 1.75%), worst at the pins of ``gen_partition[1]`` and ``[4]``; chip 644.7 mW at 1.0 x peak; SRAMs at their Liberty power plus the specification's 4 and 2 mW, so an estimate
    * - ``views``
      - pass
      - 26 views of both levels in ``build/handoff`` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF by corner, SDC by mode)

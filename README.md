@@ -38,9 +38,11 @@ coverage and mutants pass on the new RTL at both levels.
   ``m_axis_tready`` to a clock gate's enable), hold by 59.5 ps at FF in
   func (partition outputs into the collector) and by 98.8 ps at SS in shift
   (AXI4-Lite inputs), 10 pins miss the slew limit, and the AXI4-Lite clock
-  misses its slew and port skew limits. LVS, routing, IR drop (0.58% and
-  0.60%), equivalence, gate-level simulation and mutants pass. The top's DRC
-  was not run on this layout.
+  misses its slew and port skew limits. Its full sign-off run with the
+  partition of record 27 (record 28) also misses the top's 1.4% drop share
+  (1.82% and 2.16% with the partitions' current) and finds the partition's
+  abstract in the top's database older than record 27's. LVS, equivalence,
+  gate-level simulation and mutants pass. TOP_DRC
 
 Every open item, with its figure and cause, is in `signoff/pending`, and the
 causes found in the reports are in the run records. The project's own checks
@@ -63,7 +65,7 @@ message.
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 4.5% over the chip (17.9 of 393.5 mW of standard cells at TT), from gate-level activity of the final netlists of records 26 and 27 with sign-off's TT parasitics; the SRAMs' read data come from their behavioural models, so the figure is an estimate there | `make idle-power` (record 28) | met |
 | SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.5%), final databases of records 26 and 27 | `make slvt-share` | met |
-| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 0.58% and 0.60% of its own cells' current (record 26); IR_SCALED | runs/27_partition_full_route_eco.rst, runs/26_top_route.rst, `make ir-drop` | IR_STATE |
+| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.82% VDD and 2.16% VSS with the partitions' current (record 28's sign-off run; 0.58% and 0.60% of its own cells alone in record 26); at 1.25 x peak over both levels 2.91% VDD and 3.37% VSS (partition 0.64% and 0.67%, top 2.27% and 2.70%; SRAMs estimated) | runs/27_partition_full_route_eco.rst, runs/28_handoff_and_release.rst, `make ir-drop` | met by the partition; the top and VSS over both levels missed |
 | Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 27; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
 | Partition cells | 72,000 estimated (ceiling 144,000) | 76,208 synthesized, 82,058 routed (record 27) | runs/27_partition_full_route_eco.rst | met |
 | Top cells of its own | about 17,000 (ceiling 34,000) | 19,708 synthesized, 28,374 routed at six partitions (record 26) | runs/26_top_route.rst | met |
