@@ -21,10 +21,10 @@ buffers followed by a full detailed route on the kept guides. It ended at
 yet been built on record 27's partition. The partition's sign-off run of record 27
 ended SIGNOFF OPEN, with every check passed and the frame-rate goal open.
 
-A few checks have not yet been run on these databases. Their figures are
-quoted from the latest record that has them and marked *earlier databases*
-with that record's number, so that they can be replaced when the checks are
-repeated.
+The project's own checks (flat timing, clock insertion, drop at 1.25 times
+peak, BIST, scan and four-state on the netlists) ran on these databases in
+run record 28, beside the top's full sign-off run with the partition of
+record 27.
 
 Pins
 ----
@@ -311,9 +311,11 @@ route the flow's last session at FF put the latest of the top's registers at
 session at SS spread the top's own ``clk`` registers from 307.3 to 545.2 ps.
 
 ``make clock-insertion`` measures insertion and skew flat over both levels
-from the ``clk`` port. Its latest figures are 743 ps of insertion at SS and
-297 ps of skew (308 ps at TT and 332 ps at FF), against the specification's
-600 ps and 100 ps (*earlier databases*, run record 16).
+from the ``clk`` port. On these databases it gives 729 ps of insertion at SS
+and 367 ps of skew (315 ps at TT and 291 ps at FF), against the
+specification's 600 ps and 100 ps, all between the top's own registers: the
+latest is ``u_axil_slave.rvalid_q`` behind the AXI4-Lite gate and the
+earliest ``u_command.cfg_wr[2]`` (run record 28).
 
 Resets
 ------
@@ -509,35 +511,35 @@ limit is shared between them.
      - Share at 1.0 x peak
      - Share at 1.25 x peak
      - Sign-off at 1.0 x peak
-     - ``make ir-drop`` at 1.25 x peak (*earlier databases*, run record 19)
+     - ``make ir-drop`` at 1.25 x peak (run record 28)
    * - partition, from its M6 pins at the top's M7 crossings
      - 1.0%
      - 1.25%
-     - 0.512%, 0.532% (*earlier databases*, run record 25)
-     - 1.13%, 1.55%
+     - 0.511%, 0.536% (run record 27)
+     - 0.64%, 0.67%
    * - top, from the bumps to the partitions' pins and the top's cells
      - 1.4%
      - 1.75%
-     - 0.58%, 0.60% (run record 26, the top's cells alone)
-     - 4.53%, 6.46%
+     - 1.82%, 2.16% (run record 28, with the partitions' current)
+     - 2.27%, 2.70%
    * - both
      - 2.4%
      - 3.0%
      - not measured
-     - 5.66%, 8.01%
+     - 2.91%, 3.37%
 
-Sign-off loads the top's grid with the top's own cells alone, 5.85 mW at TT
-over the peak window of ``test=peak`` in run record 26, with ideal supplies
-at the 540 pad shapes of each net. The partitions' current, which enters
-through the same grid, is not part of that figure. ``make ir-drop`` solves
-each level with every instance, the partitions included at the top, at 1.25
-times its power over the peak window, with each SRAM at its Liberty power
-plus the specification's 4 mW (``fakeram7_64x256``) or 2 mW
-(``fakeregfile_128x64``), so its figures are estimates. Its latest run was
-made on the column floorplan of 1000 x 400 um, its 80 bumps of each net and
-its grid, where the top's drop was largest at the partitions' pin edges. It
-put the chip at 671.3 mW at 1.0 x peak, 110.9 mW in each partition
-(*earlier databases*, run record 19).
+Sign-off loads the top's grid with the top's own cells and each partition
+copy at the power of the partition's own sign-off run, with ideal supplies at
+the 540 pad shapes of each net. In run record 26, whose build had no
+partition run, it counted the top's 5.85 mW alone and read 0.58% and 0.60%.
+``make ir-drop`` solves each level with every instance, the partitions
+included at the top, at 1.25 times its power over the peak window, with each
+SRAM at its Liberty power plus the specification's 4 mW
+(``fakeram7_64x256``) or 2 mW (``fakeregfile_128x64``), so its figures are
+estimates. It puts the chip at 644.7 mW at 1.0 x peak, 50.0 mW of standard
+cells and 56.5 mW of SRAMs in each partition, and the top's worst drop at the
+pins of ``gen_partition[1]`` (VDD) and ``gen_partition[4]`` (VSS) (run
+record 28).
 
 Hand-off views
 --------------
@@ -545,8 +547,8 @@ Hand-off views
 ``make views`` writes the views of both levels from their final databases
 into ``build/handoff/efe_partition/`` and ``build/handoff/efe_top/``, with a
 ``MANIFEST.txt`` that names the database of each level and the size and MD5
-sum of every file. The views are generated and never committed. The last set
-in a run record was written from run record 16's databases (run record 19).
+sum of every file. The views are generated and never committed. Run record 28
+wrote all 26 of them from the databases of records 26 and 27.
 The partition's flow also writes its GDS, LEF and Liberty views beside its
 database, and this chapter quotes those of run record 27.
 
@@ -600,14 +602,14 @@ integration are listed here.
      - 788.47 cycles a frame at the noise source for the slowest partition (partition 4, 6.196 iterations on average) in ``test=workload``, against 768. The reference model gives 779.5 at the same point.
      - run record 26's sign-off bench
    * - clock insertion
-     - Flat over both levels, 743 ps at SS against 600 ps and a skew of 297, 308 and 332 ps at SS, TT and FF against 100 ps.
-     - *earlier databases*, run record 16
+     - Flat over both levels, 729 ps at SS against 600 ps and a skew of 367, 315 and 291 ps at SS, TT and FF against 100 ps, between the top's own registers.
+     - run record 28
    * - flat timing
-     - Both final netlists in one session, setup -89 ps at SS in func and bist, hold -80 ps at FF in func and bist and -7 ps at FF in shift.
-     - *earlier databases*, run record 16
+     - Both final netlists in one session a mode and corner, setup -51.9 ps at SS in func and bist (13 endpoints), hold -71.3 ps at FF and -48.4 ps at SS in every mode, at the partitions' report outputs into the collector.
+     - run record 28
    * - IR drop at 1.25 x peak
-     - 5.66% on VDD and 8.01% on VSS over both levels, against 3%.
-     - *earlier databases*, run record 19
+     - 2.91% on VDD and 3.37% on VSS over both levels, against 3%. The top's own drop at 1.0 x peak is 1.82% and 2.16% against its 1.4% share.
+     - run record 28
 
-The top's sign-off also stays open until a run of the partition's own
-judges the partition's GDS in the same build.
+The top's sign-off stays open while the partition's own run is OPEN, as it
+is in run record 27 on the frame-rate goal alone.
