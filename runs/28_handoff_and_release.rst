@@ -68,3 +68,101 @@ The first ``clock-insertion`` run stopped in its flat part, since
 ``build/checks/flat``. The flat sessions were also stopped twice when
 free memory fell under 4 GB, to keep the sign-off runs beside them alive. Both checks were run again one after
 the other.
+
+The bad-input demonstrations of the own checks ran again on these
+databases (``make -k own-checks-fail``). Each check failed on its bad input,
+as it must: scan shift on a chain one flop short, four-state on a register
+without reset, clock insertion on forty buffers in front of one register's
+clock pin, SLVT share and utilization on the placed partition with every cell
+in SLVT and crowded, idle power with the peak window given as idle (100.0%),
+IR drop with a tenth of the partition's source points (VSS 2.30% against
+0.67%), and BIST with another partition's bit expected. The flat-timing
+demonstration (two nanoseconds of setup uncertainty) was stopped by the
+memory guard in that run and was run again alone: FLAT_FAILS
+
+Top sign-off
+------------
+
+``signoff run signoff/efe_top.toml -j 12 --record`` ran on the top of record
+26 with the partition of record 27 in the build, its first full run with DRC
+since record 16. A first attempt with ``--release --record`` together stopped
+at once (``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``).
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+   OPEN  slack        41 of 54 items passed
+           fail setup/func/SS: -0.053191 ns (at least 0), m_axis_tready to _30869_/ENA; 11 of 12711 endpoints miss
+           fail hold/func/FF: -0.061128 ns (at least 0), gen_partition[4].u_partition/rpt_data[58] to u_collector.data_q[314]$_DFF_P_/D; 155 of 12715 endpoints miss
+           fail hold/shift/SS: -0.098764 ns (at least 0), s_axil_wdata[28] to u_axil_slave.write_data[28]$_DFFE_PP_/D; 117 of 12715 endpoints miss
+   FAIL  macros       6 of 7 items passed
+           fail lef/efe_partition: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   OPEN  clocks       12 of 21 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 1.818 % (at most 1.4), 12.7 mV at gen_partition[1].u_partition (449.991, 400.552)
+           fail drop/VSS: 2.1586 % (at most 1.4), 15.1 mV at gen_partition[4].u_partition (450.033, 100.12)
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       0 of 1 items passed
+           fail efe_partition: build/signoff/efe_partition/report.json says OPEN
+   OPEN  goals        2 of 3 items passed
+   SIGNOFF FAIL efe_top (not signed off): 22 passed; failed: macros, ir; open: slack, clocks, electrical, levels, goals
+
+The run took 70 minutes on 12 cores beside the own checks, most of them in
+the 900 DRC windows. DRC found no marker on the band top with record 27's
+partition merged into its GDS. Its figures are in ``runs/signoff.csv``.
+
+Two checks failed that record 26's run without DRC had passed or not seen.
+The drop now counts every partition copy at the power of the partition's own
+run (record 27), which record 26's build did not have, so the top's grid
+carries 6 x 106.5 mW more than the 5.85 mW of its own cells that record 26
+judged (0.58% and 0.60%). And the partition's abstract in the top's database
+is record 25's: its obstructions on M1 to M6 and on the threshold-voltage
+layers start at x = 0.277 um, where record 27's start at 0.385 um. The
+older abstract covers the newer one, so the top's wiring stays clear of the
+partition, but the check compares the two exactly. A top rebuilt from its
+floorplan on record 27's views would carry the new abstract. Both items now
+have pending rows, written after the run.
+
+Slack, slew and the AXI4-Lite clock are as in record 26 within 2 ps, on
+record 27's partition views (hold at FF -61.1 ps against -59.5 ps).
+
+Release 1.0
+-----------
+
+``signoff run signoff/efe_partition.toml -j 4 --release`` ran on the
+partition after the recorded run, and compares its figures with the record:
+PART_RELEASE
+
+The top's release run was not made. The release bars compare with the
+record, so it must follow the recorded run, and the recorded run of the top
+ended 70 minutes after it started; a second one did not fit this run's time.
+Under the release bars every open item fails, so the top's release verdict
+would be FAIL on slack, clocks, electrical, levels and goals besides the two
+failures above. That is reasoning from the bars, not a run.
+
+The tag ``v1.0`` marks the commit that holds this record. The design is not
+signed off at release 1.0.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 1253749 with an empty ``HOME`` passed
+all 11 steps (``ci: 11 passed, 0 failed, of 11 steps``) in 57 minutes, at
+a lowered priority beside the top's sign-off run and the own checks. The
+later commits change records, documents, the pending list and pictures only.
+On an idle machine the same steps took 12.2 minutes on a clean clone of
+commit e398b4f, before this record.
+
+Not run
+-------
+
+- ``make signoff`` from an empty build folder, in one piece. The partition
+  was rebuilt from its global route (record 27) and the top from its
+  floorplan (record 26), on record 25's partition views, through the same
+  make targets; the checks above ran on those databases.
+- The top was not built again on record 27's views, so its abstract and its
+  timing views are record 25's (the ``macros`` failure above).
+- The top's release run (see above).

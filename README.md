@@ -42,7 +42,9 @@ coverage and mutants pass on the new RTL at both levels.
   partition of record 27 (record 28) also misses the top's 1.4% drop share
   (1.82% and 2.16% with the partitions' current) and finds the partition's
   abstract in the top's database older than record 27's. LVS, equivalence,
-  gate-level simulation and mutants pass. TOP_DRC
+  gate-level simulation, mutants, routing and DRC pass. That run ends
+  SIGNOFF FAIL on macros and ir, open on slack, clocks, electrical, levels
+  and goals.
 
 Every open item, with its figure and cause, is in `signoff/pending`, and the
 causes found in the reports are in the run records. The project's own checks
@@ -94,7 +96,8 @@ The figures were not made by one `make signoff` from a clean checkout. The
 partition was rebuilt from its global route (record 27) and the top from its
 floorplan (record 26) through the same make targets, on views of record 25's
 partition, and the sign-off and own checks ran on those databases (record
-28). RELEASE_RUNS
+28). `signoff run --release` ran at the partition (record 28); the top's
+release run, which must follow its recorded run, did not fit the run's time.
 
 ## Layout of the repository
 
