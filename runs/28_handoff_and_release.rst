@@ -78,7 +78,8 @@ in SLVT and crowded, idle power with the peak window given as idle (100.0%),
 IR drop with a tenth of the partition's source points (VSS 2.30% against
 0.67%), and BIST with another partition's bit expected. The flat-timing
 demonstration (two nanoseconds of setup uncertainty) was stopped by the
-memory guard in that run and was run again alone: FLAT_FAILS
+memory guard in that run and was run again alone and caught the miss (setup -2,022 ps at SS in func). All
+nine demonstrations pass.
 
 Top sign-off
 ------------
