@@ -144,8 +144,6 @@ in `$FLOW_HOME/platforms/asap7` (read in place, never copied).
 `.ci/run` installs what is missing and runs `make ci`. Its steps run in one
 make run, each as soon as its input is built, and each leaves its exit status
 in `build/ci/`. The top's function checks and the partition's flow through its
-early run are the two long paths. Estimated from step times on three cores,
-each takes about 11 minutes on 15 cores, or about 23 minutes if CI runs twice
-as slowly as those measurements, as it did before the change (30 to 35
-minutes). The whole run took 35 minutes on three cores (run record 24), and it
-has not been timed on 15 cores since the change.
+early run are the two long paths. On an idle 15-core machine the whole run took
+12.2 minutes on a clean clone of commit e398b4f, and 57 minutes at a lowered
+priority beside the sign-off runs of record 28, where all 11 steps passed.
