@@ -135,7 +135,19 @@ Release 1.0
 
 ``signoff run signoff/efe_partition.toml -j 4 --release`` ran on the
 partition after the recorded run, and compares its figures with the record:
-PART_RELEASE
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  goals        2 of 3 items passed
+           fail bench_frame_cycles: 788.47 (at most 768)
+   PASS  record       24 of 24 items passed
+   SIGNOFF FAIL efe_partition (not signed off): 28 passed; failed: goals
+
+Every figure matched the record of the run before it, and the frame-rate
+goal, open under the normal bars, fails under the release bars. The run took
+72 minutes on 4 cores.
 
 The top's release run was not made. The release bars compare with the
 record, so it must follow the recorded run, and the recorded run of the top

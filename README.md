@@ -96,7 +96,8 @@ The figures were not made by one `make signoff` from a clean checkout. The
 partition was rebuilt from its global route (record 27) and the top from its
 floorplan (record 26) through the same make targets, on views of record 25's
 partition, and the sign-off and own checks ran on those databases (record
-28). `signoff run --release` ran at the partition (record 28); the top's
+28). `signoff run --release` at the partition ends SIGNOFF FAIL on the frame-rate
+goal alone, with every figure equal to the record (record 28); the top's
 release run, which must follow its recorded run, did not fit the run's time.
 
 ## Layout of the repository
