@@ -17,25 +17,23 @@ set clock_mux_cell AO21x2_ASAP7_75t_SL
 set generated_clock_gate ICGx4_ASAP7_75t_SL
 set trunk_segment_um 250.0
 
-# the kit's width tables allow no double width above M3 (an even multiple of the minimum breaks the
-# W.3 rules), so the trunk takes the next legal width there, with double spacing throughout
-set trunk_ndr_width {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
-
-# once the tree is built, clock wires are estimated at the trunk's rule, M5 at 0.12 um (a fifth of the
-# minimum width's resistance). At the minimum width the estimate put the band's riser 160 ps and the
-# farthest branch another 110 ps behind the global route, and the repairs after the tree work on the
-# estimate alone; at this rule the trunk is within 4 ps of the global route and the collector's own
-# tree, which keeps the default rule, about 20 ps early
-set trunk_wire_rc {-resistance 0.00386 -capacitance 0.19}
+# the trunk keeps the minimum width, at double spacing. The kit's extraction rules give each layer one
+# width, so sign-off read the wider trunk of run record 26 at the minimum width's resistance, while the
+# global route's estimate took the width's gain: the collector's registers were clocked 121 ps later at
+# FF extracted than estimated, and the trunk's far branch 120 ps behind the near ones
+# once the tree is built, clock wires are estimated at M5's minimum width with the capacitance that the
+# double spacing gave in extraction (about 0.6 of the default)
+set trunk_wire_rc {-resistance 0.0193 -capacitance 0.10}
 
 # balancing at the slow corner: trunk leaves to each other, and the collector's registers to the
 # partitions' registers, at the mean latency of the partition's own tree behind its clock pin, as the
 # views that the top reads give it
 set clock_balance_tolerance_ps 8
 set clock_delay_cells {HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+set clock_feed_segment_um 80.0
 
 proc build_clock_tree {} {
-  global clock_buffers clock_root_buffer trunk_buffer trunk_segment_um trunk_ndr_width clock_mux_cell generated_clock_gate
+  global clock_buffers clock_root_buffer trunk_buffer trunk_segment_um clock_mux_cell generated_clock_gate
   set chip [ord::get_db_block]
 
   # the collector's logic leaves placement up to 700 ps short on ideal clocks (chains of AO21x1 across
@@ -165,7 +163,7 @@ proc build_clock_tree {} {
     puts [format "clock: trunk branch %d to x %.1f um, %d repeaters and a leaf a partition" $slot $leaf_x $segments]
   }
 
-  create_ndr -name clock_trunk -spacing {M2:M7 *2} -width $trunk_ndr_width
+  create_ndr -name clock_trunk -spacing {M2:M7 *2}
   foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
@@ -552,6 +550,26 @@ proc balance_clock_groups {reference} {
     }
   }
 
+  # each gate gets its own branch from the collector's root: the stock builder takes the gate for a sink of the
+  # core clock and delays it to the registers (about 350 ps of delay buffers ahead of it), which
+  # leaves the generated clock's registers that much late. The branch is repeated, since the AXI4-Lite
+  # gate stood 230 um from the root and its clock pin saw 416.7 ps of slew on the bare wire (run record 26).
+  # This comes ahead of the reference route, so that the gate's latency is measured on the new branch.
+  set collector_net [[[$chip findInst clock_collector_root] findITerm Y] getNet]
+  foreach gate [dict keys $clock_gates] {
+    set inst [$chip findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver eq "NULL" || [string match clock_gate_* [$driver getName]] || [$clock_pin getNet] eq $collector_net} continue
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $collector_net
+    lappend clock_changed [$collector_net getName]
+    set removed [remove_unloaded_clock_buffers $old_net]
+    set repeaters [feed_gate_clock $inst]
+    puts "clock: $gate moved onto the collector's root behind $repeaters repeaters, $removed unloaded buffers removed"
+  }
+
   clock_reference $reference
   set internal [partition_clock_latency]
   lassign [clock_arrivals] means pairs
@@ -581,21 +599,8 @@ proc balance_clock_groups {reference} {
     close_clock_gap clock_trunk $trunk_roots [list trunk_lag $internal]
   }
 
-  # each gate gets its own branch from the collector's root: the stock builder takes the gate for a sink of the
-  # core clock and delays it to the registers (about 350 ps of delay buffers ahead of it), which
-  # leaves the generated clock's registers that much late
+  # the gates' registers to the collector's
   foreach gate [dict keys $clock_gates] {
-    set inst [$chip findInst $gate]
-    set clock_pin [$inst findITerm CLK]
-    set driver [net_driver [$clock_pin getNet]]
-    if {$driver ne "NULL" && ![string match clock_gate_delay* [$driver getName]] && [$clock_pin getNet] ne $collector_net} {
-      set old_net [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect $collector_net
-      lappend clock_changed [$collector_net getName]
-      set removed [remove_unloaded_clock_buffers $old_net]
-      puts "clock: $gate moved onto the collector's root, $removed unloaded buffers removed"
-    }
     close_clock_gap clock_gate [list $gate/CLK] [list gated_gap $gate]
   }
 
@@ -609,6 +614,28 @@ proc balance_clock_groups {reference} {
   foreach gate [dict keys $clock_gates] {
     puts [format "clock: balanced, registers behind %s at %.1f ps" $gate [dict get $means $gate]]
   }
+}
+
+# repeaters along the straight line from the collector's root to a gate's clock pin, nearest the gate first
+proc feed_gate_clock {inst} {
+  global clock_buffers clock_changed
+  set chip [ord::get_db_block]
+  lassign [[$chip findInst clock_collector_root] getLocation] root_x root_y
+  lassign [$inst getLocation] gate_x gate_y
+  set length [expr {(abs($gate_x - $root_x) + abs($gate_y - $root_y)) / 1000.0}]
+  set repeaters [expr {int(floor($length / $::clock_feed_segment_um))}]
+  set load [$inst findITerm CLK]
+  for {set k $repeaters} {$k >= 1} {incr k -1} {
+    set share [expr {$k / double($repeaters + 1)}]
+    set x [expr {($root_x + ($gate_x - $root_x) * $share) / 1000.0}]
+    set y [expr {($root_y + ($gate_y - $root_y) * $share) / 1000.0}]
+    set name clock_gate_feed_[$inst getName]_$k
+    insert_buffer -buffer_cell [lindex $clock_buffers 1] -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+      -buffer_name $name -net_name $name -location [list $x $y]
+    lappend clock_changed [[$load getNet] getName]
+    set load [[net_driver [$load getNet]] findITerm A]
+  }
+  return $repeaters
 }
 
 # the net that feeds the trunk: the root buffer's output, ahead of any delay cells before the first head

@@ -1,16 +1,17 @@
 # repair on the global route's parasitics after the stage, one mode a session: the stage repairs timing
 # in func alone and no slew, so slew and ties come first, then hold in shift, then func as in the stage.
-# The last two steps load one corner, for the AXI4-Lite paths that the sessions with both leave out
-# (flow/efe_top/cts.tcl): setup at SS, then hold at FF
+# The later steps load one corner, for the AXI4-Lite paths that the sessions with both leave out
+# (flow/efe_top/cts.tcl): setup at SS and hold at FF in func, then hold in shift at SS and FF, where
+# the AXI4-Lite inputs missed by 98.8 ps at sign-off with no step of one corner in shift (run record 26)
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/$block/setup.tcl
 
 set step $::env(STEP)
-set mode [expr {$step eq "shift" ? "shift" : "func"}]
-if {$step eq "hold_fast"} {
+set mode [expr {[string match shift* $step] ? "shift" : "func"}]
+if {[string match *_fast $step]} {
   set corners [dict filter $corners key fast]
-} elseif {$step eq "setup_slow"} {
+} elseif {[string match *_slow $step]} {
   set corners [dict filter $corners key slow]
 }
 set ::clock_tree_built 1
@@ -48,7 +49,7 @@ if {$step eq "slew"} {
   unset_case_analysis [get_ports bist_mode]
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
   set_case_analysis 0 [get_ports bist_mode]
-} elseif {$step eq "shift"} {
+} elseif {[string match shift* $step]} {
   # in shift the AXI4-Lite inputs count from the scan clock's mean arrival, while their registers sit
   # behind the AXI4-Lite gate; no other stage repairs hold against these constraints
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30

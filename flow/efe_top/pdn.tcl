@@ -37,14 +37,20 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 
-# the partitions' M6 pins meet the M7 straps that cross them
+# over the partitions M7 pairs stand every 2.5 um, VDD on the centre line again, in place of the core's.
+# The partitions' current then spreads along their M6 pins for half the distance between crossings
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells efe_partition -grid_over_pg_pins
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing [expr {$partition_m7_pitch / 2 - $m7_width}] \
+  -pitch $partition_m7_pitch -offset [expr {fmod($partition_centre - [[$first getBBox] xMin] / 1000.0, $partition_m7_pitch)}] \
+  -starts_with POWER
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
-# bump pads: M9 strips, which are also the supply pins, with V8 arrays onto every M8 strap of their
-# own net that runs fully under them
+# bump pads: M9 strips, which are also the supply pins, run on past the pad towards the next bump of
+# the column, with V8 arrays onto every M8 strap of their own net that runs fully under them. A pad alone
+# fed three M8 straps, which carried its whole current sideways (M8 held 1.5 of the 1.8% on VDD)
 set tech [ord::get_db_tech]
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
@@ -103,8 +109,10 @@ foreach net_name {VDD VSS} {
     set pin [odb::dbBPin_create $bterm]
     foreach strip $strips {
       lassign [lmap value $strip {microns $value}] left bottom right top
-      odb::dbSBox_create $swire $m9 $left $bottom $right $top STRIPE
       odb::dbBox_create $pin $m9 $left $bottom $right $top
+      set bottom [expr {max($bottom - [microns $pad_extension], [$core yMin])}]
+      set top [expr {min($top + [microns $pad_extension], [$core yMax])}]
+      odb::dbSBox_create $swire $m9 $left $bottom $right $top STRIPE
       foreach strap [dict get $straps $net_name] {
         lassign $strap low high
         if {$low < $bottom || $high > $top} continue

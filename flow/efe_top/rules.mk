@@ -54,11 +54,11 @@ $(TOP_OUT)/3_cts.odb: $(TOP_OUT)/2_place.odb flow/stages/cts.tcl flow/lib/clock_
 	grep "^clock\|^stage" $(TOP_OUT)/cts.log
 
 # the stage, then the top's own repair on its global route: slew and ties, hold in shift, func again, and
-# the AXI4-Lite paths one corner a session
+# the AXI4-Lite paths one corner a session in func and in shift
 $(TOP_OUT)/4_1_grt.odb: $(TOP_OUT)/3_cts.odb flow/stages/grt.tcl $(TOP_DIR)/route.tcl $(TOP_DIR)/grt_repair.tcl
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/grt.tcl > $(TOP_OUT)/grt.log 2>&1 || (tail -20 $(TOP_OUT)/grt.log; exit 1)
 	grep "^stage\|^clock\|^global route" $(TOP_OUT)/grt.log
-	for step in slew shift func setup_slow hold_fast; do \
+	for step in slew shift func setup_slow hold_fast shift_slow shift_fast; do \
 	  BLOCK=$(TOP) STEP=$$step $(TOP_OPENROAD) $(TOP_DIR)/grt_repair.tcl > $(TOP_OUT)/grt_$$step.log 2>&1 || { tail -20 $(TOP_OUT)/grt_$$step.log; exit 1; }; \
 	  grep "^stage" $(TOP_OUT)/grt_$$step.log; \
 	done

@@ -36,12 +36,16 @@ set pin_layers {M3 M5}
 set pin_spacing 0.48
 set pin_reach 40.0
 
-# power grid: M7 pairs every 10 um, VDD on every partition's centre line; M8 pairs every 5 um, so
-# that every 16 um bump pad lands on three straps of its net; the pads come from scripts/bumps.tcl
+# power grid: M7 pairs every 10 um, VDD on every partition's centre line, and every 2.5 um over the
+# partitions; M8 pairs every 5 um, so that every 16 um bump pad lands on three straps of its net, at the
+# width that leaves the deck's 1 um spacing between them; the pads come from scripts/bumps.tcl, and their
+# strips reach 15 um on towards the next pad of the column, 4 um short of it
 set m7_width 0.544
 set m7_pitch 10.0
-set m8_width 1.44
+set partition_m7_pitch 2.5
+set m8_width 1.5
 set m8_pitch 5.0
+set pad_extension 15.0
 # M9 straps between the pad columns, a pair every 5 um, 1 um clear of the pads
 set m9_width 1.5
 set m9_pitch 5.0
@@ -78,7 +82,9 @@ set supply_pin_layer M9
 # repair after the tree. Hold keeps 10 ps: the top's scan inputs, whose paths carry no logic, took
 # 4,337 endpoints and 8,434 hold cells in the tree stage at 20 ps, against 2,285 and 5,614 at 10 ps (run
 # record 20). The partitions' inputs keep 10 ps more after the global route (flow/efe_top/route.tcl).
-set setup_margin_ps 5
+# Setup keeps 15 ps: the routed top lost 32 ps against the last global route's session at the enable of
+# the clock gate behind m_axis_tready (run record 26)
+set setup_margin_ps 15
 set hold_margin_ps 10
 
 # a tie cell for every load, this far from it
