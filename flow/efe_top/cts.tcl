@@ -625,6 +625,7 @@ proc feed_gate_clock {inst} {
   set length [expr {(abs($gate_x - $root_x) + abs($gate_y - $root_y)) / 1000.0}]
   set repeaters [expr {int(floor($length / $::clock_feed_segment_um))}]
   set load [$inst findITerm CLK]
+  estimate_parasitics -placement
   for {set k $repeaters} {$k >= 1} {incr k -1} {
     set share [expr {$k / double($repeaters + 1)}]
     set x [expr {($root_x + ($gate_x - $root_x) * $share) / 1000.0}]

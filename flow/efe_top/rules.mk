@@ -9,7 +9,7 @@ TOP_SDC := $(foreach mode,$(MODES),constraints/$(TOP)_$(mode).sdc)
 TOP_BLOCK_VIEWS := $(foreach view,$(PARTITION).lef $(PARTITION)_slow.lib $(PARTITION)_typical.lib $(PARTITION)_fast.lib,$(PART_OUT)/$(view))
 TOP_BLOCK_GDS := $(PART_OUT)/final.gds
 
-.PHONY: top-floorplan top-place top-cts top-route top-final top-image top-bumps top-ir top-views
+.PHONY: top-floorplan top-place top-cts top-route top-final top-image top-bumps top-ir top-ir-levels top-views
 
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-place: $(TOP_OUT)/2_place.odb
@@ -18,6 +18,7 @@ top-route: $(TOP_OUT)/4_2_route.odb
 top-final: $(TOP_OUT)/final.gds
 top-image: runs/efe_top_layout.png
 top-ir: $(TOP_OUT)/ir/VDD.txt
+top-ir-levels: $(TOP_OUT)/ir/levels.txt
 
 # a new set of partition views rebuilds the top from its floorplan: the stamp changes only with them
 $(TOP_OUT)/block_views.md5: top-views
@@ -91,3 +92,7 @@ TOP_IMAGE_STAGE ?= final
 runs/efe_top_layout.png: $(TOP_OUT)/$(TOP_IMAGE_STAGE).odb flow/$(TOP)/image.tcl flow/$(TOP)/image.py
 	BLOCK=$(TOP) STAGE=$(TOP_IMAGE_STAGE) $(TOP_OPENROAD) flow/$(TOP)/image.tcl > $(TOP_OUT)/image.log 2>&1 || (tail -20 $(TOP_OUT)/image.log; exit 1)
 	python3 flow/$(TOP)/image.py $(TOP_OUT)/$(TOP_IMAGE_STAGE).boxes $@
+
+# share of each level of the grid in the drop at the partitions' pins, on the floorplan
+$(TOP_OUT)/ir/levels.txt: $(TOP_OUT)/1_floorplan.odb flow/$(TOP)/ir_levels.tcl flow/$(TOP)/pdn.tcl
+	BLOCK=$(TOP) $(TOP_OPENROAD) flow/$(TOP)/ir_levels.tcl > $(TOP_OUT)/ir_levels.log 2>&1 || (tail -20 $(TOP_OUT)/ir_levels.log; exit 1)
