@@ -8,14 +8,16 @@ set clock_leaf_diameter_um 30
 
 # trunk: a root buffer at the clock mux, a riser to the channel and one branch a partition pair, each
 # of the same number of SLVT buffers, spaced at most this far apart along the channel; the mux becomes
-# a stronger SLVT gate of the same function
+# a stronger SLVT gate of the same function. At the minimum width a 225 um segment put the far branch
+# 196 ps behind the near ones on the global route's estimate, since a segment's wire delay grows with
+# the square of its length
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_mux_cell AO21x2_ASAP7_75t_SL
 
 # a gate that makes a generated clock drives a whole subtree; the wrapper's ICGx1 took 198 ps at 406 ps
 # of slew there at the slow corner
 set generated_clock_gate ICGx4_ASAP7_75t_SL
-set trunk_segment_um 250.0
+set trunk_segment_um 125.0
 
 # the trunk keeps the minimum width, at double spacing. The kit's extraction rules give each layer one
 # width, so sign-off read the wider trunk of run record 26 at the minimum width's resistance, while the
