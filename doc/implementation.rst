@@ -357,11 +357,15 @@ itself under R180 and every copy sees the same supply pattern.
 
 ``scripts/bumps.py`` writes the bump list for the die (``scripts/bumps.toml``,
 90 VDD and 90 VSS pads on M9); the floorplan stage reads it, and sign-off
-takes the same points as the top's power sources. M7 straps at a 10 um pitch
-cross the partitions' M6 pins, VDD on every partition's centre line and VSS
-5 um east. M8 straps at 5 um carry the M9 pads, and M9 straps between the
-pad columns, a pair every 5 um, join every M8 strap of their net through V8
-arrays. The core grid reaches the M1 and M2 rails by via stacks from M7 with
+takes the same points as the top's power sources. Over the partitions M7
+pairs stand every 2.5 um, from a grid of the partitions' own, and cross
+their M6 pins, VDD on every partition's centre line and VSS 1.25 um east.
+Over the cells the M7 pitch is 10 um, since each strap there takes via stacks
+down to the rails through the signal layers. M8 straps at 5 um carry the M9
+pads. Each pad's M9 strips run on 15 um towards the next pad of the column,
+so that a pad lands on nine M8 straps of its net rather than three, and M9
+straps between the pad columns, a pair every 5 um, join every M8 strap of
+their net through V8 arrays. The core grid reaches the M1 and M2 rails by via stacks from M7 with
 a cut pitch of 78 nm, so that their V6 cuts stand 46 nm apart against the
 deck's 45 nm (73,263 breaks of that rule with pdngen's default arrays in run
 record 15, none in record 16).
@@ -379,24 +383,26 @@ record 15, none in record 16).
      - 40 nm cuts at 120 nm, about 130 a crossing
      - 6.3 ohm a cut, 0.05 ohm a crossing
    * - M8, per net
-     - 1.44 um every 5 um
-     - 0.401 ohm a square, 1.39 ohm a square across the die
+     - 1.5 um every 5 um (the deck's 1 um spacing between wide edges)
+     - 0.401 ohm a square, 1.34 ohm a square across the die
    * - V7, M8 on M7
      - cut pitch 78 nm, about 100 cuts a crossing
      - 8.2 ohm a cut, 0.08 ohm a crossing
    * - M7, per net
-     - 0.544 um every 10 um
-     - 0.401 ohm a square, 7.4 ohm a square upright
+     - 0.544 um every 2.5 um over the partitions, every 10 um elsewhere
+     - 0.401 ohm a square, 1.8 ohm a square upright over the partitions
    * - V6, M7 on a partition's M6 pin
-     - cut pitch 0.34 x 0.08 um, 986 crossings a partition and net
+     - cut pitch 0.34 x 0.08 um, about 7,900 crossings a partition and net
      - 8.2 ohm a cut
 
-The spread from a pad over the M8 and M7 straps alone, about 3.2 ohm a
-square, would cost about 8 mV at the 10.7 mA of one VDD bump; with the M9
-straps the upright spread falls from 7.4 to 1.7 ohm a square. The analysis
-on the old grid found 3.6% and 5.1% at every partition alike (run record 17),
-so most of the drop lies where each partition's current enters, not in the
-spread over the die. The drop per level of the stack has not been measured.
+``make top-ir-levels`` analyses the floorplan's grid above M6 with each
+partition at sign-off's power and makes each level ideal in turn; the drop
+that a level removes is its share (the shares overlap). On record 28's grid,
+with 1.44 um M8 straps and M7 every 10 um, M8 held 1.5 of the 1.82% on VDD,
+since each pad fed only three M8 straps that carried its current sideways.
+The grid above gives 1.24% on VDD and 1.35% on VSS, of which M8 holds 1.0,
+M7 0.44, the pads and M9 0.4 to 0.45 and the vias 0.03 to 0.21 points; with
+the partitions' M6 pins ideal the drop falls to 0.04% (run record 29).
 
 ``clk`` enters at the foot of the eastern vertical channel and passes the
 scan clock mux (``AO21x2_ASAP7_75t_SL``) and a root buffer (``BUFx12f_ASAP7_75t_SL``)
@@ -406,9 +412,13 @@ partitions, and a second ``BUFx12f_ASAP7_75t_SL``, the collector's root,
 which carries the collector's own tree and the clock gates that make a
 generated clock. The collector's tree is built by ``clock_tree_synthesis``
 with the partitions' clock pins disconnected. Each branch has the same number of
-``BUFx16f_ASAP7_75t_SL`` repeaters, at most 250 um apart along the band, and ends in one leaf buffer beside each partition's clock pin.
-The trunk's nets carry a non-default rule of double spacing on M2 to M7, and
-the widest legal width above M3. The tree builder moves the mux, a gate on
+``BUFx16f_ASAP7_75t_SL`` repeaters, at most 125 um apart along the band, and ends in one leaf buffer beside each partition's clock pin.
+The trunk's nets carry a non-default rule of double spacing on M2 to M7 at
+the minimum width. The kit's extraction rules give each layer one width, so
+a wider trunk is extracted at the minimum width's resistance, while the
+global route's estimate credits the width: with 0.12 and 0.16 um the
+collector's registers were clocked 121 ps later at FF on sign-off's
+extraction than on the estimate (run record 29). The tree builder moves the mux, a gate on
 the clock path, to its sinks' centroid; the stage puts it back at the pin,
 which cut the collector registers' latency from 457 to 310 ps at SS in a
 trial. The builder may also clone the mux for a far cluster of sinks and
@@ -425,7 +435,10 @@ subtrees, against the registers, and since the AXI4-Lite gate's registers
 reach down to the pins it put about 450 ps of delay buffers ahead of the
 collector's trees. The stage moves that gate onto a branch of its own and
 balances the collector itself, so that delay only made the trunk later
-(run record 23).
+(run record 23). The branch from the collector's root to the gate carries a
+``BUFx8_ASAP7_75t_SL`` repeater every 80 um, since the gate stood 230 um from
+the root and its clock pin saw 416.7 ps of slew on the bare wire (run record
+26).
 
 The tree builder clones the AXI4-Lite clock gate where its registers stand
 in two clusters, and the setup repair before the tree clones it as well. A
@@ -435,13 +448,11 @@ loads back onto the gate's own net. In run record 17 the clone drove the
 forwarded clock's port, and the AXI4-Lite inputs were timed from a clock of
 no latency.
 
-Once the tree is built, clock wires are estimated at the trunk's rule (M5 at
-0.12 um, 3.86 ohm/um and 0.19 fF/um), where the platform's M5 figure is for
-the minimum width of 24 nm. At the minimum width the estimate put the band's
-riser 160 ps and the farthest branch another 110 ps behind the global route,
-and the repairs after the tree see only the estimate. At the trunk's rule
-the trunk lies within 4 ps of the global route and the collector's own tree,
-which keeps the default rule, about 20 ps early (run record 20).
+Once the tree is built, clock wires are estimated at M5's minimum-width
+resistance (19.3 ohm/um) with 0.10 fF/um, about the capacitance that the
+double spacing gave in extraction; the global route's estimate ignores the
+spacing and reads the trunk's nets about twice as capacitive (run record
+29).
 
 Balancing works on a global route's parasitics at SS. Delay cells ahead of
 the nearer branches bring every partition's clock pin to the farthest one's
@@ -634,7 +645,7 @@ does not rebuild the partition.
    * - global route
      - ``flow/stages/grt.tcl``
      - ``4_1_grt.odb``
-     - layers and capacity (``route.tcl``), global route with no overflow allowed, antenna repair, setup and hold repair on routed parasitics, incremental route; at the top, every mode reported at each corner in a session of its own, then the repair steps of ``grt_repair.tcl``, one session each: ties and slew, hold in ``shift``, ``func`` again, setup at SS alone and hold at FF alone
+     - layers and capacity (``route.tcl``), global route with no overflow allowed, antenna repair, setup and hold repair on routed parasitics, incremental route; at the top, every mode reported at each corner in a session of its own, then the repair steps of ``grt_repair.tcl``, one session each: ties and slew, hold in ``shift``, ``func`` again, setup at SS alone and hold at FF alone, and hold in ``shift`` at SS alone and at FF alone, since the sessions with both corners set the AXI4-Lite paths false
    * - detailed route
      - ``flow/stages/drt.tcl``
      - ``4_2_route.odb``

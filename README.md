@@ -50,6 +50,15 @@ Every open item, with its figure and cause, is in `signoff/pending`, and the
 causes found in the reports are in the run records. The project's own checks
 ran on the final netlists of records 26 and 27 (record 28).
 
+Since release 1.0 the top's flow carries the fixes of run record 29: a grid
+designed from its drop by level (1.24% and 1.35% at the partitions' pins in
+`make top-ir-levels`, against 1.82% and 2.15% on the old grid), a
+minimum-width trunk so that the global route's estimate and sign-off's
+extraction agree (the collector's FF hold misses came from that gap), a
+repeated branch to the AXI4-Lite gate, and hold repair in `shift` with one
+corner loaded. The top has not yet been routed or signed off with them, so
+every top figure below is still that of records 26 and 28.
+
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
 coverage above 90% at both levels and coverage in CI. A later RTL change
 needs a reason from a report, a review or a failing test, given in its commit
@@ -67,7 +76,7 @@ message.
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 4.5% over the chip (17.9 of 393.5 mW of standard cells at TT), from gate-level activity of the final netlists of records 26 and 27 with sign-off's TT parasitics; the SRAMs' read data come from their behavioural models, so the figure is an estimate there | `make idle-power` (record 28) | met |
 | SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.5%), final databases of records 26 and 27 | `make slvt-share` | met |
-| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.82% VDD and 2.16% VSS with the partitions' current (record 28's sign-off run; 0.58% and 0.60% of its own cells alone in record 26); at 1.25 x peak over both levels 2.91% VDD and 3.37% VSS (partition 0.64% and 0.67%, top 2.27% and 2.70%; SRAMs estimated) | runs/27_partition_full_route_eco.rst, runs/28_handoff_and_release.rst, `make ir-drop` | met by the partition; the top and VSS over both levels missed |
+| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.82% VDD and 2.16% VSS with the partitions' current (record 28's sign-off run; 0.58% and 0.60% of its own cells alone in record 26); at 1.25 x peak over both levels 2.91% VDD and 3.37% VSS (partition 0.64% and 0.67%, top 2.27% and 2.70%; SRAMs estimated); the top's redesigned grid reads 1.24% and 1.35% on its floorplan with the partitions' current (record 29, not yet signed off) | runs/27_partition_full_route_eco.rst, runs/28_handoff_and_release.rst, runs/29_top_grid_and_clock_trial.rst, `make ir-drop`, `make top-ir-levels` | met by the partition; the top and VSS over both levels missed |
 | Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 27; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
 | Partition cells | 72,000 estimated (ceiling 144,000) | 76,208 synthesized, 82,058 routed (record 27) | runs/27_partition_full_route_eco.rst | met |
 | Top cells of its own | about 17,000 (ceiling 34,000) | 19,708 synthesized, 28,374 routed at six partitions (record 26) | runs/26_top_route.rst | met |
@@ -138,6 +147,7 @@ in `$FLOW_HOME/platforms/asap7` (read in place, never copied).
 | `make final partition-views` | the partition to GDS, with its LEF and a Liberty view for each corner |
 | `make views` | the hand-off views of both finished levels in `build/handoff/` (GDS, LEF, Liberty by corner, netlists with and without physical cells, SPEF by corner, SDC by mode) |
 | `make top-final` | the top to GDS, from the partition's views |
+| `make top-ir-levels` | the share of each level of the top's grid in the static drop at the partitions' pins, on the floorplan (about 20 minutes at one thread) |
 | `make final-image`, `make top-image` | the pictures of the routed partition and top in `runs/` |
 | `make own-checks` | the project's own checks: scan shift and four-state reset on the final netlists, clock insertion, flat timing, SLVT share, utilization, idle power from gate-level activity, IR drop at 1.25 x peak, BIST on the final netlists |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` at each level, then the own checks; hours, outside CI |
