@@ -207,6 +207,38 @@ stage on EST-0104 after the branch's odb edits; the stage now estimates the
 placement's parasitics again before it inserts the repeaters (dd6c8ec). The
 second start's stage lines follow.
 
+With the minimum-width trunk and a repeater at most 225 um apart, the tree
+stage's global route put the far branch (to x = 150 um, 450 um from the clk
+riser at x = 600 um) 196 ps behind the two near ones. The segments were cut
+to 125 um (b05bfa4) and the stage started again; the far branch then read
+129 ps behind, and the balancing delayed the near branches to it:
+
+.. code-block:: text
+
+   clock: slot_0 at 458.7 ps by global_route, 117.5 over the placement estimate
+   clock: slot_1 at 329.9 ps by global_route, 64.3 over the placement estimate
+   clock: slot_2 at 329.9 ps by global_route, 65.8 over the placement estimate
+   clock: u_clock_gen.u_axil_gate.u_icg moved onto the collector's root behind 3 repeaters, 36 unloaded buffers removed
+   clock: clock_trunk_1 5 delay cells added, 0 removed, -1.8 ps left
+   clock: clock_trunk_2 5 delay cells added, 0 removed, -4.7 ps left
+   clock: clock_collector 5 delay cells added, 0 removed, -1.5 ps left
+   clock: clock_gate 0 delay cells added, 0 removed, -75.3 ps left
+   clock: balanced, partitions in slot 0 at 439.8 ps, their registers at 698.7, the latest at 714.7
+   clock: balanced, collector registers at 707.2 ps
+   clock: balanced, registers behind u_clock_gen.u_axil_gate.u_icg at 782.5 ps
+   stage 3_cts: wns -132.2 ps, tns -672.7 ps, hold 8.2 ps, cells 27642, area 4694.1 um2, flops 6185, slvt 2968, utilization 73.9%
+
+These latencies are the global route's estimate, which reads the trunk's
+double-spaced nets about twice as capacitive as the extraction, so they
+overstate the insertion. They are still over the 600 ps budget: the clk riser
+stands at the eastern vertical channel, 150 um from the die's centre, so the
+western branch is three times as long as the others. The AXI4-Lite gate's
+registers stand 75 ps behind the collector's, and the balancing can only add
+delay. The setup repair reached -33.5 ps (the clock gate ``_30869_``'s enable
+and ``scan_in[3]`` of partition 3), and the stage's 2,661 hold cells, against
+1,981 in record 26, took it back to -132.2 ps; the steps after the global
+route repair setup again.
+
 Not run or not checked
 ----------------------
 
@@ -218,5 +250,8 @@ Not run or not checked
 - The estimate's capacitance on the trunk's double-spaced nets is still about
   twice the extracted one, so the tree stage's balancing reads those nets
   late.
-- The flat insertion (729 ps against 600) was not worked on: the partition's
-  pins are reached at 292 to 387 ps at SS and its own tree adds up to 275 ps.
+- The flat insertion (729 ps against 600 in record 28) is not closed by
+  these changes: the clk riser stands 150 um east of the die's centre, where
+  the architecture puts the root, so the western branch sets the trunk's
+  latency. A root at the centre of the band, with branches of equal length,
+  was not tried.
