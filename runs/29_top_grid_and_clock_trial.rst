@@ -239,6 +239,23 @@ and ``scan_in[3]`` of partition 3), and the stage's 2,661 hold cells, against
 1,981 in record 26, took it back to -132.2 ps; the steps after the global
 route repair setup again.
 
+The global route stage routed with no overflow and read, on its estimate:
+
+.. code-block:: text
+
+   global route: overflow 0
+   clock clk slow registers: 5961 pins, latency 541.8 to 767.3 ps, mean 745.2, spread 225.6
+   clock clk slow macros: 6 pins, latency 434.4 to 472.5 ps, mean 454.8, spread 38.1
+   stage 4_1_grt: wns 14.5 ps, tns 0.0 ps, hold 10.0 ps, cells 28367, area 4758.6 um2, flops 6185, slvt 3016, utilization 73.9%
+   timing 4_1_grt func SS: setup -83.7 ps, hold -134.1 ps, 5 slew and 0 capacitance violations
+   timing 4_1_grt func FF: setup 167.5 ps, hold -130.9 ps, 5 slew and 0 capacitance violations
+   timing 4_1_grt shift SS: setup 824.5 ps, hold 32.6 ps, 5 slew and 0 capacitance violations
+   timing 4_1_grt shift FF: setup 880.9 ps, hold 9.9 ps, 5 slew and 0 capacitance violations
+
+The stage's own line times the design with both corners and the AXI4-Lite
+paths false; the mode reports, one corner a session, include those paths,
+which the steps after the stage repair.
+
 Not run or not checked
 ----------------------
 
