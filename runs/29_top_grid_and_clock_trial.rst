@@ -7,8 +7,8 @@ the static drop over the 1.4% share, the collector's hold misses at FF, and
 the AXI4-Lite gate's clock slew with the shift hold misses behind it. The
 grid was judged in a reduced analysis on the floorplan. The top was then
 started again from its floorplan on record 27's partition views; that run
-had not reached the detailed route when this record was written, so no
-sign-off figure here comes from the new flow.
+reached the detailed route and was stopped there, so no sign-off figure
+here comes from the new flow.
 
 Static drop by level
 --------------------
@@ -254,7 +254,54 @@ The global route stage routed with no overflow and read, on its estimate:
 
 The stage's own line times the design with both corners and the AXI4-Lite
 paths false; the mode reports, one corner a session, include those paths,
-which the steps after the stage repair.
+which the steps after the stage repair. The seven steps then ran:
+
+.. code-block:: text
+
+   stage 4_1_grt_slew: wns -37.1 ps, tns -218.7 ps, hold 4.7 ps, cells 28401, area 4764.5 um2, ...
+   stage 4_1_grt_shift: wns 821.6 ps, tns 0.0 ps, hold 10.1 ps, cells 28408, area 4765.1 um2, ...
+   stage 4_1_grt_func: wns -50.4 ps, tns -195.0 ps, hold 10.0 ps, cells 28506, area 4771.6 um2, ...
+   stage 4_1_grt_setup_slow: wns -13.4 ps, tns -13.4 ps, hold -167.5 ps, cells 28497, area 4769.7 um2, ...
+   [INFO RSZ-0032] Inserted 464 hold buffers.
+   stage 4_1_grt_hold_fast: wns 144.0 ps, tns 0.0 ps, hold 10.0 ps, cells 28961, area 4803.5 um2, ...
+   stage 4_1_grt_shift_slow: wns 814.3 ps, tns 0.0 ps, hold 32.1 ps, cells 28961, area 4803.5 um2, ...
+   stage 4_1_grt_shift_fast: wns 874.6 ps, tns 0.0 ps, hold 10.0 ps, cells 28961, area 4803.5 um2, ...
+
+In ``shift`` with the AXI4-Lite paths timed, one corner a session, hold reads
++32.1 ps at SS and +10.0 ps at FF, and neither step added a cell: with the
+gate's branch repeated, the AXI4-Lite registers are no longer late against
+the scan clock's mean arrival, from which the shift constraints count their
+inputs (record 26 read -98.8 ps there at sign-off). The ``setup_slow`` session
+ends at -13.4 ps at one endpoint at SS, against -20.7 ps in record 26's last
+session; its hold figure is the SS corner's before the FF step. The detailed
+route started at 15:11 on the steps' database and was stopped unfinished
+when the work was handed in, so no routed, extracted or sign-off figure of
+the new flow exists yet.
+
+.. list-table:: Top at the global route, record 26 against this run (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Record 26
+     - This run
+   * - tree stage, both corners: setup, hold; hold cells
+     - -25.0, +5.4; 1,981
+     - -132.2, +8.2; 2,661
+   * - global route stage: overflow, setup, hold
+     - 0, -5.2, +10.0
+     - 0, +14.5, +10.0
+   * - ``setup_slow`` (SS alone)
+     - +0.3 (-20.7 routed again)
+     - -13.4
+   * - ``hold_fast`` (FF alone): hold, cells added
+     - +10.0, 729
+     - +10.0, 464
+   * - shift hold with the AXI4-Lite paths, SS and FF alone
+     - not timed (sign-off -98.8 and -92.3)
+     - +32.1 and +10.0, no cells
+   * - cells after the steps
+     - 28,374
+     - 28,961
 
 Not run or not checked
 ----------------------

@@ -106,3 +106,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 27_partition_full_route_eco,final_eco (extracted),18.7,0.0,2.6,,,11801.9,82058
 29_top_grid_and_clock_trial,3_cts (minimum-width trunk; placement estimate; both corners; axil_clk paths false),-132.2,-672.7,8.2,,,4694.1,27642
 29_top_grid_and_clock_trial,4_1_grt (global-route parasitics; both corners; axil_clk paths false),14.5,0.0,10.0,0,,4758.6,28367
+29_top_grid_and_clock_trial,4_1_grt_setup_slow (SS alone; global-route parasitics),-13.4,-13.4,-167.5,0,,4769.7,28497
+29_top_grid_and_clock_trial,4_1_grt_hold_fast (FF alone; global-route parasitics),144.0,0.0,10.0,0,,4803.5,28961
+29_top_grid_and_clock_trial,4_1_grt_shift_fast (shift; FF alone; global-route parasitics),874.6,0.0,10.0,0,,4803.5,28961
