@@ -274,9 +274,16 @@ the scan clock's mean arrival, from which the shift constraints count their
 inputs (record 26 read -98.8 ps there at sign-off). The ``setup_slow`` session
 ends at -13.4 ps at one endpoint at SS, against -20.7 ps in record 26's last
 session; its hold figure is the SS corner's before the FF step. The detailed
-route started at 15:11 on the steps' database and was stopped unfinished
-when the work was handed in, so no routed, extracted or sign-off figure of
-the new flow exists yet.
+route started on the steps' database and was stopped unfinished after its
+second iteration, when the work was handed in:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10663.
+   [INFO DRT-0199]   Number of violations = 2587.
+
+So no routed, extracted or sign-off figure of the new flow exists yet, and
+whether the new grid shapes route clean is open.
 
 .. list-table:: Top at the global route, record 26 against this run (ps)
    :header-rows: 1
