@@ -1,29 +1,15 @@
-# the top's clock stage names a trunk buffer and its output net alike (clock_trunk_0_0, and the delay cells
-# that insert_buffer numbers, clock_collector_delay5747), and a Verilog reader rejects a cell and a net of
-# one name (Yosys: "Cannot add cell ... a signal with the same name"). Each such net takes the suffix
-# _net; the database, DEF and netlist are written again, and the extraction follows the new names.
+# the final database's nets that share an instance's name take the suffix _net (flow/efe_top/net_names.tcl);
+# the routed ECO renames them ahead of its extraction, so that none is left here unless a later step
+# made one. The database, DEF and netlist are written again, and the extraction follows the names.
 source flow/lib/common.tcl
 source flow/$block/setup.tcl
+source flow/efe_top/net_names.tcl
 
 read_platform
 read_db $out/final.odb
 set chip [ord::get_db_block]
 
-set instances {}
-foreach inst [$chip getInsts] {
-  dict set instances [$inst getName] 1
-}
-set renamed 0
-foreach net [$chip getNets] {
-  set name [$net getName]
-  if {[dict exists $instances $name]} {
-    if {[$chip findNet ${name}_net] ne "NULL"} {
-      error "names: ${name}_net exists already"
-    }
-    $net rename ${name}_net
-    incr renamed
-  }
-}
+set renamed [rename_instance_nets]
 puts "names: $renamed nets renamed that shared a name with an instance"
 
 write_db $out/final.odb

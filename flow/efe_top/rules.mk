@@ -68,14 +68,27 @@ $(TOP_OUT)/4_2_route.odb: $(TOP_OUT)/4_1_grt.odb flow/stages/drt.tcl
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/drt.tcl > $(TOP_OUT)/drt.log 2>&1 || (tail -20 $(TOP_OUT)/drt.log; exit 1)
 	grep "^stage" $(TOP_OUT)/drt.log
 
+# hold ECO on the routed database, one corner a session: the nets renamed and extracted, the hold misses
+# at FF in func and in shift, the buffers at SS where setup keeps its margin, the block routed again
+# on the kept guides, and hold at FF read back on the new extraction
+$(TOP_OUT)/4_3_eco.odb: $(TOP_OUT)/4_2_route.odb $(TOP_DIR)/eco_hold.tcl $(TOP_DIR)/net_names.tcl
+	for step in extract hold_func hold_shift fix check_func check_shift; do \
+	  BLOCK=$(TOP) STEP=$$step $(TOP_OPENROAD) $(TOP_DIR)/eco_hold.tcl > $(TOP_OUT)/eco_hold_$$step.log 2>&1 || { tail -20 $(TOP_OUT)/eco_hold_$$step.log; exit 1; }; \
+	  grep "^eco_hold: [a-z_]*,\|^eco_hold: .*\(start\|end\|buffers on\|on the ECO\)\|^stage" $(TOP_OUT)/eco_hold_$$step.log; \
+	done
+
 # final.odb, final.def, final.v and the extracted final.spef
-$(TOP_OUT)/final.odb: $(TOP_OUT)/4_2_route.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl $(TOP_DIR)/names.tcl
-	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/finish.tcl > $(TOP_OUT)/finish.log 2>&1 || (tail -20 $(TOP_OUT)/finish.log; exit 1)
+$(TOP_OUT)/final.odb: $(TOP_OUT)/4_3_eco.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl $(TOP_DIR)/names.tcl $(TOP_DIR)/net_names.tcl
+	BLOCK=$(TOP) ROUTED_STAGE=4_3_eco $(TOP_OPENROAD) flow/stages/finish.tcl > $(TOP_OUT)/finish.log 2>&1 || (tail -20 $(TOP_OUT)/finish.log; exit 1)
 	grep "^stage" $(TOP_OUT)/finish.log
-	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/eco_swap.tcl > $(TOP_OUT)/eco_swap.log 2>&1 || (tail -20 $(TOP_OUT)/eco_swap.log; exit 1)
+	BLOCK=$(TOP) SWAP_CORNER=slow $(TOP_OPENROAD) flow/stages/eco_swap.tcl > $(TOP_OUT)/eco_swap.log 2>&1 || (tail -20 $(TOP_OUT)/eco_swap.log; exit 1)
 	grep "^eco\|^stage" $(TOP_OUT)/eco_swap.log
 	BLOCK=$(TOP) $(TOP_OPENROAD) $(TOP_DIR)/names.tcl > $(TOP_OUT)/names.log 2>&1 || (tail -20 $(TOP_OUT)/names.log; exit 1)
 	grep "^names" $(TOP_OUT)/names.log
+	for step in check_func check_shift; do \
+	  BLOCK=$(TOP) STEP=$$step CHECK_STAGE=final $(TOP_OPENROAD) $(TOP_DIR)/eco_hold.tcl > $(TOP_OUT)/final_$$step.log 2>&1 || { tail -20 $(TOP_OUT)/final_$$step.log; exit 1; }; \
+	  grep "^eco_hold: check" $(TOP_OUT)/final_$$step.log | tail -1; \
+	done
 
 # the partition's layout is merged in
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb scripts/stream_gds.sh

@@ -5,6 +5,12 @@
 source flow/lib/common.tcl
 source flow/$block/setup.tcl
 
+# a block whose sessions mistime a clock with both corners loaded swaps at one corner (SWAP_CORNER): at
+# the top such a session read the AXI4-Lite paths at -200 ps of setup and -279 ps of hold that a session
+# of one corner does not see, and swapped 165 cells for them (run record 30)
+if {[info exists ::env(SWAP_CORNER)]} {
+  set corners [dict filter $corners key $::env(SWAP_CORNER)]
+}
 set ::clock_tree_built 1
 read_platform
 read_db $out/final.odb
@@ -33,6 +39,18 @@ proc slvt_master {master} {
   return $faster
 }
 
+# a cell that drives a clock net stays as it is: the search's paths include the launch clock's, and on the
+# top's first routed database of run record 30 the swap moved four of the collector's balancing delay cells
+# to SLVT, which clocked its registers up to 40 ps early against the partitions (hold -40.1 ps at FF)
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc slacks {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
@@ -49,7 +67,7 @@ for {set round 0} {$round < $max_rounds} {incr round} {
     foreach pin [[$path_end path] pins] {
       if {![$pin is_driver] || [$pin is_top_level_port]} continue
       set inst [$chip findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
+      if {$inst eq "NULL" || [dict exists $swaps [$inst getName]] || [drives_clock $inst]} continue
       set faster [slvt_master [$inst getMaster]]
       if {$faster eq ""} continue
       dict set swaps [$inst getName] [list $inst [$inst getMaster]]

@@ -1,0 +1,200 @@
+# hold ECO on the top's routed database, one step a session (STEP):
+#   extract     the routed database with its nets renamed (flow/efe_top/net_names.tcl), and its parasitics
+#   hold_func   at FF alone in func (bist free), the endpoints that miss hold and the delay buffers each needs
+#   hold_shift  the same in shift
+#   fix         at SS alone in func (bist free): the buffers go in where setup keeps its margin, the new
+#               cells are legalized, and the block is routed again on the kept guides
+#   check_func, check_shift  hold at FF alone on the ECO's database and its extraction, for the log, or
+#               on the finished database (CHECK_STAGE=final) after the threshold swap
+# One corner a session, since a session with both mistimes the AXI4-Lite clocks (flow/efe_top/cts.tcl);
+# the partition's ECO (flow/stages/eco_hold.tcl) loads both corners and serves the partition alone. Run
+# record 30 routed the top clean and read hold -40.1 ps at FF on extracted wire
+# (u_command.cfg_wr[2] into partition 2) and about -6 ps at five AXI4-Lite and partition inputs, where
+# the global route's last FF session had +10.0 ps.
+source flow/lib/common.tcl
+source flow/$block/setup.tcl
+source flow/efe_top/net_names.tcl
+
+set step $::env(STEP)
+set hold_target_ps 5.0
+set setup_keep_ps 15.0
+set first_buffer_ps 30.0
+set delay_cell BUFx2_ASAP7_75t_R
+set max_buffers_per_pin 6
+set ::clock_tree_built 1
+
+if {$step eq "extract"} {
+  read_platform
+  read_db $out/4_2_route.odb
+  puts "eco_hold: [rename_instance_nets] nets renamed that shared a name with an instance"
+  # the database goes out before extraction, which drops the router's patches from it
+  write_db $out/4_3_eco_in.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/4_3_eco_in.spef
+  puts "eco_hold: 4_3_eco_in.odb and 4_3_eco_in.spef written"
+  exit
+}
+
+set corner [expr {$step eq "fix" ? "slow" : "fast"}]
+set mode [expr {[string match *_shift $step] ? "shift" : "func"}]
+set stage [expr {[string match check_* $step] ? ([info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_3_eco") : "4_3_eco_in"}]
+set corners [dict filter $corners key $corner]
+load_stage $stage $mode
+source flow/$block/clock.tcl
+source flow/$block/route.tcl
+set_propagated_clock [all_clocks]
+read_spef_strict $out/$stage.spef
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports bist_mode]
+}
+set chip [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+puts [format "eco_hold: %s %s at %s, start setup %.1f ps, hold %.1f ps" $step $mode $corner \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+if {[string match check_* $step]} {
+  report_checks -path_delay min -group_path_count 5 -digits 1
+  puts [format "eco_hold: %s on %s at FF, setup %.1f ps, hold %.1f ps" $step $stage \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  exit
+}
+
+proc insert_at {pin name} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  insert_buffer -buffer_cell $::delay_cell -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  return $net
+}
+
+if {[string match hold_* $step]} {
+  # rounds as in the partition's ECO: each round buffers every endpoint still short of the target once;
+  # the session is thrown away, and only the counts go on to the fix step
+  set counts {}
+  set finals {}
+  for {set round 0} {$round < $max_buffers_per_pin} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                -slack_max $hold_target_ps -sort_by_slack]
+    set misses {}
+    foreach path_end $ends {
+      set pin [$path_end pin]
+      if {[$pin is_top_level_port]} {
+        puts [format "eco_hold: output %s hold %.1f ps, not buffered here" [get_full_name $pin] [$path_end slack]]
+        continue
+      }
+      lappend misses $pin [$path_end slack]
+    }
+    if {![llength $misses]} break
+    foreach {pin slack} $misses {
+      set name [get_full_name $pin]
+      if {![dict exists $counts $name]} { puts [format "eco_hold: %s hold %.1f ps" $name $slack] }
+      dict incr counts $name
+      insert_at $pin eco_probe_[dict size $counts]_$round
+    }
+    puts [format "eco_hold: round %d, %d buffers, hold %.1f ps" $round [expr {[llength $misses] / 2}] [sta::worst_slack -min]]
+  }
+  set handle [open $out/4_3_eco_$step.txt w]
+  dict for {name count} $counts {
+    puts $handle "$name $count"
+  }
+  close $handle
+  puts [format "eco_hold: %s, %d endpoints, %d buffers, hold %.1f ps after them" $step [dict size $counts] \
+    [tcl::mathop::+ 0 {*}[dict values $counts]] [sta::worst_slack -min]]
+  exit
+}
+
+# fix: the counts of both modes, the larger for a pin that both name
+set counts {}
+foreach list {hold_func hold_shift} {
+  set handle [open $out/4_3_eco_$list.txt]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} continue
+    lassign $line name count
+    if {![dict exists $counts $name] || [dict get $counts $name] < $count} {
+      dict set counts $name $count
+    }
+  }
+  close $handle
+}
+
+set statuses {}
+foreach inst [$chip getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+drt::check_drc -output_file $out/4_3_eco_before.rpt
+
+global_route -start_incremental
+set inserted 0
+set short 0
+set touched {}
+dict for {name count} $counts {
+  set pin [get_pins $name]
+  set before [get_property $pin slack_max]
+  # the first buffer's cost at SS is assumed, each later one is the one before it measured
+  set cost $first_buffer_ps
+  set placed 0
+  while {$placed < $count} {
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup - $cost < $setup_keep_ps} break
+    incr inserted
+    dict set touched [insert_at $pin eco_hold_$inserted] 1
+    incr placed
+    set after [get_property $pin slack_max]
+    if {$setup ne "INF" && $after ne "INF"} { set cost [expr {max($setup - $after, 1.0)}] }
+  }
+  if {$placed < $count} {
+    incr short
+    puts [format "eco_hold: %s %d of %d buffers, setup %s ps left at SS" $name $placed $count [get_property $pin slack_max]]
+  }
+}
+puts [format "eco_hold: %d buffers on %d endpoints, %d short of their count for setup; setup %.1f ps at SS" \
+  $inserted [dict size $counts] $short [sta::worst_slack -max]]
+
+if {$inserted} {
+  foreach inst [$chip getInsts] {
+    if {[dict exists $statuses [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$chip findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
+}
+
+# the touched nets lose their wire and take a new global route; then every signal and clock net is
+# routed again on the kept guides, as in the partition's ECO (routing the touched nets alone let the
+# router move untouched neighbours and leave markers, run record 25)
+foreach name [dict keys $touched] {
+  set net [$chip findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $out/4_3_congestion.rpt
+global_connect
+if {$inserted} {
+  set cleared 0
+  foreach net [$chip getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco_hold: $cleared nets cleared for a full detailed route on the kept guides"
+  set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
+    -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
+  detailed_route -output_drc $out/4_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+set markers [expr {$inserted ? [drt::detailed_route_num_drvs] : 0}]
+drt::check_drc -output_file $out/4_3_eco_after.rpt
+
+if {[llength [get_ports -quiet bist_mode]]} { set_case_analysis 0 [get_ports bist_mode] }
+save_stage 4_3_eco
+
+# figures on the new wire, after the database is written
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/4_3_eco.spef
+read_spef_strict $out/4_3_eco.spef
+unset_case_analysis [get_ports bist_mode]
+puts [format "eco_hold: end at SS setup %.1f ps, hold %.1f ps, %d buffers, %d router markers" \
+  [sta::worst_slack -max] [sta::worst_slack -min] $inserted $markers]
+report_stage 4_3_eco "" $markers
