@@ -38,10 +38,20 @@ set_input_delay {*}$scan -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 
-# every other port is held by the tester through shift and timed as in the functional mode
-set others [get_ports {s_axil_aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready m_axis_tready}]
+# every other port is held by the tester through shift and timed as in the functional mode: the AXI4-Lite
+# ports against axil_clk_out at its pin, since the bridge launches and samples on the forwarded clock in
+# every mode, and the stream's ready and the status outputs against the mean arrival of the scan clock.
+# Against that mean the AXI4-Lite inputs missed hold by 191 ps at SS in run record 30, at registers that
+# the gate's branch clocks 275 ps after the mean, a relation that no functional mode has
+set axil_inputs [get_ports {s_axil_aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] s_axil_phase}]
+set_input_delay -clock axil_clk_out -max 1000 $axil_inputs
+set_input_delay -clock axil_clk_out -min 0 $axil_inputs
+set_output_delay -clock axil_clk_out -max 1000 $axil_outputs
+set_output_delay -clock axil_clk_out -min 0 $axil_outputs
+set others [get_ports m_axis_tready]
 set_input_delay {*}$scan -max 1000 $others
 set_input_delay {*}$scan -min 0 $others
-set outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] s_axil_phase m_axis_tdata[*] m_axis_tvalid m_axis_tlast bist_done bist_fail[*]}]
+set outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast bist_done bist_fail[*]}]
 set_output_delay {*}$scan -max 1000 $outputs
 set_output_delay {*}$scan -min 0 $outputs
