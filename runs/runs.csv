@@ -109,3 +109,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 29_top_grid_and_clock_trial,4_1_grt_setup_slow (SS alone; global-route parasitics),-13.4,-13.4,-167.5,0,,4769.7,28497
 29_top_grid_and_clock_trial,4_1_grt_hold_fast (FF alone; global-route parasitics),144.0,0.0,10.0,0,,4803.5,28961
 29_top_grid_and_clock_trial,4_1_grt_shift_fast (shift; FF alone; global-route parasitics),874.6,0.0,10.0,0,,4803.5,28961
+30_top_route_eco_signoff,4_2_route (both corners; trunk nets read broken from the SPEF; axil_clk paths timed with the mixed latency),178.1,0.0,-224.5,,0,4803.5,28961
+30_top_route_eco_signoff,first finish final_eco (two-corner swap on broken parasitics; 150 cells),11.9,0.0,-247.6,,,4803.5,28961
+30_top_route_eco_signoff,4_3_eco routed hold ECO (SS alone; extracted; 12 buffers; full detailed route),-15.7,-15.7,15.2,,0,4804.4,28973
+30_top_route_eco_signoff,final_eco (swap at SS alone; extracted; 7 cells),13.3,0.0,15.2,,,4804.4,28973

@@ -49,6 +49,13 @@ modes = ["func", "bist"]
 period_ns = 2.0
 uncertainty_ns = [0.008, 0.030]
 
+# in shift the gate is open and the forwarded clock is the scan clock, against which the AXI4-Lite ports are timed
+[[timing.clock]]
+name = "axil_clk_out"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.45]
