@@ -650,10 +650,14 @@ does not rebuild the partition.
      - ``flow/stages/drt.tcl``
      - ``4_2_route.odb``
      - ``detailed_route`` on the global route's guides
-   * - hold ECO (partition only)
+   * - hold ECO (partition)
      - ``flow/stages/eco_hold.tcl``
      - ``4_3_eco.odb``
      - on extracted parasitics with the mode pins free: a ``BUFx2_ASAP7_75t_R`` beside each endpoint pin under a 5 ps hold target, up to four a pin, none where setup at the pin is under 20 ps; only the new buffers are legalized; the touched nets take a new global route, and then every signal and clock net is routed again in detail on the kept guides, since a detailed route of the touched nets alone moved untouched wide-rule clock nets and left an open in the saved database (run record 25); clock nets on the wide rule that reach a macro pin go back to the stock rule, and nets on markers of the router's checker (``drt::check_drc``) that the routed database did not have are routed once more. The routed database's parasitics come from a session of their own (``scripts/extract_spef.tcl``)
+   * - hold ECO (top)
+     - ``flow/efe_top/eco_hold.tcl``
+     - ``4_3_eco_in.odb``, ``4_3_eco.odb``
+     - one session a step, each with one corner loaded, since a session with both mistimes the AXI4-Lite clocks: the routed database's nets renamed as below and extracted; the hold misses under a 5 ps target counted at FF in ``func`` and in ``shift`` (up to six ``BUFx2_ASAP7_75t_R`` a pin, the larger count of the two modes); the buffers inserted at SS, each only while setup at the pin keeps 15 ps after the last buffer's measured cost; the new cells legalized, the touched nets routed globally, and every net routed again in detail on the kept guides; hold at FF read back in both modes. Every SPEF read stops on a pin that the design lacks (``STA-1652``)
    * - finish
      - ``flow/stages/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -661,11 +665,11 @@ does not rebuild the partition.
    * - threshold-swap ECO
      - ``flow/stages/eco_swap.tcl``
      - ``final.odb``, ``final.def``, ``final.v`` again
-     - on the extracted parasitics at every corner, with ``bist_mode`` free: cells on paths under a 10 ps setup target move to their SLVT twins (same footprint, no wire moved); a round that lowers hold is undone
+     - on the extracted parasitics at every corner (at the top at SS alone, ``SWAP_CORNER=slow``), with ``bist_mode`` free: cells on paths under a 10 ps setup target move to their SLVT twins (same footprint, no wire moved), except cells that drive a clock net, since the search's paths include the launch clock; a round that lowers hold is undone. At the top, hold at FF is read back on the finished database in ``func`` and ``shift`` (``eco_hold.tcl``, steps ``check_func`` and ``check_shift``)
    * - net names (top only)
      - ``flow/efe_top/names.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` again
-     - nets that share an instance's name get the suffix ``_net``, since Yosys rejects the pair; extraction again
+     - nets that share an instance's name get the suffix ``_net``, since Yosys rejects the pair and a SPEF reader takes such a net's internal nodes for the instance's pins (``flow/efe_top/net_names.tcl``); the routed ECO has renamed them already, so this finds none unless a later step made one; extraction again
    * - GDS
      - ``scripts/stream_gds.sh``
      - ``final.gds``

@@ -11,20 +11,22 @@ its AXI4-Lite clock to the bridge, and is fed from bump pads on M9. Ports and
 registers are specified in :doc:`interface`, whose sections are cited below
 by name.
 
-Neither level is signed off. The top's figures come from run record 26,
-which routed and finished the top with the flow of commit 1c71582 on the
-views of run record 25's partition, and from that record's sign-off run
-without drc. The partition's figures come from run record 27, which rebuilt
-the partition with the flow of commit a3d238c, a routed ECO of 665 hold
-buffers followed by a full detailed route on the kept guides. It ended at
-+18.7 ps of setup and +2.6 ps of hold on its own extraction. The top has not
-yet been built on record 27's partition. The partition's sign-off run of record 27
-ended SIGNOFF OPEN, with every check passed and the frame-rate goal open.
+Neither level is signed off. The top's figures come from run records 29
+and 30, which rebuilt the top from its floorplan on run record 27's partition
+views with the flow of commit 2581019 (the grid designed from its drop by
+level, a minimum-width trunk, a repeated branch to the AXI4-Lite gate and a
+routed hold ECO of one corner a session), and from record 30's sign-off run.
+Sections that still quote run record 26 describe the earlier top, where the
+section says so. The partition's figures come from run record 27, which
+rebuilt the partition with the flow of commit a3d238c, a routed ECO of 665
+hold buffers followed by a full detailed route on the kept guides. It ended
+at +18.7 ps of setup and +2.6 ps of hold on its own extraction. The
+partition's sign-off run of record 27 ended SIGNOFF OPEN, with every check
+passed and the frame-rate goal open.
 
 The project's own checks (flat timing, clock insertion, drop at 1.25 times
-peak, BIST, scan and four-state on the netlists) ran on these databases in
-run record 28, beside the top's full sign-off run with the partition of
-record 27.
+peak, BIST, scan and four-state on the netlists) ran on the final databases
+of records 27 and 30 in run record 30.
 
 Pins
 ----
@@ -178,7 +180,11 @@ Port timing
      - 0, 4.0 ns
      - 0, 4.0 ns
      - mean arrival of ``scan_clk`` at the registers
-   * - other ports in shift
+   * - ``s_axil_*`` in shift
+     - 0, 1.0 ns
+     - 0, 1.0 ns
+     - ``axil_clk_out`` at its pin (the scan clock through the open gate)
+   * - ``m_axis_*``, ``bist_done``, ``bist_fail`` in shift
      - 0, 1.0 ns
      - 0, 1.0 ns
      - mean arrival of ``scan_clk`` at the registers
@@ -191,15 +197,16 @@ carries no data outside shift and ``scan_out`` is sampled only in shift, so
 neither is timed for setup in func and bist. Their hold checks stay, since
 they are the shift checks on the same wires and clock tree.
 
-In the sign-off run of run record 26 the port paths miss in three places.
-The input ``m_axis_tready`` misses setup by 53.2 ps at SS into the enable of
-clock gate ``_30869_``, which clocks the stream's beat register
-(``u_collector.u_stream_out.beat``), and the output ``bist_fail[0]`` misses
-by 17.8 ps at SS, both in func and bist. In shift the AXI4-Lite inputs miss hold by up to
-98.8 ps at SS (``s_axil_wdata[28]`` into ``u_axil_slave.write_data[28]``),
-since their registers are clocked late against the scan clock's mean arrival
-(section Clock insertion at the partition pins). The AXI4-Lite outputs meet
-their budget by 583.8 ps or more at SS.
+In the sign-off run of run record 30 every port path meets its budget in
+every mode and corner. Run record 26 had missed in three places: the input
+``m_axis_tready`` by 53.2 ps at SS into the enable of clock gate
+``_30869_``, the output ``bist_fail[0]`` by 17.8 ps at SS, and in shift
+the AXI4-Lite inputs by up to 98.8 ps of hold at SS. The last was timed then
+against the scan clock's mean arrival, while the AXI4-Lite registers sit
+behind the gate's branch, 275 ps after that mean at SS in record 30 (-191 ps
+of hold). The bridge launches on the forwarded clock in every mode, so shift
+now times the AXI4-Lite ports against ``axil_clk_out`` at its pin, as the
+functional modes do.
 
 Inside the top every functional partition port is registered on both
 sides. The partition's constraints give each functional input and output
@@ -311,11 +318,12 @@ route the flow's last session at FF put the latest of the top's registers at
 session at SS spread the top's own ``clk`` registers from 307.3 to 545.2 ps.
 
 ``make clock-insertion`` measures insertion and skew flat over both levels
-from the ``clk`` port. On these databases it gives 729 ps of insertion at SS
-and 367 ps of skew (315 ps at TT and 291 ps at FF), against the
-specification's 600 ps and 100 ps, all between the top's own registers: the
-latest is ``u_axil_slave.rvalid_q`` behind the AXI4-Lite gate and the
-earliest ``u_command.cfg_wr[2]`` (run record 28).
+from the ``clk`` port. On the databases of records 27 and 30 it gives 801 ps
+of insertion at SS and 396 ps of skew (325 ps at TT and 292 ps at FF),
+against the specification's 600 ps and 100 ps, all between the top's own
+registers: the latest is ``u_axil_slave.rvalid_q`` behind the AXI4-Lite gate
+and the earliest ``u_command.cfg_wr[2]`` on the collector's root (run record
+30; record 28 read 729 ps and 367 ps on the top of record 26).
 
 Resets
 ------
@@ -436,18 +444,18 @@ the top's segment.
 The segments of each level are listed in its ``scan_chains.csv``, with the
 first and last flop of each. ``make scan-shift`` shifts a random pattern
 through every chain of both final netlists and checks each chain's length
-and polarity against those files. It passed on the final netlists of records 26
-and 27, where every partition chain holds 2,983 or 2,984 flops and the top's
-chains 19,444 to 19,451 (run record 28).
+and polarity against those files. It passed on the final netlists of records 27
+and 30, where every partition chain holds 2,983 or 2,984 flops and the top's
+chains 19,444 to 19,451 (run record 30).
 
 In functional mode ``scan_out`` shows the last flop of each chain. In the
-top of run record 26 each chain ends on a flop with a synchronous reset
+top of run records 26 and 30 each chain ends on a flop with a synchronous reset
 (``u_command.cfg_wr[5]``, ``u_command.cfg_wr[2]``,
 ``u_collector.u_stream_out.second`` and ``u_collector.u_stream_out.full``),
 so ``scan_out`` is defined after reset. ``make four-state`` checks this on
-the final netlists. It passed on the final netlists of records 26 and
-27 for both values of the divider, with every ``axil_clk_out`` period at
-2.0 ns (run record 28).
+the final netlists. It passed on the final netlists of records 27 and
+30 for both values of the divider, with every ``axil_clk_out`` period at
+2.0 ns (run record 30).
 
 Memory BIST
 -----------
@@ -481,7 +489,7 @@ follow before a functional run.
 partition's final netlist in place, at 1.0 GHz. In its latest run all four
 backgrounds together and each alone found no fault, and a stuck-at-0 placed
 in ``u_rf_sign`` of partition 2 set ``BIST_FAIL`` bit 22 and no other
-(final netlists of records 26 and 27, run record 28).
+(final netlists of records 27 and 30, run record 30).
 
 Supply
 ------
@@ -511,7 +519,7 @@ limit is shared between them.
      - Share at 1.0 x peak
      - Share at 1.25 x peak
      - Sign-off at 1.0 x peak
-     - ``make ir-drop`` at 1.25 x peak (run record 28)
+     - ``make ir-drop`` at 1.25 x peak (run record 30)
    * - partition, from its M6 pins at the top's M7 crossings
      - 1.0%
      - 1.25%
@@ -520,26 +528,27 @@ limit is shared between them.
    * - top, from the bumps to the partitions' pins and the top's cells
      - 1.4%
      - 1.75%
-     - 1.82%, 2.16% (run record 28, with the partitions' current)
-     - 2.27%, 2.70%
+     - 1.24%, 1.35% (run record 30, with the partitions' current)
+     - 1.55%, 1.69%
    * - both
      - 2.4%
      - 3.0%
      - not measured
-     - 2.91%, 3.37%
+     - 2.19%, 2.36%
 
 Sign-off loads the top's grid with the top's own cells and each partition
 copy at the power of the partition's own sign-off run, with ideal supplies at
-the 540 pad shapes of each net. In run record 26, whose build had no
-partition run, it counted the top's 5.85 mW alone and read 0.58% and 0.60%.
-``make ir-drop`` solves each level with every instance, the partitions
-included at the top, at 1.25 times its power over the peak window, with each
-SRAM at its Liberty power plus the specification's 4 mW
-(``fakeram7_64x256``) or 2 mW (``fakeregfile_128x64``), so its figures are
-estimates. It puts the chip at 644.7 mW at 1.0 x peak, 50.0 mW of standard
-cells and 56.5 mW of SRAMs in each partition, and the top's worst drop at the
-pins of ``gen_partition[1]`` (VDD) and ``gen_partition[4]`` (VSS) (run
-record 28).
+the 540 pad shapes of each net. On the grid of run record 29 (the pads' M9
+strips extended 15 um, M7 pairs every 2.5 um over the partitions, 1.5 um M8
+straps) it reads 1.24% on VDD and 1.35% on VSS (run record 30), against
+1.82% and 2.16% on the earlier grid (run record 28). ``make ir-drop`` solves
+each level with every instance, the partitions included at the top, at 1.25
+times its power over the peak window, with each SRAM at its Liberty power
+plus the specification's 4 mW (``fakeram7_64x256``) or 2 mW
+(``fakeregfile_128x64``), so its figures are estimates. It puts the chip at
+644.8 mW at 1.0 x peak, 50.0 mW of standard cells and 56.5 mW of SRAMs in
+each partition, and the top's worst drop at the pins of ``gen_partition[5]``
+(VDD) and ``gen_partition[1]`` (VSS) (run record 30).
 
 Hand-off views
 --------------
@@ -589,27 +598,18 @@ integration are listed here.
    * - Item
      - Figure
      - Source
-   * - top slack
-     - Setup -53.2 ps at SS in func and bist (11 endpoints, ``m_axis_tready`` into the enable of clock gate ``_30869_``) and -17.8 ps at the output ``bist_fail[0]``. Hold -59.5 ps at FF in func and bist (154 endpoints, partition 4's ``rpt_data[58]`` into ``u_collector.data_q[314]``) and -98.8 ps at SS in shift (113 endpoints, at the AXI4-Lite inputs).
-     - run record 26
-   * - top electrical
-     - 10 pins over the 320 ps slew limit in every mode and corner, the worst 479.8 ps at ``wire7319/A`` at SS and 416.7 ps at the AXI4-Lite gate's clock input at TT.
-     - run record 26
    * - top clocks
-     - AXI4-Lite clock slew 147.6 ps at TT against 60 ps at 6 of 6,185 pins, and its port skew 125.6 ps at SS against 100 ps (30 of 137 port registers), in every mode.
-     - run record 26
+     - AXI4-Lite clock slew 180.5 ps at TT against 60 ps at 6 of 6,185 pins, from one leaf buffer in the band that drives AXI4-Lite registers 136 um away by the pins; its port skew 137.4 ps at SS, 122.9 ps at TT and 118.4 ps at FF against 100 ps, in func and bist.
+     - run record 30
    * - frame rate
      - 788.47 cycles a frame at the noise source for the slowest partition (partition 4, 6.196 iterations on average) in ``test=workload``, against 768. The reference model gives 779.5 at the same point.
      - run record 26's sign-off bench
    * - clock insertion
-     - Flat over both levels, 729 ps at SS against 600 ps and a skew of 367, 315 and 291 ps at SS, TT and FF against 100 ps, between the top's own registers.
-     - run record 28
+     - Flat over both levels, 801 ps at SS against 600 ps and a skew of 396, 325 and 292 ps at SS, TT and FF against 100 ps, between the top's own registers.
+     - run record 30
    * - flat timing
-     - Both final netlists in one session a mode and corner, setup -51.9 ps at SS in func and bist (13 endpoints), hold -71.3 ps at FF and -48.4 ps at SS in every mode, at the partitions' report outputs into the collector.
-     - run record 28
-   * - IR drop at 1.25 x peak
-     - 2.91% on VDD and 3.37% on VSS over both levels, against 3%. The top's own drop at 1.0 x peak is 1.82% and 2.16% against its 1.4% share.
-     - run record 28
+     - Both final netlists in one session a mode and corner: setup met in every mode, hold -6.8 ps at FF at one endpoint (``u_command.cfg_wr[2]`` into partition 2), where the partition's timing view gives less hold at its pin than the flat path needs.
+     - run record 30
 
 The top's sign-off stays open while the partition's own run is OPEN, as it
 is in run record 27 on the frame-rate goal alone.

@@ -81,10 +81,11 @@ if {[string match hold_* $step]} {
     foreach path_end $ends {
       set pin [$path_end pin]
       if {[$pin is_top_level_port]} {
-        puts [format "eco_hold: output %s hold %.1f ps, not buffered here" [get_full_name $pin] [$path_end slack]]
+        puts [format "eco_hold: output %s hold %.1f ps, not buffered here" [get_full_name $pin] [expr {[$path_end slack] * 1e12}]]
         continue
       }
-      lappend misses $pin [$path_end slack]
+      # the path end gives its slack in seconds
+      lappend misses $pin [expr {[$path_end slack] * 1e12}]
     }
     if {![llength $misses]} break
     foreach {pin slack} $misses {
