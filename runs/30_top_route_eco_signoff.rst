@@ -161,6 +161,15 @@ VSS, and the run was started again on the new constraints:
            fail pending/*: nothing fails under the pending row efe_top:ir: remove the row
    PASS  routing      6 of 6 items passed, 2846 s
 
+   PASS  drc          3 of 3 items passed, 6382 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF FAIL efe_top (not signed off): 21 passed; failed: macros, ir, slack, electrical, sdc; open: clocks, levels, goals
+
+The run took 106 minutes at eight jobs beside the own checks, 59 of them in
+DRC, which found no marker in its 900 windows. Its figures are in
+``runs/signoff.csv`` (setup slack 13.3 ps, hold slack 4.6 ps, 644.76 mW).
+
 Slack, slew, capacitance, the partition's abstract and the drop all pass
 now; their checks fail only on the pending rows of the earlier records,
 which the run had read at its start and which were removed during it. The
