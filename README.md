@@ -88,19 +88,24 @@ waiting slots.
 
 ## Release 1.0
 
-The tag `v1.0` marks the commit that carries the figures above. The design is
-not signed off at release 1.0: the partition's sign-off is OPEN on the frame
-rate alone, and the top misses setup, hold, slew and the AXI4-Lite clock's
-limits (`signoff/pending` gives each with its figure and cause). The release
-goes on from the best routed databases, those of records 26 and 27.
+The tag `v1.0` marks commit eccc579, which carried the figures of records 26
+to 28. The design was not signed off at release 1.0, and it is not signed off
+now. Since then the top was rebuilt from its floorplan on record 27's
+partition views (records 29 and 30), and the figures above are those of the
+later commits named in the table; `v1.0` was not moved, since no single
+`make signoff` from a clean checkout has made them.
 
 The figures were not made by one `make signoff` from a clean checkout. The
 partition was rebuilt from its global route (record 27) and the top from its
-floorplan (record 26) through the same make targets, on views of record 25's
-partition, and the sign-off and own checks ran on those databases (record
-28). `signoff run --release` at the partition ends SIGNOFF FAIL on the frame-rate
-goal alone, with every figure equal to the record (record 28); the top's
-release run, which must follow its recorded run, did not fit the run's time.
+floorplan (records 29 and 30) through the same make targets, and the
+sign-off and own checks ran on those databases (record 30). The top's
+recorded run ends SIGNOFF FAIL only on pending rows of earlier records that
+it had read at its start (slack, electrical, macros, IR drop, all passing
+now) and on the shift limits of `axil_clk_out`, which the configuration
+gained after it; what stays open is the AXI4-Lite clock's slew and port skew,
+the partition's OPEN verdict and the frame-rate goal. `signoff run
+--release` at the partition ends SIGNOFF FAIL on the frame-rate goal alone
+(record 28); the top's release run follows its recorded run in record 30.
 
 ## Layout of the repository
 
