@@ -270,6 +270,10 @@ repair has (18 ps), would cover it; it was not run for time.
 Insertion is worse than record 28's 729 ps. The AXI4-Lite gate's branch now
 has three repeaters and its registers sit at the pins, so the latest
 register (``rvalid_q``) arrives 72 ps later, and the clk riser still stands
-150 um east of the die's centre (record 29). The bad-input demonstrations
-of the own checks were not run again on these databases; record 28 ran all
-nine on the previous ones.
+150 um east of the die's centre (record 29). Five of the nine bad-input demonstrations ran again on these databases
+(``make -k scan-shift-fails four-state-fails slvt-share-fails
+utilization-fails clock-insertion-fails``), and each check failed on its bad
+input: a chain one flop short, a register without reset, an all-SLVT
+partition, a crowded partition and forty buffers in front of one register's
+clock pin. The flat-timing, idle-power, IR-drop and BIST demonstrations were
+not run again for time; record 28 ran them on the previous databases.
