@@ -277,3 +277,52 @@ input: a chain one flop short, a register without reset, an all-SLVT
 partition, a crowded partition and forty buffers in front of one register's
 clock pin. The flat-timing, idle-power, IR-drop and BIST demonstrations were
 not run again for time; record 28 ran them on the previous databases.
+
+Release run
+-----------
+
+``signoff run signoff/efe_top.toml -j 8 --release`` followed the recorded
+run, with the pending rows of this record and the configuration's shift
+limits for ``axil_clk_out``. It was stopped in its DRC after 426 of 900
+windows, when the session's time ran out, so it has no verdict. Every check
+before DRC had ended:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 772 s
+   PASS  electrical   19 of 19 items passed, 809 s
+   PASS  slack        54 of 54 items passed, 813 s
+   PASS  macros       7 of 7 items passed, 818 s
+   PASS  gatesim      24 of 24 items passed, 820 s
+   FAIL  clocks       12 of 21 items passed, 1073 s
+           fail port_skew/func/SS/axil_clk: 0.13739 ns (at most 0.1), u_axil_slave.rvalid_q$_SDFF_PP0_/CLK at 0.8011, mean 0.6637; 45 of 137 port registers over
+           fail slew/func/TT: 180.45 ps (at most 60), u_axil_slave.write_data[26]$_DFFE_PP_/CLK; 6 of 6185 pins over
+   PASS  sdc          30 of 30 items passed, 1074 s
+   PASS  lvs          7 of 7 items passed, 1678 s
+   PASS  ir           2 of 2 items passed, 2146 s
+   PASS  routing      6 of 6 items passed, 2989 s
+
+A release allows nothing open, so the AXI4-Lite clock fails it, and the
+levels (the partition's OPEN verdict) and goals (the frame rate) checks,
+which had not yet run, would fail it as well. The recorded run's DRC found no
+marker on the same database.
+
+Not run or not checked
+----------------------
+
+- The release run at the top has no verdict (stopped in DRC).
+- The flat hold miss (-6.8 ps) and the AXI4-Lite clock's slew and port skew
+  have causes named above and no fix run.
+- The flow's sessions read each mode's constraints before their parasitics,
+  so a port delay that counts from the register nearest a clock's mean
+  arrival can name a different register than sign-off, which reads the
+  parasitics first. The shift AXI4-Lite ports no longer depend on it; the
+  stream's ports and ``scan_in`` in shift, and the stream's ports in func and
+  bist, still do.
+- The database was built with the shift constraints of record 29 and judged
+  with those of 94a3a62; the flow's shift sessions (``shift``,
+  ``shift_slow``, ``shift_fast`` and the ECO's ``hold_shift``) have not run on
+  the new ones. A clean build runs them.
+- The partition's build was not run again after the swap's change, since its
+  one swap round moved four cells, none on a clock net.
+- Four of the own checks' bad-input demonstrations were not run again.

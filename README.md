@@ -105,7 +105,7 @@ now) and on the shift limits of `axil_clk_out`, which the configuration
 gained after it; what stays open is the AXI4-Lite clock's slew and port skew,
 the partition's OPEN verdict and the frame-rate goal. `signoff run
 --release` at the partition ends SIGNOFF FAIL on the frame-rate goal alone
-(record 28); the top's release run follows its recorded run in record 30.
+(record 28). The top's release run (record 30) passed every check up to DRC but the AXI4-Lite clock, and was stopped in DRC for time, so it has no verdict.
 
 ## Layout of the repository
 
