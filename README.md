@@ -155,4 +155,6 @@ make run, each as soon as its input is built, and each leaves its exit status
 in `build/ci/`. The top's function checks and the partition's flow through its
 early run are the two long paths. On an idle 15-core machine the whole run took
 12.2 minutes on a clean clone of commit e398b4f, and 57 minutes at a lowered
-priority beside the sign-off runs of record 28, where all 11 steps passed.
+priority beside the sign-off runs of record 28, where all 11 steps passed,
+and 21.7 minutes on a clean clone of commit 566fe5a beside the top's release
+run of record 30, where all 11 passed.
