@@ -17,10 +17,15 @@ source flow/efe_top/net_names.tcl
 
 set step $::env(STEP)
 set hold_target_ps 5.0
+# a partition's input pin gets more: flat timing over both final netlists read hold 12.0 ps worse at
+# u_command.cfg_wr[2] into partition 2 (-6.8 ps) than this session did on the partition's timing view
+# (+5.2 ps), run record 30; the margin covers that gap with 3 ps to spare
+set partition_hold_target_ps 20.0
 set setup_keep_ps 15.0
 set first_buffer_ps 30.0
 set delay_cell BUFx2_ASAP7_75t_R
 set max_buffers_per_pin 6
+set leaf_distance_um 40.0
 set ::clock_tree_built 1
 
 if {$step eq "extract"} {
@@ -35,9 +40,115 @@ if {$step eq "extract"} {
   exit
 }
 
+# clock: leaf buffers that stand far from the registers that they drive go to those registers' centroid.
+# Run record 30's tree left clkbuf_2_1__f__17485_ at y = 153 um driving six AXI4-Lite registers at the
+# pins on the south edge, 136 um away, whose clock pins saw 180.5 ps of slew at TT against 60 ps.
+# The moved buffers' nets are routed again, and the database is extracted for the hold steps.
+if {$step eq "clock"} {
+  set corners [dict create typical TT]
+  load_stage 4_3_eco_in func
+  source flow/$block/clock.tcl
+  source flow/$block/route.tcl
+  set_propagated_clock [all_clocks]
+  read_spef_strict $out/4_3_eco_in.spef
+  set chip [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set statuses {}
+  foreach inst [$chip getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  set moved {}
+  set touched {}
+  foreach net [$chip getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      lappend sinks $iterm
+    }
+    if {$driver eq "" || ![llength $sinks]} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    # a leaf: every load is a register's clock pin, or a dummy load of the tree builder (clkload*),
+    # which goes along with the buffer
+    set leaf 1
+    set registers 0
+    set dummies {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match clkload* [$inst getName]]} { lappend dummies $inst; continue }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [$master isBlock] || [string match ICG* [$master getName]]} { set leaf 0; break }
+      lassign [$inst getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr registers
+    }
+    if {!$leaf || !$registers} continue
+    set cx [expr {$sx / $registers}]
+    set cy [expr {$sy / $registers}]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($units)}]
+    if {$distance <= $leaf_distance_um} continue
+    foreach inst [concat [list $driver] $dummies] {
+      $inst setLocation [expr {round($cx)}] [expr {round($cy)}]
+      $inst setPlacementStatus PLACED
+      lappend moved [$inst getName]
+    }
+    foreach inst $dummies {
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && ![$other isSpecial]} { dict set touched [$other getName] 1 }
+      }
+    }
+    dict set touched [$net getName] 1
+    dict set touched [[[$driver findITerm A] getNet] getName] 1
+    puts [format "eco_hold: clock leaf %s moved %.1f um to its %d registers, with %d dummy loads" [$driver getName] $distance \
+      $registers [llength $dummies]]
+  }
+  if {[llength $moved]} {
+    foreach inst [$chip getInsts] {
+      if {[lsearch -exact $moved [$inst getName]] < 0} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    dict for {name status} $statuses {
+      [$chip findInst $name] setPlacementStatus $status
+    }
+    check_placement -verbose
+    foreach name [dict keys $touched] {
+      set net [$chip findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/4_3_clock_congestion.rpt
+  if {[llength $moved]} {
+    set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
+      -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
+    detailed_route -output_drc $out/4_3_clock_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  }
+  set handle [open $out/4_3_eco_clock.txt w]
+  puts $handle [join $moved \n]
+  close $handle
+  write_db $out/4_3_eco_clk.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/4_3_eco_clk.spef
+  read_spef_strict $out/4_3_eco_clk.spef
+  set worst 0.0
+  foreach ck [all_registers -clock_pins] {
+    set slew [get_property $ck slew_max_rise]
+    if {$slew > $worst} { set worst $slew; set where [get_full_name $ck] }
+  }
+  puts [format "eco_hold: clock, %d cells moved, %d router markers, worst register clock slew %.1f ps at TT (%s)" \
+    [llength $moved] [expr {[llength $moved] ? [drt::detailed_route_num_drvs] : 0}] $worst $where]
+  exit
+}
+
 set corner [expr {$step eq "fix" ? "slow" : "fast"}]
 set mode [expr {[string match *_shift $step] ? "shift" : "func"}]
-set stage [expr {[string match check_* $step] ? ([info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_3_eco") : "4_3_eco_in"}]
+set stage [expr {[string match check_* $step] ? ([info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_3_eco") : "4_3_eco_clk"}]
 set corners [dict filter $corners key $corner]
 load_stage $stage $mode
 source flow/$block/clock.tcl
@@ -59,6 +170,11 @@ if {[string match check_* $step]} {
   exit
 }
 
+# a pin of a hardened partition (an instance whose master is a block)
+proc is_partition_pin {pin} {
+  return [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+}
+
 proc insert_at {pin name} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}]
@@ -76,14 +192,18 @@ if {[string match hold_* $step]} {
   set finals {}
   for {set round 0} {$round < $max_buffers_per_pin} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                -slack_max $hold_target_ps -sort_by_slack]
+                -slack_max [expr {max($hold_target_ps, $partition_hold_target_ps)}] -sort_by_slack]
     set misses {}
     foreach path_end $ends {
       set pin [$path_end pin]
       if {[$pin is_top_level_port]} {
-        puts [format "eco_hold: output %s hold %.1f ps, not buffered here" [get_full_name $pin] [expr {[$path_end slack] * 1e12}]]
+        if {[$path_end slack] * 1e12 < $hold_target_ps} {
+          puts [format "eco_hold: output %s hold %.1f ps, not buffered here" [get_full_name $pin] [expr {[$path_end slack] * 1e12}]]
+        }
         continue
       }
+      set target [expr {[is_partition_pin $pin] ? $partition_hold_target_ps : $hold_target_ps}]
+      if {[$path_end slack] * 1e12 >= $target} continue
       # the path end gives its slack in seconds
       lappend misses $pin [expr {[$path_end slack] * 1e12}]
     }
@@ -173,7 +293,11 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $out/4_3_congestion.rpt
 global_connect
-if {$inserted} {
+# the clock step's moved leaves were routed alone: the full route clears what that may have left
+set handle [open $out/4_3_eco_clock.txt]
+set moved [string trim [read $handle]]
+close $handle
+if {$inserted || $moved ne ""} {
   set cleared 0
   foreach net [$chip getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -185,7 +309,7 @@ if {$inserted} {
     -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
   detailed_route -output_drc $out/4_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
-set markers [expr {$inserted ? [drt::detailed_route_num_drvs] : 0}]
+set markers [expr {$inserted || $moved ne "" ? [drt::detailed_route_num_drvs] : 0}]
 drt::check_drc -output_file $out/4_3_eco_after.rpt
 
 if {[llength [get_ports -quiet bist_mode]]} { set_case_analysis 0 [get_ports bist_mode] }
