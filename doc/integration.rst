@@ -12,10 +12,12 @@ registers are specified in :doc:`interface`, whose sections are cited below
 by name.
 
 Neither level is signed off. The top's figures come from run records 29
-and 30, which rebuilt the top from its floorplan on run record 27's partition
+to 31, which rebuilt the top from its floorplan on run record 27's partition
 views with the flow of commit 2581019 (the grid designed from its drop by
 level, a minimum-width trunk, a repeated branch to the AXI4-Lite gate and a
-routed hold ECO of one corner a session), and from record 30's sign-off run.
+routed hold ECO of one corner a session), ran its routed ECO again with the
+flow of a5e84ed (far clock leaves moved to their registers, a 20 ps hold
+target at the partitions' pins), and from record 31's sign-off run.
 Sections that still quote run record 26 describe the earlier top, where the
 section says so. The partition's figures come from run record 27, which
 rebuilt the partition with the flow of commit a3d238c, a routed ECO of 665
@@ -26,7 +28,7 @@ passed and the frame-rate goal open.
 
 The project's own checks (flat timing, clock insertion, drop at 1.25 times
 peak, BIST, scan and four-state on the netlists) ran on the final databases
-of records 27 and 30 in run record 30.
+of records 27 and 31 in run record 31.
 
 Pins
 ----
@@ -214,6 +216,14 @@ sides. The partition's constraints give each functional input and output
 The test pins cross the partition boundary without registers, so that case
 analysis reaches the clock gates and the shift path stays whole.
 
+``make flat-timing`` times both final netlists together, every partition copy
+with its own extraction, one session a mode and corner. On the databases of
+records 27 and 31 setup and hold are met in every mode (func and bist: setup
++13 ps at SS, hold +3 ps at FF; run record 31). The top's routed ECO gives a
+partition's input pin 20 ps of hold on the partition's timing view, against
+5 ps elsewhere, since the flat session of run record 30 read 12.0 ps less hold
+at ``cfg_wr`` of partition 2 than the view did.
+
 Clock insertion at the partition pins
 -------------------------------------
 
@@ -318,12 +328,13 @@ route the flow's last session at FF put the latest of the top's registers at
 session at SS spread the top's own ``clk`` registers from 307.3 to 545.2 ps.
 
 ``make clock-insertion`` measures insertion and skew flat over both levels
-from the ``clk`` port. On the databases of records 27 and 30 it gives 801 ps
-of insertion at SS and 396 ps of skew (325 ps at TT and 292 ps at FF),
+from the ``clk`` port. On the databases of records 27 and 31 it gives 800 ps
+of insertion at SS and 395 ps of skew (323 ps at TT and 286 ps at FF),
 against the specification's 600 ps and 100 ps, all between the top's own
 registers: the latest is ``u_axil_slave.rvalid_q`` behind the AXI4-Lite gate
 and the earliest ``u_command.cfg_wr[2]`` on the collector's root (run record
-30; record 28 read 729 ps and 367 ps on the top of record 26).
+31; record 30 read 801 ps and 396 ps, record 28 729 ps and 367 ps on the top
+of record 26).
 
 Resets
 ------
@@ -445,8 +456,8 @@ The segments of each level are listed in its ``scan_chains.csv``, with the
 first and last flop of each. ``make scan-shift`` shifts a random pattern
 through every chain of both final netlists and checks each chain's length
 and polarity against those files. It passed on the final netlists of records 27
-and 30, where every partition chain holds 2,983 or 2,984 flops and the top's
-chains 19,444 to 19,451 (run record 30).
+and 31, where every partition chain holds 2,983 or 2,984 flops and the top's
+chains 19,444 to 19,451 (run record 31).
 
 In functional mode ``scan_out`` shows the last flop of each chain. In the
 top of run records 26 and 30 each chain ends on a flop with a synchronous reset
@@ -454,8 +465,8 @@ top of run records 26 and 30 each chain ends on a flop with a synchronous reset
 ``u_collector.u_stream_out.second`` and ``u_collector.u_stream_out.full``),
 so ``scan_out`` is defined after reset. ``make four-state`` checks this on
 the final netlists. It passed on the final netlists of records 27 and
-30 for both values of the divider, with every ``axil_clk_out`` period at
-2.0 ns (run record 30).
+31 for both values of the divider, with every ``axil_clk_out`` period at
+2.0 ns (run record 31).
 
 Memory BIST
 -----------
@@ -489,7 +500,7 @@ follow before a functional run.
 partition's final netlist in place, at 1.0 GHz. In its latest run all four
 backgrounds together and each alone found no fault, and a stuck-at-0 placed
 in ``u_rf_sign`` of partition 2 set ``BIST_FAIL`` bit 22 and no other
-(final netlists of records 27 and 30, run record 30).
+(final netlists of records 27 and 31, run record 31).
 
 Supply
 ------
@@ -519,7 +530,7 @@ limit is shared between them.
      - Share at 1.0 x peak
      - Share at 1.25 x peak
      - Sign-off at 1.0 x peak
-     - ``make ir-drop`` at 1.25 x peak (run record 30)
+     - ``make ir-drop`` at 1.25 x peak (run record 31)
    * - partition, from its M6 pins at the top's M7 crossings
      - 1.0%
      - 1.25%
@@ -548,7 +559,7 @@ plus the specification's 4 mW (``fakeram7_64x256``) or 2 mW
 (``fakeregfile_128x64``), so its figures are estimates. It puts the chip at
 644.8 mW at 1.0 x peak, 50.0 mW of standard cells and 56.5 mW of SRAMs in
 each partition, and the top's worst drop at the pins of ``gen_partition[5]``
-(VDD) and ``gen_partition[1]`` (VSS) (run record 30).
+(VDD) and ``gen_partition[1]`` (VSS) (run record 31).
 
 Hand-off views
 --------------
@@ -599,17 +610,14 @@ integration are listed here.
      - Figure
      - Source
    * - top clocks
-     - AXI4-Lite clock slew 180.5 ps at TT against 60 ps at 6 of 6,185 pins, from one leaf buffer in the band that drives AXI4-Lite registers 136 um away by the pins; its port skew 137.4 ps at SS, 122.9 ps at TT and 118.4 ps at FF against 100 ps, in func and bist.
-     - run record 30
+     - AXI4-Lite port skew 137.1 ps at SS, 121.4 ps at TT and 114.1 ps at FF against 100 ps, in func and bist: the band's AXI4-Lite registers are clocked about 180 ps at SS before those at the pins on the south edge, which sit behind a 230 um wire and the synthesis clock gates. The clock slew is met since run record 31.
+     - run record 31
    * - frame rate
      - 788.47 cycles a frame at the noise source for the slowest partition (partition 4, 6.196 iterations on average) in ``test=workload``, against 768. The reference model gives 779.5 at the same point.
      - run record 26's sign-off bench
    * - clock insertion
-     - Flat over both levels, 801 ps at SS against 600 ps and a skew of 396, 325 and 292 ps at SS, TT and FF against 100 ps, between the top's own registers.
-     - run record 30
-   * - flat timing
-     - Both final netlists in one session a mode and corner: setup met in every mode, hold -6.8 ps at FF at one endpoint (``u_command.cfg_wr[2]`` into partition 2), where the partition's timing view gives less hold at its pin than the flat path needs.
-     - run record 30
+     - Flat over both levels, 800 ps at SS against 600 ps and a skew of 395, 323 and 286 ps at SS, TT and FF against 100 ps, between the top's own registers.
+     - run record 31
 
 The top's sign-off stays open while the partition's own run is OPEN, as it
 is in run record 27 on the frame-rate goal alone.

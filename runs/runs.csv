@@ -113,3 +113,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 30_top_route_eco_signoff,first finish final_eco (two-corner swap on broken parasitics; 150 cells),11.9,0.0,-247.6,,,4803.5,28961
 30_top_route_eco_signoff,4_3_eco routed hold ECO (SS alone; extracted; 12 buffers; full detailed route),-15.7,-15.7,15.2,,0,4804.4,28973
 30_top_route_eco_signoff,final_eco (swap at SS alone; extracted; 7 cells),13.3,0.0,15.2,,,4804.4,28973
+31_top_clock_leaves_and_partition_hold,4_3_eco clock step (three AXI4-Lite leaves moved to their registers; incremental route; worst register clock slew 50.9 ps at TT),,,,,0,,
+31_top_clock_leaves_and_partition_hold,4_3_eco routed hold ECO (SS alone; extracted; 12 buffers; partition pins to 20 ps; full detailed route),-13.3,-13.3,16.4,,0,4804.4,28973
+31_top_clock_leaves_and_partition_hold,final_eco (swap at SS alone; extracted; 7 cells),12.9,0.0,16.4,,,4804.4,28973
