@@ -116,3 +116,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 31_top_clock_leaves_and_partition_hold,4_3_eco clock step (three AXI4-Lite leaves moved to their registers; incremental route; worst register clock slew 50.9 ps at TT),,,,,0,,
 31_top_clock_leaves_and_partition_hold,4_3_eco routed hold ECO (SS alone; extracted; 12 buffers; partition pins to 20 ps; full detailed route),-13.3,-13.3,16.4,,0,4804.4,28973
 31_top_clock_leaves_and_partition_hold,final_eco (swap at SS alone; extracted; 7 cells),12.9,0.0,16.4,,,4804.4,28973
+31_top_clock_leaves_and_partition_hold,sign-off (SIGNOFF OPEN: clocks port skew, levels, goals; DRC clean),12.9,0.0,4.0,,0,4804.4,28973

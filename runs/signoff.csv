@@ -36,11 +36,11 @@ efe_top,core_area_um2,446756
 efe_top,die_area_um2,450000
 efe_top,excepted_endpoints,28
 efe_top,exceptions,19
-efe_top,hold_slack_ns,0.004564
+efe_top,hold_slack_ns,0.004037
 efe_top,max_delays_ns,1
 efe_top,period_ns,1
-efe_top,power_mw,644.76
-efe_top,setup_slack_ns,0.013324
+efe_top,power_mw,644.759
+efe_top,setup_slack_ns,0.012939
 efe_top,synth_cells,19708
 efe_top,timed_endpoints,38484
-efe_top,wire_length_um,596522
+efe_top,wire_length_um,596473
