@@ -119,8 +119,28 @@ design's own bench.
 What stays open: the AXI4-Lite port skew (below), the partition's OPEN
 verdict (``levels``) and the frame-rate goal (``goals``).
 
-A release run (``signoff run signoff/efe_top.toml -j 12 --release``) started
-after it; see "Not run or not checked".
+Release run
+-----------
+
+``signoff run signoff/efe_top.toml -j 12 --release`` followed the recorded
+run on the same database and pending rows, beside a CI run on a clean clone
+of 560b1b5 for its first 22 minutes (11 of 11 steps passed). It took 77
+minutes and ended:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 21 items passed, 862 s
+           fail port_skew/func/SS/axil_clk: 0.13705 ns (at most 0.1), u_axil_slave.rvalid_q$_SDFF_PP0_/CLK at 0.8003, mean 0.6632; 45 of 137 port registers over
+   PASS  drc          3 of 3 items passed, 4649 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail efe_partition: .../signoff_release/efe_partition/report.json says FAIL
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail bench_frame_cycles: 788.47 (at most 768)
+   SIGNOFF FAIL efe_top (not signed off): 27 passed; failed: clocks, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+A release allows nothing open, so the three open items fail it and nothing
+else does; its ``record`` check compared the 25 figures with the recorded run's and passed.
+The ``levels`` check read the partition's release report of record 28.
 
 Own checks
 ----------

@@ -93,21 +93,21 @@ waiting slots.
 The tag `v1.0` marks commit eccc579, which carried the figures of records 26
 to 28. The design was not signed off at release 1.0, and it is not signed off
 now. Since then the top was rebuilt from its floorplan on record 27's
-partition views (records 29 and 30), and the figures above are those of the
+partition views (records 29 to 31), and the figures above are those of the
 later commits named in the table; `v1.0` was not moved, since no single
 `make signoff` from a clean checkout has made them.
 
 The figures were not made by one `make signoff` from a clean checkout. The
 partition was rebuilt from its global route (record 27) and the top from its
-floorplan (records 29 and 30) through the same make targets, and the
-sign-off and own checks ran on those databases (record 30). The top's
-recorded run ends SIGNOFF FAIL only on pending rows of earlier records that
-it had read at its start (slack, electrical, macros, IR drop, all passing
-now) and on the shift limits of `axil_clk_out`, which the configuration
-gained after it; what stays open is the AXI4-Lite clock's slew and port skew,
-the partition's OPEN verdict and the frame-rate goal. `signoff run
---release` at the partition ends SIGNOFF FAIL on the frame-rate goal alone
-(record 28). The top's release run (record 30) passed every check up to DRC but the AXI4-Lite clock, and was stopped in DRC for time, so it has no verdict.
+floorplan (records 29 and 30) and from its routed database (record 31)
+through the same make targets, and the sign-off and own checks ran on those
+databases (record 31). The top's recorded run ends SIGNOFF OPEN (record 31):
+what stays open is the AXI4-Lite clock's port skew, the partition's OPEN
+verdict and the frame-rate goal. `signoff run --release` at the partition
+ends SIGNOFF FAIL on the frame-rate goal alone (record 28). The top's release run on the database of record 31 (`signoff run
+--release`, 77 minutes) ends SIGNOFF FAIL with 27 checks passed, DRC clean
+and its figures within the record, on exactly the three open items: the
+AXI4-Lite port skew, the partition's verdict and the frame-rate goal.
 
 ## Layout of the repository
 
@@ -157,6 +157,6 @@ make run, each as soon as its input is built, and each leaves its exit status
 in `build/ci/`. The top's function checks and the partition's flow through its
 early run are the two long paths. On an idle 15-core machine the whole run took
 12.2 minutes on a clean clone of commit e398b4f, and 57 minutes at a lowered
-priority beside the sign-off runs of record 28, where all 11 steps passed,
-and 21.7 minutes on a clean clone of commit 566fe5a beside the top's release
-run of record 30, where all 11 passed.
+priority beside the sign-off runs of record 28; 21.7 minutes on a clean clone of commit 566fe5a beside the top's release
+run of record 30, and 21.7 minutes on a clean clone of commit 560b1b5 beside
+the top's release run of record 31. All 11 steps passed each time.
