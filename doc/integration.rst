@@ -336,6 +336,20 @@ and the earliest ``u_command.cfg_wr[2]`` on the collector's root (run record
 31; record 30 read 801 ps and 396 ps, record 28 729 ps and 367 ps on the top
 of record 26).
 
+A walk of the tree on record 31's database and sign-off's extraction (run
+record 32) names three causes. The near trunk branches reach their
+partitions 65 ps after the far one at SS and within 4 ps of it at FF, since
+their RVT delay cells slow down at SS by more than the far branch's wire;
+this alone spreads the partitions' registers over 108 ps at SS.
+``u_command.cfg_wr[2]`` sits on a branch of the collector's root of its own,
+204 ps ahead of the collector's mean. The AXI4-Lite gate hangs on the
+collector's root after its delay cells, and its registers stand at 604 to
+801 ps at SS. A trial that balanced every group at SS (run record 32, nothing
+routed) left 614 ps of insertion and 100 ps of skew at SS and 143 ps of skew
+at FF: the top's groups are made of cells, which speed up at FF by more than
+the trunk's wire and the partition's tree, so a balance of delay cells at
+one corner does not hold at the others.
+
 Resets
 ------
 
@@ -610,7 +624,7 @@ integration are listed here.
      - Figure
      - Source
    * - top clocks
-     - AXI4-Lite port skew 137.1 ps at SS, 121.4 ps at TT and 114.1 ps at FF against 100 ps, in func and bist: the band's AXI4-Lite registers are clocked about 180 ps at SS before those at the pins on the south edge, which sit behind a 230 um wire and the synthesis clock gates. The clock slew is met since run record 31.
+     - AXI4-Lite port skew 137.1 ps at SS, 121.4 ps at TT and 114.1 ps at FF against 100 ps, in func and bist: the band's AXI4-Lite registers are clocked about 180 ps at SS before those at the pins on the south edge, which sit behind a 230 um wire and the synthesis clock gates. The clock slew is met since run record 31. Run record 32 balanced these registers on the routed database and met the port skew at every corner, but the rerouted south wire left two clock pins at 0.47 ns of slew against 0.32 ns, and the change was reverted.
      - run record 31
    * - frame rate
      - 788.47 cycles a frame at the noise source for the slowest partition (partition 4, 6.196 iterations on average) in ``test=workload``, against 768. The reference model gives 779.5 at the same point.

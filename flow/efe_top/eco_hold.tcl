@@ -1,12 +1,7 @@
 # hold ECO on the top's routed database, one step a session (STEP):
 #   extract     the routed database with its nets renamed (flow/efe_top/net_names.tcl), and its parasitics
-#   clock       at TT: clock leaf buffers far from their registers moved to them, routed and extracted
-#   balance     at SS: the AXI4-Lite registers evened and the gate's feed moved (flow/efe_top/eco_balance.tcl),
-#               routed and extracted
 #   hold_func   at FF alone in func (bist free), the endpoints that miss hold and the delay buffers each needs
 #   hold_shift  the same in shift
-#   hold_func_slow, hold_shift_slow  the same at SS: the balance step moves the AXI4-Lite registers
-#               against the core clock's, and sign-off checks hold at every corner
 #   fix         at SS alone in func (bist free): the buffers go in where setup keeps its margin, the new
 #               cells are legalized, and the block is routed again on the kept guides
 #   check_func, check_shift  hold at FF alone on the ECO's database and its extraction, for the log, or
@@ -42,12 +37,6 @@ if {$step eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out/4_3_eco_in.spef
   puts "eco_hold: 4_3_eco_in.odb and 4_3_eco_in.spef written"
-  exit
-}
-
-# balance: the AXI4-Lite registers evened on the clock step's extraction (flow/efe_top/eco_balance.tcl)
-if {$step eq "balance"} {
-  source flow/efe_top/eco_balance.tcl
   exit
 }
 
@@ -157,9 +146,9 @@ if {$step eq "clock"} {
   exit
 }
 
-set corner [expr {$step eq "fix" || [string match *_slow $step] ? "slow" : "fast"}]
-set mode [expr {[string match *_shift* $step] ? "shift" : "func"}]
-set stage [expr {[string match check_* $step] ? ([info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_3_eco") : "4_3_eco_bal"}]
+set corner [expr {$step eq "fix" ? "slow" : "fast"}]
+set mode [expr {[string match *_shift $step] ? "shift" : "func"}]
+set stage [expr {[string match check_* $step] ? ([info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_3_eco") : "4_3_eco_clk"}]
 set corners [dict filter $corners key $corner]
 load_stage $stage $mode
 source flow/$block/clock.tcl
@@ -239,7 +228,7 @@ if {[string match hold_* $step]} {
 
 # fix: the counts of both modes, the larger for a pin that both name
 set counts {}
-foreach list {hold_func hold_shift hold_func_slow hold_shift_slow} {
+foreach list {hold_func hold_shift} {
   set handle [open $out/4_3_eco_$list.txt]
   foreach line [split [string trim [read $handle]] \n] {
     if {$line eq ""} continue

@@ -44,7 +44,12 @@ coverage and mutants pass on the new RTL at both levels.
   1.35% on VSS against the 1.4% share), LVS, equivalence, gate-level
   simulation and mutants. Open are the AXI4-Lite clock's port skew (137.1 ps
   at SS against 100 ps), the partition's OPEN verdict and the frame-rate
-  goal. See "Release 1.0" below for the verdict of each run.
+  goal. See "Release 1.0" below for the verdict of each run. Run record 32
+  tried a routed ECO step that balances the AXI4-Lite registers: its
+  sign-off run met the port skew at every corner but found two clock pins at
+  0.47 ns of slew against 0.32 ns on the gate's rerouted south wire, so the
+  step was reverted and the top stands as in record 31
+  (`runs/32_top_axil_clock_balance.rst`).
 
 Every open item, with its figure and cause, is in `signoff/pending`, and the
 causes found in the reports are in the run records. The project's own checks
@@ -66,7 +71,7 @@ message.
 | Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,668 ps (partition, record 27), +876.9 ps (top, record 31) | the same records | met |
 | Hold at FF | met | sign-off: partition +2.6 ps (record 27); top +4.0 ps at FF and +16.4 ps at SS in every mode (record 31); flat over both final netlists +3 ps at FF and +16 ps at SS in func and bist (record 31; record 30 missed by 6.8 ps at one endpoint) | runs/27_partition_full_route_eco.rst, runs/31_top_clock_leaves_and_partition_hold.rst, `make flat-timing` | met |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin in every mode, the stream against the mean arrival of `clk`; every port path met in sign-off (record 31) | runs/31_top_clock_leaves_and_partition_hold.rst | met |
-| Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; flat over both levels 800 ps at SS and 395, 323 and 286 ps of skew at SS, TT and FF, set by the top's registers (latest `u_axil_slave.rvalid_q`, earliest `u_command.cfg_wr[2]`); the AXI4-Lite clock's slew met, its port skew 137.1 ps at SS against 100 ps (record 31) | `make clock-insertion`, runs/31_top_clock_leaves_and_partition_hold.rst | missed |
+| Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; flat over both levels 800 ps at SS and 395, 323 and 286 ps of skew at SS, TT and FF, set by the top's registers (latest `u_axil_slave.rvalid_q`, earliest `u_command.cfg_wr[2]`); the AXI4-Lite clock's slew met, its port skew 137.1 ps at SS against 100 ps (record 31); a trial that balanced every group at SS left 614 ps and 100 ps at SS and 143 ps of skew at FF, and a routed balance of the AXI4-Lite registers met the port skew but broke the slew of two clock pins (record 32, reverted) | `make clock-insertion`, runs/31_top_clock_leaves_and_partition_hold.rst, runs/32_top_axil_clock_balance.rst | missed |
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 4.5% over the chip (17.9 of 393.5 mW of standard cells at TT), from gate-level activity of the final netlists of records 27 and 31 with sign-off's TT parasitics; the SRAMs' read data come from their behavioural models, so the figure is an estimate there | `make idle-power` (record 31) | met |
 | SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.6%), final databases of records 27 and 31 | `make slvt-share` | met |
