@@ -116,7 +116,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 31_top_clock_leaves_and_partition_hold,4_3_eco clock step (three AXI4-Lite leaves moved to their registers; incremental route; worst register clock slew 50.9 ps at TT),,,,,0,,
 31_top_clock_leaves_and_partition_hold,4_3_eco routed hold ECO (SS alone; extracted; 12 buffers; partition pins to 20 ps; full detailed route),-13.3,-13.3,16.4,,0,4804.4,28973
 31_top_clock_leaves_and_partition_hold,final_eco (swap at SS alone; extracted; 7 cells),12.9,0.0,16.4,,,4804.4,28973
-31_top_clock_leaves_and_partition_hold,sign-off (SIGNOFF OPEN: clocks port skew, levels, goals; DRC clean),12.9,0.0,4.0,,0,4804.4,28973
+31_top_clock_leaves_and_partition_hold,sign-off (SIGNOFF OPEN: clocks port skew; levels; goals; DRC clean),12.9,0.0,4.0,,0,4804.4,28973
 32_top_axil_clock_balance,trial: every clock group balanced at SS on record 31's final database (nothing routed; new nets without parasitics; spread over both levels 100 ps at SS and 143 ps at FF),-24.6,,-11.5,,,,
 32_top_axil_clock_balance,4_3_eco balance step (AXI4-Lite registers 661.4 to 716.4 ps at SS extracted; 17 cells in; 10 builder delay buffers out; feed behind a tap buffer; incremental route),-17.3,,-30.3,,0,,
 32_top_axil_clock_balance,4_3_eco routed hold ECO (FF and SS counts; 139 buffers on 64 endpoints; full detailed route),-17.9,-17.9,14.3,,0,4814.0,29107
