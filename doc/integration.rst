@@ -624,7 +624,7 @@ integration are listed here.
      - Figure
      - Source
    * - top clocks
-     - AXI4-Lite port skew 137.1 ps at SS, 121.4 ps at TT and 114.1 ps at FF against 100 ps, in func and bist: the band's AXI4-Lite registers are clocked about 180 ps at SS before those at the pins on the south edge, which sit behind a 230 um wire and the synthesis clock gates. The clock slew is met since run record 31. Run record 32 balanced these registers on the routed database and met the port skew at every corner, but the rerouted south wire left two clock pins at 0.47 ns of slew against 0.32 ns, and the change was reverted.
+     - AXI4-Lite port skew 137.1 ps at SS, 121.4 ps at TT and 114.1 ps at FF against 100 ps, in func and bist: the band's AXI4-Lite registers are clocked about 180 ps at SS before those at the pins on the south edge, which sit behind a 230 um wire and the synthesis clock gates. The clock slew is met since run record 31. Run record 32 balanced these registers on the routed database and met the port skew at every corner, but the rerouted south wire left two clock pins at 0.47 ns of slew against 0.32 ns, and the change was reverted; with a repeater on that wire the same step passed sign-off's timing group (port skew, slew and slack), but no whole sign-off run has been made on it.
      - run record 31
    * - frame rate
      - 788.47 cycles a frame at the noise source for the slowest partition (partition 4, 6.196 iterations on average) in ``test=workload``, against 768. The reference model gives 779.5 at the same point.

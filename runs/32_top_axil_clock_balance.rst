@@ -267,7 +267,68 @@ not have ended within the session.
 
 The fix that follows is a repeater on the gate's south wire, put in ahead of
 the branch balance, so that the balance measures the branches behind it.
-It was not run.
+
+Trial: a repeater on the gate's south wire
+------------------------------------------
+
+``runs/32_clock_whatif/flow_repeater.patch`` is ``flow.patch`` with one
+change more: the clock step gives the loads of a generated clock's gate that
+stand over 100 um from it a ``BUFx12f_ASAP7_75t_SL`` repeater half way to
+their centroid. It ran in a separate checkout and build folder (the
+repository's own build keeps record 31's databases), from the same routed
+database, through every ECO step, the finish, the threshold swap, the names
+step and the GDS, with the commands of ``flow/efe_top/rules.mk`` at eight
+threads:
+
+.. code-block:: text
+
+   eco_hold: clock repeater clock_gate_repeat_1 at (336.9, 136.4) um for 2 loads of u_clock_gen.u_axil_gate.u_icg over 100 um from it
+   eco_hold: clock, 6 cells moved, 0 router markers, worst register clock slew 50.9 ps at TT (gen_partition[4].u_partition/clk)
+   eco_balance: before, AXI4-Lite registers at 650.8 ps (600.7 to 774.5), the collector's at 608.3
+   eco_balance: AXI4-Lite branch clkbuf_regs_3_axil_clk/A, 119 registers at 588.8 ps, 125.4 ahead of the latest
+   eco_balance: AXI4-Lite branch clock_gate_repeat_1/A, 73 registers at 714.1 ps, 0.0 ahead of the latest
+   eco_balance: AXI4-Lite branch clkbuf_0_net78/A, 32 registers at 616.6 ps, 97.5 ahead of the latest
+   eco_balance: the gate's feed clock_gate_feed_u_clock_gen.u_axil_gate.u_icg_17828 moved behind clock_axil_tap on clock_collector_delay7842_net, registers expected at 617.1 ps against the collector's 608.3
+   eco_balance: extracted, AXI4-Lite registers at 621.2 ps (582.3 to 655.0), the collector's at 615.6
+   eco_balance: balance, 12 cells added, 0 router markers, setup -17.3 ps at SS
+   eco_hold: hold_func, 21 endpoints, 23 buffers, hold 5.2 ps after them
+   eco_hold: hold_shift, 1 endpoints, 2 buffers, hold 6.6 ps after them
+   eco_hold: hold_func_slow, 2 endpoints, 2 buffers, hold 5.4 ps after them
+   eco_hold: hold_shift_slow, 0 endpoints, 0 buffers, hold 30.7 ps after them
+   eco_hold: end at SS setup -12.2 ps, hold 15.7 ps, 23 buffers, 0 router markers
+   eco_hold: check_func func at fast, start setup 123.6 ps, hold 3.6 ps
+   eco_hold: check_shift shift at fast, start setup 921.5 ps, hold 6.9 ps
+   eco: round 0 swapped 19 cells to SLVT, setup 11.0 ps, hold 15.7 ps
+
+With the repeater the AXI4-Lite registers stand 73 ps apart at SS and their
+mean 5.6 ps after the collector's, and the balance costs 23 hold buffers
+where the run without it needed 139. The block has 28,987 cells.
+
+``signoff run signoff/efe_top.toml -j 8 --only timing`` with an output
+folder of its own then read this top (three and a half minutes):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 131 s
+   PASS  electrical   19 of 19 items passed, 131 s
+   PASS  slack        54 of 54 items passed, 131 s
+   PASS  corners      14 of 14 items passed, 131 s
+   FAIL  clocks       21 of 22 items passed, 212 s
+           fail pending/*: nothing fails under the pending row efe_top:clocks: remove the row
+   PASS  constrained  26 of 26 items passed, 212 s
+   PASS  sdc          30 of 30 items passed, 212 s
+   PASS  exceptions   3 of 3 items passed, 212 s
+   SIGNOFF FAIL efe_top (not signed off): 7 passed; failed: clocks; not run: lock, design, bench, ...
+
+Every port skew item passed, the AXI4-Lite clock's in func and bist at SS,
+TT and FF among them, and so did the slew: setup +11.0 ps at SS, hold
++3.6 ps at FF (+15.7 ps at SS, +9.6 ps at TT), clock slew 43.5 ps at TT. The
+mean arrival of ``axil_clk``'s registers is 624.4 ps at SS against 615.6 ps
+for ``clk``'s (488.9 and 478.2 ps at TT, 411.5 and 397.8 ps at FF). The
+clocks check failed only on the pending row that still stands for the port
+skew. This top has not had a whole sign-off run: the change stays a patch
+until one runs on it, which with the release run takes longer than was left
+in this session.
 
 Own checks on this top
 ----------------------
@@ -300,8 +361,10 @@ What stands
 
 The repository's flow is record 31's again, and so are the recorded
 sign-off (``runs/signoff.csv``), the release run and the own checks' figures.
-The AXI4-Lite port skew stays open at 137.1 ps at SS (record 31) after four
-attempts: this one met it and broke the slew of the wire it rerouted. The
+The AXI4-Lite port skew stays open at 137.1 ps at SS (record 31): the first
+form of this step met it and broke the slew of the wire it rerouted, and the
+form with the repeater met both in sign-off's timing group, but has had no
+whole sign-off run. The
 clock insertion stays open with the causes read above; the trial shows that
 no balance of delay cells at one corner holds the skew over both levels at
 all three.
@@ -309,7 +372,9 @@ all three.
 Not run or not checked
 ----------------------
 
-- The repeater on the gate's south wire (above) was not run.
+- The trial with the repeater ran only sign-off's timing group, in a
+  build folder of its own; DRC, LVS, IR, routing and the bench were not run
+  on it, and none of the own checks.
 - The recorded sign-off run was stopped before DRC, IR and routing; it wrote
   no record, and ``runs/signoff.csv`` keeps record 31's figures.
 - ``make top-final`` would have run the ECO from its ``extract`` step; the

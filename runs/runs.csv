@@ -122,3 +122,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 32_top_axil_clock_balance,4_3_eco routed hold ECO (FF and SS counts; 139 buffers on 64 endpoints; full detailed route),-17.9,-17.9,14.3,,0,4814.0,29107
 32_top_axil_clock_balance,final_eco (swap at SS alone; extracted; 7 cells),12.0,0.0,14.3,,,4814.0,29107
 32_top_axil_clock_balance,sign-off (not recorded; stopped after LVS: slack passed; electrical failed on 2 clock pins at 0.47 ns slew; port skew met; flow change reverted),,,,,,4814.0,29107
+32_top_axil_clock_balance,trial with a repeater on the gate's south wire: 4_3_eco (23 hold buffers; full detailed route; separate build),-12.2,-12.2,15.7,,0,,
+32_top_axil_clock_balance,trial with a repeater: final_eco (swap at SS alone; 19 cells),11.0,0.0,15.7,,,4804.9,28987
+32_top_axil_clock_balance,trial with a repeater: sign-off timing group only (electrical; slack and every port skew passed; clocks failed only on the stale pending row),11.0,0.0,3.6,,,4804.9,28987

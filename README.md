@@ -48,7 +48,10 @@ coverage and mutants pass on the new RTL at both levels.
   tried a routed ECO step that balances the AXI4-Lite registers: its
   sign-off run met the port skew at every corner but found two clock pins at
   0.47 ns of slew against 0.32 ns on the gate's rerouted south wire, so the
-  step was reverted and the top stands as in record 31
+  step was reverted and the top stands as in record 31. The same step with
+  a repeater on that wire passed every port skew, slew and slack item of
+  sign-off's timing group in a build of its own; it is kept as a patch
+  until a whole sign-off run is made on it
   (`runs/32_top_axil_clock_balance.rst`).
 
 Every open item, with its figure and cause, is in `signoff/pending`, and the
