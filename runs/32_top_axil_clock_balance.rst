@@ -14,8 +14,10 @@ sign-off run. That run met the port skew in every mode and corner, but
 found two clock pins over the slew limit at the end of the gate's rerouted
 south wire, and was stopped. The flow change was reverted, and the build
 holds record 31's databases again; the change is kept as run in
-``runs/32_clock_whatif/flow.patch``. The partition is record 27's, not
-built again.
+``runs/32_clock_whatif/flow.patch``. The same step with a repeater on that
+wire, run in a build folder of its own, passed sign-off's timing group
+(``runs/32_clock_whatif/flow_repeater.patch``). The partition is record
+27's, not built again.
 
 The tree on record 31's database
 --------------------------------
