@@ -1,7 +1,12 @@
 # hold ECO on the top's routed database, one step a session (STEP):
 #   extract     the routed database with its nets renamed (flow/efe_top/net_names.tcl), and its parasitics
+#   clock       at TT: clock leaf buffers far from their registers moved to them, routed and extracted
+#   balance     at SS: the AXI4-Lite registers evened and the gate's feed moved (flow/efe_top/eco_balance.tcl),
+#               routed and extracted
 #   hold_func   at FF alone in func (bist free), the endpoints that miss hold and the delay buffers each needs
 #   hold_shift  the same in shift
+#   hold_func_slow, hold_shift_slow  the same at SS: the balance step moves the AXI4-Lite registers
+#               against the core clock's, and sign-off checks hold at every corner
 #   fix         at SS alone in func (bist free): the buffers go in where setup keeps its margin, the new
 #               cells are legalized, and the block is routed again on the kept guides
 #   check_func, check_shift  hold at FF alone on the ECO's database and its extraction, for the log, or
@@ -26,6 +31,7 @@ set first_buffer_ps 30.0
 set delay_cell BUFx2_ASAP7_75t_R
 set max_buffers_per_pin 6
 set leaf_distance_um 40.0
+set repeat_um 100.0
 set ::clock_tree_built 1
 
 if {$step eq "extract"} {
@@ -37,6 +43,12 @@ if {$step eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out/4_3_eco_in.spef
   puts "eco_hold: 4_3_eco_in.odb and 4_3_eco_in.spef written"
+  exit
+}
+
+# balance: the AXI4-Lite registers evened on the clock step's extraction (flow/efe_top/eco_balance.tcl)
+if {$step eq "balance"} {
+  source flow/efe_top/eco_balance.tcl
   exit
 }
 
@@ -109,6 +121,47 @@ if {$step eq "clock"} {
     puts [format "eco_hold: clock leaf %s moved %.1f um to its %d registers, with %d dummy loads" [$driver getName] $distance \
       $registers [llength $dummies]]
   }
+  # the loads of a generated clock's gate that stand over repeat_um from it share a repeater half way to
+  # their centroid: run record 32's first routed balance rerouted the AXI4-Lite gate's bare 230 um wire to
+  # the south edge, and two clock pins at its end read 0.47 ns of slew against 0.32 ns in sign-off
+  source flow/efe_top/cts.tcl
+  set repeated 0
+  foreach gate [dict keys [generated_clock_gates]] {
+    set inst [$chip findInst $gate]
+    set net [[$inst findITerm GCLK] getNet]
+    lassign [$inst getLocation] gx gy
+    set far {}
+    set fx 0.0
+    set fy 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {(abs($x - $gx) + abs($y - $gy)) / double($units) <= $repeat_um} continue
+      lappend far $iterm
+      set fx [expr {$fx + $x}]
+      set fy [expr {$fy + $y}]
+    }
+    if {![llength $far]} continue
+    set rx [expr {round(($gx + $fx / [llength $far]) / 2.0)}]
+    set ry [expr {round(($gy + $fy / [llength $far]) / 2.0)}]
+    set name clock_gate_repeat_[incr repeated]
+    set repeater [odb::dbInst_create $chip [[ord::get_db] findMaster [lindex $clock_buffers 2]] $name]
+    $repeater setLocation $rx $ry
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create $chip ${name}_net]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend moved $name
+    dict set touched [$net getName] 1
+    dict set touched [$output getName] 1
+    puts [format "eco_hold: clock repeater %s at (%.1f, %.1f) um for %d loads of %s over %.0f um from it" $name \
+      [expr {$rx / double($units)}] [expr {$ry / double($units)}] [llength $far] $gate $repeat_um]
+  }
   if {[llength $moved]} {
     foreach inst [$chip getInsts] {
       if {[lsearch -exact $moved [$inst getName]] < 0} { $inst setPlacementStatus LOCKED }
@@ -146,9 +199,9 @@ if {$step eq "clock"} {
   exit
 }
 
-set corner [expr {$step eq "fix" ? "slow" : "fast"}]
-set mode [expr {[string match *_shift $step] ? "shift" : "func"}]
-set stage [expr {[string match check_* $step] ? ([info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_3_eco") : "4_3_eco_clk"}]
+set corner [expr {$step eq "fix" || [string match *_slow $step] ? "slow" : "fast"}]
+set mode [expr {[string match *_shift* $step] ? "shift" : "func"}]
+set stage [expr {[string match check_* $step] ? ([info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_3_eco") : "4_3_eco_bal"}]
 set corners [dict filter $corners key $corner]
 load_stage $stage $mode
 source flow/$block/clock.tcl
@@ -228,7 +281,7 @@ if {[string match hold_* $step]} {
 
 # fix: the counts of both modes, the larger for a pin that both name
 set counts {}
-foreach list {hold_func hold_shift} {
+foreach list {hold_func hold_shift hold_func_slow hold_shift_slow} {
   set handle [open $out/4_3_eco_$list.txt]
   foreach line [split [string trim [read $handle]] \n] {
     if {$line eq ""} continue
