@@ -31,16 +31,16 @@ efe_top,bench_port_wait_cycles,26
 efe_top,bench_queue_end,0
 efe_top,bench_queue_start,0
 efe_top,bench_slot_wait_cycles,1018
-efe_top,cell_area_um2,4804.42
+efe_top,cell_area_um2,4804.88
 efe_top,core_area_um2,446756
 efe_top,die_area_um2,450000
 efe_top,excepted_endpoints,28
 efe_top,exceptions,19
-efe_top,hold_slack_ns,0.004037
+efe_top,hold_slack_ns,0.003563
 efe_top,max_delays_ns,1
 efe_top,period_ns,1
-efe_top,power_mw,644.759
-efe_top,setup_slack_ns,0.012939
+efe_top,power_mw,644.748
+efe_top,setup_slack_ns,0.01101
 efe_top,synth_cells,19708
 efe_top,timed_endpoints,38484
-efe_top,wire_length_um,596473
+efe_top,wire_length_um,596576
