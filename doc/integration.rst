@@ -287,7 +287,7 @@ Every sink of the partition lies within 59.0 ps at SS (50.9 ps at TT and
 48.0 ps at FF). The latest register is 274.9 ps from the pin at SS, against
 the partition's share of 270 ps of the specification's 600 ps.
 
-.. list-table:: Mean arrival at the top's registers and port skew, sign-off of run record 26 (ps)
+.. list-table:: Mean arrival at the top's registers and port skew, sign-off of run record 33 (ps)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -298,30 +298,36 @@ the partition's share of 270 ps of the specification's 600 ps.
      - FF
    * - ``clk``
      - 50
-     - 635.1 (skew 12.3)
-     - 517.0 (14.0)
-     - 449.1 (15.1)
+     - 615.6 (skew 13.5)
+     - 478.2 (14.8)
+     - 397.8 (15.7)
    * - ``axil_clk``
      - 100
-     - 603.5 (125.6)
-     - 499.7 (110.7)
-     - 442.0 (103.5)
+     - 624.4 (38.8)
+     - 489.0 (38.4)
+     - 411.5 (38.5)
    * - ``scan_clk``, shift
      - 500
-     - 884.9 (271.9)
-     - 697.8 (221.2)
-     - 591.1 (194.4)
+     - 833.4 (194.1)
+     - 639.4 (148.7)
+     - 526.8 (124.1)
 
 The port budgets count from these means, and the port skew is the farthest
-port register's distance from the mean. The AXI4-Lite registers miss their
-port skew at every corner, behind the 416.7 ps of slew that the gate's clock
-input sees at TT at the end of its long wire.
+port register's distance from the mean. The AXI4-Lite registers met their
+port skew at every corner once the routed ECO's balance step evened them
+(run record 33): the clock step puts a repeater on the AXI4-Lite gate's
+230 um south wire, and the balance step delays each branch of the gate's
+output to the latest and feeds the gate from a tap on the collector's chain
+of delay cells, so that its registers' mean stands 8.8 ps after the
+collector's at SS. Before it (run record 31) the band's registers were
+clocked about 180 ps at SS before those at the pins on the south edge, and
+the port skew was 137.1 ps at SS.
 
-The partitions and the collector are not balanced at sign-off. At SS the
-top's registers have a mean of 635.1 ps, against about 534 ps for partition
+On the top of run record 26, the partitions and the collector were not
+balanced at sign-off. At SS the top's registers had a mean of 635.1 ps, against about 534 ps for partition
 4's registers (its pin plus the slow view's mean). At FF partition 4's
-registers sit at about 388 ps, while sign-off clocks the collector's
-``data_q[314]`` at 488.1 ps, and the partition's ``rpt_data[58]`` misses
+registers sat at about 388 ps, while sign-off clocked the collector's
+``data_q[314]`` at 488.1 ps, and the partition's ``rpt_data[58]`` missed
 hold into it by 59.5 ps. On the global
 route the flow's last session at FF put the latest of the top's registers at
 356.3 ps. Run record 26 did not trace the difference. The flow's last
@@ -623,9 +629,6 @@ integration are listed here.
    * - Item
      - Figure
      - Source
-   * - top clocks
-     - AXI4-Lite port skew 137.1 ps at SS, 121.4 ps at TT and 114.1 ps at FF against 100 ps, in func and bist: the band's AXI4-Lite registers are clocked about 180 ps at SS before those at the pins on the south edge, which sit behind a 230 um wire and the synthesis clock gates. The clock slew is met since run record 31. Run record 32 balanced these registers on the routed database and met the port skew at every corner, but the rerouted south wire left two clock pins at 0.47 ns of slew against 0.32 ns, and the change was reverted; with a repeater on that wire the same step passed sign-off's timing group (port skew, slew and slack), but no whole sign-off run has been made on it.
-     - run record 31
    * - frame rate
      - 788.47 cycles a frame at the noise source for the slowest partition (partition 4, 6.196 iterations on average) in ``test=workload``, against 768. The reference model gives 779.5 at the same point.
      - run record 26's sign-off bench

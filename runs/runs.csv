@@ -125,3 +125,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 32_top_axil_clock_balance,trial with a repeater on the gate's south wire: 4_3_eco (23 hold buffers; full detailed route; separate build),-12.2,-12.2,15.7,,0,,
 32_top_axil_clock_balance,trial with a repeater: final_eco (swap at SS alone; 19 cells),11.0,0.0,15.7,,,4804.9,28987
 32_top_axil_clock_balance,trial with a repeater: sign-off timing group only (electrical; slack and every port skew passed; clocks failed only on the stale pending row),11.0,0.0,3.6,,,4804.9,28987
+33_top_axil_balance_signoff,4_3_eco by make (clock step with the gate repeater; AXI4-Lite balance; 23 hold buffers; full detailed route),-12.2,-23.9,15.7,,0,4804.9,28987
+33_top_axil_balance_signoff,final_eco (swap at SS alone; extracted; 19 cells),11.0,0.0,15.7,,,4804.9,28987
+33_top_axil_balance_signoff,sign-off (SIGNOFF OPEN: levels; goals; every port skew met; DRC clean),11.0,0.0,3.6,,0,4804.9,28987

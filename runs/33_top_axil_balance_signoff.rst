@@ -1,0 +1,110 @@
+Top: the AXI4-Lite balance in the flow, and its sign-off
+========================================================
+
+Record 32 kept the AXI4-Lite balance step with a repeater on the gate's
+south wire as a patch (``runs/32_clock_whatif/flow_repeater.patch``), since
+only sign-off's timing group had read it. This record applies the patch to
+the flow (commit 3e10f58), rebuilds the top's routed ECO and finish with
+``make top-final TOP_THREADS=8``, and runs the recorded sign-off, the
+project's own checks and the release run on the result. The partition is
+record 27's, not built again; the top's routed database (``4_2_route.odb``)
+is record 30's, as in records 31 and 32.
+
+The routed ECO by make
+----------------------
+
+``make top-final TOP_THREADS=8`` ran every ECO step from ``extract`` on
+(08:47 to 09:53, 66 minutes: ``clock`` 14, ``balance`` 15, the four hold
+steps 1.5, ``fix`` 31 with its full detailed route, the finish, the
+threshold swap, the names step, the final hold checks and the GDS 5). Its
+lines:
+
+.. code-block:: text
+
+   eco_hold: clock repeater clock_gate_repeat_1 at (336.9, 136.4) um for 2 loads of u_clock_gen.u_axil_gate.u_icg over 100 um from it
+   eco_hold: clock, 6 cells moved, 0 router markers, worst register clock slew 50.9 ps at TT (gen_partition[4].u_partition/clk)
+   eco_balance: before, AXI4-Lite registers at 650.8 ps (600.7 to 774.5), the collector's at 608.3
+   eco_balance: 10 stacked delay buffers of the tree builder taken out behind the gate
+   eco_balance: AXI4-Lite branch clkbuf_regs_3_axil_clk/A, 119 registers at 588.8 ps, 125.4 ahead of the latest
+   clock: clock_axil_branch 6 delay cells added, 0 removed, 4.8 ps left
+   eco_balance: AXI4-Lite branch clock_gate_repeat_1/A, 73 registers at 714.1 ps, 0.0 ahead of the latest
+   eco_balance: AXI4-Lite branch clkbuf_0_net78/A, 32 registers at 616.6 ps, 97.5 ahead of the latest
+   clock: clock_axil_branch 5 delay cells added, 0 removed, -1.7 ps left
+   eco_balance: the gate's feed clock_gate_feed_u_clock_gen.u_axil_gate.u_icg_17828 moved behind clock_axil_tap on clock_collector_delay7842_net, registers expected at 617.1 ps against the collector's 608.3
+   eco_balance: extracted, AXI4-Lite registers at 621.2 ps (582.3 to 655.0), the collector's at 615.6
+   eco_balance: balance, 12 cells added, 0 router markers, setup -17.3 ps at SS
+   eco_hold: hold_func, 21 endpoints, 23 buffers, hold 5.2 ps after them
+   eco_hold: hold_shift, 1 endpoints, 2 buffers, hold 6.6 ps after them
+   eco_hold: hold_func_slow, 2 endpoints, 2 buffers, hold 5.4 ps after them
+   eco_hold: hold_shift_slow, 0 endpoints, 0 buffers, hold 30.7 ps after them
+   eco_hold: end at SS setup -12.2 ps, hold 15.7 ps, 23 buffers, 0 router markers
+   stage final_eco: wns 11.0 ps, tns 0.0 ps, hold 15.7 ps, cells 28987, area 4804.9 um2, flops 6185, slvt 3086, utilization 73.9%
+   eco_hold: check_func on final at FF, setup 128.3 ps, hold 3.6 ps
+   eco_hold: check_shift on final at FF, setup 921.5 ps, hold 6.9 ps
+
+Every line equals the trial of record 32 in its own build, and the final
+netlist (``build/efe_top/final.v``) is byte for byte the trial's: at eight
+threads the steps repeat exactly.
+
+Sign-off
+--------
+
+``signoff run signoff/efe_top.toml -j 12 --record`` on this top, with the
+pending row on the AXI4-Lite port skew removed, took 72 minutes (09:53 to
+11:05):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 708 s
+   PASS  slack        54 of 54 items passed, 710 s
+   PASS  power        3 of 3 items passed, 712 s
+   PASS  clocks       21 of 21 items passed, 871 s
+   PASS  mutants      2 of 2 items passed, 1037 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+   PASS  lvs          7 of 7 items passed, 1458 s
+   PASS  ir           2 of 2 items passed, 1934 s
+   PASS  routing      6 of 6 items passed, 2636 s
+   PASS  drc          3 of 3 items passed, 4311 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_frame_cycles: 788.47 (at most 768) [open: ...]
+   figures: ... cell_area_um2=4804.9 wire_length_um=5.9658e+05 power_mw=644.75 period_ns=1 setup_slack_ns=0.01101 hold_slack_ns=0.003563 timed_endpoints=38484 ...
+   SIGNOFF OPEN efe_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off of the top, records 31 and 33
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Record 31
+     - Record 33
+   * - AXI4-Lite port skew, func and bist, SS / TT / FF (limit 100 ps)
+     - 137.1 / 121.4 / 114.1 ps, fail
+     - 38.8 / 38.4 / 38.5 ps, pass
+   * - mean arrival of ``axil_clk``'s port registers, SS
+     - 663.2 ps (``clk``: 609.1 ps)
+     - 624.4 ps (``clk``: 615.6 ps)
+   * - ``clk`` port skew, SS (limit 50 ps)
+     - 13.6 ps
+     - 13.5 ps
+   * - setup at SS, hold at FF
+     - +12.9 ps, +4.0 ps
+     - +11.0 ps, +3.6 ps
+   * - clock slew at TT (limit 60 ps)
+     - 43.4 ps
+     - 43.5 ps
+   * - IR drop VDD, VSS (share 1.4%)
+     - 1.24%, 1.35%
+     - 1.24%, 1.35%
+   * - cells, hold buffers of the ECO
+     - 28,973, 12
+     - 28,987, 23
+   * - verdict
+     - OPEN: clocks, levels, goals
+     - OPEN: levels, goals
+
+The worst setup path at SS runs inside the collector
+(``u_error_log.first_valid[0]`` to ``pick_1_q[0]``), the worst hold at FF
+into a scan input of an AXI4-Lite register (``rdata_q[28]`` to
+``command_data[16]``/SI). What stays open is the partition's OPEN verdict
+(``levels``) and the frame-rate goal, both from record 27's partition.

@@ -12,7 +12,7 @@ times (6) around the collector.
 
 ![routed top](runs/efe_top_layout.png)
 
-The picture is the routed top of run record 31 (900 x 500 um): six
+The picture is the routed top of run record 33 (900 x 500 um): six
 partitions (288 x 188 um each) in two rows of three, the north row R0 and the
 south row R180, the collector's logic in the band between the rows, the M7
 straps as outlines (every 2.5 um over the partitions, which makes them read
@@ -37,22 +37,18 @@ coverage and mutants pass on the new RTL at both levels.
   views (flow of 2581019, band floorplan of 900 x 500 um), with the grid
   designed from its drop by level, a minimum-width trunk, a repeated branch
   to the AXI4-Lite gate and a routed ECO of one corner a session, which
-  since a5e84ed also moves far clock leaves to their registers and gives the
-  partitions' input pins a 20 ps hold target (record 31). Its sign-off
-  (record 31) passes slack in every mode and corner (setup +12.9 ps at SS,
-  hold +4.0 ps at FF), electrical, the clock slew, IR drop (1.24% on VDD and
-  1.35% on VSS against the 1.4% share), LVS, equivalence, gate-level
-  simulation and mutants. Open are the AXI4-Lite clock's port skew (137.1 ps
-  at SS against 100 ps), the partition's OPEN verdict and the frame-rate
-  goal. See "Release 1.0" below for the verdict of each run. Run record 32
-  tried a routed ECO step that balances the AXI4-Lite registers: its
-  sign-off run met the port skew at every corner but found two clock pins at
-  0.47 ns of slew against 0.32 ns on the gate's rerouted south wire, so the
-  step was reverted and the top stands as in record 31. The same step with
-  a repeater on that wire passed every port skew, slew and slack item of
-  sign-off's timing group in a build of its own; it is kept as a patch
-  until a whole sign-off run is made on it
-  (`runs/32_top_axil_clock_balance.rst`).
+  moves far clock leaves to their registers and gives the partitions' input
+  pins a 20 ps hold target (record 31, flow of a5e84ed). Since 3e10f58 the
+  routed ECO also puts a repeater on the AXI4-Lite gate's south wire and
+  evens the AXI4-Lite registers to the collector's (record 32's trial,
+  record 33). Its recorded sign-off (record 33) ends SIGNOFF OPEN with 27
+  checks passed: slack in every mode and corner (setup +11.0 ps at SS,
+  hold +3.6 ps at FF), every port skew (AXI4-Lite 38.8 ps at SS against
+  100 ps, 137.1 ps in record 31), electrical, the clock slew, IR drop
+  (1.24% on VDD and 1.35% on VSS against the 1.4% share), LVS, DRC,
+  routing, equivalence, gate-level simulation and mutants. Open are the
+  partition's OPEN verdict and the frame-rate goal. See "Release 1.0"
+  below for the verdict of each run.
 
 Every open item, with its figure and cause, is in `signoff/pending`, and the
 causes found in the reports are in the run records. The project's own checks
