@@ -12,12 +12,14 @@ registers are specified in :doc:`interface`, whose sections are cited below
 by name.
 
 Neither level is signed off. The top's figures come from run records 29
-to 31, which rebuilt the top from its floorplan on run record 27's partition
+to 33, which rebuilt the top from its floorplan on run record 27's partition
 views with the flow of commit 2581019 (the grid designed from its drop by
 level, a minimum-width trunk, a repeated branch to the AXI4-Lite gate and a
 routed hold ECO of one corner a session), ran its routed ECO again with the
 flow of a5e84ed (far clock leaves moved to their registers, a 20 ps hold
-target at the partitions' pins), and from record 31's sign-off run.
+target at the partitions' pins) and of 3e10f58 (a repeater on the AXI4-Lite
+gate's south wire and the AXI4-Lite registers evened to the collector's),
+and from record 33's sign-off run.
 Sections that still quote run record 26 describe the earlier top, where the
 section says so. The partition's figures come from run record 27, which
 rebuilt the partition with the flow of commit a3d238c, a routed ECO of 665
@@ -28,7 +30,7 @@ passed and the frame-rate goal open.
 
 The project's own checks (flat timing, clock insertion, drop at 1.25 times
 peak, BIST, scan and four-state on the netlists) ran on the final databases
-of records 27 and 31 in run record 31.
+of records 27 and 33 in run record 33.
 
 Pins
 ----
@@ -218,8 +220,8 @@ analysis reaches the clock gates and the shift path stays whole.
 
 ``make flat-timing`` times both final netlists together, every partition copy
 with its own extraction, one session a mode and corner. On the databases of
-records 27 and 31 setup and hold are met in every mode (func and bist: setup
-+13 ps at SS, hold +3 ps at FF; run record 31). The top's routed ECO gives a
+records 27 and 33 setup and hold are met in every mode (func and bist: setup
++11 ps at SS, hold +3 ps at FF; run record 33). The top's routed ECO gives a
 partition's input pin 20 ps of hold on the partition's timing view, against
 5 ps elsewhere, since the flat session of run record 30 read 12.0 ps less hold
 at ``cfg_wr`` of partition 2 than the view did.
@@ -334,13 +336,15 @@ route the flow's last session at FF put the latest of the top's registers at
 session at SS spread the top's own ``clk`` registers from 307.3 to 545.2 ps.
 
 ``make clock-insertion`` measures insertion and skew flat over both levels
-from the ``clk`` port. On the databases of records 27 and 31 it gives 800 ps
-of insertion at SS and 395 ps of skew (323 ps at TT and 286 ps at FF),
-against the specification's 600 ps and 100 ps, all between the top's own
-registers: the latest is ``u_axil_slave.rvalid_q`` behind the AXI4-Lite gate
-and the earliest ``u_command.cfg_wr[2]`` on the collector's root (run record
-31; record 30 read 801 ps and 396 ps, record 28 729 ps and 367 ps on the top
-of record 26).
+from the ``clk`` port. On the databases of records 27 and 33 it gives 662 ps
+of insertion at SS and 241 ps of skew (198 ps at TT and 187 ps at FF),
+against the specification's 600 ps and 100 ps: the latest sink is
+``u_axil_slave.write_data[27]`` behind the AXI4-Lite gate and the earliest
+``u_command.cfg_wr[2]`` on the collector's root (run record 33; record 31
+read 800 ps and 395 ps, with ``u_axil_slave.rvalid_q`` latest, record 30
+801 ps and 396 ps, record 28 729 ps and 367 ps on the top of record 26).
+The balance of the AXI4-Lite registers took 138 ps off the insertion and
+154 ps off the skew at SS.
 
 A walk of the tree on record 31's database and sign-off's extraction (run
 record 32) names three causes. The near trunk branches reach their
@@ -349,8 +353,9 @@ their RVT delay cells slow down at SS by more than the far branch's wire;
 this alone spreads the partitions' registers over 108 ps at SS.
 ``u_command.cfg_wr[2]`` sits on a branch of the collector's root of its own,
 204 ps ahead of the collector's mean. The AXI4-Lite gate hangs on the
-collector's root after its delay cells, and its registers stand at 604 to
-801 ps at SS. A trial that balanced every group at SS (run record 32, nothing
+collector's root after its delay cells, and its registers stood at 604 to
+801 ps at SS; the balance step of run record 33 has since put them at 582 to
+655 ps, which leaves the first two causes. A trial that balanced every group at SS (run record 32, nothing
 routed) left 614 ps of insertion and 100 ps of skew at SS and 143 ps of skew
 at FF: the top's groups are made of cells, which speed up at FF by more than
 the trunk's wire and the partition's tree, so a balance of delay cells at
@@ -476,8 +481,8 @@ The segments of each level are listed in its ``scan_chains.csv``, with the
 first and last flop of each. ``make scan-shift`` shifts a random pattern
 through every chain of both final netlists and checks each chain's length
 and polarity against those files. It passed on the final netlists of records 27
-and 31, where every partition chain holds 2,983 or 2,984 flops and the top's
-chains 19,444 to 19,451 (run record 31).
+and 33, where every partition chain holds 2,983 or 2,984 flops and the top's
+chains 19,444 to 19,451 (run record 33).
 
 In functional mode ``scan_out`` shows the last flop of each chain. In the
 top of run records 26 and 30 each chain ends on a flop with a synchronous reset
@@ -485,8 +490,8 @@ top of run records 26 and 30 each chain ends on a flop with a synchronous reset
 ``u_collector.u_stream_out.second`` and ``u_collector.u_stream_out.full``),
 so ``scan_out`` is defined after reset. ``make four-state`` checks this on
 the final netlists. It passed on the final netlists of records 27 and
-31 for both values of the divider, with every ``axil_clk_out`` period at
-2.0 ns (run record 31).
+33 for both values of the divider, with every ``axil_clk_out`` period at
+2.0 ns (run record 33).
 
 Memory BIST
 -----------
@@ -520,7 +525,7 @@ follow before a functional run.
 partition's final netlist in place, at 1.0 GHz. In its latest run all four
 backgrounds together and each alone found no fault, and a stuck-at-0 placed
 in ``u_rf_sign`` of partition 2 set ``BIST_FAIL`` bit 22 and no other
-(final netlists of records 27 and 31, run record 31).
+(final netlists of records 27 and 33, run record 33).
 
 Supply
 ------
@@ -550,7 +555,7 @@ limit is shared between them.
      - Share at 1.0 x peak
      - Share at 1.25 x peak
      - Sign-off at 1.0 x peak
-     - ``make ir-drop`` at 1.25 x peak (run record 31)
+     - ``make ir-drop`` at 1.25 x peak (run record 33)
    * - partition, from its M6 pins at the top's M7 crossings
      - 1.0%
      - 1.25%
@@ -559,7 +564,7 @@ limit is shared between them.
    * - top, from the bumps to the partitions' pins and the top's cells
      - 1.4%
      - 1.75%
-     - 1.24%, 1.35% (run record 30, with the partitions' current)
+     - 1.24%, 1.35% (run record 33, with the partitions' current)
      - 1.55%, 1.69%
    * - both
      - 2.4%
@@ -577,9 +582,9 @@ each level with every instance, the partitions included at the top, at 1.25
 times its power over the peak window, with each SRAM at its Liberty power
 plus the specification's 4 mW (``fakeram7_64x256``) or 2 mW
 (``fakeregfile_128x64``), so its figures are estimates. It puts the chip at
-644.8 mW at 1.0 x peak, 50.0 mW of standard cells and 56.5 mW of SRAMs in
+644.7 mW at 1.0 x peak, 50.0 mW of standard cells and 56.5 mW of SRAMs in
 each partition, and the top's worst drop at the pins of ``gen_partition[5]``
-(VDD) and ``gen_partition[1]`` (VSS) (run record 31).
+(VDD) and ``gen_partition[1]`` (VSS) (run record 33).
 
 Hand-off views
 --------------
@@ -633,8 +638,8 @@ integration are listed here.
      - 788.47 cycles a frame at the noise source for the slowest partition (partition 4, 6.196 iterations on average) in ``test=workload``, against 768. The reference model gives 779.5 at the same point.
      - run record 26's sign-off bench
    * - clock insertion
-     - Flat over both levels, 800 ps at SS against 600 ps and a skew of 395, 323 and 286 ps at SS, TT and FF against 100 ps, between the top's own registers.
-     - run record 31
+     - Flat over both levels, 662 ps at SS against 600 ps and a skew of 241, 198 and 187 ps at SS, TT and FF against 100 ps, between the top's own registers (800 ps and 395, 323 and 286 ps in run record 31).
+     - run record 33
 
 The top's sign-off stays open while the partition's own run is OPEN, as it
 is in run record 27 on the frame-rate goal alone.

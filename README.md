@@ -52,10 +52,10 @@ coverage and mutants pass on the new RTL at both levels.
 
 Every open item, with its figure and cause, is in `signoff/pending`, and the
 causes found in the reports are in the run records. The project's own checks
-ran on the final netlists of records 27 and 31 (record 31): all pass but
-clock insertion, which is 800 ps at SS with 395 ps of skew over both levels,
-set by the top's own registers; flat timing meets setup and hold in every
-mode (hold +3 ps at FF).
+ran on the final netlists of records 27 and 33 (record 33): all pass but
+clock insertion, which is 662 ps at SS with 241 ps of skew over both levels
+(800 and 395 ps in record 31), set by the top's own registers; flat timing
+meets setup and hold in every mode (hold +3 ps at FF).
 
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
 coverage above 90% at both levels and coverage in CI. A later RTL change
@@ -66,28 +66,29 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top +12.9 ps in func and bist (record 31); flat over both final netlists +13 ps at SS in every mode (record 31) | runs/27_partition_full_route_eco.rst, runs/31_top_clock_leaves_and_partition_hold.rst, `make flat-timing` | met |
-| Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,668 ps (partition, record 27), +876.9 ps (top, record 31) | the same records | met |
-| Hold at FF | met | sign-off: partition +2.6 ps (record 27); top +4.0 ps at FF and +16.4 ps at SS in every mode (record 31); flat over both final netlists +3 ps at FF and +16 ps at SS in func and bist (record 31; record 30 missed by 6.8 ps at one endpoint) | runs/27_partition_full_route_eco.rst, runs/31_top_clock_leaves_and_partition_hold.rst, `make flat-timing` | met |
-| AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin in every mode, the stream against the mean arrival of `clk`; every port path met in sign-off (record 31) | runs/31_top_clock_leaves_and_partition_hold.rst | met |
-| Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; flat over both levels 800 ps at SS and 395, 323 and 286 ps of skew at SS, TT and FF, set by the top's registers (latest `u_axil_slave.rvalid_q`, earliest `u_command.cfg_wr[2]`); the AXI4-Lite clock's slew met, its port skew 137.1 ps at SS against 100 ps (record 31); a trial that balanced every group at SS left 614 ps and 100 ps at SS and 143 ps of skew at FF, and a routed balance of the AXI4-Lite registers met the port skew but broke the slew of two clock pins (record 32, reverted) | `make clock-insertion`, runs/31_top_clock_leaves_and_partition_hold.rst, runs/32_top_axil_clock_balance.rst | missed |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top +11.0 ps in func and bist (record 33); flat over both final netlists +11 ps at SS in every mode (record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make flat-timing` | met |
+| Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,668 ps (partition, record 27), +877.0 ps (top, record 33; its reset recovery, the worst shift item) | the same records | met |
+| Hold at FF | met | sign-off: partition +2.6 ps (record 27); top +3.6 ps at FF and +15.7 ps at SS in every mode (record 33); flat over both final netlists +3 ps at FF and +16 ps at SS in func and bist (record 33; record 30 missed by 6.8 ps at one endpoint) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make flat-timing` | met |
+| AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin in every mode, the stream against the mean arrival of `clk`; every port path met in sign-off (record 33) | runs/33_top_axil_balance_signoff.rst | met |
+| Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; flat over both levels 662 ps at SS and 241, 198 and 187 ps of skew at SS, TT and FF (record 33; 800 ps and 395, 323, 286 ps in record 31), latest `u_axil_slave.write_data[27]`, earliest `u_command.cfg_wr[2]`; every port skew met in sign-off, the AXI4-Lite clock's 38.8 ps at SS against 100 ps (record 33); a trial that balanced every group at SS left 614 ps and 100 ps at SS and 143 ps of skew at FF (record 32) | `make clock-insertion`, runs/33_top_axil_balance_signoff.rst, runs/32_top_axil_clock_balance.rst | missed |
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 4.5% over the chip (17.9 of 393.5 mW of standard cells at TT), from gate-level activity of the final netlists of records 27 and 31 with sign-off's TT parasitics; the SRAMs' read data come from their behavioural models, so the figure is an estimate there | `make idle-power` (record 31) | met |
-| SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.6%), final databases of records 27 and 31 | `make slvt-share` | met |
-| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.24% VDD and 1.35% VSS with the partitions' current (record 31); at 1.25 x peak over both levels 2.19% VDD and 2.36% VSS (partition 0.64% and 0.67%, top 1.55% and 1.69%; SRAMs estimated; record 31) | runs/27_partition_full_route_eco.rst, runs/31_top_clock_leaves_and_partition_hold.rst, `make ir-drop` | met |
+| SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.6%), final databases of records 27 and 33 | `make slvt-share` | met |
+| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.24% VDD and 1.35% VSS with the partitions' current (record 33); at 1.25 x peak over both levels 2.19% VDD and 2.36% VSS (partition 0.64% and 0.67%, top 1.55% and 1.69%; SRAMs estimated; record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make ir-drop` | met |
 | Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 27; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
 | Partition cells | 72,000 estimated (ceiling 144,000) | 76,208 synthesized, 82,058 routed (record 27) | runs/27_partition_full_route_eco.rst | met |
-| Top cells of its own | about 17,000 (ceiling 34,000) | 19,708 synthesized, 28,973 routed at six partitions (record 31) | runs/31_top_clock_leaves_and_partition_hold.rst | met |
-| Total placed cells | about 241,000 | 521,321 at six partitions (routed, records 27 and 31) | `make slvt-share` | far above the plan |
+| Top cells of its own | about 17,000 (ceiling 34,000) | 19,708 synthesized, 28,987 routed at six partitions (record 33) | runs/33_top_axil_balance_signoff.rst | met |
+| Total placed cells | about 241,000 | 521,335 at six partitions (routed, records 27 and 33) | `make slvt-share` | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
-| Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST with all four backgrounds passes on the final netlists of both levels at 1.0 GHz, and one stuck-at fault in one macro sets exactly its `BIST_FAIL` bit; scan shift and four-state reset pass on the same netlists (records 27 and 31) | `make signoff-function-top`, `make signoff-function-partition`, `make bist-netlist scan-shift four-state`, doc/verification.rst | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%, record 31); partition 28 and 19 (record 27) | the same runs | met |
+| Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST with all four backgrounds passes on the final netlists of both levels at 1.0 GHz, and one stuck-at fault in one macro sets exactly its `BIST_FAIL` bit; scan shift and four-state reset pass on the same netlists (records 27 and 33) | `make signoff-function-top`, `make signoff-function-partition`, `make bist-netlist scan-shift four-state`, doc/verification.rst | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%, record 33); partition 28 and 19 (record 27) | the same runs | met |
 
 The figures come from the run records named in the table: the partition's
 from record 27 (RTL of b98d346, flow of a3d238c), the top's from records 29
-to 31 (flow of 2581019 with the routed ECO of a5e84ed, and the shift
+to 33 (flow of 2581019 with the routed ECO of 3e10f58, and the shift
 constraints of 94a3a62, on record 27's partition views), the own checks'
-from record 31, which ran them on the final netlists and databases of both. The frame rate misses 768 after the
+from record 33, which ran them on the final netlists and databases of both.
+The frame rate misses 768 after the
 schedule redesign and two further designs judged in the model (review case
 W1 in doc/design_review.rst): runs of frames at the iteration limit fill the
 waiting slots.
