@@ -108,3 +108,65 @@ The worst setup path at SS runs inside the collector
 into a scan input of an AXI4-Lite register (``rdata_q[28]`` to
 ``command_data[16]``/SI). What stays open is the partition's OPEN verdict
 (``levels``) and the frame-rate goal, both from record 27's partition.
+
+Own checks
+----------
+
+The project's own checks ran by their make targets on the final databases
+of records 27 (partition) and 33 (top), in four groups side by side
+(11:20 to 12:29; the flat gate-level bench for ``idle-power`` took 34 minutes to build beside the others), with the top's parasitics from this record's sign-off
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Target
+     - Result
+     - Figure
+   * - ``scan-shift``
+     - pass
+     - partition chains of 2,983 (inverting) and 2,984 flops, top chains of 19,444 to 19,451 flops, each shifts a pattern out after exactly its length
+   * - ``four-state``
+     - pass
+     - RTL and both final netlists, both divider values: no unknown control output after 407 and 408 cycles, every ``axil_clk_out`` period 2.0 ns
+   * - ``bist-netlist``
+     - pass
+     - March C- with all four backgrounds together and each alone at 1.0 GHz on the top's and every partition's final netlist finds no fault; a stuck-at-0 in ``u_rf_sign`` of partition 2 sets ``BIST_FAIL`` bit 22 alone
+   * - ``slvt-share``
+     - pass
+     - 6.8% of 521,335 cells (partition 6.6%, top 10.6%) against 32%
+   * - ``utilization``
+     - pass
+     - partition 41.1% of the core, cells, taps and macros
+   * - ``idle-power``
+     - pass
+     - idle 17.9 mW over peak 393.5 mW of standard cells at TT, 4.5% against 15% (gate-level activity of ``test=idle`` and ``test=peak`` on both final netlists; the SRAMs' read data from their behavioural models, so an estimate there)
+   * - ``ir-drop``
+     - pass
+     - at 1.25 x the peak window's power: VDD 2.19% and VSS 2.36% over both levels against 3%; partition 0.64% and 0.67% (share 1.25%), top 1.55% and 1.69% (share 1.75%), worst at the pins of ``gen_partition[5]`` and ``[1]``; SRAMs at their Liberty power plus the specification's figures, so an estimate
+   * - ``flat-timing``
+     - pass
+     - setup and hold met in every mode: func and bist setup +11 ps at SS and hold +3 ps at FF (+16 ps at SS), shift setup +877 ps and hold +7 ps
+   * - ``clock-insertion``
+     - fail
+     - flat over both levels 662 ps at SS against 600 ps, skew 241, 198 and 187 ps at SS, TT and FF against 100 ps (record 31: 800 ps and 395, 323 and 286 ps); latest ``u_axil_slave.write_data[27]``, earliest ``u_command.cfg_wr[2]``; the partition alone 309 ps at SS with 59 ps of skew
+
+The balance took the flat insertion from 800 to 662 ps and the skew at SS
+from 395 to 241 ps: the AXI4-Lite registers no longer stand last by
+150 ps. The earliest sink is still ``u_command.cfg_wr[2]``, on a branch of
+the collector's root of its own about 204 ps ahead of the collector's mean
+(run record 32), and the trunk, balanced at FF, still spreads the
+partitions' registers at SS. Neither was changed here, so the check fails
+as listed in ``signoff/pending``.
+
+Every bad-input demonstration ran again on these databases (``make
+scan-shift-fails four-state-fails slvt-share-fails utilization-fails
+clock-insertion-fails flat-timing-fails ir-drop-fails bist-netlist-fails
+idle-power-fails``), and each check failed on its bad input: a chain one
+flop short, a register without reset, an all-SLVT partition, a crowded
+partition, forty buffers in front of one register's clock pin, two
+nanoseconds of setup uncertainty, the partition fed at every tenth source
+point (VSS 2.30% against 0.67%), the wrong partition's ``BIST_FAIL`` bit
+expected, and the peak window given as the idle one (100.0%).
+
