@@ -592,8 +592,10 @@ Hand-off views
 ``make views`` writes the views of both levels from their final databases
 into ``build/handoff/efe_partition/`` and ``build/handoff/efe_top/``, with a
 ``MANIFEST.txt`` that names the database of each level and the size and MD5
-sum of every file. The views are generated and never committed. Run record 28
-wrote all 26 of them from the databases of records 26 and 27.
+sum of every file. The views are generated and never committed. Run record 33
+wrote all 26 of them from the databases of records 27 and 33 in 4 minutes;
+the top's views give its registers a mean insertion of 615.6, 478.2 and
+397.8 ps at SS, TT and FF from ``clk``.
 The partition's flow also writes its GDS, LEF and Liberty views beside its
 database, and this chapter quotes those of run record 27.
 

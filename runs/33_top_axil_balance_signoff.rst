@@ -170,3 +170,20 @@ nanoseconds of setup uncertainty, the partition fed at every tenth source
 point (VSS 2.30% against 0.67%), the wrong partition's ``BIST_FAIL`` bit
 expected, and the peak window given as the idle one (100.0%).
 
+
+Hand-off views
+--------------
+
+``make views`` then wrote the 26 views of both levels from the final
+databases of records 27 and 33 into ``build/handoff/`` (4 minutes):
+
+.. code-block:: text
+
+   views: clock insertion at clk, 5961 registers: mean 615.6 ps, earliest 421.8 ps, latest 634.1 ps; 6 macro clock pins 307.2 to 369.3 ps
+   views: clock insertion at clk, 5961 registers: mean 478.2 ps, earliest 329.9 ps, latest 496.0 ps; 6 macro clock pins 265.8 to 293.9 ps
+   views: clock insertion at clk, 5961 registers: mean 397.8 ps, earliest 274.2 ps, latest 417.1 ps; 6 macro clock pins 245.3 to 250.5 ps
+   handoff_views: build/handoff/efe_top/efe_top.v with 28993 instances, efe_top_physical.v with 436129 and supply pins
+   handoff: PASS, 26 views of 2 levels in build/handoff (MANIFEST.txt lists them)
+
+The "6 macro clock pins" are the partitions' ``clk`` pins, 307.2 to
+369.3 ps at SS: the trunk's spread at SS named in run record 32.
