@@ -187,3 +187,50 @@ databases of records 27 and 33 into ``build/handoff/`` (4 minutes):
 
 The "6 macro clock pins" are the partitions' ``clk`` pins, 307.2 to
 369.3 ps at SS: the trunk's spread at SS named in run record 32.
+
+Release run
+-----------
+
+``signoff run signoff/efe_top.toml -j 10 --release --out
+build/signoff_release/efe_top`` ran on the same database and pending rows
+from 11:50 to 13:20 (89 minutes), beside the last own checks, ``make views``
+and a CI run on a clean clone of 8e9cbf3 (11 of 11 steps passed in 28.5
+minutes at a lowered priority):
+
+.. code-block:: text
+
+   PASS  clocks       21 of 21 items passed, 1132 s
+   PASS  lvs          7 of 7 items passed, 1536 s
+   PASS  ir           2 of 2 items passed, 2103 s
+   PASS  routing      6 of 6 items passed, 3004 s
+   PASS  drc          3 of 3 items passed, 5342 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail efe_partition: .../signoff_release/efe_partition/report.json says FAIL [open: ...]
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail bench_frame_cycles: 788.47 (at most 768) [open: ...]
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL efe_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+A release allows nothing open, so the two open items fail it and nothing
+else does; its ``record`` check compared the 25 figures with the recorded
+run's and passed. The ``levels`` check read the partition's release report
+of record 28 (the partition is unchanged since record 27).
+
+What stays open
+---------------
+
+- The frame-rate goal (788.47 cycles against 768 at 6.196 iterations) and,
+  with it, the partition's OPEN verdict and the top's ``levels`` item: an
+  architecture miss listed after the schedule redesign and two further
+  designs judged in the model (``signoff/pending``).
+- Clock insertion over both levels (own check): 662 ps at SS against 600
+  and 241, 198 and 187 ps of skew against 100, with the two causes above.
+  A fix would balance ``cfg_wr[2]``'s branch to the collector and the trunk
+  at SS in the tree stage; record 32's trial shows that delay cells
+  balanced at one corner leave about 143 ps of skew at FF, so the trunk's
+  branches would need wire, not cells, to track the partitions' tree. That
+  needs a run from the tree stage (about three and a half hours to GDS) and
+  was not made.
+- No single ``make signoff`` from a clean checkout has made these figures;
+  the partition's and the top's flows with both sign-off runs and the own
+  checks take longer than one working session.

@@ -98,21 +98,22 @@ waiting slots.
 The tag `v1.0` marks commit eccc579, which carried the figures of records 26
 to 28. The design was not signed off at release 1.0, and it is not signed off
 now. Since then the top was rebuilt from its floorplan on record 27's
-partition views (records 29 to 31), and the figures above are those of the
+partition views (records 29 to 33), and the figures above are those of the
 later commits named in the table; `v1.0` was not moved, since no single
 `make signoff` from a clean checkout has made them.
 
 The figures were not made by one `make signoff` from a clean checkout. The
 partition was rebuilt from its global route (record 27) and the top from its
-floorplan (records 29 and 30) and from its routed database (record 31)
-through the same make targets, and the sign-off and own checks ran on those
-databases (record 31). The top's recorded run ends SIGNOFF OPEN (record 31):
-what stays open is the AXI4-Lite clock's port skew, the partition's OPEN
-verdict and the frame-rate goal. `signoff run --release` at the partition
-ends SIGNOFF FAIL on the frame-rate goal alone (record 28). The top's release run on the database of record 31 (`signoff run
---release`, 77 minutes) ends SIGNOFF FAIL with 27 checks passed, DRC clean
-and its figures within the record, on exactly the three open items: the
-AXI4-Lite port skew, the partition's verdict and the frame-rate goal.
+floorplan (records 29 and 30) and from its routed database (records 31 and
+33) through the same make targets, and the sign-off and own checks ran on
+those databases (record 33). The top's recorded run ends SIGNOFF OPEN
+(record 33): what stays open is the partition's OPEN verdict and the
+frame-rate goal. `signoff run --release` at the partition ends SIGNOFF FAIL
+on the frame-rate goal alone (record 28). The top's release run on the
+database of record 33 (`signoff run --release`, 89 minutes) ends SIGNOFF
+FAIL with 28 checks passed, DRC clean and its 25 figures within the record,
+on exactly the two open items: the partition's verdict and the frame-rate
+goal.
 
 ## Layout of the repository
 
@@ -164,4 +165,6 @@ early run are the two long paths. On an idle 15-core machine the whole run took
 12.2 minutes on a clean clone of commit e398b4f, and 57 minutes at a lowered
 priority beside the sign-off runs of record 28; 21.7 minutes on a clean clone of commit 566fe5a beside the top's release
 run of record 30, and 21.7 minutes on a clean clone of commit 560b1b5 beside
-the top's release run of record 31. All 11 steps passed each time.
+the top's release run of record 31, and 28.5 minutes on a clean clone of
+commit 8e9cbf3 at a lowered priority beside the top's release run of record
+33 and `make views`. All 11 steps passed each time.
