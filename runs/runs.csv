@@ -128,3 +128,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 33_top_axil_balance_signoff,4_3_eco by make (clock step with the gate repeater; AXI4-Lite balance; 23 hold buffers; full detailed route),-12.2,-23.9,15.7,,0,4804.9,28987
 33_top_axil_balance_signoff,final_eco (swap at SS alone; extracted; 19 cells),11.0,0.0,15.7,,,4804.9,28987
 33_top_axil_balance_signoff,sign-off (SIGNOFF OPEN: levels; goals; every port skew met; DRC clean),11.0,0.0,3.6,,0,4804.9,28987
+33_top_axil_balance_signoff,release run (SIGNOFF FAIL: levels; goals; 28 checks passed; DRC clean; record 25 of 25),11.0,0.0,3.6,,0,4804.9,28987
