@@ -33,7 +33,7 @@ coverage and mutants pass on the new RTL at both levels.
   IR drop 0.51% and 0.54% against its 1.0% share, no slew, clock or
   electrical miss, no open, no routing or DRC marker, mutants 28 of 30. The
   one open item is the frame-rate goal (788.47 cycles against 768).
-- Top: routed and finished in run records 29 to 31 on record 27's partition
+- Top: routed and finished in run records 29 to 33 on record 27's partition
   views (flow of 2581019, band floorplan of 900 x 500 um), with the grid
   designed from its drop by level, a minimum-width trunk, a repeated branch
   to the AXI4-Lite gate and a routed ECO of one corner a session, which
@@ -54,7 +54,7 @@ Every open item, with its figure and cause, is in `signoff/pending`, and the
 causes found in the reports are in the run records. The project's own checks
 ran on the final netlists of records 27 and 33 (record 33): all pass but
 clock insertion, which is 662 ps at SS with 241 ps of skew over both levels
-(800 and 395 ps in record 31), set by the top's own registers; flat timing
+(800 and 395 ps in record 31), set at SS by the top's own registers; flat timing
 meets setup and hold in every mode (hold +3 ps at FF).
 
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
