@@ -167,4 +167,5 @@ priority beside the sign-off runs of record 28; 21.7 minutes on a clean clone of
 run of record 30, and 21.7 minutes on a clean clone of commit 560b1b5 beside
 the top's release run of record 31, and 28.5 minutes on a clean clone of
 commit 8e9cbf3 at a lowered priority beside the top's release run of record
-33 and `make views`. All 11 steps passed each time.
+33 and `make views`, and 13.1 minutes on a clean clone of commit 0744c0e on
+an idle machine. All 11 steps passed each time.
