@@ -500,8 +500,10 @@ Every partition has one engine that runs March C- on its eight macros in
 parallel, with up to four data backgrounds (solid 0, solid 1 and the two
 checkerboards). With ``bist_mode`` at 1 the host writes ``BIST_CTRL`` with
 ``START`` set and the backgrounds in ``BIST_CTRL.BACKGROUNDS`` (all four after
-reset). ``bist_done`` rises when every engine has finished, after 5,132 core
-cycles with all four backgrounds and 1,295 with one. ``bist_fail`` then has
+reset). ``bist_done`` rises when every engine has finished, 1,295 +
+1,279 (n - 1) core cycles after the ``axil_clk`` edge at which the
+``BIST_CTRL`` write is accepted, for n backgrounds (1,295, 2,574, 3,853 and
+5,132). ``bist_fail`` then has
 one bit for each partition that found a fault, ``BIST_STATUS`` repeats
 ``DONE`` and those bits, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` give bit
 8p + m for macro m of partition p.

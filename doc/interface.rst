@@ -605,11 +605,15 @@ Outcomes where requests meet
    * - ``rpt_start`` of two partitions in one cycle
      - Both get the same ``frame_cycle``; the partition index orders them.
    * - ``CTRL.START`` with reports on their way
-     - Reports and frame starts that reach the collector within 8 cycles after the start are discarded and get no credit; the restarted partitions expect none. A record that has started on the stream completes; every other log entry is dropped.
+     - The collector is cleared 4 ``clk`` cycles after the edge at which the ``CTRL`` write is accepted, so a read accepted after the write's response shows the cleared collector. Reports and frame starts that reach the collector within 8 cycles after the start are discarded and get no credit; the restarted partitions expect none. A record whose first beat is on the stream by the fourth ``clk`` edge after the edge at which the write is accepted completes; every other log entry is dropped.
    * - ``CTRL.RUN`` written 0 during a frame
      - Noise and decoding stop within a few cycles and resume exactly where they stopped; reports already made still reach the collector and the stream keeps flowing.
+   * - ``BIST_CTRL.START``
+     - ``bist_done`` and ``BIST_STATUS.DONE`` fall 9 ``clk`` cycles after the edge at which the write is accepted. Until then they show the previous run, including a run that ends in those cycles. A read accepted 8 or more cycles after that edge shows the new run.
    * - ``BIST_CTRL.START`` while a BIST run is under way
      - The engines start again from the beginning.
+   * - ``BIST_CTRL.START`` with ``BACKGROUNDS`` at 0
+     - No test runs. ``bist_done`` rises 16 ``clk`` cycles after the edge at which the write is accepted, with no failure.
    * - ``BIST_CTRL.START`` with ``bist_mode`` at 0
      - Ignored; the engines start only in memory BIST mode.
 
@@ -623,7 +627,7 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets the whole chip, the AXI4-Lite slave included: every register takes its reset value, every partition restarts with its reset values, the collector is cleared and ``s_axil_phase`` is 0. While ``rst_n`` is low, and until its synchronized copy is released, no AXI4-Lite transfer is accepted and ``m_axis_tvalid`` is 0.
+     - Resets the whole chip, the AXI4-Lite slave included: every register takes its reset value, every partition restarts with its reset values, the collector is cleared and ``s_axil_phase`` is 0. While ``rst_n`` is low, and until its synchronized copy is released, no AXI4-Lite transfer is accepted and ``m_axis_tvalid`` is 0. ``rst_n`` is also the AXI4-Stream interface's reset, which the host's DMA must share. A record under way when it falls is cut.
    * - ``s_axil_aresetn``
      - Resets the AXI4-Lite slave's handshake state alone: an access under way gets no response (a write already accepted still changes its register), ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0, and the counter holding register is cleared. The register values (``CTRL``, ``LLR_*``, ``ITER_LIMIT``, ``BIST_CTRL``), the partitions, the collector and the stream are untouched, so a run goes on.
    * - partition ``rst_n``

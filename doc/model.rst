@@ -221,7 +221,7 @@ column comes from the Qnew register) and cycle k + 6 writes column k to the
 other slot (k = 0 to 22), so the writes of one pass run one cycle into the
 next. The model flags any cycle in which the decoder would use one bank
 twice. The next queued frame starts 2 cycles after the frame ends, or 4 when
-it failed, as the report register requires. The noise source completes a
+it did not converge, as the report register requires. The noise source completes a
 256-bit word every 16 cycles into a three-word write buffer and writes one
 word a cycle into a bank that the decoder leaves idle. It claims a slot when
 the first word of a frame reaches the head of the buffer, taking a free slot
@@ -241,7 +241,8 @@ of noise frames 20 and 1,990 over 1,970, and the hold cycles are counted by
 cause over the same window. A hold is a wait for a slot when the noise
 source has no slot to fill, and a wait for a bank port otherwise. The frames
 come from decoding the first 2,000 frames of partition 0's workload seeds at
-3.32 dB (mean 6.03 iterations, 3.74 standard deviation, 23.0% at the limit)
+3.32 dB (mean 6.03 iterations, taken as the mean of ``updates`` / 4 without
+rounding, 3.74 standard deviation, 23.0% at the limit)
 and at 3.24 dB, where the mean is 6.98 iterations (32.0% at the limit). That
 is the mean plus two standard deviations of a 64-frame window, 6.96.
 

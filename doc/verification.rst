@@ -122,7 +122,7 @@ scenario fails, so every report leaves as a record.
 The bench takes the decoder's schedule from the specification. A frame that
 stops after ``updates`` layer updates takes 28 (updates + 1) + 2 cycles of
 decoder time, and the next queued frame starts 2 cycles after it, or 4 when
-the frame failed, once the report register is free. In every
+the frame did not converge, once the report register is free. In every
 scenario the failed frames are exactly those whose final syndrome is not
 zero, so the two readings of "failed" (``residual_errors`` not zero,
 ``converged`` 0) agree for every expected report.

@@ -71,7 +71,7 @@ message.
 | Hold at FF | met | sign-off: partition +2.6 ps (record 27); top +3.6 ps at FF and +15.7 ps at SS in every mode (record 33); flat over both final netlists +3 ps at FF and +16 ps at SS in func and bist (record 33; record 30 missed by 6.8 ps at one endpoint) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make flat-timing` | met |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin in every mode, the stream against the mean arrival of `clk`; every port path met in sign-off (record 33) | runs/33_top_axil_balance_signoff.rst | met |
 | Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; flat over both levels 662 ps at SS and 241, 198 and 187 ps of skew at SS, TT and FF (record 33; 800 ps and 395, 323, 286 ps in record 31), latest `u_axil_slave.write_data[27]`, earliest `u_command.cfg_wr[2]`; every port skew met in sign-off, the AXI4-Lite clock's 38.8 ps at SS against 100 ps (record 33); a trial that balanced every group at SS left 614 ps and 100 ps at SS and 143 ps of skew at FF (record 32) | `make clock-insertion`, runs/33_top_axil_balance_signoff.rst, runs/32_top_axil_clock_balance.rst | missed |
-| Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations; model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
+| Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations (the mean of `updates` / 4); model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 4.5% over the chip (17.9 of 393.5 mW of standard cells at TT), from gate-level activity of the final netlists of records 27 and 33 with sign-off's TT parasitics; the SRAMs' read data come from their behavioural models, so the figure is an estimate there | `make idle-power` (record 33) | met |
 | SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.6%), final databases of records 27 and 33 | `make slvt-share` | met |
 | Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.24% VDD and 1.35% VSS with the partitions' current (record 33); at 1.25 x peak over both levels 2.19% VDD and 2.36% VSS (partition 0.64% and 0.67%, top 1.55% and 1.69%; SRAMs estimated; record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make ir-drop` | met |
