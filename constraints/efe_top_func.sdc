@@ -31,6 +31,7 @@ set_timing_derate -late 1.05
 source /opt/signoff/sdc.tcl
 
 # core reset: asynchronous at the pin, it enters only the reset synchronizer
+# the synchronizer's output reaches the AXI4-Lite ports only through two more axil_clk registers
 # its wire to the synchronizer is bounded to one core period, since every asynchronous input keeps a bound
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 # an asynchronous input has no hold relation to the core clock

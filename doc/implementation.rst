@@ -248,7 +248,9 @@ SRAM views are typical only, so the macros carry a 10% derate in place of 5%.
 The AXI4-Lite clock is defined on the output of its clock gate, not on the
 divider register, since the gate's enable has no timing arc to its output and
 the latency then follows the core clock alone. ``rst_n`` is asynchronous and
-enters only the reset synchronizer, so it has no input delay. Its release is
+enters only the reset synchronizer, so it has no input delay. The
+synchronizer's output gates ``m_axis_tvalid`` and reaches the AXI4-Lite ports
+only through two more ``axil_clk`` registers. Its release is
 bounded by a maximum delay of one core period with ``-ignore_clock_latency``,
 and its hold check is removed. At the top, ``func`` and ``bist`` also time no
 setup from ``scan_in`` or to ``scan_out``. With ``scan_en`` at 0 every scan

@@ -376,11 +376,13 @@ Resets, and is summarized here.
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets the whole chip, the AXI4-Lite slave included, and restarts every partition with its reset values. It is synchronized on ``axil_clk`` by two registers, so the slave sees it on at least two ``axil_clk`` edges however short the pulse, and the core and the slave leave reset on the same ``axil_clk`` edge. While it is asserted, and until its synchronized copy is released, no AXI4-Lite transfer is accepted and ``m_axis_tvalid`` is 0.
+     - Resets every register and restarts every partition with its reset values, but leaves the AXI4-Lite slave's handshake alone, so the bridge keeps running through it. It is synchronized on ``axil_clk`` by two registers, so the slave's registers see it on at least two ``axil_clk`` edges however short the pulse, and the core and those registers leave reset on the same ``axil_clk`` edge. The slave takes no new access from the third ``axil_clk`` edge after ``rst_n`` falls until the edge at which ``s_axil_phase`` first rises, one edge after the core leaves reset, and answers every access that it has taken. While ``rst_n`` is asserted, and until its synchronized copy is released, ``m_axis_tvalid`` is 0.
    * - ``s_axil_aresetn``
-     - Resets the slave's handshake alone. An access under way gets no response, though a write already accepted still changes its register. Every ready and valid output of the slave is 0 and the counter holding register is cleared. The register values, the partitions, the collector and the stream are untouched, so a run goes on.
+     - Resets the slave's handshake alone, and must be asserted at power-up and after a scan shift, since ``rst_n`` does not reset the handshake. An access under way gets no response, though a write already accepted still changes its register. Every ready and valid output of the slave is 0 and the counter holding register is cleared. The register values, the partitions, the collector and the stream are untouched, so a run goes on.
 
-At power-up ``clk`` must run before ``rst_n`` is released. After either reset
+At power-up, and again after a scan shift, ``clk`` must run while ``rst_n``
+and ``s_axil_aresetn`` are asserted, ``s_axil_aresetn`` for at least one
+``axil_clk`` edge. After either reset
 ends, the first access is accepted on the first ``axil_clk`` edge at which
 its valid is seen. After ``rst_n`` that is the edge at which
 ``s_axil_phase`` first rises. Both resets are tested alone in mid-traffic by

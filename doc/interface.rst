@@ -66,7 +66,7 @@ than ``rst_n``.
      - out
      - 1
      - ``axil_clk``
-     - toggles on every ``axil_clk`` rising edge, cleared by the core reset
+     - toggles on every ``axil_clk`` rising edge, held at 0 in a core reset while the slave takes no new access
    * - ``axil_clk_out``
      - out
      - 1
@@ -627,9 +627,9 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets the whole chip, the AXI4-Lite slave included: every register takes its reset value, every partition restarts with its reset values, the collector is cleared and ``s_axil_phase`` is 0. While ``rst_n`` is low, and until its synchronized copy is released, no AXI4-Lite transfer is accepted and ``m_axis_tvalid`` is 0. ``rst_n`` is also the AXI4-Stream interface's reset, which the host's DMA must share. A record under way when it falls is cut.
+     - Resets the whole chip but the AXI4-Lite slave's handshake: every register takes its reset value, every partition restarts with its reset values and the collector is cleared. From the third ``axil_clk`` edge after ``rst_n`` falls (the fourth if the synchronizer's first register resolves late) until the edge at which ``s_axil_phase`` first rises, the slave takes no new access, and ``s_axil_phase`` is 0. It still takes the missing half of a write whose address or data it has taken, and it answers every access that it has taken, with ``BVALID`` and ``RVALID`` held until their ready. A read returns its register as it stood just before the edge at which ``RVALID`` rises. A write acts at the edge at which ``BVALID`` rises, unless the core reset holds the registers at that edge (from the first ``axil_clk`` edge after ``rst_n`` falls to the edge at which the core leaves reset, both included), and then the register keeps its reset value. While ``rst_n`` is low, and until its synchronized copy is released, ``m_axis_tvalid`` is 0. ``rst_n`` is also the AXI4-Stream interface's reset, which the host's DMA must share. A record under way when it falls is cut.
    * - ``s_axil_aresetn``
-     - Resets the AXI4-Lite slave's handshake state alone: an access under way gets no response (a write already accepted still changes its register), ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0, and the counter holding register is cleared. The register values (``CTRL``, ``LLR_*``, ``ITER_LIMIT``, ``BIST_CTRL``), the partitions, the collector and the stream are untouched, so a run goes on.
+     - Resets the AXI4-Lite slave's handshake state alone, and must be asserted at power-up and after a scan shift: an access under way gets no response (a write already accepted still changes its register), ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0, and the counter holding register is cleared. The register values (``CTRL``, ``LLR_*``, ``ITER_LIMIT``, ``BIST_CTRL``), the partitions, the collector and the stream are untouched, so a run goes on.
    * - partition ``rst_n``
      - Driven from the core reset with equal latency to every partition; acts as a restart with the reset values.
 
@@ -637,11 +637,16 @@ The AXI4-Lite clock divider keeps dividing through both resets, and the
 slave's synchronous reset acts on divided edges. ``rst_n`` is synchronized on
 ``axil_clk`` by two registers. Their output falls as soon as ``rst_n`` falls
 and rises just after the second ``axil_clk`` edge at which ``rst_n`` is seen
-high (the third if the first register resolves late). The slave therefore
-samples the reset on at least two ``axil_clk`` edges, however short the pulse
-on ``rst_n``, and the release falls on an ``axil_clk`` edge. The core takes
-its copy one core cycle after the release, so the core and the slave leave
-reset on the same ``axil_clk`` edge, and ``s_axil_phase`` first rises on it.
+high (the third if the first register resolves late). The slave's registers
+therefore sample the reset on at least two ``axil_clk`` edges, however short
+the pulse on ``rst_n``, and the release falls on an ``axil_clk`` edge. The
+core takes its copy one core cycle after the release, so the core and the
+slave's registers leave reset on the same ``axil_clk`` edge. The slave's
+ports take the reset from the synchronizer's first register through two more
+registers, so that what they refuse changes only on ``axil_clk`` edges, where
+the bridge samples it. That copy falls at the second ``axil_clk`` edge after
+``rst_n`` falls and rises one edge after the core leaves reset, and
+``s_axil_phase`` first rises at the next edge.
 
 After either reset ends, the first access is accepted on the first
 ``axil_clk`` edge at which its valid is seen. After ``rst_n`` that is the

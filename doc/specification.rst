@@ -530,7 +530,9 @@ The core reset is synchronized on ``axil_clk``, so its synchronous reset acts
 on divided edges at the slave and lasts at least two of them even for a short
 pulse on ``rst_n``. The core registers its copies from the synchronizer, one
 core cycle after its release, and leaves reset on the same ``axil_clk`` edge as
-the slave. What a four-state simulation must assume about the divider is in
+the slave's registers. The slave's ports refuse new accesses from a copy that
+passes two more ``axil_clk`` registers, and the core reset leaves the slave's
+handshake to ``s_axil_aresetn``. What a four-state simulation must assume about the divider is in
 :doc:`interface`.
 
 In scan shift the clock mux at the top passes ``scan_clk`` to every register

@@ -226,14 +226,26 @@ edges and reads the outputs as they stood before each edge. The monitor
 checks, on every ``axil_clk`` edge:
 
 - ``BVALID``, ``BRESP``, ``RVALID``, ``RDATA`` and ``RRESP`` hold until the
-  ready;
+  ready, through a core reset as at any other time;
 - a write response only after both its address and data have been taken, a
   read response only after its address, and ``RRESP`` always OKAY;
-- ``s_axil_phase`` toggles at every edge once the core reset has ended;
-- no transfer is accepted while ``rst_n`` is low, or between its rise and the
-  first edge at which ``s_axil_phase`` toggles;
+- every access taken gets exactly one response, its valid within 64 edges,
+  and none is left unanswered at the end of the run;
+- ``s_axil_phase`` toggles at every edge once the core reset has ended, and
+  first rises no earlier than the fourth edge at which ``rst_n`` is seen high,
+  two edges after the core leaves reset;
+- from the third edge after ``rst_n`` falls until the edge at which
+  ``s_axil_phase`` first rises, no transfer is accepted except the missing
+  half of a write whose other half was taken;
+- the ready and response valid outputs do not change between edges, which
+  the bench sees by sampling them at both falling edges of ``clk`` in each
+  ``axil_clk`` cycle;
 - no transfer is accepted, and the ready and response valid outputs are 0,
   while the slave is in ``s_axil_aresetn``.
+
+The monitor keeps its count of accesses taken and answered through a core
+reset. Only ``s_axil_aresetn`` clears it, since that reset drops any access
+under way.
 
 A separate monitor checks every period of ``axil_clk_out`` against two core
 periods in every run, from its first edge after power-up and through both
@@ -241,11 +253,19 @@ edges of both resets. On the RTL of 0bdfa39, whose gate passed every core
 pulse during the core reset, it fails in every run at power-on (21 periods
 of 1.0 ns).
 
-Both resets are synchronous where they act, so the bench allows the one
-``axil_clk`` edge at which a reset is first sampled, and the first two
-``clk`` edges after ``rst_n`` falls for ``m_axis_tvalid`` to drop. Outside
-reset, ``m_axis_tvalid`` must be 0 until ``s_axil_phase`` starts toggling,
-and ``s_axil_phase`` must be 0 from the fourth edge after ``rst_n`` falls.
+``s_axil_aresetn`` is synchronous, so the bench allows the one
+``axil_clk`` edge at which it is first sampled. The slave's ports see
+``rst_n`` through the synchronizer's first register and two more registers,
+so they refuse new accesses from the third ``axil_clk`` edge after it falls,
+and the bench lets them take accesses at the first two. The bench changes
+``rst_n`` between edges, so the synchronizer never resolves late in
+simulation and the refusal never starts at the fourth edge. The monitor reads
+``s_axil_phase`` from the fourth edge after ``rst_n`` falls, the first that
+shows the value left by the third, and takes its first 1 from there as the
+first rise. ``m_axis_tvalid`` must be 0 while ``rst_n`` is low, and the bench
+allows the first two ``clk`` edges after ``rst_n`` falls for it to drop.
+Outside reset, ``m_axis_tvalid`` must be 0 until ``s_axil_phase`` starts
+toggling.
 
 Runs
 ----
@@ -298,14 +318,35 @@ Runs
        goes back.
      - R6
    * - ``test=core_reset``
-     - Waterfall with the stream held until a record waits on it, then
-       ``rst_n`` for 30 cycles while reads are being issued. A read of
-       ``ITER_LIMIT`` and a write are presented in the ``axil_clk`` cycle that
-       follows the first toggle of ``s_axil_phase`` and must both be taken at
-       the next edge; the read gives 12. Every register is then at its reset
-       value (``REPORTS`` of every partition included), the collector is
-       empty and no record comes. The scenario is
-       written and started again and runs from frame 0.
+     - First four pulses of ``rst_n``, of 4, 9, 12 and 7 cycles, with no
+       scenario, each falling a quarter period after the falling edge of
+       ``clk`` that follows an ``axil_clk`` edge, with ``s_axil_aresetn``
+       high after power-on and a bridge that keeps every access it has
+       started. A read of ``ID`` has its ``RVALID`` held over the reset with
+       ``RREADY`` low, and ``RVALID`` and ``RDATA`` must hold until ``RREADY``
+       rises after it. A write of ``LLR_GAIN`` has its ``BVALID`` held the
+       same way and gets one OKAY response, and ``LLR_GAIN`` then reads 0. A
+       write and a read offered after the second edge after ``rst_n`` falls
+       must each be taken exactly at the edge at which ``s_axil_phase`` first
+       rises. A write address of ``LLR_GAIN`` taken before the reset gets its
+       data (0x0000BEEF) five edges after ``rst_n`` rises, and must be
+       answered and act. ``LLR_OFFSET`` written next must read back
+       0x00001234 and ``LLR_GAIN`` 0x0000BEEF, and two more writes and reads
+       show that the slave is not one data word behind. A write address of
+       ``LLR_OFFSET`` taken before the last pulse gets its data in the reset,
+       which must be taken before ``s_axil_phase`` first rises. The register
+       must then hold the data if ``BVALID`` rose outside the edges at which
+       the core reset holds the registers, and its reset value otherwise.
+
+       Then waterfall with the stream held until a record waits on it, and
+       ``rst_n`` for 44 cycles while reads are being issued. The bridge keeps
+       every access through the reset and takes the late responses. The read
+       left waiting in the reset and a write of ``LLR_OFFSET`` offered 30
+       cycles into it must both be taken at the edge at which
+       ``s_axil_phase`` first rises, and the write acts. Every other register
+       is then at its reset value (``REPORTS`` of every partition included),
+       the collector is empty and no record comes. The scenario is written
+       and started again and runs from frame 0.
      - R6, R7
    * - ``test=axil_reset``
      - Waterfall; ``s_axil_aresetn`` for 5 edges while a read waits for its
@@ -511,7 +552,7 @@ at its default ``NUM_PARTITIONS`` of 6 (``CONFIG`` reads 6 in every run):
      - the read and the write presented together were taken on the same edge
    * - ``test=core_reset``
      - pass
-     - the reset met a record held on the stream
+     - ``s_axil_phase`` first rose 6, 8, 10 and 7 edges after ``rst_n`` fell in the four pulses; the write completed in the last pulse got ``BVALID`` at an edge at which the core reset held the registers, so ``LLR_OFFSET`` read 0; the reset in the scenario met a record held on the stream
    * - ``test=axil_reset``
      - pass
      -

@@ -3,6 +3,7 @@ module efe_axil_slave #(
 ) (
   input  wire                          axil_clk,
   input  wire                          axil_rst_n,
+  input  wire                          axil_port_rst_n,
   input  wire                          s_axil_aresetn,
   input  wire                          s_axil_awvalid,
   output wire                          s_axil_awready,
@@ -73,12 +74,15 @@ module efe_axil_slave #(
   reg [3:0]  iter_limit;
   reg [3:0]  backgrounds;
 
-  // no handshake while rst_n is asserted
-  assign s_axil_awready = awready_q & axil_rst_n;
-  assign s_axil_wready = wready_q & axil_rst_n;
-  assign s_axil_arready = arready_q & axil_rst_n;
-  assign s_axil_bvalid = bvalid_q & axil_rst_n;
-  assign s_axil_rvalid = rvalid_q & axil_rst_n;
+  // While the ports' copy of the core reset is low, no new access is taken:
+  // only the missing half of a write whose other half was taken. Every gate
+  // is a register, so the ports change only on axil_clk edges, and every
+  // access taken is answered.
+  assign s_axil_awready = awready_q & (axil_port_rst_n | w_full);
+  assign s_axil_wready = wready_q & (axil_port_rst_n | aw_full);
+  assign s_axil_arready = arready_q & axil_port_rst_n;
+  assign s_axil_bvalid = bvalid_q;
+  assign s_axil_rvalid = rvalid_q;
   assign s_axil_bresp = bresp_error ? RESP_SLVERR : RESP_OKAY;
   assign s_axil_rresp = RESP_OKAY;
   assign s_axil_rdata = rdata_q;
@@ -99,8 +103,9 @@ module efe_axil_slave #(
   wire aw_full_next = aw_have & ~write_launch;
   wire w_full_next = w_have & ~write_launch;
 
+  // the handshake state belongs to the AXI4-Lite reset alone
   always @(posedge axil_clk) begin
-    if (!axil_rst_n || !s_axil_aresetn) begin
+    if (!s_axil_aresetn) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
       write_act <= 1'b0;
@@ -122,9 +127,6 @@ module efe_axil_slave #(
     if (!s_axil_aresetn) begin
       awready_q <= 1'b0;
       wready_q <= 1'b0;
-    end else if (!axil_rst_n) begin
-      awready_q <= 1'b1;
-      wready_q <= 1'b1;
     end else begin
       awready_q <= ~aw_full_next & ~write_launch & ~bvalid_next;
       wready_q <= ~w_full_next & ~write_launch & ~bvalid_next;
@@ -226,7 +228,7 @@ module efe_axil_slave #(
   wire rvalid_next = read_act | (rvalid_q & ~r_take);
 
   always @(posedge axil_clk) begin
-    if (!axil_rst_n || !s_axil_aresetn) begin
+    if (!s_axil_aresetn) begin
       read_act <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
@@ -238,8 +240,6 @@ module efe_axil_slave #(
   always @(posedge axil_clk) begin
     if (!s_axil_aresetn) begin
       arready_q <= 1'b0;
-    end else if (!axil_rst_n) begin
-      arready_q <= 1'b1;
     end else begin
       arready_q <= ~ar_take & ~read_act & ~rvalid_next;
     end
@@ -343,9 +343,9 @@ module efe_axil_slave #(
     end
   end
 
-  // toggles on every axil_clk edge
+  // toggles on every axil_clk edge; first rises at the edge at which the first access can be taken
   always @(posedge axil_clk) begin
-    if (!axil_rst_n) begin
+    if (!axil_port_rst_n) begin
       phase_q <= 1'b0;
     end else begin
       phase_q <= ~phase_q;

@@ -5,6 +5,7 @@ module efe_clock_gen (
   input  wire rst_n,
   output wire core_clk,
   output wire core_rst_n,
+  output wire axil_port_rst_n,
   output wire axil_clk,
   output wire axil_clk_out
 );
@@ -34,12 +35,14 @@ module efe_clock_gen (
 
   // Synchronized on axil_clk, so that a pin pulse of any length holds the
   // reset for at least two divided edges and its release falls on one. The
-  // core registers its copies from here, so the core and the slave leave
-  // reset on the same edge.
+  // core registers its copies from here, so the core and the slave's
+  // registers leave reset on the same edge. The slave's ports take the copy
+  // that changes only on divided edges and is released one edge later.
   efe_reset_sync u_reset_sync (
     .clk        (axil_clk),
     .rst_n      (rst_n),
-    .rst_sync_n (core_rst_n)
+    .rst_sync_n (core_rst_n),
+    .rst_port_n (axil_port_rst_n)
   );
 
   assign axil_clk_out = axil_clk;

@@ -1,11 +1,14 @@
 module efe_reset_sync (
   input  wire clk,
   input  wire rst_n,
-  output wire rst_sync_n
+  output wire rst_sync_n,
+  output wire rst_port_n
 );
 
   reg stage_0;
   reg stage_1;
+  reg port_0;
+  reg port_1;
 
   // the only asynchronous clear in the design, so that assertion is immediate
   always @(posedge clk or negedge rst_n) begin
@@ -18,6 +21,15 @@ module efe_reset_sync (
     end
   end
 
+  // The same reset through two plain registers, for the ports: it changes
+  // only on clock edges, falls at the second or third edge after rst_sync_n
+  // and rises one edge after it, both set by stage_0.
+  always @(posedge clk) begin
+    port_0 <= stage_0;
+    port_1 <= port_0;
+  end
+
   assign rst_sync_n = stage_1;
+  assign rst_port_n = port_1;
 
 endmodule

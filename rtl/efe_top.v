@@ -42,17 +42,19 @@ module efe_top #(
   // clocks and reset
   wire core_clk;
   wire core_rst_n;
+  wire axil_port_rst_n;
   wire axil_clk;
 
   efe_clock_gen u_clock_gen (
-    .clk          (clk),
-    .scan_clk     (scan_clk),
-    .test_mode    (test_mode),
-    .rst_n        (rst_n),
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .axil_clk     (axil_clk),
-    .axil_clk_out (axil_clk_out)
+    .clk             (clk),
+    .scan_clk        (scan_clk),
+    .test_mode       (test_mode),
+    .rst_n           (rst_n),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .axil_port_rst_n (axil_port_rst_n),
+    .axil_clk        (axil_clk),
+    .axil_clk_out    (axil_clk_out)
   );
 
   // registered copies for the core logic and every partition, same latency to all
@@ -87,6 +89,7 @@ module efe_top #(
   ) u_axil_slave (
     .axil_clk           (axil_clk),
     .axil_rst_n         (core_rst_n),
+    .axil_port_rst_n    (axil_port_rst_n),
     .s_axil_aresetn     (s_axil_aresetn),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),

@@ -160,6 +160,10 @@ module efe_tb;
     if (forward_bad > 0) begin
       $display("axil_clk_out: %0d periods other than two core periods", forward_bad);
     end
+    if (s_axil_aresetn && (((aw_count < w_count) ? aw_count : w_count) > b_count || ar_count > r_count)) begin
+      error($sformatf("AXI4-Lite accesses taken and never answered: %0d writes, %0d reads",
+                      ((aw_count < w_count) ? aw_count : w_count) - b_count, ar_count - r_count));
+    end
     if (sb.errors == 0) begin
       $display("test %s: %0d cycles", test, now());
       $display("BENCH PASS");
@@ -256,9 +260,6 @@ module efe_tb;
         error("m_axis_tvalid is 1 while rst_n is low");
         tvalid_reset_reported = 1;
       end
-      if (reset_low_cycles >= 4 && q_phase) begin
-        error("s_axil_phase is 1 while rst_n is low");
-      end
       have_head = 0;
       stream_known = 0;
     end
@@ -315,16 +316,20 @@ module efe_tb;
 
   // AXI4-Lite monitor; an edge is named by its time
   logic phase_last;
-  int phase_wait;
   real phase_edge0_ns;
-  real early_edge_ns;
-  int reset_low_aedges;
   real last_aedge_ns;
+  int reset_edges;
+  int high_edges;
+  real reset_first_edge_ns;
+  real refused_edge_ns;
+  string refused_text;
   int aw_count;
   int w_count;
   int b_count;
   int ar_count;
   int r_count;
+  int b_wait;
+  int r_wait;
   bit hold_known;
   logic last_bvalid;
   logic last_bready;
@@ -336,107 +341,137 @@ module efe_tb;
   logic last_aresetn;
   int axil_epoch;
 
+  // edges counted from the fall of rst_n
+  always @(negedge rst_n) begin
+    reset_edges = 0;
+    high_edges = 0;
+    phase_state = 0;
+    refused_edge_ns = -1.0;
+  end
+
   always @(posedge aclk) begin
     bit any_handshake;
+    string refused;
     any_handshake = (s_axil_awvalid && q_awready) || (s_axil_wvalid && q_wready) || (s_axil_arvalid && q_arready);
-    if (!rst_n) begin
-      if (reset_low_aedges >= 1 && any_handshake) begin
-        error("AXI4-Lite transfer accepted while rst_n is low");
+    if (reset_edges < 1000) begin
+      reset_edges++;
+    end
+    if (reset_edges == 1) begin
+      reset_first_edge_ns = $realtime;
+    end
+
+    // core reset up to the first rise of s_axil_phase, which shows one edge late
+    if (phase_state != 2) begin
+      if (reset_edges >= 4 && q_phase) begin
+        phase_state = 2;
+        phase_edge0_ns = last_aedge_ns;
+        phase_last = 1'b1;
+        if (high_edges < 4) begin
+          error($sformatf("s_axil_phase first rose at %0.3f ns, at edge %0d with rst_n high, before edge 4 (two after the core leaves reset)",
+                          phase_edge0_ns, high_edges));
+        end
+        if (refused_edge_ns >= 0.0 && refused_edge_ns < phase_edge0_ns) begin
+          error($sformatf("AXI4-Lite %s accepted at %0.3f ns, in the core reset before s_axil_phase first rose at %0.3f ns",
+                          refused_text, refused_edge_ns, phase_edge0_ns));
+        end
       end
-      reset_low_aedges++;
-      phase_state = 0;
+      else if (rst_n) begin
+        phase_state = 1;
+        high_edges++;
+        if (high_edges == 64) begin
+          error("s_axil_phase does not rise within 64 axil_clk edges after rst_n rises");
+        end
+      end
+    end
+    else begin
+      if (q_phase == phase_last) begin
+        error("s_axil_phase did not toggle at an axil_clk edge");
+      end
+      phase_last = q_phase;
+      if ($realtime - last_aedge_ns > 2.0 * period_ns + 0.002 || $realtime - last_aedge_ns < 2.0 * period_ns - 0.002) begin
+        error($sformatf("axil_clk_out period %0.3f ns", $realtime - last_aedge_ns));
+      end
+    end
+
+    if (!last_aresetn && !s_axil_aresetn && (q_awready || q_wready || q_arready || q_bvalid || q_rvalid)) begin
+      error("AXI4-Lite ready or valid outputs not 0 while s_axil_aresetn is low");
+    end
+    // the synchronous reset acts at the first edge that samples it low; from the next
+    // edge on no transfer may be accepted
+    if (!s_axil_aresetn) begin
+      if (!last_aresetn && any_handshake) begin
+        error("AXI4-Lite transfer accepted while s_axil_aresetn is low");
+      end
       hold_known = 0;
       aw_count = 0;
       w_count = 0;
       b_count = 0;
       ar_count = 0;
       r_count = 0;
+      b_wait = 0;
+      r_wait = 0;
     end
     else begin
-      reset_low_aedges = 0;
-      if (phase_state == 0) begin
-        phase_state = 1;
-        phase_wait = 0;
-        early_edge_ns = -1.0;
+      if (hold_known && last_bvalid && !last_bready && (!q_bvalid || q_bresp != last_bresp)) begin
+        error("BVALID or BRESP changed before BREADY");
       end
-      if (phase_state == 1) begin
-        if (q_phase) begin
-          phase_state = 2;
-          phase_edge0_ns = last_aedge_ns;
-          phase_last = 1'b1;
-          if (early_edge_ns >= 0.0 && early_edge_ns < phase_edge0_ns) begin
-            error($sformatf("AXI4-Lite transfer accepted at %0.3f ns, before the core reset ended at %0.3f ns",
-                            early_edge_ns, phase_edge0_ns));
-          end
-        end
-        else begin
-          if (any_handshake) begin
-            early_edge_ns = $realtime;
-          end
-          phase_wait++;
-          if (phase_wait == 64) begin
-            error("s_axil_phase does not toggle within 64 axil_clk edges after rst_n rises");
-          end
-        end
+      if (hold_known && last_rvalid && !last_rready && (!q_rvalid || q_rdata != last_rdata || q_rresp != last_rresp)) begin
+        error("RVALID, RDATA or RRESP changed before RREADY");
       end
-      else begin
-        if (q_phase == phase_last) begin
-          error("s_axil_phase did not toggle at an axil_clk edge");
-        end
-        phase_last = q_phase;
-        if ($realtime - last_aedge_ns > 2.0 * period_ns + 0.002 || $realtime - last_aedge_ns < 2.0 * period_ns - 0.002) begin
-          error($sformatf("axil_clk_out period %0.3f ns", $realtime - last_aedge_ns));
-        end
-      end
-      if (!last_aresetn && !s_axil_aresetn && (q_awready || q_wready || q_arready || q_bvalid || q_rvalid)) begin
-        error("AXI4-Lite ready or valid outputs not 0 while s_axil_aresetn is low");
-      end
-      // the synchronous reset acts at the first edge that samples it low; from the next
-      // edge on no transfer may be accepted
-      if (!s_axil_aresetn) begin
-        if (!last_aresetn && any_handshake) begin
-          error("AXI4-Lite transfer accepted while s_axil_aresetn is low");
-        end
-        hold_known = 0;
-        aw_count = 0;
-        w_count = 0;
-        b_count = 0;
-        ar_count = 0;
-        r_count = 0;
-      end
-      else begin
-        if (hold_known && last_bvalid && !last_bready && (!q_bvalid || q_bresp != last_bresp)) begin
-          error("BVALID or BRESP changed before BREADY");
-        end
-        if (hold_known && last_rvalid && !last_rready && (!q_rvalid || q_rdata != last_rdata || q_rresp != last_rresp)) begin
-          error("RVALID, RDATA or RRESP changed before RREADY");
-        end
-        if (q_bvalid && ((aw_count < w_count) ? aw_count : w_count) <= b_count) begin
-          error("BVALID with no write accepted");
-        end
-        if (q_rvalid && ar_count <= r_count) begin
-          error("RVALID with no read accepted");
-        end
-        if (s_axil_awvalid && q_awready) begin
-          aw_count++;
-        end
-        if (s_axil_wvalid && q_wready) begin
-          w_count++;
-        end
+
+      // in the core reset only the missing half of a write may be taken
+      if (phase_state != 2 && reset_edges >= 3) begin
+        refused = "";
         if (s_axil_arvalid && q_arready) begin
-          ar_count++;
+          refused = "read address";
         end
-        if (q_bvalid && s_axil_bready) begin
-          b_count++;
+        if (s_axil_awvalid && q_awready && aw_count >= w_count) begin
+          refused = "write address";
         end
-        if (q_rvalid && s_axil_rready) begin
-          r_count++;
-          if (q_rresp != OKAY) begin
-            error($sformatf("RRESP %0d", q_rresp));
-          end
+        if (s_axil_wvalid && q_wready && w_count >= aw_count) begin
+          refused = "write data";
         end
-        hold_known = 1;
+        if (refused != "" && refused_edge_ns < 0.0) begin
+          refused_edge_ns = $realtime;
+          refused_text = refused;
+        end
       end
+
+      // every access taken is answered once
+      if (q_bvalid && ((aw_count < w_count) ? aw_count : w_count) <= b_count) begin
+        error("BVALID with no write accepted");
+      end
+      if (q_rvalid && ar_count <= r_count) begin
+        error("RVALID with no read accepted");
+      end
+      b_wait = (((aw_count < w_count) ? aw_count : w_count) > b_count && !q_bvalid) ? b_wait + 1 : 0;
+      r_wait = (ar_count > r_count && !q_rvalid) ? r_wait + 1 : 0;
+      if (b_wait == 64) begin
+        error("a write taken has had no BVALID for 64 axil_clk edges");
+      end
+      if (r_wait == 64) begin
+        error("a read taken has had no RVALID for 64 axil_clk edges");
+      end
+
+      if (s_axil_awvalid && q_awready) begin
+        aw_count++;
+      end
+      if (s_axil_wvalid && q_wready) begin
+        w_count++;
+      end
+      if (s_axil_arvalid && q_arready) begin
+        ar_count++;
+      end
+      if (q_bvalid && s_axil_bready) begin
+        b_count++;
+      end
+      if (q_rvalid && s_axil_rready) begin
+        r_count++;
+        if (q_rresp != OKAY) begin
+          error($sformatf("RRESP %0d", q_rresp));
+        end
+      end
+      hold_known = 1;
     end
     last_aresetn = s_axil_aresetn || !rst_n;
     last_bvalid = q_bvalid;
@@ -447,6 +482,28 @@ module efe_tb;
     last_rresp = q_rresp;
     last_rdata = q_rdata;
     last_aedge_ns = $realtime;
+  end
+
+  // the ready and valid outputs change only at axil_clk edges, so both falling edges of
+  // clk in an axil_clk cycle must see the same values
+  bit after_aedge;
+  logic [4:0] port_outputs;
+  bit between_reported;
+
+  always @(posedge aclk) begin
+    after_aedge = 1;
+  end
+
+  always @(negedge clk) begin
+    logic [4:0] outputs;
+    outputs = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
+    if (!after_aedge && outputs != port_outputs && !between_reported) begin
+      error($sformatf("AXI4-Lite ready or valid changed between axil_clk edges (awready wready arready bvalid rvalid %05b, then %05b)",
+                      port_outputs, outputs));
+      between_reported = 1;
+    end
+    after_aedge = 0;
+    port_outputs = outputs;
   end
 
   // axil_clk_out keeps one pulse in every two core cycles in every state, both resets included
@@ -989,7 +1046,6 @@ module efe_tb;
 
   // background AXI4-Lite traffic while a reset is tested
   bit poll_on;
-  bit poll_quiet;
   int poll_reads;
 
   task automatic background_poll();
@@ -999,7 +1055,7 @@ module efe_tb;
     while (poll_on) begin
       axil_read_full((poll_reads % 2) ? REG_STATUS : REG_FRAMES_LO, poll_reads % 3, data, resp, ok);
       poll_reads++;
-      if (!ok && !poll_quiet) begin
+      if (!ok) begin
         error("background read got no response");
       end
     end
@@ -1368,6 +1424,7 @@ module efe_tb;
     longint stop_at;
     watchdog_cycles = 40000;
     power_on();
+    core_reset_bridge();
     begin_scenario("waterfall");
     stop_at = run_until(sb.run_start_cycle + 4600);
     wait_until_cycle(sb.run_start_cycle + 2000);
@@ -1379,29 +1436,42 @@ module efe_tb;
       error("core reset: no record on the stream to reset");
     end
 
-    // reset in mid-traffic, with accesses under way and a record held on the stream
+    // reset in mid-traffic, with accesses under way and a record held on the stream. The
+    // bridge keeps every access through it and takes the late responses
     poll_on = 1;
-    poll_quiet = 1;
     fork
       background_poll();
     join_none
     wait_cycles(37);
     $display("%0.3f ns: rst_n low, m_axis_tvalid %0d", $realtime, m_axis_tvalid);
     rst_n = 1'b0;
-    axil_epoch++;
     sb.stop();
     wait_cycles(30);
     poll_on = 0;
-    axil_epoch++;
+    write_addr = REG_LLR_OFFSET;
+    write_data = 32'h0000_0123;
+    write_strb = 4'hF;
+    write_aw_delay = 0;
+    write_w_delay = 0;
+    write_b_delay = 0;
+    write_asked++;
     wait_cycles(10);
     m_axis_tready = 1'b1;
     wait_cycles(4);
     rst_n = 1'b1;
-    first_access_after_reset("core reset");
-    poll_quiet = 0;
-    if (first_read_value != 32'd12) begin
-      error($sformatf("ITER_LIMIT reads %0d as the first access after the core reset", first_read_value));
+
+    // the read left waiting and the write offered in the reset are both taken at the edge
+    // at which s_axil_phase first rises
+    wait (read_served == read_asked && write_served == write_asked);
+    wait_phase_running();
+    if (!write_ok || write_resp != OKAY) begin
+      error($sformatf("core reset: write offered in the reset got response %0d, BRESP %0d", write_ok, write_resp));
     end
+    $display("%0.3f ns: s_axil_phase first rose, the waiting read taken at %0.3f ns and the write at %0.3f ns", phase_edge0_ns,
+             read_accept_ns, write_accept_ns);
+    expect_taken_at_rise("core reset: last background read", read_accept_ns);
+    expect_taken_at_rise("core reset: write offered in the reset", write_accept_ns);
+    expect_read(REG_LLR_OFFSET, 32'h0000_0123, "LLR_OFFSET written in the core reset");
 
     // every register at its reset value, the collector cleared
     expect_read(REG_CTRL, 32'd0, "CTRL after core reset");
@@ -1425,23 +1495,294 @@ module efe_tb;
     pause_and_account("after core reset");
   endtask
 
-  // valids driven in the axil_clk cycle that follows the first edge out of reset;
-  // the read and the write must both be accepted on the next edge
-  logic [31:0] first_read_value;
+  function automatic void expect_taken_at_rise(string what, real taken_ns);
+    if (taken_ns < phase_edge0_ns - 0.01 || taken_ns > phase_edge0_ns + 0.01) begin
+      error($sformatf("%s taken at %0.3f ns, s_axil_phase first rose at %0.3f ns", what, taken_ns, phase_edge0_ns));
+    end
+  endfunction
 
-  task automatic first_access_after_reset(string which);
-    int got;
-    @(posedge s_axil_phase);
+  // core reset with the bridge running through it. rst_n falls a quarter period after the
+  // core's falling edge that follows an axil_clk edge, so a port that followed rst_n
+  // directly would change between the two samples taken in each axil_clk cycle
+  task automatic core_reset_pulse(input int low_cycles);
+    bridge_edge();
     @(negedge clk);
-    s_axil_araddr = REG_ITER_LIMIT;
-    s_axil_arvalid = 1'b1;
-    s_axil_awaddr = REG_LLR_OFFSET;
-    s_axil_awvalid = 1'b1;
-    s_axil_wdata = 32'h0000_0123;
-    s_axil_wstrb = 4'hF;
-    s_axil_wvalid = 1'b1;
-    complete_first_access(which);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    $display("%0.3f ns: rst_n low for %0d cycles", $realtime, low_cycles);
+    fork
+      begin
+        #(real'(low_cycles) * period_ns);
+        rst_n = 1'b1;
+      end
+    join_none
+    @(negedge clk);
   endtask
+
+  task automatic wait_reset_edges(input int count);
+    while (reset_edges < count) begin
+      bridge_edge();
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic bridge_until_running();
+    int n;
+    n = 0;
+    while (phase_state != 2 && n < 100) begin
+      bridge_edge();
+      @(negedge clk);
+      n++;
+    end
+    if (phase_state != 2) begin
+      abort("s_axil_phase never rises after the core reset");
+    end
+    $display("%0.3f ns: s_axil_phase first rose, %0d edges after rst_n fell", phase_edge0_ns,
+             int'((phase_edge0_ns - reset_first_edge_ns) / (2.0 * period_ns)) + 1);
+  endtask
+
+  // responses held back by the bridge, checked at every edge until it raises the ready
+  localparam int BRIDGE_EDGES = 64;
+  bit withheld_read;
+  logic [31:0] withheld_rdata;
+  bit withheld_write;
+
+  task automatic bridge_edge();
+    @(posedge aclk);
+    if (withheld_read && !(q_rvalid && q_rdata == withheld_rdata)) begin
+      error($sformatf("read response withdrawn at %0.3f ns before RREADY: RVALID %0d, RDATA 0x%08h, was 0x%08h",
+                      $realtime, q_rvalid, q_rdata, withheld_rdata));
+      withheld_read = 0;
+    end
+    if (withheld_write && !(q_bvalid && q_bresp == OKAY)) begin
+      error($sformatf("write response withdrawn at %0.3f ns before BREADY: BVALID %0d, BRESP %0d", $realtime, q_bvalid,
+                      q_bresp));
+      withheld_write = 0;
+    end
+  endtask
+
+  // valids raised between edges and held until taken. The time of the edge that takes
+  // each channel is kept, -1 if none does
+  real bridge_aw_ns;
+  real bridge_w_ns;
+  real bridge_ar_ns;
+
+  task automatic bridge_offer(input string what, input bit address, input bit data, input bit read,
+                              input logic [15:0] write_to, input logic [31:0] value, input logic [15:0] read_from);
+    @(negedge clk);
+    bridge_aw_ns = -1.0;
+    bridge_w_ns = -1.0;
+    bridge_ar_ns = -1.0;
+    s_axil_awaddr = write_to;
+    s_axil_awvalid = address;
+    s_axil_wdata = value;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = data;
+    s_axil_araddr = read_from;
+    s_axil_arvalid = read;
+    for (int n = 0; n < BRIDGE_EDGES && (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid); n++) begin
+      bit aw_taken;
+      bit w_taken;
+      bit ar_taken;
+      bridge_edge();
+      aw_taken = s_axil_awvalid && q_awready;
+      w_taken = s_axil_wvalid && q_wready;
+      ar_taken = s_axil_arvalid && q_arready;
+      bridge_aw_ns = aw_taken ? $realtime : bridge_aw_ns;
+      bridge_w_ns = w_taken ? $realtime : bridge_w_ns;
+      bridge_ar_ns = ar_taken ? $realtime : bridge_ar_ns;
+      @(negedge clk);
+      s_axil_awvalid = s_axil_awvalid && !aw_taken;
+      s_axil_wvalid = s_axil_wvalid && !w_taken;
+      s_axil_arvalid = s_axil_arvalid && !ar_taken;
+    end
+    if (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid) begin
+      error($sformatf("%s not taken within %0d axil_clk edges (AWVALID %0d, WVALID %0d, ARVALID %0d still up)", what,
+                      BRIDGE_EDGES, s_axil_awvalid, s_axil_wvalid, s_axil_arvalid));
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+  endtask
+
+  // with the ready low, wait for the response and then hold it back
+  real valid_rise_ns;
+
+  task automatic withhold_read(input string what, input logic [31:0] value);
+    int n;
+    n = 0;
+    do begin
+      bridge_edge();
+      n++;
+    end while (!q_rvalid && n < BRIDGE_EDGES);
+    valid_rise_ns = $realtime - 2.0 * period_ns;
+    if (!q_rvalid) begin
+      error($sformatf("%s: no RVALID within %0d axil_clk edges", what, BRIDGE_EDGES));
+    end
+    else if (q_rdata != value) begin
+      error($sformatf("%s: RDATA 0x%08h, expected 0x%08h", what, q_rdata, value));
+    end
+    else begin
+      withheld_read = 1;
+      withheld_rdata = value;
+    end
+  endtask
+
+  task automatic withhold_write(input string what);
+    int n;
+    n = 0;
+    do begin
+      bridge_edge();
+      n++;
+    end while (!q_bvalid && n < BRIDGE_EDGES);
+    valid_rise_ns = $realtime - 2.0 * period_ns;
+    if (!q_bvalid) begin
+      error($sformatf("%s: no BVALID within %0d axil_clk edges", what, BRIDGE_EDGES));
+    end
+    else if (q_bresp != OKAY) begin
+      error($sformatf("%s: BRESP %0d", what, q_bresp));
+    end
+    else begin
+      withheld_write = 1;
+    end
+  endtask
+
+  // ready raised between edges, the response taken at the first edge with its valid
+  task automatic bridge_take_read(input string what, input logic [31:0] value);
+    bit got;
+    withheld_read = 0;
+    @(negedge clk);
+    s_axil_rready = 1'b1;
+    got = 0;
+    for (int n = 0; n < BRIDGE_EDGES && !got; n++) begin
+      bridge_edge();
+      if (q_rvalid) begin
+        got = 1;
+        if (q_rdata != value) begin
+          error($sformatf("%s: RDATA 0x%08h, expected 0x%08h", what, q_rdata, value));
+        end
+      end
+    end
+    @(negedge clk);
+    s_axil_rready = 1'b0;
+    if (!got) begin
+      error($sformatf("%s: no read response", what));
+    end
+  endtask
+
+  task automatic bridge_take_write(input string what);
+    bit got;
+    withheld_write = 0;
+    @(negedge clk);
+    s_axil_bready = 1'b1;
+    got = 0;
+    for (int n = 0; n < BRIDGE_EDGES && !got; n++) begin
+      bridge_edge();
+      if (q_bvalid) begin
+        got = 1;
+        if (q_bresp != OKAY) begin
+          error($sformatf("%s: BRESP %0d", what, q_bresp));
+        end
+      end
+    end
+    @(negedge clk);
+    s_axil_bready = 1'b0;
+    if (!got) begin
+      error($sformatf("%s: no write response", what));
+    end
+  endtask
+
+  // a write acts at the edge at which BVALID rises unless the core reset holds the
+  // registers there. They are held from the first edge after rst_n falls to the edge at
+  // which the core leaves reset, two edges before s_axil_phase first rises
+  function automatic bit held_in_reset(real rise_ns);
+    return rise_ns > reset_first_edge_ns - 0.01 && rise_ns < phase_edge0_ns - 4.0 * period_ns + 0.01;
+  endfunction
+
+  localparam logic [31:0] ID_VALUE = 32'h45464531;
+
+  task automatic core_reset_bridge();
+    logic [31:0] expected;
+    int edges_high;
+    withheld_read = 0;
+    withheld_write = 0;
+
+    // read response held over the reset, a write offered in it
+    bridge_offer("read of ID", 0, 0, 1, 16'd0, 32'd0, REG_ID);
+    withhold_read("read of ID", ID_VALUE);
+    repeat (2) bridge_edge();
+    core_reset_pulse(4);
+    wait_reset_edges(2);
+    bridge_offer("write of ITER_LIMIT offered in the core reset", 1, 1, 0, REG_ITER_LIMIT, 32'd5, 16'd0);
+    bridge_until_running();
+    expect_taken_at_rise("write address of ITER_LIMIT offered in the core reset", bridge_aw_ns);
+    expect_taken_at_rise("write data of ITER_LIMIT offered in the core reset", bridge_w_ns);
+    repeat (2) bridge_edge();
+    bridge_take_read("read of ID withheld through the core reset", ID_VALUE);
+    bridge_take_write("write of ITER_LIMIT offered in the core reset");
+    expect_read(REG_ITER_LIMIT, 32'd5, "ITER_LIMIT written in the core reset");
+
+    // write response held over the reset, a read offered in it
+    bridge_offer("write of LLR_GAIN", 1, 1, 0, REG_LLR_GAIN, 32'h0000_5A5A, 16'd0);
+    withhold_write("write of LLR_GAIN");
+    repeat (2) bridge_edge();
+    core_reset_pulse(9);
+    wait_reset_edges(2);
+    bridge_offer("read of ITER_LIMIT offered in the core reset", 0, 0, 1, 16'd0, 32'd0, REG_ITER_LIMIT);
+    bridge_until_running();
+    expect_taken_at_rise("read of ITER_LIMIT offered in the core reset", bridge_ar_ns);
+    repeat (2) bridge_edge();
+    bridge_take_write("write of LLR_GAIN withheld through the core reset");
+    bridge_take_read("read of ITER_LIMIT offered in the core reset", 32'd12);
+    expect_read(REG_LLR_GAIN, 32'd0, "LLR_GAIN written before the core reset");
+
+    // write address taken before the reset, data sent five edges after it
+    bridge_offer("write address of LLR_GAIN", 1, 0, 0, REG_LLR_GAIN, 32'd0, 16'd0);
+    bridge_edge();
+    core_reset_pulse(12);
+    edges_high = 0;
+    while (edges_high < 5) begin
+      bridge_edge();
+      edges_high += rst_n ? 1 : 0;
+    end
+    @(negedge clk);
+    bridge_until_running();
+    bridge_offer("write data owed to LLR_GAIN", 0, 1, 0, 16'd0, 32'h0000_BEEF, 16'd0);
+    withhold_write("write of LLR_GAIN completed after the core reset");
+    if (held_in_reset(valid_rise_ns)) begin
+      error($sformatf("write of LLR_GAIN completed after the core reset: BVALID rose at %0.3f ns, in the reset", valid_rise_ns));
+    end
+    bridge_take_write("write of LLR_GAIN completed after the core reset");
+    axil_write(REG_LLR_OFFSET, 32'h0000_1234);
+    expect_read(REG_LLR_OFFSET, 32'h0000_1234, "LLR_OFFSET written after the owed data");
+    expect_read(REG_LLR_GAIN, 32'h0000_BEEF, "LLR_GAIN from the write completed after the core reset");
+    axil_write(REG_ITER_LIMIT, 32'd7);
+    expect_read(REG_ITER_LIMIT, 32'd7, "ITER_LIMIT written after the owed data");
+    axil_write(REG_LLR_OFFSET, 32'h0000_5678);
+    expect_read(REG_LLR_OFFSET, 32'h0000_5678, "LLR_OFFSET written again");
+
+    // write address taken before the reset, data sent in it
+    bridge_offer("write address of LLR_OFFSET", 1, 0, 0, REG_LLR_OFFSET, 32'd0, 16'd0);
+    bridge_edge();
+    core_reset_pulse(7);
+    wait_reset_edges(2);
+    bridge_offer("write data owed to LLR_OFFSET, sent in the core reset", 0, 1, 0, 16'd0, 32'h0000_C0DE, 16'd0);
+    withhold_write("write of LLR_OFFSET completed in the core reset");
+    bridge_until_running();
+    if (bridge_w_ns < 0.0 || bridge_w_ns > phase_edge0_ns - 0.01) begin
+      error($sformatf("write data owed to LLR_OFFSET taken at %0.3f ns, not before s_axil_phase first rose at %0.3f ns",
+                      bridge_w_ns, phase_edge0_ns));
+    end
+    expected = held_in_reset(valid_rise_ns) ? 32'd0 : 32'h0000_C0DE;
+    $display("write of LLR_OFFSET: data taken at %0.3f ns, BVALID rose at %0.3f ns, so LLR_OFFSET 0x%08h", bridge_w_ns,
+             valid_rise_ns, expected);
+    repeat (2) bridge_edge();
+    bridge_take_write("write of LLR_OFFSET completed in the core reset");
+    expect_read(REG_LLR_OFFSET, expected, "LLR_OFFSET after a write completed in the core reset");
+    expect_read(REG_ITER_LIMIT, 32'd12, "ITER_LIMIT after the core reset");
+  endtask
+
+  logic [31:0] first_read_value;
 
   // finish an access whose valids are up, checking that the next edge takes it
   task automatic complete_first_access(string which);
@@ -1912,10 +2253,11 @@ module efe_tb;
     axil_epoch = 0;
     phase_state = 0;
     phase_last = 1'b0;
-    phase_wait = 0;
     phase_edge0_ns = 0.0;
-    early_edge_ns = -1.0;
-    reset_low_aedges = 0;
+    reset_edges = 0;
+    high_edges = 0;
+    reset_first_edge_ns = 0.0;
+    refused_edge_ns = -1.0;
     reset_low_cycles = 0;
     last_aedge_ns = 0.0;
     hold_known = 0;
@@ -1932,13 +2274,16 @@ module efe_tb;
     run_paused = 0;
     pause_began = -1;
     poll_on = 0;
-    poll_quiet = 0;
     poll_reads = 0;
     aw_count = 0;
     w_count = 0;
     b_count = 0;
     ar_count = 0;
     r_count = 0;
+    b_wait = 0;
+    r_wait = 0;
+    after_aedge = 1;
+    between_reported = 0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end

@@ -65,6 +65,7 @@ module efe_count_tb;
   ) u_slave (
     .axil_clk           (clk),
     .axil_rst_n         (rst_n),
+    .axil_port_rst_n    (rst_n),
     .s_axil_aresetn     (rst_n),
     .s_axil_awvalid     (1'b0),
     .s_axil_awready     (),
