@@ -25,8 +25,12 @@ run record 25 (macros, grid and placement density) and
 at 0bdfa39, with the reasons in the commits: the decoder's schedule (28-cycle
 passes, the last column forwarded; specification, "Schedule"), the report's
 noise-status fields with the collector's ``REPORTS`` and ``NOISE`` registers,
-and an AXI4-Lite divider that keeps dividing through both resets. The bench,
-coverage and mutants pass on the new RTL at both levels.
+an AXI4-Lite divider that keeps dividing through both resets, and (361b481)
+an AXI4-Lite slave whose handshake only ``s_axil_aresetn`` resets, so that
+the bridge runs through a core reset. The bench, coverage and mutants pass
+on the new RTL at both levels. The top's layouts of records 29 to 33 were
+made from the RTL before 361b481; the figures below are theirs until the
+top is laid out again on it.
 
 - Partition: SIGNOFF OPEN in run record 27 (RTL of b98d346, flow of
   a3d238c). Every check passes: setup +18.7 ps at SS, hold +2.6 ps at FF,
@@ -167,5 +171,7 @@ priority beside the sign-off runs of record 28; 21.7 minutes on a clean clone of
 run of record 30, and 21.7 minutes on a clean clone of commit 560b1b5 beside
 the top's release run of record 31, and 28.5 minutes on a clean clone of
 commit 8e9cbf3 at a lowered priority beside the top's release run of record
-33 and `make views`, and 13.1 minutes on a clean clone of commit 0744c0e on
-an idle machine. All 11 steps passed each time.
+33 and `make views`, 13.1 minutes on a clean clone of commit 0744c0e on
+an idle machine, and 23.3 minutes on a clean clone of commit 361b481 at a
+lowered priority beside the partition's layout. All 11 steps passed each
+time.
