@@ -1,5 +1,5 @@
 # the top's physical flow, from its netlist to the merged GDS; each stage restarts from the one before
-TOP_THREADS ?= 14
+TOP_THREADS ?= 8
 TOP_OPENROAD := THREADS=$(TOP_THREADS) openroad -threads $(TOP_THREADS) -exit -no_init
 TOP_DIR := flow/$(TOP)
 TOP_SETUP := $(TOP_DIR)/setup.tcl $(TOP_DIR)/plan.tcl $(TOP_DIR)/scan.tcl
