@@ -129,3 +129,13 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 33_top_axil_balance_signoff,final_eco (swap at SS alone; extracted; 19 cells),11.0,0.0,15.7,,,4804.9,28987
 33_top_axil_balance_signoff,sign-off (SIGNOFF OPEN: levels; goals; every port skew met; DRC clean),11.0,0.0,3.6,,0,4804.9,28987
 33_top_axil_balance_signoff,release run (SIGNOFF FAIL: levels; goals; 28 checks passed; DRC clean; record 25 of 25),11.0,0.0,3.6,,0,4804.9,28987
+34_top_axil_reset_relayout,partition rebuilt from a clean checkout: final_eco (every stage line equal to record 27's),18.7,0.0,2.6,,,11801.9,82058
+34_top_axil_reset_relayout,top on the RTL of 361b481 at 14 threads: 2_place (8 threads gave the same lines),-271.4,-1647.7,-14.0,,,4222.7,23660
+34_top_axil_reset_relayout,first start: 3_cts (880 hold buffers; hold not closed),-102.8,-2993.6,-79.9,,,5052.1,32331
+34_top_axil_reset_relayout,first start: 4_1_grt (func SS -581.3 at m_axis_tvalid; stopped in its steps),-172.5,-1526.5,10.0,0,,5186.7,34000
+34_top_axil_reset_relayout,stream valid gate beside its port: 4_1_grt (func SS -207.7),-173.5,-1537.7,10.0,0,,5190.1,34041
+34_top_axil_reset_relayout,synchronizer at the band's foot too: 3_cts (7354 hold buffers),-113.3,-4597.0,6.3,,,5178.3,34027
+34_top_axil_reset_relayout,synchronizer at the band's foot too: 4_1_grt (func SS -237.1),-188.7,-1686.4,10.0,0,,5239.2,34682
+34_top_axil_reset_relayout,synchronizer at the band's foot too: 4_1_grt_setup_slow (SS alone; stopped after it),-171.0,-1543.5,-137.2,0,,5256.3,34858
+34_top_axil_reset_relayout,trial (not kept): builder's delay buffers out ahead of the clock gates: 3_cts,-159.2,-6131.9,6.3,,,5265.3,35259
+34_top_axil_reset_relayout,trial (not kept): 4_1_grt (func SS -195.2; stream ready -151.3),-168.2,-1497.3,10.0,0,,5314.8,35763

@@ -29,8 +29,13 @@ an AXI4-Lite divider that keeps dividing through both resets, and (361b481)
 an AXI4-Lite slave whose handshake only ``s_axil_aresetn`` resets, so that
 the bridge runs through a core reset. The bench, coverage and mutants pass
 on the new RTL at both levels. The top's layouts of records 29 to 33 were
-made from the RTL before 361b481; the figures below are theirs until the
-top is laid out again on it.
+made from the RTL before 361b481, and the figures below are theirs. Run
+record 34 took the top on the new RTL to its global route only: with the
+reset synchronizer at the foot of the band and the stream's valid gate at
+its port (fbd1926), the repair steps end at -171.0 ps of setup at SS on
+the stream's ready path, where the collector's ungated registers stand some
+180 ps ahead of its gated ones. It was not routed, so the new RTL has no
+layout, sign-off or own-check figure yet.
 
 - Partition: SIGNOFF OPEN in run record 27 (RTL of b98d346, flow of
   a3d238c). Every check passes: setup +18.7 ps at SS, hold +2.6 ps at FF,
