@@ -86,7 +86,7 @@ message.
 | Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.24% VDD and 1.35% VSS with the partitions' current (record 33); at 1.25 x peak over both levels 2.19% VDD and 2.36% VSS (partition 0.64% and 0.67%, top 1.55% and 1.69%; SRAMs estimated; record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make ir-drop` | met |
 | Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 27; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
 | Partition cells | 72,000 estimated (ceiling 144,000) | 76,208 synthesized, 82,058 routed (record 27) | runs/27_partition_full_route_eco.rst | met |
-| Top cells of its own | about 17,000 (ceiling 34,000) | 19,708 synthesized, 28,987 routed at six partitions (record 33) | runs/33_top_axil_balance_signoff.rst | met |
+| Top cells of its own | about 17,000 (ceiling 34,000) | 19,709 synthesized on the RTL of 361b481 (record 34); 28,987 routed at six partitions (record 33, RTL before 361b481) | runs/33_top_axil_balance_signoff.rst | met |
 | Total placed cells | about 241,000 | 521,335 at six partitions (routed, records 27 and 33) | `make slvt-share` | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
 | Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST with all four backgrounds passes on the final netlists of both levels at 1.0 GHz, and one stuck-at fault in one macro sets exactly its `BIST_FAIL` bit; scan shift and four-state reset pass on the same netlists (records 27 and 33) | `make signoff-function-top`, `make signoff-function-partition`, `make bist-netlist scan-shift four-state`, doc/verification.rst | met |
