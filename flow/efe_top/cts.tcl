@@ -87,6 +87,19 @@ proc build_clock_tree {} {
   set removed [remove_delay_chains [[$mux findITerm [mux_output $mux]] getNet]]
   puts "clock: $removed delay buffers of the builder removed from the mux's output"
 
+  # and all the others: the builder's chains between the buffers of its gate tree (up to 13 ahead of a
+  # gate tree's leaf) left the gated register groups between 910 and 1,075 ps at SS on the placement's
+  # estimate, and the ungated registers at 827 ps (the trial of run record 34). The stage balances the
+  # groups itself (balance_register_groups).
+  set removed 0
+  foreach inst [$chip getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      remove_clock_buffer $inst
+      incr removed
+    }
+  }
+  puts "clock: $removed delay buffers of the builder removed inside the collector's tree"
+
   # the builder moves the mux, a gate on the clock path, to its sinks' centroid (122 um up the column in
   # the trial), so the clock ran up to it and back down to the root buffer at the pin: it is put back at
   # the pin once the tree is built
@@ -573,6 +586,7 @@ proc balance_clock_groups {reference} {
   }
 
   clock_reference $reference
+  balance_register_groups
   set internal [partition_clock_latency]
   lassign [clock_arrivals] means pairs
   set latest [tcl::mathfunc::max {*}[dict values $pairs]]
@@ -616,6 +630,134 @@ proc balance_clock_groups {reference} {
   foreach gate [dict keys $clock_gates] {
     puts [format "clock: balanced, registers behind %s at %.1f ps" $gate [dict get $means $gate]]
   }
+}
+
+# the collector's registers of the core clock by the head of their subtree: a synthesized clock gate's
+# clock pin for the registers behind it, else the input of the buffer on the collector's root net whose
+# subtree holds them. {head {registers mean_ps}} at the slow corner on the placement's estimate.
+proc register_groups {} {
+  set chip [ord::get_db_block]
+  set collector_net [[[$chip findInst clock_collector_root] findITerm Y] getNet]
+  set generated [generated_clock_gates]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set blocks [::clock_arrival::macros]
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $blocks} continue
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set arrival [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $arrival clk]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set head ""
+    set net [$iterm getNet]
+    while {$net ne "NULL" && $head eq ""} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        if {![dict exists $generated [$driver getName]]} { set head [$driver getName]/CLK }
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} break
+      if {[$input getNet] eq $collector_net} {
+        set head [$driver getName]/A
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$head eq ""} continue
+    dict lappend times $head [expr {[dict get $arrival clk slow] * 1e12}]
+  }
+  return [dict map {head values} $times {list [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]}]
+}
+
+# each head's clock arrival at SS in ps on the placement's estimate, after one timing update
+proc head_arrivals {heads} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times {}
+  foreach head $heads {
+    dict set times $head [expr {[dict get [pin_clock_arrival [string map {[ \\[ ] \\]} $head]] clk] * 1e12}]
+  }
+  return $times
+}
+
+# the collector's register groups to the latest of them, with delay cells ahead of each group's head,
+# every group a round and one timing update a round: a cell a group, the coarsest that the group's gap
+# takes by the delays seen so far, and a cell that overshoots is taken out and a finer one tried. The
+# groups' means stood from 520 to 811 ps at SS on record 34's global route, the registers on the
+# builder's register tree earliest; the stage then balanced the collector's mean to the partitions'
+# registers, which left those 180 ps early on the stream's ready input and the scan chain's hops into them
+proc balance_register_groups {} {
+  global clock_delay_cells clock_balance_tolerance_ps clock_changed
+  set chip [ord::get_db_block]
+  set groups [register_groups]
+  set heads [dict keys $groups]
+  set arrivals [head_arrivals $heads]
+  set target 0.0
+  set earliest 1e9
+  dict for {head group} $groups {
+    lassign $group count mean
+    dict set subtree $head [expr {$mean - [dict get $arrivals $head]}]
+    set target [expr {max($target, $mean)}]
+    set earliest [expr {min($earliest, $mean)}]
+  }
+  puts [format "clock: %d register groups of the collector from %.1f to %.1f ps at SS on the placement's estimate" \
+    [dict size $groups] $earliest $target]
+  set delays {}
+  set finest [dict create]
+  set added 0
+  for {set round 0} {$round < 40} {incr round} {
+    set inserted {}
+    dict for {head arrival} $arrivals {
+      set gap [expr {$target - $arrival - [dict get $subtree $head]}]
+      if {$gap <= $clock_balance_tolerance_ps} continue
+      set choice ""
+      set index 0
+      foreach cell $clock_delay_cells {
+        if {![dict exists $finest $head] || $index >= [dict get $finest $head]} {
+          if {![dict exists $delays $cell] || [dict get $delays $cell] <= $gap + $clock_balance_tolerance_ps} {
+            set choice $cell
+            break
+          }
+        }
+        incr index
+      }
+      if {$choice eq ""} continue
+      set load [$chip findITerm $head]
+      set box [[$load getInst] getBBox]
+      lappend clock_changed [[$load getNet] getName]
+      insert_buffer -buffer_cell $choice -load_pins [get_pins [string map {[ \\[ ] \\]} $head]] \
+        -buffer_name clock_group_delay -net_name clock_group_delay -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+      lappend clock_changed [[$load getNet] getName]
+      lappend inserted $head $choice $gap
+    }
+    if {![llength $inserted]} break
+    set arrivals [head_arrivals $heads]
+    foreach {head cell before} $inserted {
+      set gap [expr {$target - [dict get $arrivals $head] - [dict get $subtree $head]}]
+      dict lappend seen $cell [expr {$before - $gap}]
+      if {$gap < -$clock_balance_tolerance_ps} {
+        set load [$chip findITerm $head]
+        remove_clock_buffer [net_driver [$load getNet]]
+        dict set finest $head [expr {[lsearch $clock_delay_cells $cell] + 1}]
+      } else {
+        incr added
+      }
+    }
+    dict for {cell values} $seen {
+      dict set delays $cell [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
+    }
+    set arrivals [head_arrivals $heads]
+  }
+  set groups [register_groups]
+  set values [lmap group [dict values $groups] {lindex $group 1}]
+  puts [format "clock: balanced, %d register groups of the collector from %.1f to %.1f ps, %d delay cells in %d rounds" \
+    [dict size $groups] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added $round]
 }
 
 # repeaters along the straight line from the collector's root to a gate's clock pin, nearest the gate first
