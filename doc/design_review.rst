@@ -50,7 +50,7 @@ command that runs them.
    * - R7
      - The AXI4-Lite divider held by the core reset stops ``axil_clk``; not reset, it stays unknown.
      - high
-     - The divider has no reset and keeps dividing through both resets (see V4). The core reset is synchronized on ``axil_clk``, lasts at least two of its edges, and also resets the slave.
+     - The divider has no reset and keeps dividing through both resets (see V4). The core reset is synchronized on ``axil_clk``, lasts at least two of its edges, and also resets the slave's registers; the slave's handshake runs on through it, and the slave refuses new accesses from a stated ``axil_clk`` edge (interface chapter, "Resets").
      - Four-state reset simulation, which gives the divider a power-up value; ``test=core_reset`` and ``test=axil_reset``.
    * - R8
      - A registered ``scan_en`` at the boundary becomes a scan flop and corrupts the shift.

@@ -431,8 +431,8 @@ buffers and back (run record 23). A register left on the root net gets a
 leaf buffer, because the estimate then treats the net as a signal wire.
 
 The builder is run with a delay-buffer derate of 0, and the chains of delay
-buffers that its own latency balancing hangs on the mux's output are
-removed. The builder balanced its macro sinks, the clock gates with their
+buffers that its own latency balancing hangs on the mux's output and inside
+the collector's tree are removed. The builder balanced its macro sinks, the clock gates with their
 subtrees, against the registers, and since the AXI4-Lite gate's registers
 reach down to the pins it put about 450 ps of delay buffers ahead of the
 collector's trees. The stage moves that gate onto a branch of its own and
@@ -462,9 +462,18 @@ arrival. The partition's registers are taken to sit at that arrival plus the
 mean insertion of the partition's own tree at SS, which the stage reads from
 ``efe_partition_slow_clock.csv`` beside the partition's views, so that the
 target follows the tree that the views' arcs carry. The stage stops if the
-file is missing. Delay cells ahead of the collector's root bring its
-registers to the same time, and the AXI4-Lite clock gate gets a branch of
-its own from the collector's root. On the finished partition's views (its
+file is missing. Before that, the collector's registers of the core clock
+are balanced among themselves by group: the registers behind each clock gate
+that synthesis added, with the gate's clock pin as the group's head, and the
+ungated registers under each buffer of the builder's register tree. Delay
+cells ahead of each head bring every group's mean to the latest group's, at
+SS on the placement's estimate. The builder's own balancing had left the
+ungated registers some 180 ps ahead of the gated ones on the global route,
+so that balancing the collector's mean to the partitions left them early
+on the stream's ready input and on the scan chains' hops into them (run
+record 34). Delay cells ahead of the collector's root then bring its
+registers to the partitions' time, and the AXI4-Lite clock gate gets a
+branch of its own from the collector's root. On the finished partition's views (its
 tree's mean 259.7 ps at SS) the partitions' clock pins stand at 245 to
 251 ps at SS, their registers at 505 to 511 ps on the views' mean and at
 529 ps on the latest, and the collector's registers at 528 ps (run record
@@ -490,13 +499,26 @@ global route repair them with one corner loaded: setup at SS, then hold at FF.
 The stage's report of every mode likewise runs one session for each mode and
 corner, on the global route's parasitics written as SPEF.
 
-The synchronized reset reaches the collector in the band and the stream's
-output gates at the south edge. Synthesis buffers its fanout, and placement
-put those buffers at the centroid of their loads in the band, so the output
-gates, 130 um from the synchronizer along the edge, took the reset up the
-channel and back (``m_axis_tvalid`` at -512.5 ps after placement). The
-placement stage removes those buffers before ``repair_design``, which buffers
-the net on the placed loads.
+The synchronized reset reaches the collector and the AXI4-Lite slave's logic
+in the band, the core's registered copies of the reset there, the
+AXI4-Lite readies' registers, and the stream's valid gate at the south
+edge, whose other input is the stream's register in the band. Synthesis
+buffers its fanout, and placement put those buffers at the centroid of their
+loads in the band, so the valid gate took the reset up the channel and back
+(``m_axis_tvalid`` at -512.5 ps after placement, run record 23). The
+placement stage removes those buffers before ``repair_design``, which
+buffers the net on the placed loads. It also moves the synchronizer's four
+registers to the foot of the band, above their column, and the valid gate
+beside its port's buffer: global placement put the synchronizer at the south
+edge beside the slave and the gate in the band, so that the reset ran up the
+band and back down to the port (-581 ps at SS on the global route, run
+record 34). The slew step after the global route buffers the reset's branch
+to the valid gate again, with a ``BUFx12f_ASAP7_75t_SL`` beside the
+synchronizer and one every 75 um along its route: the foot of the band, the
+channel between the south partitions nearest the gate, and the south edge.
+The earlier stages' repairs had taken it from the channel 128 um back along
+the edge and then forward to the gate, and it missed ``m_axis_tvalid`` by
+84 ps at SS after the repair steps (run record 35).
 
 The slew step after the global route places one tie cell beside each tied
 input and legalizes the ties before it routes: each partition has two tied
@@ -639,15 +661,15 @@ does not rebuild the partition.
    * - repair and detailed placement
      - ``flow/stages/detail_place.tcl``
      - ``2_2_repair.odb``, ``2_place.odb``
-     - ``repair_design`` (``eco.tcl``) with the case analysis of the mode pins lifted, so that ``scan_en``, ``test_mode`` and ``bist_mode`` get buffer trees (at the top, the synchronized reset's synthesis buffers are removed first); legalization, mirroring
+     - ``repair_design`` (``eco.tcl``) with the case analysis of the mode pins lifted, so that ``scan_en``, ``test_mode`` and ``bist_mode`` get buffer trees (at the top, the synchronized reset's synthesis buffers are removed first, and the synchronizer and the stream's valid gate moved); legalization, mirroring
    * - clock tree
      - ``flow/stages/cts.tcl``
      - ``3_1_tree.odb``, ``3_cts.odb``
-     - gate sizing and tree (``cts.tcl``), constraints read again with the tree built, macro clock balance, ``repair_design``, setup repair, hold repair at both corners with the mode pins free
+     - gate sizing and tree (``cts.tcl``), constraints read again with the tree built, macro clock balance (at the top, the collector's register groups first), ``repair_design``, setup repair, hold repair at both corners with the mode pins free
    * - global route
      - ``flow/stages/grt.tcl``
      - ``4_1_grt.odb``
-     - layers and capacity (``route.tcl``), global route with no overflow allowed, antenna repair, setup and hold repair on routed parasitics, incremental route; at the top, every mode reported at each corner in a session of its own, then the repair steps of ``grt_repair.tcl``, one session each: ties and slew, hold in ``shift``, ``func`` again, setup at SS alone and hold at FF alone, and hold in ``shift`` at SS alone and at FF alone, since the sessions with both corners set the AXI4-Lite paths false
+     - layers and capacity (``route.tcl``), global route with no overflow allowed, antenna repair, setup and hold repair on routed parasitics, incremental route; at the top, every mode reported at each corner in a session of its own, then the repair steps of ``grt_repair.tcl``, one session each: the reset's branch to the stream's valid gate, ties and slew, hold in ``shift``, ``func`` again, setup at SS alone and hold at FF alone, and hold in ``shift`` at SS alone and at FF alone, since the sessions with both corners set the AXI4-Lite paths false
    * - detailed route
      - ``flow/stages/drt.tcl``
      - ``4_2_route.odb``

@@ -140,6 +140,17 @@ goal.
 | `doc/` | specification, interface, implementation, model, verification, design review (reStructuredText) |
 | `runs/` | table of runs and a record of each run that decided something |
 
+The trial scripts and patches kept beside their run records are outside the
+build and CI, and the current flow needs none of them. `runs/31_axil_whatif/`
+holds sessions of one corner that read the top's final database and SPEF as
+record 30 made them (flow of 2581019); they run at c547d89.
+`runs/32_clock_whatif/` holds the tree walks and checks of record 32, which
+read record 31's databases and run at e823376, and two patches that apply to
+the flow of 0f711eb (`flow_repeater.patch` joined the flow in 3e10f58).
+`runs/34_clock_trial/gate_delay_buffers.patch` applies to
+`flow/efe_top/cts.tcl` at 6e29c65; since 08ad6c9 the tree stage removes all
+of the builder's delay chains in the collector's tree, which covers it.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off;
