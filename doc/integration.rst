@@ -376,7 +376,7 @@ Resets, and is summarized here.
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets every register and restarts every partition with its reset values, but leaves the AXI4-Lite slave's handshake alone, so the bridge keeps running through it. It is synchronized on ``axil_clk`` by two registers, so the slave's registers see it on at least two ``axil_clk`` edges however short the pulse, and the core and those registers leave reset on the same ``axil_clk`` edge. The slave takes no new access from the third ``axil_clk`` edge after ``rst_n`` falls until the edge at which ``s_axil_phase`` first rises, one edge after the core leaves reset, and answers every access that it has taken. While ``rst_n`` is asserted, and until its synchronized copy is released, ``m_axis_tvalid`` is 0.
+     - Resets every register and restarts every partition with its reset values, but leaves the AXI4-Lite slave's handshake alone, so the bridge keeps running through it. It is synchronized on ``axil_clk`` by two registers, so the slave's registers see it on at least two ``axil_clk`` edges however short the pulse, and the core and those registers leave reset on the same ``axil_clk`` edge. The slave takes no new access from the third ``axil_clk`` edge after ``rst_n`` falls until the edge at which ``s_axil_phase`` first rises, three edges after the core leaves reset, and answers every access that it has taken. While ``rst_n`` is asserted, and until its synchronized copy is released, ``m_axis_tvalid`` is 0.
    * - ``s_axil_aresetn``
      - Resets the slave's handshake alone, and must be asserted at power-up and after a scan shift, since ``rst_n`` does not reset the handshake. An access under way gets no response, though a write already accepted still changes its register. Every ready and valid output of the slave is 0 and the counter holding register is cleared. The register values, the partitions, the collector and the stream are untouched, so a run goes on.
 

@@ -642,11 +642,12 @@ therefore sample the reset on at least two ``axil_clk`` edges, however short
 the pulse on ``rst_n``, and the release falls on an ``axil_clk`` edge. The
 core takes its copy one core cycle after the release, so the core and the
 slave's registers leave reset on the same ``axil_clk`` edge. The slave's
-ports take the reset from the synchronizer's first register through two more
+ports take the reset from the synchronizer's second register through two more
 registers, so that what they refuse changes only on ``axil_clk`` edges, where
-the bridge samples it. That copy falls at the second ``axil_clk`` edge after
-``rst_n`` falls and rises one edge after the core leaves reset, and
-``s_axil_phase`` first rises at the next edge.
+the bridge samples it, and the first register feeds the second alone. That
+copy falls at the second ``axil_clk`` edge after ``rst_n`` falls and rises
+two edges after the core leaves reset, and ``s_axil_phase`` first rises at
+the next edge.
 
 After either reset ends, the first access is accepted on the first
 ``axil_clk`` edge at which its valid is seen. After ``rst_n`` that is the

@@ -232,8 +232,8 @@ checks, on every ``axil_clk`` edge:
 - every access taken gets exactly one response, its valid within 64 edges,
   and none is left unanswered at the end of the run;
 - ``s_axil_phase`` toggles at every edge once the core reset has ended, and
-  first rises no earlier than the fourth edge at which ``rst_n`` is seen high,
-  two edges after the core leaves reset;
+  first rises no earlier than the fifth edge at which ``rst_n`` is seen high,
+  three edges after the core leaves reset;
 - from the third edge after ``rst_n`` falls until the edge at which
   ``s_axil_phase`` first rises, no transfer is accepted except the missing
   half of a write whose other half was taken;
@@ -255,7 +255,7 @@ of 1.0 ns).
 
 ``s_axil_aresetn`` is synchronous, so the bench allows the one
 ``axil_clk`` edge at which it is first sampled. The slave's ports see
-``rst_n`` through the synchronizer's first register and two more registers,
+``rst_n`` through the synchronizer's second register and two more registers,
 so they refuse new accesses from the third ``axil_clk`` edge after it falls,
 and the bench lets them take accesses at the first two. The bench changes
 ``rst_n`` between edges, so the synchronizer never resolves late in

@@ -21,11 +21,12 @@ module efe_reset_sync (
     end
   end
 
-  // The same reset through two plain registers, for the ports: it changes
-  // only on clock edges, falls at the second or third edge after rst_sync_n
-  // and rises one edge after it, both set by stage_0.
+  // The same reset through two plain registers from stage_1, for the ports,
+  // so that stage_0 feeds stage_1 alone: it changes only on clock edges,
+  // falls at the second or third edge after rst_sync_n and rises two edges
+  // after it.
   always @(posedge clk) begin
-    port_0 <= stage_0;
+    port_0 <= stage_1;
     port_1 <= port_0;
   end
 

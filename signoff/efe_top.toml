@@ -67,7 +67,7 @@ load_ff = 5.0
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "the core reset pin is asynchronous and enters only the reset synchronizer. Its output falls at once and rises on an axil_clk edge, and it lasts at least two axil_clk edges, so every register that takes it as a synchronous reset is reset at the edge after any one at which it resolves either way. It gates m_axis_tvalid, which falls with rst_n, and reaches the AXI4-Lite ports only through two further axil_clk registers fed from the synchronizer's first stage"
+reason = "the core reset pin is asynchronous and enters only the reset synchronizer. Its output falls at once and rises on an axil_clk edge, and it lasts at least two axil_clk edges, so every register that takes it as a synchronous reset is reset at the edge after any one at which it resolves either way. It gates m_axis_tvalid, which falls with rst_n, and reaches the AXI4-Lite ports only through two further axil_clk registers fed from the synchronizer's second stage"
 
 [[crossing]]
 scheme = "other"

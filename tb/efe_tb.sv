@@ -366,8 +366,8 @@ module efe_tb;
         phase_state = 2;
         phase_edge0_ns = last_aedge_ns;
         phase_last = 1'b1;
-        if (high_edges < 4) begin
-          error($sformatf("s_axil_phase first rose at %0.3f ns, at edge %0d with rst_n high, before edge 4 (two after the core leaves reset)",
+        if (high_edges < 5) begin
+          error($sformatf("s_axil_phase first rose at %0.3f ns, at edge %0d with rst_n high, before edge 5 (three after the core leaves reset)",
                           phase_edge0_ns, high_edges));
         end
         if (refused_edge_ns >= 0.0 && refused_edge_ns < phase_edge0_ns) begin
@@ -1694,9 +1694,9 @@ module efe_tb;
 
   // a write acts at the edge at which BVALID rises unless the core reset holds the
   // registers there. They are held from the first edge after rst_n falls to the edge at
-  // which the core leaves reset, two edges before s_axil_phase first rises
+  // which the core leaves reset, three edges before s_axil_phase first rises
   function automatic bit held_in_reset(real rise_ns);
-    return rise_ns > reset_first_edge_ns - 0.01 && rise_ns < phase_edge0_ns - 4.0 * period_ns + 0.01;
+    return rise_ns > reset_first_edge_ns - 0.01 && rise_ns < phase_edge0_ns - 6.0 * period_ns + 0.01;
   endfunction
 
   localparam logic [31:0] ID_VALUE = 32'h45464531;
