@@ -180,7 +180,7 @@ dict for {pin registers} $branches {
 }
 
 # 3. the gate's feed onto the net along the collector's delay cells (from its root back to the riser) that
-# brings the gate's registers nearest the collector's, but not earlier than the tolerance: run record 31's
+# brings the gate's registers nearest the collector's, early or late: run record 31's
 # gate stood behind all of them, and its registers after the steps above 133 ps behind the collector's at
 # SS, which a trial read as 64 hold misses at SS of up to -104.9 ps on the collector's paths into them
 set feed [$gate_inst findITerm CLK]
@@ -204,7 +204,16 @@ while {1} {
   set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getMTerm] getName] : [continue]}}] 0]
   set predicted [expr {$gate_mean + [pin_arrival [$driver getName]/$output] - $here + $tap_ps}]
   puts [format "eco_balance: feed on %s would put the gate's registers at %.1f ps" [$net getName] $predicted]
-  if {$predicted < $collector_mean - $balance_tolerance_ps} break
+  if {$predicted < $collector_mean - $balance_tolerance_ps} {
+    # an early tap is taken when it stands nearer the collector's mean than the later one: with the
+    # tolerance alone, run record 35 passed over a tap 11.6 ps early for one 90.0 ps late, and the hold
+    # steps then put 261 buffers on paths into the late AXI4-Lite registers
+    if {abs($predicted - $collector_mean) < abs($best_mean - $collector_mean)} {
+      set best $net
+      set best_mean $predicted
+    }
+    break
+  }
   set best $net
   set best_mean $predicted
   if {![string match *_delay* [$driver getName]]} break
