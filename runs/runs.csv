@@ -139,3 +139,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 34_top_axil_reset_relayout,synchronizer at the band's foot too: 4_1_grt_setup_slow (SS alone; stopped after it),-171.0,-1543.5,-137.2,0,,5256.3,34858
 34_top_axil_reset_relayout,trial (not kept): builder's delay buffers out ahead of the clock gates: 3_cts,-159.2,-6131.9,6.3,,,5265.3,35259
 34_top_axil_reset_relayout,trial (not kept): 4_1_grt (func SS -195.2; stream ready -151.3),-168.2,-1497.3,10.0,0,,5314.8,35763
+35_top_register_groups,3_cts (the builder's 102 delay buffers out; 75 register groups balanced; spread 32.9 ps at SS),-112.6,-482.7,7.5,,,4798.6,28951
+35_top_register_groups,4_1_grt (stage line; func SS -277.7 on m_axis_tvalid),-20.4,-61.1,10.0,0,,4861.1,29610
+35_top_register_groups,4_1_grt_setup_slow (first start; -84.4 on m_axis_tvalid from the synchronizer),-84.4,-96.3,-64.3,0,,4880.8,29838
+35_top_register_groups,4_1_grt_setup_slow (the reset's branch rebuffered in the slew step),6.1,0.0,-55.6,0,,4879.6,29834
+35_top_register_groups,4_2_route (1 marker; cleared by the ECO's full route),192.0,0.0,-207.4,,1,4900.6,30121
+35_top_register_groups,4_3_eco by make (AXI4-Lite registers 86.5 ps after the collector; 261 hold buffers; full detailed route),-34.0,-160.3,25.2,,0,4921.3,30392
+35_top_register_groups,final_eco (swap at SS alone; 1 cell),-34.0,-149.7,25.2,,,4921.3,30392

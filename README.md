@@ -12,7 +12,7 @@ times (6) around the collector.
 
 ![routed top](runs/efe_top_layout.png)
 
-The picture is the routed top of run record 33 (900 x 500 um): six
+The picture is the routed top of run record 35 (900 x 500 um): six
 partitions (288 x 188 um each) in two rows of three, the north row R0 and the
 south row R180, the collector's logic in the band between the rows, the M7
 straps as outlines (every 2.5 um over the partitions, which makes them read
@@ -25,17 +25,21 @@ run record 25 (macros, grid and placement density) and
 at 0bdfa39, with the reasons in the commits: the decoder's schedule (28-cycle
 passes, the last column forwarded; specification, "Schedule"), the report's
 noise-status fields with the collector's ``REPORTS`` and ``NOISE`` registers,
-an AXI4-Lite divider that keeps dividing through both resets, and (361b481)
-an AXI4-Lite slave whose handshake only ``s_axil_aresetn`` resets, so that
-the bridge runs through a core reset. The bench, coverage and mutants pass
-on the new RTL at both levels. The top's layouts of records 29 to 33 were
-made from the RTL before 361b481, and the figures below are theirs. Run
-record 34 took the top on the new RTL to its global route only: with the
-reset synchronizer at the foot of the band and the stream's valid gate at
-its port (fbd1926), the repair steps end at -171.0 ps of setup at SS on
-the stream's ready path, where the collector's ungated registers stand some
-180 ps ahead of its gated ones. It was not routed, so the new RTL has no
-layout, sign-off or own-check figure yet.
+an AXI4-Lite divider that keeps dividing through both resets, (361b481) an
+AXI4-Lite slave whose handshake only ``s_axil_aresetn`` resets, so that the
+bridge runs through a core reset, and (188414f) the ports' copy of the core
+reset taken from the synchronizer's second register. The bench, coverage and
+mutants pass on that RTL at both levels. Run record 35 laid the top out on
+the RTL of 361b481, before 188414f, and its figures below are marked so; the
+layouts of records 29 to 33 were made from the RTL before 361b481. Record
+35's sign-off ends SIGNOFF FAIL on the crossing that 188414f mends and on
+three paths: setup -29.6 ps at SS from ``m_axis_tready`` into the error
+log, -11.3 ps at SS from the synchronizer to ``m_axis_tvalid``, and hold
+-0.8 ps at FF on a scan hop into an AXI4-Lite register. The last two follow
+from the routed ECO's choice of tap for the AXI4-Lite gate's feed, which
+left its registers 86.5 ps after the collector's; e202004 changes that rule
+(a trial of it on record 35's database is in the record). Neither change has
+been laid out yet.
 
 - Partition: SIGNOFF OPEN in run record 27 (RTL of b98d346, flow of
   a3d238c). Every check passes: setup +18.7 ps at SS, hold +2.6 ps at FF,
@@ -48,23 +52,30 @@ layout, sign-off or own-check figure yet.
   to the AXI4-Lite gate and a routed ECO of one corner a session, which
   moves far clock leaves to their registers and gives the partitions' input
   pins a 20 ps hold target (record 31, flow of a5e84ed). Since 3e10f58 the
-  routed ECO also puts a repeater on the AXI4-Lite gate's south wire and
-  evens the AXI4-Lite registers to the collector's (record 32's trial,
-  record 33). Its recorded sign-off (record 33) ends SIGNOFF OPEN with 27
-  checks passed: slack in every mode and corner (setup +11.0 ps at SS,
-  hold +3.6 ps at FF), every port skew (AXI4-Lite 38.8 ps at SS against
-  100 ps, 137.1 ps in record 31), electrical, the clock slew, IR drop
-  (1.24% on VDD and 1.35% on VSS against the 1.4% share), LVS, DRC,
-  routing, equivalence, gate-level simulation and mutants. Open are the
-  partition's OPEN verdict and the frame-rate goal. See "Release 1.0"
-  below for the verdict of each run.
+  routed ECO also evens the AXI4-Lite registers to the collector's (record
+  33), and since 08ad6c9 the tree stage balances the collector's register
+  groups and the global route rebuffers the reset's branch to the stream's
+  valid gate (record 35). Record 33's sign-off (RTL before 361b481) ended
+  SIGNOFF OPEN with 27 checks passed, setup +11.0 ps at SS and hold +3.6 ps
+  at FF. Record 35's (RTL of 361b481) ends SIGNOFF FAIL: it passes
+  electrical, clocks (every port skew), power, IR drop, LVS, routing,
+  DRC, equivalence, gate-level simulation, bench, coverage and
+  mutants, and fails the crossing and the three paths above. See "Release
+  1.0" below for the verdict of each run.
 
-Every open item, with its figure and cause, is in `signoff/pending`, and the
-causes found in the reports are in the run records. The project's own checks
-ran on the final netlists of records 27 and 33 (record 33): all pass but
-clock insertion, which is 662 ps at SS with 241 ps of skew over both levels
-(800 and 395 ps in record 31), set at SS by the top's own registers; flat timing
-meets setup and hold in every mode (hold +3 ps at FF).
+The items that sign-off leaves open by design, with their figures and
+causes, are in `signoff/pending`; record 35's two failed checks are not
+listed there, since the design must mend them. Record 35's power and IR
+figures leave the partitions out, since the partition's own sign-off run,
+from which the top's run takes their power, has not run in the build folder
+since it was laid anew (record 34). The project's own checks ran on the
+final netlists of records 27 and 33 (record 33): all pass but clock
+insertion, which is 662 ps at SS with 241 ps of skew over both levels (800
+and 395 ps in record 31), set at SS by the top's own registers; flat timing
+meets setup and hold in every mode (hold +3 ps at FF). On record 35's
+netlists, four-state reset, scan shift, SLVT share, utilization and BIST
+pass (record 35); clock insertion, flat timing, IR drop at 1.25 x peak
+and idle power were not run on it.
 
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
 coverage above 90% at both levels and coverage in CI. A later RTL change
@@ -75,28 +86,29 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top +11.0 ps in func and bist (record 33); flat over both final netlists +11 ps at SS in every mode (record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make flat-timing` | met |
-| Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,668 ps (partition, record 27), +877.0 ps (top, record 33; its reset recovery, the worst shift item) | the same records | met |
-| Hold at FF | met | sign-off: partition +2.6 ps (record 27); top +3.6 ps at FF and +15.7 ps at SS in every mode (record 33); flat over both final netlists +3 ps at FF and +16 ps at SS in func and bist (record 33; record 30 missed by 6.8 ps at one endpoint) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make flat-timing` | met |
-| AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin in every mode, the stream against the mean arrival of `clk`; every port path met in sign-off (record 33) | runs/33_top_axil_balance_signoff.rst | met |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top +11.0 ps in func and bist (record 33, RTL before 361b481), -29.6 ps at SS from `m_axis_tready` into the error log (record 35, RTL of 361b481); flat over both final netlists +11 ps at SS in every mode (record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst, `make flat-timing` | missed (top, record 35) |
+| Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,668 ps (partition, record 27), +877.0 ps (top, record 33) and +569.2 ps (top, record 35), each its reset recovery, the worst shift item | the same records | met |
+| Hold at FF | met | sign-off: partition +2.6 ps (record 27); top +3.6 ps at FF and +15.7 ps at SS in every mode (record 33), -0.8 ps at FF on one scan hop into an AXI4-Lite register (record 35); flat over both final netlists +3 ps at FF and +16 ps at SS in func and bist (record 33; record 30 missed by 6.8 ps at one endpoint) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst, `make flat-timing` | missed (top, record 35) |
+| AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin in every mode, the stream against the mean arrival of `clk`; every port path met in sign-off (record 33); `m_axis_tvalid` missed by 11.3 ps at SS from the reset synchronizer (record 35) | runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst | missed (record 35) |
 | Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; flat over both levels 662 ps at SS and 241, 198 and 187 ps of skew at SS, TT and FF (record 33; 800 ps and 395, 323, 286 ps in record 31), latest `u_axil_slave.write_data[27]`, earliest `u_command.cfg_wr[2]`; every port skew met in sign-off, the AXI4-Lite clock's 38.8 ps at SS against 100 ps (record 33); a trial that balanced every group at SS left 614 ps and 100 ps at SS and 143 ps of skew at FF (record 32) | `make clock-insertion`, runs/33_top_axil_balance_signoff.rst, runs/32_top_axil_clock_balance.rst | missed |
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations (the mean of `updates` / 4); model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 4.5% over the chip (17.9 of 393.5 mW of standard cells at TT), from gate-level activity of the final netlists of records 27 and 33 with sign-off's TT parasitics; the SRAMs' read data come from their behavioural models, so the figure is an estimate there | `make idle-power` (record 33) | met |
-| SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.6%), final databases of records 27 and 33 | `make slvt-share` | met |
-| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.24% VDD and 1.35% VSS with the partitions' current (record 33); at 1.25 x peak over both levels 2.19% VDD and 2.36% VSS (partition 0.64% and 0.67%, top 1.55% and 1.69%; SRAMs estimated; record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make ir-drop` | met |
+| SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.2%), final databases of records 27 and 35 (top 10.6% in record 33) | `make slvt-share` | met |
+| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.24% VDD and 1.35% VSS with the partitions' current (record 33; record 35's run read 0.38% and 0.64% without it, see above); at 1.25 x peak over both levels 2.19% VDD and 2.36% VSS (partition 0.64% and 0.67%, top 1.55% and 1.69%; SRAMs estimated; record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make ir-drop` | met |
 | Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 27; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
 | Partition cells | 72,000 estimated (ceiling 144,000) | 76,208 synthesized, 82,058 routed (record 27) | runs/27_partition_full_route_eco.rst | met |
-| Top cells of its own | about 17,000 (ceiling 34,000) | 19,709 synthesized on the RTL of 361b481 (record 34); 28,987 routed at six partitions (record 33, RTL before 361b481) | runs/33_top_axil_balance_signoff.rst | met |
-| Total placed cells | about 241,000 | 521,335 at six partitions (routed, records 27 and 33) | `make slvt-share` | far above the plan |
+| Top cells of its own | about 17,000 (ceiling 34,000) | 19,709 synthesized on the RTL of 361b481 (record 34); 30,392 routed at six partitions (record 35, RTL of 361b481; 28,987 in record 33) | runs/35_top_register_groups.rst | met |
+| Total placed cells | about 241,000 | 522,740 at six partitions (routed, records 27 and 35) | `make slvt-share` | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
-| Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST with all four backgrounds passes on the final netlists of both levels at 1.0 GHz, and one stuck-at fault in one macro sets exactly its `BIST_FAIL` bit; scan shift and four-state reset pass on the same netlists (records 27 and 33) | `make signoff-function-top`, `make signoff-function-partition`, `make bist-netlist scan-shift four-state`, doc/verification.rst | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%, record 33); partition 28 and 19 (record 27) | the same runs | met |
+| Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST with all four backgrounds passes on the final netlists of both levels at 1.0 GHz, and one stuck-at fault in one macro sets exactly its `BIST_FAIL` bit; scan shift and four-state reset pass on the same netlists (records 27 and 33, and again on record 35's top) | `make signoff-function-top`, `make signoff-function-partition`, `make bist-netlist scan-shift four-state`, doc/verification.rst | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%, records 33 and 35); partition 28 and 19 (record 27) | the same runs | met |
 
 The figures come from the run records named in the table: the partition's
 from record 27 (RTL of b98d346, flow of a3d238c), the top's from records 29
 to 33 (flow of 2581019 with the routed ECO of 3e10f58, and the shift
-constraints of 94a3a62, on record 27's partition views), the own checks'
-from record 33, which ran them on the final netlists and databases of both.
+constraints of 94a3a62, on record 27's partition views) and record 35 (flow
+of 08ad6c9, RTL of 361b481, on the same views), the own checks' from
+records 33 and 35, which ran them on the final netlists and databases.
 The frame rate misses 768 after the
 schedule redesign and two further designs judged in the model (review case
 W1 in doc/design_review.rst): runs of frames at the iteration limit fill the
@@ -122,7 +134,9 @@ on the frame-rate goal alone (record 28). The top's release run on the
 database of record 33 (`signoff run --release`, 89 minutes) ends SIGNOFF
 FAIL with 28 checks passed, DRC clean and its 25 figures within the record,
 on exactly the two open items: the partition's verdict and the frame-rate
-goal.
+goal. The top's recorded run on record 35's layout (RTL of 361b481)
+ends SIGNOFF FAIL on the crossing and three paths; no release run was made
+on it.
 
 ## Layout of the repository
 
