@@ -303,8 +303,22 @@ the sign-off run (07:35 to 08:12):
                partition's final netlist finds no fault, and a stuck-at-0 in u_rf_sign of partition 2 ...
 
 ``clock-insertion`` and ``flat-timing`` started on sign-off's parasitics
-after the run (results below, if they finished in the session); ``ir-drop``
-and ``idle-power`` were not run on this layout.
+after the run. ``make clock-insertion`` (08:43 to 09:01, with the
+partition's parasitics extracted by the check itself, since the partition's
+sign-off run is missing from this build folder):
+
+.. code-block:: text
+
+   efe_top: 6187 clock pins (0 SRAM), insertion 725 ps at SS (u_axil_slave.write_data[25]$_DFFE_PP_/CLK),
+            skew 137 ps at SS, 111 ps at TT, 100 ps at FF
+   flat: 77845 clock pins (48 SRAM), insertion 725 ps at SS (u_axil_slave.write_data[25]$_DFFE_PP_/CLK),
+         skew 197 ps at SS, 117 ps at TT, 100 ps at FF
+   clock_insertion: FAIL, ...
+
+Against record 33 (662 ps; skew 241, 198 and 187 ps) the flat skew fell at
+every corner and the insertion rose, its latest sink an AXI4-Lite register
+behind the late gate. ``flat-timing`` FLAT-RESULT ``ir-drop`` and
+``idle-power`` were not run on this layout.
 
 A trial of the balance step's tap rule
 --------------------------------------
