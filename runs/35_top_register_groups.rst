@@ -317,8 +317,15 @@ sign-off run is missing from this build folder):
 
 Against record 33 (662 ps; skew 241, 198 and 187 ps) the flat skew fell at
 every corner and the insertion rose, its latest sink an AXI4-Lite register
-behind the late gate. ``flat-timing`` FLAT-RESULT ``ir-drop`` and
-``idle-power`` were not run on this layout.
+behind the late gate. ``make flat-timing`` (09:01 to 09:10) on both final
+netlists fails as sign-off does, in func and bist:
+
+.. code-block:: text
+
+   flat_timing: FAIL, negative slack in func SS setup, func FF hold, bist SS setup, bist FF hold; func SS setup -22/-84
+                hold 25/0; func FF setup 92/0 hold -1/-1; shift SS setup 569/0 hold 32/0; shift FF setup 711/0 hold 7/0 ...
+
+``ir-drop`` and ``idle-power`` were not run on this layout.
 
 A trial of the balance step's tap rule
 --------------------------------------
@@ -359,5 +366,7 @@ quick Verilator runs of ``test=core_reset``, ``axil_reset``, ``regs``,
 ``start`` and ``backpressure``, and the bench's new bound failed on the RTL
 before it. Sign-off's crossing check reads a layout, so it has not judged
 188414f: a run with ``--only crossings,structure`` after the change read
-this record's layout and failed the same item. CI ran on the commit that
-lands this record (README, "Commands").
+this record's layout and failed the same item. CI passed on a clean clone
+of 9fd3260, which carries both changes (11 of 11 steps, 15.7 minutes beside
+the own checks), so the bench, coverage and mutants pass on them at both
+levels.

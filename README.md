@@ -74,9 +74,10 @@ insertion, which is 662 ps at SS with 241 ps of skew over both levels (800
 and 395 ps in record 31), set at SS by the top's own registers; flat timing
 meets setup and hold in every mode (hold +3 ps at FF). On record 35's
 netlists, four-state reset, scan shift, SLVT share, utilization and BIST
-pass, and clock insertion fails: 725 ps at SS with 197, 117 and 100 ps
-of skew at SS, TT and FF (record 35). Flat timing, IR drop at 1.25 x peak
-and idle power were not run on it.
+pass; clock insertion fails (725 ps at SS with 197, 117 and 100 ps of
+skew at SS, TT and FF) and flat timing fails as sign-off does (setup -22 ps
+at SS, hold -1 ps at FF; record 35). IR drop at 1.25 x peak and idle power
+were not run on it.
 
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
 coverage above 90% at both levels and coverage in CI. A later RTL change
@@ -87,9 +88,9 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top +11.0 ps in func and bist (record 33, RTL before 361b481), -29.6 ps at SS from `m_axis_tready` into the error log (record 35, RTL of 361b481); flat over both final netlists +11 ps at SS in every mode (record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst, `make flat-timing` | missed (top, record 35) |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top +11.0 ps in func and bist (record 33, RTL before 361b481), -29.6 ps at SS from `m_axis_tready` into the error log (record 35, RTL of 361b481); flat over both final netlists +11 ps at SS in every mode (record 33), -22 ps at SS in func and bist (record 35) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst, `make flat-timing` | missed (top, record 35) |
 | Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,668 ps (partition, record 27), +877.0 ps (top, record 33) and +569.2 ps (top, record 35), each its reset recovery, the worst shift item | the same records | met |
-| Hold at FF | met | sign-off: partition +2.6 ps (record 27); top +3.6 ps at FF and +15.7 ps at SS in every mode (record 33), -0.8 ps at FF on one scan hop into an AXI4-Lite register (record 35); flat over both final netlists +3 ps at FF and +16 ps at SS in func and bist (record 33; record 30 missed by 6.8 ps at one endpoint) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst, `make flat-timing` | missed (top, record 35) |
+| Hold at FF | met | sign-off: partition +2.6 ps (record 27); top +3.6 ps at FF and +15.7 ps at SS in every mode (record 33), -0.8 ps at FF on one scan hop into an AXI4-Lite register (record 35); flat over both final netlists +3 ps at FF and +16 ps at SS in func and bist (record 33; record 30 missed by 6.8 ps at one endpoint), -1 ps at FF (record 35) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst, `make flat-timing` | missed (top, record 35) |
 | AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin in every mode, the stream against the mean arrival of `clk`; every port path met in sign-off (record 33); `m_axis_tvalid` missed by 11.3 ps at SS from the reset synchronizer (record 35) | runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst | missed (record 35) |
 | Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; flat over both levels 725 ps at SS and 197, 117 and 100 ps of skew at SS, TT and FF (record 35, latest an AXI4-Lite register), 662 ps and 241, 198, 187 ps (record 33, latest `u_axil_slave.write_data[27]`, earliest `u_command.cfg_wr[2]`; 800 ps and 395, 323, 286 ps in record 31); every port skew met in sign-off, the AXI4-Lite clock's 38.8 ps at SS against 100 ps (record 33) and 47.6 ps (record 35); a trial that balanced every group at SS left 614 ps and 100 ps at SS and 143 ps of skew at FF (record 32) | `make clock-insertion`, runs/35_top_register_groups.rst, runs/33_top_axil_balance_signoff.rst, runs/32_top_axil_clock_balance.rst | missed |
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations (the mean of `updates` / 4); model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
@@ -204,5 +205,6 @@ the top's release run of record 31, and 28.5 minutes on a clean clone of
 commit 8e9cbf3 at a lowered priority beside the top's release run of record
 33 and `make views`, 13.1 minutes on a clean clone of commit 0744c0e on
 an idle machine, and 23.3 minutes on a clean clone of commit 361b481 at a
-lowered priority beside the partition's layout. All 11 steps passed each
-time.
+lowered priority beside the partition's layout, and 15.7 minutes on a
+clean clone of commit 9fd3260 beside the own checks of record 35. All 11
+steps passed each time.
