@@ -321,7 +321,11 @@ port skew at every corner once the routed ECO's balance step evened them
 230 um south wire, and the balance step delays each branch of the gate's
 output to the latest and feeds the gate from a tap on the collector's chain
 of delay cells, so that its registers' mean stands 8.8 ps after the
-collector's at SS. Before it (run record 31) the band's registers were
+collector's at SS. In run record 35 the step took no tap more than 10 ps early,
+and the registers ended 86.5 ps after the collector's; it now takes the tap
+whose registers stand nearest the collector's mean, early or late, which
+read 23.5 ps early on that record's database (a trial before the ECO's
+full route). Before it (run record 31) the band's registers were
 clocked about 180 ps at SS before those at the pins on the south edge, and
 the port skew was 137.1 ps at SS.
 
