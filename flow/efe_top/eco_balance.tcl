@@ -9,14 +9,17 @@
 #   2. delays each branch of the gate's output to the latest branch by delay cells ahead of it, as the
 #      tree stage balances its groups (close_clock_gap, flow/efe_top/cts.tcl), and
 #   3. moves the gate's feed up the collector's chain of delay cells, behind a buffer at the tap, so that
-#      its registers stand by the collector's again; the hold steps then repair at SS as well as at FF.
+#      its registers stand by the collector's again; the hold steps then repair at SS as well as at FF;
+#   4. delays the clock pin of each collector register or clock gate that still misses setup at SS
+#      (useful skew), as far as the paths that it launches allow.
 # The other groups of the tree stay as built: a trial that moved the feed ahead of all the collector's
 # delay cells and also balanced the trunk and the collector at SS (run record 32) lost 40 ps of
 # setup on the collector's paths into the AXI4-Lite registers to the shorter common clock path, and left
 # the skew over both levels at 143 ps at FF, since delay cells speed up at FF by more than the wire-bound
 # trunk and the partition's own tree do.
 # With WHATIF set, the session reads the finished database and its extraction instead, writes the
-# changed database to WHATIF and routes nothing (a trial, not part of the flow's results).
+# changed database to WHATIF and routes nothing (a trial, not part of the flow's results); step 3 is then
+# left out where the gate's feed already stands behind its tap.
 set balance_tolerance_ps 10.0
 # the tap buffer's delay at SS, for the choice of the tap; the figures after the move are measured
 set tap_ps 25.0
@@ -183,64 +186,161 @@ dict for {pin registers} $branches {
 # brings the gate's registers nearest the collector's, early or late: run record 31's
 # gate stood behind all of them, and its registers after the steps above 133 ps behind the collector's at
 # SS, which a trial read as 64 hold misses at SS of up to -104.9 ps on the collector's paths into them
-set feed [$gate_inst findITerm CLK]
-while {1} {
-  set driver [net_driver [$feed getNet]]
-  if {$driver eq "NULL" || $driver eq $collector_root} break
-  set feed [$driver findITerm A]
-}
-if {[net_driver [$feed getNet]] ne $collector_root} { error "eco_balance: the gate's feed does not start at clock_collector_root" }
-set gate_mean [mean_arrival $gate_registers]
-set collector_mean [mean_arrival $collector_registers]
-set here [pin_arrival clock_collector_root/Y]
-set net [$feed getNet]
-set driver $collector_root
-set best $net
-set best_mean $gate_mean
-while {1} {
-  set net [[$driver findITerm A] getNet]
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || $driver eq $collector_root} break
-  set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getMTerm] getName] : [continue]}}] 0]
-  set predicted [expr {$gate_mean + [pin_arrival [$driver getName]/$output] - $here + $tap_ps}]
-  puts [format "eco_balance: feed on %s would put the gate's registers at %.1f ps" [$net getName] $predicted]
-  if {$predicted < $collector_mean - $balance_tolerance_ps} {
-    # an early tap is taken when it stands nearer the collector's mean than the later one: with the
-    # tolerance alone, run record 35 passed over a tap 11.6 ps early for one 90.0 ps late, and the hold
-    # steps then put 261 buffers on paths into the late AXI4-Lite registers
-    if {abs($predicted - $collector_mean) < abs($best_mean - $collector_mean)} {
-      set best $net
-      set best_mean $predicted
-    }
-    break
+if {[$chip findInst clock_axil_tap] ne "NULL"} {
+  puts "eco_balance: the gate's feed already stands behind clock_axil_tap"
+} else {
+  set feed [$gate_inst findITerm CLK]
+  while {1} {
+    set driver [net_driver [$feed getNet]]
+    if {$driver eq "NULL" || $driver eq $collector_root} break
+    set feed [$driver findITerm A]
   }
+  if {[net_driver [$feed getNet]] ne $collector_root} { error "eco_balance: the gate's feed does not start at clock_collector_root" }
+  set gate_mean [mean_arrival $gate_registers]
+  set collector_mean [mean_arrival $collector_registers]
+  set here [pin_arrival clock_collector_root/Y]
+  set net [$feed getNet]
+  set driver $collector_root
   set best $net
-  set best_mean $predicted
-  if {![string match *_delay* [$driver getName]]} break
+  set best_mean $gate_mean
+  while {1} {
+    set net [[$driver findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || $driver eq $collector_root} break
+    set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getMTerm] getName] : [continue]}}] 0]
+    set predicted [expr {$gate_mean + [pin_arrival [$driver getName]/$output] - $here + $tap_ps}]
+    puts [format "eco_balance: feed on %s would put the gate's registers at %.1f ps" [$net getName] $predicted]
+    if {$predicted < $collector_mean - $balance_tolerance_ps} {
+      # an early tap is taken when it stands nearer the collector's mean than the later one: with the
+      # tolerance alone, run record 35 passed over a tap 11.6 ps early for one 90.0 ps late, and the hold
+      # steps then put 261 buffers on paths into the late AXI4-Lite registers
+      if {abs($predicted - $collector_mean) < abs($best_mean - $collector_mean)} {
+        set best $net
+        set best_mean $predicted
+      }
+      break
+    }
+    set best $net
+    set best_mean $predicted
+    if {![string match *_delay* [$driver getName]]} break
+  }
+  if {$best ne [$feed getNet]} {
+    # a buffer at the tap drives the feed's wire: the first run hung that wire on the HB4xp67 delay cell
+    # itself, whose delay at SS rose from 124 to 212 ps (slew 222 ps), which made the collector 120 ps later
+    set tap_driver [net_driver $best]
+    lassign [$tap_driver getLocation] tap_x tap_y
+    set tap [odb::dbInst_create $chip [[ord::get_db] findMaster [lindex $clock_buffers 0]] clock_axil_tap]
+    $tap setLocation $tap_x $tap_y
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $chip clock_axil_tap_net]
+    $tap_net setSigType CLOCK
+    lappend clock_changed [[$feed getNet] getName] [$best getName] [$tap_net getName]
+    [$tap findITerm A] connect $best
+    [$tap findITerm Y] connect $tap_net
+    $feed disconnect
+    $feed connect $tap_net
+    puts [format "eco_balance: the gate's feed %s moved behind clock_axil_tap on %s, registers expected at %.1f ps against the collector's %.1f" \
+      [[$feed getInst] getName] [$best getName] $best_mean $collector_mean]
+    # OpenSTA keeps a generated clock's source latency from its first search, so the constraints are read
+    # again after a change ahead of the gate
+    read_mode_sdc func
+    source flow/$block/clock.tcl
+    set_propagated_clock [all_clocks]
+  }
 }
-if {$best ne [$feed getNet]} {
-  # a buffer at the tap drives the feed's wire: the first run hung that wire on the HB4xp67 delay cell
-  # itself, whose delay at SS rose from 124 to 212 ps (slew 222 ps), which made the collector 120 ps later
-  set tap_driver [net_driver $best]
-  lassign [$tap_driver getLocation] tap_x tap_y
-  set tap [odb::dbInst_create $chip [[ord::get_db] findMaster [lindex $clock_buffers 0]] clock_axil_tap]
-  $tap setLocation $tap_x $tap_y
-  $tap setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $chip clock_axil_tap_net]
-  $tap_net setSigType CLOCK
-  lappend clock_changed [[$feed getNet] getName] [$best getName] [$tap_net getName]
-  [$tap findITerm A] connect $best
-  [$tap findITerm Y] connect $tap_net
-  $feed disconnect
-  $feed connect $tap_net
-  puts [format "eco_balance: the gate's feed %s moved behind clock_axil_tap on %s, registers expected at %.1f ps against the collector's %.1f" \
-    [[$feed getInst] getName] [$best getName] $best_mean $collector_mean]
-  # OpenSTA keeps a generated clock's source latency from its first search, so the constraints are read
-  # again after a change ahead of the gate
-  read_mode_sdc func
-  source flow/$block/clock.tcl
-  set_propagated_clock [all_clocks]
+
+# 4. useful skew at the core clock's setup misses: a register or synthesized clock gate of the collector
+# that misses setup at SS on this extraction gets delay cells ahead of its clock pin, up to the target
+# slack and as far as the paths that it launches keep their margin. Run record 35's tree stage balanced the
+# collector's register groups on the placement's estimate, but its sign-off read them from 588 to 648 ps
+# at SS, and the error log's release_select registers, 45 ps ahead of the collector's mean, took
+# m_axis_tready 119 ps after the port's reference register (setup -29.6 ps at SS, the port's wire and
+# its four repeaters 300 um long). A delayed register's capture side then loses hold margin, which the
+# hold steps that follow repair at FF and SS.
+set skew_target_ps 10.0
+set skew_keep_ps 25.0
+set skew_paths 200
+set skew_tolerance_ps 4.0
+# the database's names escape their brackets already, as the timer's patterns want them.
+# a delay cell ahead of a clock pin takes that pin's place on the leaf's net, whose extracted wire then no
+# longer reaches it: the measure adds back what the head of the chain lost against the pin's arrival
+# before the change, as the branches above do
+proc skew_chain_head {iterm} {
+  while {1} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match clock_eco_skew_delay* [$driver getName]]} break
+    set iterm [$driver findITerm A]
+  }
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
+proc skew_gap {iterm pin wanted before} {
+  set lost [expr {max(0.0, $before - [pin_arrival [skew_chain_head $iterm]])}]
+  return [expr {$wanted - ([pin_arrival $pin] + $lost)}]
+}
+# the worst setup slack of the paths that a register launches, or that the registers behind a gate launch
+proc launch_slack {inst} {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    set registers [lmap pin [subtree_registers $inst] {file dirname $pin}]
+  } else {
+    set registers [list [$inst getName]]
+  }
+  set worst 1e9
+  foreach name $registers {
+    foreach iterm [[$::chip findInst $name] getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+set skewed {}
+# the endpoints are read before any change, since a change frees the timer's paths
+set misses {}
+foreach path [find_timing_paths -path_group clk -sort_by_slack -group_path_count $skew_paths -endpoint_path_count 1 \
+    -slack_max 0.0] {
+  lappend misses [get_property $path endpoint] [get_property $path slack]
+}
+foreach {endpoint slack} $misses {
+  set iterm [sta::sta_to_db_pin $endpoint]
+  if {$iterm eq "NULL"} continue
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [dict exists $gated [$inst getName]/CLK] || [dict exists $skewed [$inst getName]]} continue
+  set room [expr {[launch_slack $inst] - $skew_keep_ps}]
+  set shift [expr {min($skew_target_ps - $slack, $room)}]
+  set name [$inst getName]/CLK
+  if {$shift < 3.0} {
+    puts [format "eco_balance: skew, %s at %.1f ps of setup, no room (%.1f ps on the paths that it launches)" \
+      [sta::get_full_name $endpoint] $slack [expr {$room + $skew_keep_ps}]]
+    continue
+  }
+  set before [pin_arrival $name]
+  set wanted [expr {$before + $shift}]
+  lassign [$inst getLocation] x y
+  # the finest delay cell, one at a time, until the gap is within the tolerance; none is taken out again,
+  # so the clock may end up to one cell (about 17 ps at SS) later than wanted, which the margin kept on
+  # the launched paths covers. A trial that stopped within half a cell read release_select[1] at -3.4 ps
+  # before routing.
+  set cell [lindex $clock_delay_cells end]
+  set added 0
+  set gap [skew_gap $clock_pin $name $wanted $before]
+  while {$gap > $skew_tolerance_ps && $added < 8} {
+    lappend clock_changed [[$clock_pin getNet] getName]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name clock_eco_skew_delay \
+      -net_name clock_eco_skew_delay -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    lappend clock_changed [[$clock_pin getNet] getName]
+    set gap [skew_gap $clock_pin $name $wanted $before]
+    incr added
+  }
+  dict set skewed [$inst getName] $added
+  puts [format "eco_balance: skew, %s at %.1f ps of setup, its clock wanted %.1f ps later, %d delay cells, %.1f ps left" \
+    [sta::get_full_name $endpoint] $slack $shift $added $gap]
+}
+puts [format "eco_balance: skew, %d endpoints missed setup at SS, %d clock pins delayed" [expr {[llength $misses] / 2}] [dict size $skewed]]
 
 # figures after the changes
 lassign [range_arrival $gate_registers] low high

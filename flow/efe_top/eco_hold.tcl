@@ -1,8 +1,9 @@
 # hold ECO on the top's routed database, one step a session (STEP):
 #   extract     the routed database with its nets renamed (flow/efe_top/net_names.tcl), and its parasitics
 #   clock       at TT: clock leaf buffers far from their registers moved to them, routed and extracted
-#   balance     at SS: the AXI4-Lite registers evened and the gate's feed moved (flow/efe_top/eco_balance.tcl),
-#               routed and extracted
+#   balance     at SS: the AXI4-Lite registers evened, the gate's feed moved and the core clock's setup
+#               misses met by delaying their registers' clocks (flow/efe_top/eco_balance.tcl), routed and
+#               extracted
 #   hold_func   at FF alone in func (bist free), the endpoints that miss hold and the delay buffers each needs
 #   hold_shift  the same in shift
 #   hold_func_slow, hold_shift_slow  the same at SS: the balance step moves the AXI4-Lite registers

@@ -69,13 +69,14 @@ $(TOP_OUT)/4_2_route.odb: $(TOP_OUT)/4_1_grt.odb flow/stages/drt.tcl
 	grep "^stage" $(TOP_OUT)/drt.log
 
 # hold ECO on the routed database, one corner a session: the nets renamed and extracted, clock leaves
-# that stand far from their registers moved to them, the AXI4-Lite registers evened, the hold misses at FF and SS in func and in shift, the
+# that stand far from their registers moved to them, the AXI4-Lite registers evened and the core clock's
+# setup misses at SS met by delaying their registers' clocks, the hold misses at FF and SS in func and in shift, the
 # buffers at SS where setup keeps its margin, the block routed again on the kept guides, and hold at FF
 # read back on the new extraction
 $(TOP_OUT)/4_3_eco.odb: $(TOP_OUT)/4_2_route.odb $(TOP_DIR)/eco_hold.tcl $(TOP_DIR)/eco_balance.tcl $(TOP_DIR)/net_names.tcl
 	for step in extract clock balance hold_func hold_shift hold_func_slow hold_shift_slow fix check_func check_shift; do \
 	  BLOCK=$(TOP) STEP=$$step $(TOP_OPENROAD) $(TOP_DIR)/eco_hold.tcl > $(TOP_OUT)/eco_hold_$$step.log 2>&1 || { tail -20 $(TOP_OUT)/eco_hold_$$step.log; exit 1; }; \
-	  grep "^eco_balance: \(before\|after\|extracted\|balance,\|the gate\)\|^eco_hold: [a-z_]*,\|^eco_hold: clock leaf\|^eco_hold: .*\(start\|end\|buffers on\|on the ECO\)\|^stage" $(TOP_OUT)/eco_hold_$$step.log; \
+	  grep "^eco_balance: \(before\|after\|extracted\|balance,\|the gate\|skew\)\|^eco_hold: [a-z_]*,\|^eco_hold: clock leaf\|^eco_hold: .*\(start\|end\|buffers on\|on the ECO\)\|^stage" $(TOP_OUT)/eco_hold_$$step.log; \
 	done
 
 # final.odb, final.def, final.v and the extracted final.spef
