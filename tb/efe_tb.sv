@@ -2226,9 +2226,12 @@ module efe_tb;
     end
   endtask
 
-  // pin defaults and the test
+  // pin defaults and the test; rst_n starts high so that power_on's fall, after every process has
+  // started, is an edge: a power-up reset that is low from time 0 gives the synchronizer's asynchronous
+  // clear no edge, so its registers kept their random start until the first axil_clk edge, and a gate
+  // simulation from such a start saw s_axil_phase high at the fourth edge
   initial begin
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     s_axil_aresetn = 1'b0;
     s_axil_awvalid = 1'b0;
     s_axil_awaddr = 16'd0;
