@@ -1,10 +1,10 @@
 name,figure,value
 efe_partition,bench_frame_cycles,788.47
-efe_partition,bench_idle_end_ns,10570
-efe_partition,bench_idle_start_ns,6562
+efe_partition,bench_idle_end_ns,10574
+efe_partition,bench_idle_start_ns,6566
 efe_partition,bench_mean_iterations,6.196
-efe_partition,bench_peak_end_ns,6347.5
-efe_partition,bench_peak_start_ns,1082.5
+efe_partition,bench_peak_end_ns,6351.5
+efe_partition,bench_peak_start_ns,1086.5
 efe_partition,bench_port_wait_cycles,26
 efe_partition,bench_queue_end,0
 efe_partition,bench_queue_start,0
