@@ -6,13 +6,10 @@
 # 230 um wire, the synthesis clock gates and the tree builder's delay buffers (delaybuf_*), which it had
 # stacked on the south's ungated registers to meet the gated ones but set nowhere on the band. The step
 #   1. takes out the builder's delay buffers behind the gate that stand stacked on their driver, and
-#   2. delays, under every buffer and clock gate below the gate from the leaves up, each load's subtree
-#      to the latest beside it by delay cells ahead of it, as the tree stage balances its groups
-#      (close_clock_gap, flow/efe_top/cts.tcl), and
-#   3. moves the gate's feed to the latest tap along the collector's chain of delay cells that puts its
-#      registers at or ahead of the collector's mean, behind a buffer at the tap, and closes the rest with
-#      delay cells ahead of the feed, so that its registers stand by the collector's; the hold steps then
-#      repair at SS as well as at FF;
+#   2. delays each branch of the gate's output to the latest branch by delay cells ahead of it, as the
+#      tree stage balances its groups (close_clock_gap, flow/efe_top/cts.tcl), and
+#   3. moves the gate's feed up the collector's chain of delay cells, behind a buffer at the tap, so that
+#      its registers stand by the collector's again; the hold steps then repair at SS as well as at FF;
 #   4. delays the clock pin of each collector register or clock gate that still misses setup at SS
 #      (useful skew), as far as the paths that it launches allow.
 # The other groups of the tree stay as built: a trial that moved the feed ahead of all the collector's
@@ -152,6 +149,14 @@ while {$found} {
   }
 }
 puts "eco_balance: $stacked stacked delay buffers of the tree builder taken out behind the gate"
+set branches {}
+foreach iterm [[[$gate_inst findITerm GCLK] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set registers [subtree_registers [$iterm getInst]]
+  if {[llength $registers]} {
+    dict set branches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $registers
+  }
+}
 # A delay cell takes the branch root's place on the gate's net, and its input pin has no parasitics until
 # the step routes and extracts it: the wire from the gate to the root drops out of the reading. A run that
 # balanced on that reading left the twelve registers behind delaybuf_4_clk, at the end of the south's
@@ -170,59 +175,12 @@ proc gate_branch_gap {registers target pin before} {
   set lost [expr {max(0.0, $before - [pin_arrival [chain_head $pin]])}]
   return [expr {$target - [mean_arrival $registers] - $lost}]
 }
-# every buffer or clock gate under the gate, from the leaves up, has its loads' subtrees delayed to the
-# latest of them, so that each level stands balanced when the level above it is measured; run record 36
-# balanced only the gate's branches, and the south branch's ungated registers then stood at 554.7 ps
-# and a synthesized gate's registers beside them at up to 709.5 ps, 155 ps apart, once extracted
-proc clock_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
-  }
-  return NULL
+set latest_branch [tcl::mathfunc::max {*}[lmap registers [dict values $branches] {mean_arrival $registers}]]
+dict for {pin registers} $branches {
+  puts [format "eco_balance: AXI4-Lite branch %s, %d registers at %.1f ps, %.1f ahead of the latest" $pin \
+    [llength $registers] [mean_arrival $registers] [expr {$latest_branch - [mean_arrival $registers]}]]
+  close_clock_gap clock_axil_branch [list $pin] [list gate_branch_gap $registers $latest_branch $pin [pin_arrival $pin]]
 }
-proc balance_subtree {inst} {
-  set net [clock_output $inst]
-  if {$net eq "NULL"} return
-  set children {}
-  set direct {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set next [$load getInst]
-    set master [$next getMaster]
-    if {[$master isBlock]} continue
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      if {[[$load getMTerm] getName] eq "CLK"} { lappend direct [$next getName]/CLK }
-      continue
-    }
-    lappend children $load
-  }
-  foreach load $children { balance_subtree [$load getInst] }
-  set groups {}
-  foreach load $children {
-    set registers [subtree_registers [$load getInst]]
-    if {[llength $registers]} {
-      dict set groups [[$load getInst] getName]/[[$load getMTerm] getName] $registers
-    }
-  }
-  if {[dict size $groups] + ([llength $direct] ? 1 : 0) < 2} return
-  set means [dict map {pin registers} $groups {mean_arrival $registers}]
-  if {[llength $direct]} {
-    set latest [tcl::mathfunc::max {*}[dict values $means] [mean_arrival $direct]]
-  } else {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-  }
-  dict for {pin registers} $groups {
-    set gap [expr {$latest - [dict get $means $pin]}]
-    if {$gap <= $::clock_balance_tolerance_ps} continue
-    puts [format "eco_balance: AXI4-Lite subtree %s, %d registers at %.1f ps, %.1f ahead of the latest beside it" $pin \
-      [llength $registers] [dict get $means $pin] $gap]
-    close_clock_gap clock_axil_branch [list $pin] [list gate_branch_gap $registers $latest $pin [pin_arrival $pin]]
-  }
-}
-balance_subtree $gate_inst
-set values [lmap name $gate_registers {sink_arrival $name}]
-puts [format "eco_balance: AXI4-Lite registers balanced from %.1f to %.1f ps before the feed moves" \
-  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
 # 3. the gate's feed onto the net along the collector's delay cells (from its root back to the riser) that
 # brings the gate's registers nearest the collector's, early or late: run record 31's
@@ -245,20 +203,25 @@ if {[$chip findInst clock_axil_tap] ne "NULL"} {
   set driver $collector_root
   set best $net
   set best_mean $gate_mean
-  while {$gate_mean > $collector_mean + $balance_tolerance_ps} {
+  while {1} {
     set net [[$driver findITerm A] getNet]
     set driver [net_driver $net]
     if {$driver eq "NULL" || $driver eq $collector_root} break
     set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getMTerm] getName] : [continue]}}] 0]
     set predicted [expr {$gate_mean + [pin_arrival [$driver getName]/$output] - $here + $tap_ps}]
     puts [format "eco_balance: feed on %s would put the gate's registers at %.1f ps" [$net getName] $predicted]
+    if {$predicted < $collector_mean - $balance_tolerance_ps} {
+      # an early tap is taken when it stands nearer the collector's mean than the later one: with the
+      # tolerance alone, run record 35 passed over a tap 11.6 ps early for one 90.0 ps late, and the hold
+      # steps then put 261 buffers on paths into the late AXI4-Lite registers
+      if {abs($predicted - $collector_mean) < abs($best_mean - $collector_mean)} {
+        set best $net
+        set best_mean $predicted
+      }
+      break
+    }
     set best $net
     set best_mean $predicted
-    # the latest tap that puts them at or ahead of the collector's mean; delay cells on the feed then
-    # close the rest. The taps stand a delay cell of the collector apart (about 100 to 175 ps at SS): run
-    # record 35 took the one before the mean (90 ps late), and record 36 the nearest, which left the gate's
-    # mean on the collector's but its latest registers 78 ps after it
-    if {$predicted <= $collector_mean + $balance_tolerance_ps} break
     if {![string match *_delay* [$driver getName]]} break
   }
   if {$best ne [$feed getNet]} {
@@ -284,24 +247,6 @@ if {[$chip findInst clock_axil_tap] ne "NULL"} {
     source flow/$block/clock.tcl
     set_propagated_clock [all_clocks]
   }
-  # delay cells ahead of the feed's first repeater, beside it, bring the gate's registers to the
-  # collector's mean; each change ahead of the gate needs the constraints read again, so the measure
-  # reads them before it times
-  set feed_pin [[$feed getInst] getName]/[[$feed getMTerm] getName]
-  # the tap's new net has no parasitics until it is routed, so the feed pin's arrival before the delay
-  # cells is taken as the tap driver's output plus the tap buffer's allowance, as the choice above took it
-  if {$best ne [$feed getNet]} {
-    set feed_before [expr {[pin_arrival [$tap_driver getName]/$output] + $tap_ps}]
-  } else {
-    set feed_before [pin_arrival $feed_pin]
-  }
-  proc feed_gap {registers target pin before} {
-    read_mode_sdc func
-    source flow/$::block/clock.tcl
-    set_propagated_clock [all_clocks]
-    return [gate_branch_gap $registers $target $pin $before]
-  }
-  close_clock_gap clock_axil_feed [list $feed_pin] [list feed_gap $gate_registers $collector_mean $feed_pin $feed_before]
 }
 
 # 4. useful skew at the core clock's setup misses: a register or synthesized clock gate of the collector
