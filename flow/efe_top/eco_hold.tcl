@@ -22,6 +22,13 @@ source flow/$block/setup.tcl
 source flow/efe_top/net_names.tcl
 
 set step $::env(STEP)
+# ECO_ROUND=2 repeats the hold steps and the fix on the first round's database (4_3_eco), for the hold
+# misses that the first round's estimate left once routed: run record 36's first round read
+# u_axil_slave.write_data[7]/SI at -41.9 ps at FF, gave it the four buffers that its probes asked for, and
+# left it at -10.8 ps on the new extraction. The second round writes 4_4_eco.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_source [expr {$eco_round == 2 ? "4_3_eco" : "4_3_eco_bal"}]
+set eco_target [expr {$eco_round == 2 ? "4_4_eco" : "4_3_eco"}]
 set hold_target_ps 5.0
 # a partition's input pin gets more: flat timing over both final netlists read hold 12.0 ps worse at
 # u_command.cfg_wr[2] into partition 2 (-6.8 ps) than this session did on the partition's timing view
@@ -202,7 +209,7 @@ if {$step eq "clock"} {
 
 set corner [expr {$step eq "fix" || [string match *_slow $step] ? "slow" : "fast"}]
 set mode [expr {[string match *_shift* $step] ? "shift" : "func"}]
-set stage [expr {[string match check_* $step] ? ([info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_3_eco") : "4_3_eco_bal"}]
+set stage [expr {[string match check_* $step] ? ([info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : $eco_target) : $eco_source}]
 set corners [dict filter $corners key $corner]
 load_stage $stage $mode
 source flow/$block/clock.tcl
@@ -270,7 +277,7 @@ if {[string match hold_* $step]} {
     }
     puts [format "eco_hold: round %d, %d buffers, hold %.1f ps" $round [expr {[llength $misses] / 2}] [sta::worst_slack -min]]
   }
-  set handle [open $out/4_3_eco_$step.txt w]
+  set handle [open $out/${eco_target}_$step.txt w]
   dict for {name count} $counts {
     puts $handle "$name $count"
   }
@@ -283,7 +290,7 @@ if {[string match hold_* $step]} {
 # fix: the counts of both modes, the larger for a pin that both name
 set counts {}
 foreach list {hold_func hold_shift hold_func_slow hold_shift_slow} {
-  set handle [open $out/4_3_eco_$list.txt]
+  set handle [open $out/${eco_target}_$list.txt]
   foreach line [split [string trim [read $handle]] \n] {
     if {$line eq ""} continue
     lassign $line name count
@@ -298,7 +305,7 @@ set statuses {}
 foreach inst [$chip getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
-drt::check_drc -output_file $out/4_3_eco_before.rpt
+drt::check_drc -output_file $out/${eco_target}_before.rpt
 
 global_route -start_incremental
 set inserted 0
@@ -348,9 +355,13 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_report_file $out/4_3_congestion.rpt
 global_connect
 # the clock step's moved leaves were routed alone: the full route clears what that may have left
-set handle [open $out/4_3_eco_clock.txt]
-set moved [string trim [read $handle]]
-close $handle
+if {$eco_round == 2} {
+  set moved ""
+} else {
+  set handle [open $out/4_3_eco_clock.txt]
+  set moved [string trim [read $handle]]
+  close $handle
+}
 if {$inserted || $moved ne ""} {
   set cleared 0
   foreach net [$chip getNets] {
@@ -361,19 +372,19 @@ if {$inserted || $moved ne ""} {
   puts "eco_hold: $cleared nets cleared for a full detailed route on the kept guides"
   set_routing_layers -signal [lindex $signal_routing_layers 0]-[lindex $signal_routing_layers end] \
     -clock [lindex $clock_routing_layers 0]-[lindex $clock_routing_layers end]
-  detailed_route -output_drc $out/4_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $out/${eco_target}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 set markers [expr {$inserted || $moved ne "" ? [drt::detailed_route_num_drvs] : 0}]
-drt::check_drc -output_file $out/4_3_eco_after.rpt
+drt::check_drc -output_file $out/${eco_target}_after.rpt
 
 if {[llength [get_ports -quiet bist_mode]]} { set_case_analysis 0 [get_ports bist_mode] }
-save_stage 4_3_eco
+save_stage $eco_target
 
 # figures on the new wire, after the database is written
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/4_3_eco.spef
-read_spef_strict $out/4_3_eco.spef
+write_spef $out/$eco_target.spef
+read_spef_strict $out/$eco_target.spef
 unset_case_analysis [get_ports bist_mode]
 puts [format "eco_hold: end at SS setup %.1f ps, hold %.1f ps, %d buffers, %d router markers" \
   [sta::worst_slack -max] [sta::worst_slack -min] $inserted $markers]
-report_stage 4_3_eco "" $markers
+report_stage $eco_target "" $markers

@@ -79,9 +79,17 @@ $(TOP_OUT)/4_3_eco.odb: $(TOP_OUT)/4_2_route.odb $(TOP_DIR)/eco_hold.tcl $(TOP_D
 	  grep "^eco_balance: \(before\|after\|extracted\|balance,\|the gate\|skew\)\|^eco_hold: [a-z_]*,\|^eco_hold: clock leaf\|^eco_hold: .*\(start\|end\|buffers on\|on the ECO\)\|^stage" $(TOP_OUT)/eco_hold_$$step.log; \
 	done
 
+# a second round of the hold steps and the fix on the first round's database and extraction, for the
+# misses that the first round's estimate left once routed
+$(TOP_OUT)/4_4_eco.odb: $(TOP_OUT)/4_3_eco.odb
+	for step in hold_func hold_shift hold_func_slow hold_shift_slow fix check_func check_shift; do \
+	  BLOCK=$(TOP) STEP=$$step ECO_ROUND=2 $(TOP_OPENROAD) $(TOP_DIR)/eco_hold.tcl > $(TOP_OUT)/eco_hold_2_$$step.log 2>&1 || { tail -20 $(TOP_OUT)/eco_hold_2_$$step.log; exit 1; }; \
+	  grep "^eco_hold: [a-z_]*,\|^eco_hold: .*\(start\|end\|buffers on\|on the ECO\)\|^stage" $(TOP_OUT)/eco_hold_2_$$step.log; \
+	done
+
 # final.odb, final.def, final.v and the extracted final.spef
-$(TOP_OUT)/final.odb: $(TOP_OUT)/4_3_eco.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl $(TOP_DIR)/names.tcl $(TOP_DIR)/net_names.tcl
-	BLOCK=$(TOP) ROUTED_STAGE=4_3_eco $(TOP_OPENROAD) flow/stages/finish.tcl > $(TOP_OUT)/finish.log 2>&1 || (tail -20 $(TOP_OUT)/finish.log; exit 1)
+$(TOP_OUT)/final.odb: $(TOP_OUT)/4_4_eco.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl $(TOP_DIR)/names.tcl $(TOP_DIR)/net_names.tcl
+	BLOCK=$(TOP) ROUTED_STAGE=4_4_eco $(TOP_OPENROAD) flow/stages/finish.tcl > $(TOP_OUT)/finish.log 2>&1 || (tail -20 $(TOP_OUT)/finish.log; exit 1)
 	grep "^stage" $(TOP_OUT)/finish.log
 	BLOCK=$(TOP) SWAP_CORNER=slow $(TOP_OPENROAD) flow/stages/eco_swap.tcl > $(TOP_OUT)/eco_swap.log 2>&1 || (tail -20 $(TOP_OUT)/eco_swap.log; exit 1)
 	grep "^eco\|^stage" $(TOP_OUT)/eco_swap.log
