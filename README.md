@@ -166,6 +166,11 @@ the flow of 0f711eb (`flow_repeater.patch` joined the flow in 3e10f58).
 `runs/34_clock_trial/gate_delay_buffers.patch` applies to
 `flow/efe_top/cts.tcl` at 6e29c65; since 08ad6c9 the tree stage removes all
 of the builder's delay chains in the collector's tree, which covers it.
+`runs/36_balance_trial/run.sh` runs the routed ECO from its balance step in
+a build folder of its own at 0f4c380, whose level-by-level balance of the
+AXI4-Lite gate's tree was reverted in ab02d49 (record 36). The routed ECO's
+useful-skew step (597ba0b) is part of the flow; on record 36's layout it
+found no setup miss and changed nothing.
 
 ## Tools
 
