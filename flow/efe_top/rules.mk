@@ -87,14 +87,9 @@ $(TOP_OUT)/4_4_eco.odb: $(TOP_OUT)/4_3_eco.odb
 	  grep "^eco_hold: [a-z_]*,\|^eco_hold: .*\(start\|end\|buffers on\|on the ECO\)\|^stage" $(TOP_OUT)/eco_hold_2_$$step.log; \
 	done
 
-# the nets that the second round's last router markers name, routed again with every other wire kept
-$(TOP_OUT)/4_5_repair.odb: $(TOP_OUT)/4_4_eco.odb $(TOP_DIR)/route_repair.tcl
-	BLOCK=$(TOP) $(TOP_OPENROAD) $(TOP_DIR)/route_repair.tcl > $(TOP_OUT)/route_repair.log 2>&1 || (tail -20 $(TOP_OUT)/route_repair.log; exit 1)
-	grep "^route_repair" $(TOP_OUT)/route_repair.log
-
 # final.odb, final.def, final.v and the extracted final.spef
-$(TOP_OUT)/final.odb: $(TOP_OUT)/4_5_repair.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl $(TOP_DIR)/names.tcl $(TOP_DIR)/net_names.tcl
-	BLOCK=$(TOP) ROUTED_STAGE=4_5_repair $(TOP_OPENROAD) flow/stages/finish.tcl > $(TOP_OUT)/finish.log 2>&1 || (tail -20 $(TOP_OUT)/finish.log; exit 1)
+$(TOP_OUT)/final.odb: $(TOP_OUT)/4_4_eco.odb flow/stages/finish.tcl flow/stages/eco_swap.tcl $(TOP_DIR)/names.tcl $(TOP_DIR)/net_names.tcl
+	BLOCK=$(TOP) ROUTED_STAGE=4_4_eco $(TOP_OPENROAD) flow/stages/finish.tcl > $(TOP_OUT)/finish.log 2>&1 || (tail -20 $(TOP_OUT)/finish.log; exit 1)
 	grep "^stage" $(TOP_OUT)/finish.log
 	BLOCK=$(TOP) SWAP_CORNER=slow $(TOP_OPENROAD) flow/stages/eco_swap.tcl > $(TOP_OUT)/eco_swap.log 2>&1 || (tail -20 $(TOP_OUT)/eco_swap.log; exit 1)
 	grep "^eco\|^stage" $(TOP_OUT)/eco_swap.log
