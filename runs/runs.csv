@@ -146,3 +146,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 35_top_register_groups,4_2_route (1 marker; cleared by the ECO's full route),192.0,0.0,-207.4,,1,4900.6,30121
 35_top_register_groups,4_3_eco by make (AXI4-Lite registers 86.5 ps after the collector; 261 hold buffers; full detailed route),-34.0,-160.3,25.2,,0,4921.3,30392
 35_top_register_groups,final_eco (swap at SS alone; 1 cell),-34.0,-149.7,25.2,,,4921.3,30392
+36_top_relayout_reset_sync,2_place (from synthesis on the RTL of 188414f; 19709 cells synthesized),-142.7,-912.1,-15.4,,,4210.3,23621
+36_top_relayout_reset_sync,3_cts (75 register groups balanced; spread 28.9 ps at SS),-95.4,-469.1,8.5,,,4790.1,29007
+36_top_relayout_reset_sync,4_1_grt_setup_slow (-19.2 on bist_done),-19.2,-23.7,-218.3,0,,4861.1,29786
+36_top_relayout_reset_sync,4_2_route,204.2,0.0,-221.1,,0,4884.7,30110
+36_top_relayout_reset_sync,4_3_eco by make (AXI4-Lite mean on the collector's; 78 hold buffers; FF hold -10.8 on write_data[7]/SI),9.3,0.0,25.4,,0,4891.9,30189
+36_top_relayout_reset_sync,4_4_eco second hold round (22 buffers; FF hold +3.2; 1 marker after 64 iterations),0.0,0.0,26.2,,1,4893.5,30211
+36_top_relayout_reset_sync,final_eco (swap at SS alone; 7 cells),18.6,0.0,26.2,,,4893.5,30211

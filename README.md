@@ -12,7 +12,7 @@ times (6) around the collector.
 
 ![routed top](runs/efe_top_layout.png)
 
-The picture is the routed top of run record 35 (900 x 500 um): six
+The picture is the routed top of run record 36 (900 x 500 um): six
 partitions (288 x 188 um each) in two rows of three, the north row R0 and the
 south row R180, the collector's logic in the band between the rows, the M7
 straps as outlines (every 2.5 um over the partitions, which makes them read
@@ -29,55 +29,52 @@ an AXI4-Lite divider that keeps dividing through both resets, (361b481) an
 AXI4-Lite slave whose handshake only ``s_axil_aresetn`` resets, so that the
 bridge runs through a core reset, and (188414f) the ports' copy of the core
 reset taken from the synchronizer's second register. The bench, coverage and
-mutants pass on that RTL at both levels. Run record 35 laid the top out on
-the RTL of 361b481, before 188414f, and its figures below are marked so; the
-layouts of records 29 to 33 were made from the RTL before 361b481. Record
-35's sign-off ends SIGNOFF FAIL on the crossing that 188414f mends and on
-three paths: setup -29.6 ps at SS from ``m_axis_tready`` into the error
-log, -11.3 ps at SS from the synchronizer to ``m_axis_tvalid``, and hold
--0.8 ps at FF on a scan hop into an AXI4-Lite register. The last two follow
-from the routed ECO's choice of tap for the AXI4-Lite gate's feed, which
-left its registers 86.5 ps after the collector's; e202004 changes that rule
-(a trial of it on record 35's database is in the record). Neither change has
-been laid out yet.
+mutants pass on that RTL at both levels. Run record 36 laid the top out from
+synthesis on that RTL (flow of 19c4851) and signed it off once: SIGNOFF FAIL
+on the clock slew at one register, ``u_axil_slave.write_data[7]``, 197.3 ps
+at TT against 60 ps, which the routed ECO's clock step left 134 um from the
+leaf buffer that it moved to the centroid of its six registers. Every slack
+item passes (setup +21.0 ps at SS, hold +3.2 ps at FF), and so do the
+crossings on the synchronizer's mend. The routing check fails as well, on
+the one marker that the routed ECO's last detailed route left (M3 spacing
+between VSS and a signal net). DRC, LVS, electrical, power and IR drop pass,
+the last two with the partitions' current (644.9 mW at TT; drop 1.24% on VDD
+and 1.35% on VSS against 1.4%), and the AXI4-Lite port skew is 93.6 ps at SS
+against 100 ps.
 
 - Partition: SIGNOFF OPEN in run record 27 (RTL of b98d346, flow of
-  a3d238c). Every check passes: setup +18.7 ps at SS, hold +2.6 ps at FF,
-  IR drop 0.51% and 0.54% against its 1.0% share, no slew, clock or
-  electrical miss, no open, no routing or DRC marker, mutants 28 of 30. The
-  one open item is the frame-rate goal (788.47 cycles against 768).
-- Top: routed and finished in run records 29 to 33 on record 27's partition
-  views (flow of 2581019, band floorplan of 900 x 500 um), with the grid
-  designed from its drop by level, a minimum-width trunk, a repeated branch
-  to the AXI4-Lite gate and a routed ECO of one corner a session, which
-  moves far clock leaves to their registers and gives the partitions' input
-  pins a 20 ps hold target (record 31, flow of a5e84ed). Since 3e10f58 the
-  routed ECO also evens the AXI4-Lite registers to the collector's (record
-  33), and since 08ad6c9 the tree stage balances the collector's register
-  groups and the global route rebuffers the reset's branch to the stream's
-  valid gate (record 35). Record 33's sign-off (RTL before 361b481) ended
-  SIGNOFF OPEN with 27 checks passed, setup +11.0 ps at SS and hold +3.6 ps
-  at FF. Record 35's (RTL of 361b481) ends SIGNOFF FAIL: it passes
-  electrical, clocks (every port skew), power, IR drop, LVS, routing,
-  DRC, equivalence, gate-level simulation, bench, coverage and
-  mutants, and fails the crossing and the three paths above. See "Release
-  1.0" below for the verdict of each run.
+  a3d238c), and again on the same layout in record 36's build folder with
+  the bench of db0c572. Every check passes: setup +18.7 ps at SS, hold
+  +2.6 ps at FF, IR drop 0.51% and 0.54% against its 1.0% share, no slew,
+  clock or electrical miss, no open, no routing or DRC marker, mutants 28 of
+  30. The one open item is the frame-rate goal (788.47 cycles against 768).
+- Top: routed and finished in run records 29 to 36 on record 27's partition
+  views (band floorplan of 900 x 500 um), with the grid designed from its
+  drop by level, a minimum-width trunk, a repeated branch to the AXI4-Lite
+  gate, a tree stage that balances the collector's register groups
+  (08ad6c9), and a routed ECO of one corner a session that moves far clock
+  leaves to their registers, evens the AXI4-Lite gate's branches and takes
+  the tap along the collector's delay cells nearest the collector's mean
+  (e202004), delays the clock of any collector register that misses setup
+  (597ba0b; nothing to do on record 36), and repairs hold in two rounds
+  (19c4851). Record 33's sign-off (RTL before 361b481) ended SIGNOFF OPEN
+  with 27 checks passed; record 35's (RTL of 361b481) SIGNOFF FAIL on the
+  crossing and three paths; record 36's (RTL of 188414f) SIGNOFF FAIL
+  with 25 checks passed, failed clocks and routing, open levels and goals.
+  See "Release 1.0" below for the verdict of each run.
 
 The items that sign-off leaves open by design, with their figures and
-causes, are in `signoff/pending`; record 35's two failed checks are not
-listed there, since the design must mend them. Record 35's power and IR
-figures leave the partitions out, since the partition's own sign-off run,
-from which the top's run takes their power, has not run in the build folder
-since it was laid anew (record 34). The project's own checks ran on the
-final netlists of records 27 and 33 (record 33): all pass but clock
-insertion, which is 662 ps at SS with 241 ps of skew over both levels (800
-and 395 ps in record 31), set at SS by the top's own registers; flat timing
-meets setup and hold in every mode (hold +3 ps at FF). On record 35's
-netlists, four-state reset, scan shift, SLVT share, utilization and BIST
-pass; clock insertion fails (725 ps at SS with 197, 117 and 100 ps of
-skew at SS, TT and FF) and flat timing fails as sign-off does (setup -22 ps
-at SS, hold -1 ps at FF; record 35). IR drop at 1.25 x peak and idle power
-were not run on it.
+causes, are in `signoff/pending`; record 36's two failed checks are not
+listed there, since the design must mend them. The project's own checks ran on the
+final databases and netlists of records 27 and 36 (record 36): scan shift,
+four-state reset, flat timing (at worst setup +3 ps at SS and hold +3 ps
+at FF), SLVT share and utilization pass; clock insertion fails at 729 ps at
+SS with 200, 144 and 133 ps of skew over both levels at SS, TT and FF, set by
+the far AXI4-Lite register above (662 ps and 241, 198 and 187 ps in record
+33; 725 ps and 197, 117 and 100 ps in record 35). Idle power, IR drop at
+1.25 x peak and BIST on the final netlists were not run to the end on record
+36's layout (the idle-power run was stopped while it built its model); their
+figures in the table are record 33's.
 
 **RTL freeze.** The RTL is frozen at commit 0bdfa39, with line and branch
 coverage above 90% at both levels and coverage in CI. A later RTL change
@@ -88,29 +85,30 @@ message.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top +11.0 ps in func and bist (record 33, RTL before 361b481), -29.6 ps at SS from `m_axis_tready` into the error log (record 35, RTL of 361b481); flat over both final netlists +11 ps at SS in every mode (record 33), -22 ps at SS in func and bist (record 35) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst, `make flat-timing` | missed (top, record 35) |
-| Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,668 ps (partition, record 27), +877.0 ps (top, record 33) and +569.2 ps (top, record 35), each its reset recovery, the worst shift item | the same records | met |
-| Hold at FF | met | sign-off: partition +2.6 ps (record 27); top +3.6 ps at FF and +15.7 ps at SS in every mode (record 33), -0.8 ps at FF on one scan hop into an AXI4-Lite register (record 35); flat over both final netlists +3 ps at FF and +16 ps at SS in func and bist (record 33; record 30 missed by 6.8 ps at one endpoint), -1 ps at FF (record 35) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst, `make flat-timing` | missed (top, record 35) |
-| AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin in every mode, the stream against the mean arrival of `clk`; every port path met in sign-off (record 33); `m_axis_tvalid` missed by 11.3 ps at SS from the reset synchronizer (record 35) | runs/33_top_axil_balance_signoff.rst, runs/35_top_register_groups.rst | missed (record 35) |
-| Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; flat over both levels 725 ps at SS and 197, 117 and 100 ps of skew at SS, TT and FF (record 35, latest an AXI4-Lite register), 662 ps and 241, 198, 187 ps (record 33, latest `u_axil_slave.write_data[27]`, earliest `u_command.cfg_wr[2]`; 800 ps and 395, 323, 286 ps in record 31); every port skew met in sign-off, the AXI4-Lite clock's 38.8 ps at SS against 100 ps (record 33) and 47.6 ps (record 35); a trial that balanced every group at SS left 614 ps and 100 ps at SS and 143 ps of skew at FF (record 32) | `make clock-insertion`, runs/35_top_register_groups.rst, runs/33_top_axil_balance_signoff.rst, runs/32_top_axil_clock_balance.rst | missed |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | sign-off: partition setup +18.7 ps (record 27); top +21.0 ps at SS in func and bist (record 36, RTL of 188414f; -29.6 ps in record 35 and +11.0 ps in record 33 on earlier RTL); flat over both final netlists +3 ps at SS in func and bist (record 36; -22 ps in record 35) | runs/27_partition_full_route_eco.rst, runs/36_top_relayout_reset_sync.rst, `make flat-timing` | met (sign-off) |
+| Scan shift clock | 100 MHz | sign-off in shift at SS: setup +5,668 ps (partition, record 27) and +495.9 ps (top, record 36), each its reset recovery, the worst shift item | the same records | met |
+| Hold at FF | met | sign-off: partition +2.6 ps (record 27); top +3.2 ps at FF, +14.7 ps at TT and +26.2 ps at SS in every mode (record 36, after the routed ECO's second hold round; -0.8 ps at FF in record 35); flat over both final netlists +3 ps at FF in func and bist, +7 ps in shift (record 36; -1 ps in record 35) | runs/27_partition_full_route_eco.rst, runs/36_top_relayout_reset_sync.rst, `make flat-timing` | met (sign-off) |
+| AXI4-Lite 1.0 ns, AXI4-Stream 450 ps | budgets | AXI4-Lite timed against `axil_clk_out` at its pin in every mode, the stream against the mean arrival of `clk`; every port path met in sign-off (record 36; `m_axis_tvalid` missed by 11.3 ps at SS in record 35) | runs/36_top_relayout_reset_sync.rst | met |
+| Insertion delay, skew | 600 ps, 100 ps | partition alone at SS: registers 241.5 to 274.9 ps from its pin, mean 258.9 ps (record 27's slow view), skew 59 ps; flat over both levels 729 ps at SS and 200, 144 and 133 ps of skew at SS, TT and FF (record 36, latest `u_axil_slave.write_data[7]`, 134 um from its clock leaf), 725 ps and 197, 117, 100 ps (record 35, latest an AXI4-Lite register behind the late gate), 662 ps and 241, 198, 187 ps (record 33, latest `u_axil_slave.write_data[27]`, earliest `u_command.cfg_wr[2]`; 800 ps and 395, 323, 286 ps in record 31); every port skew met in sign-off, the AXI4-Lite clock's 38.8 ps at SS against 100 ps (record 33) and 47.6 ps (record 35), and 93.6 ps (record 36); the clock slew at `u_axil_slave.write_data[7]` 197.3 ps at TT against 60 ps (record 36, sign-off's one clock miss); a trial that balanced every group at SS left 614 ps and 100 ps at SS and 143 ps of skew at FF (record 32) | `make clock-insertion`, runs/36_top_relayout_reset_sync.rst, runs/35_top_register_groups.rst, runs/33_top_axil_balance_signoff.rst, runs/32_top_axil_clock_balance.rst | missed |
 | Frame rate per partition | 768 cycles at a mean of at least 6.0 iterations | 788.47 cycles at the noise source, worst partition, 6.196 iterations (the mean of `updates` / 4); model 779.5 (best design judged, 768.6) | bench `test=workload`, doc/model.rst | missed |
 | Idle standard-cell power | 15% of peak | 4.5% over the chip (17.9 of 393.5 mW of standard cells at TT), from gate-level activity of the final netlists of records 27 and 33 with sign-off's TT parasitics; the SRAMs' read data come from their behavioural models, so the figure is an estimate there | `make idle-power` (record 33) | met |
-| SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.2%), final databases of records 27 and 35 (top 10.6% in record 33) | `make slvt-share` | met |
-| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.24% VDD and 1.35% VSS with the partitions' current (record 33; record 35's run read 0.38% and 0.64% without it, see above); at 1.25 x peak over both levels 2.19% VDD and 2.36% VSS (partition 0.64% and 0.67%, top 1.55% and 1.69%; SRAMs estimated; record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make ir-drop` | met |
+| SLVT share | 32% of cells | 6.8% of the whole design (partition 6.6%, top 10.2%), final databases of records 27 and 36 (top 10.6% in record 33) | `make slvt-share` | met |
+| Static IR drop | 3% per rail at 1.25 x peak (1.0% partition, 1.4% top, at the peak) | at the peak, sign-off: partition 0.511% VDD, 0.536% VSS (record 27), top 1.24% VDD and 1.35% VSS with the partitions' current (records 33 and 36; record 35's run read 0.38% and 0.64% without it); at 1.25 x peak over both levels 2.19% VDD and 2.36% VSS (partition 0.64% and 0.67%, top 1.55% and 1.69%; SRAMs estimated; record 33) | runs/27_partition_full_route_eco.rst, runs/33_top_axil_balance_signoff.rst, `make ir-drop` | met |
 | Partition utilization | 47%, 1.2:1 | 41.1% of the core, cells, taps and macros, routed database of record 27; outline 288 x 188 um (the rounding rule) | `make utilization` | as the rule gives |
 | Partition cells | 72,000 estimated (ceiling 144,000) | 76,208 synthesized, 82,058 routed (record 27) | runs/27_partition_full_route_eco.rst | met |
-| Top cells of its own | about 17,000 (ceiling 34,000) | 19,709 synthesized on the RTL of 361b481 (record 34); 30,392 routed at six partitions (record 35, RTL of 361b481; 28,987 in record 33) | runs/35_top_register_groups.rst | met |
-| Total placed cells | about 241,000 | 522,740 at six partitions (routed, records 27 and 35) | `make slvt-share` | far above the plan |
+| Top cells of its own | about 17,000 (ceiling 34,000) | 19,709 synthesized on the RTL of 188414f (record 36, as on 361b481); 30,211 routed at six partitions (record 36; 30,392 in record 35, 28,987 in record 33) | runs/36_top_relayout_reset_sync.rst | met |
+| Total placed cells | about 241,000 | 522,559 at six partitions (routed, records 27 and 36) | `make slvt-share` | far above the plan |
 | Noise tail | Gaussian to 7 sigma | within 0.4% of the Gaussian tail at 7 sigma | `make model`, doc/model.rst | met |
-| Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST with all four backgrounds passes on the final netlists of both levels at 1.0 GHz, and one stuck-at fault in one macro sets exactly its `BIST_FAIL` bit; scan shift and four-state reset pass on the same netlists (records 27 and 33, and again on record 35's top) | `make signoff-function-top`, `make signoff-function-partition`, `make bist-netlist scan-shift four-state`, doc/verification.rst | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%, records 33 and 35); partition 28 and 19 (record 27) | the same runs | met |
+| Testbench | passes at both levels | 12 of 12 runs pass; coverage 98.2% of lines, 96.3% of branches (top), 97.5% and 95.6% (partition); BIST with all four backgrounds passes on the final netlists of both levels at 1.0 GHz, and one stuck-at fault in one macro sets exactly its `BIST_FAIL` bit; scan shift and four-state reset pass on the same netlists (records 27 and 33, and again on the tops of records 35 and 36); gate-level simulation 24 of 24 at both levels (record 36) | `make signoff-function-top`, `make signoff-function-partition`, `make bist-netlist scan-shift four-state`, doc/verification.rst | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 (86.7%, records 33, 35 and 36); partition 28 and 19 (record 27) | the same runs | met |
 
 The figures come from the run records named in the table: the partition's
 from record 27 (RTL of b98d346, flow of a3d238c), the top's from records 29
 to 33 (flow of 2581019 with the routed ECO of 3e10f58, and the shift
-constraints of 94a3a62, on record 27's partition views) and record 35 (flow
-of 08ad6c9, RTL of 361b481, on the same views), the own checks' from
-records 33 and 35, which ran them on the final netlists and databases.
+constraints of 94a3a62, on record 27's partition views), record 35 (flow
+of 08ad6c9, RTL of 361b481, on the same views) and record 36 (flow of
+19c4851, RTL of 188414f, on the same views), the own checks' from records
+33, 35 and 36, which ran them on the final netlists and databases.
 The frame rate misses 768 after the
 schedule redesign and two further designs judged in the model (review case
 W1 in doc/design_review.rst): runs of frames at the iteration limit fill the
@@ -137,8 +135,9 @@ database of record 33 (`signoff run --release`, 89 minutes) ends SIGNOFF
 FAIL with 28 checks passed, DRC clean and its 25 figures within the record,
 on exactly the two open items: the partition's verdict and the frame-rate
 goal. The top's recorded run on record 35's layout (RTL of 361b481)
-ends SIGNOFF FAIL on the crossing and three paths; no release run was made
-on it.
+ends SIGNOFF FAIL on the crossing and three paths, and on record 36's (RTL
+of 188414f) SIGNOFF FAIL on one register's clock slew and one routing
+marker; no release run was made on either.
 
 ## Layout of the repository
 
@@ -211,5 +210,6 @@ commit 8e9cbf3 at a lowered priority beside the top's release run of record
 33 and `make views`, 13.1 minutes on a clean clone of commit 0744c0e on
 an idle machine, and 23.3 minutes on a clean clone of commit 361b481 at a
 lowered priority beside the partition's layout, and 15.7 minutes on a
-clean clone of commit 9fd3260 beside the own checks of record 35. All 11
-steps passed each time.
+clean clone of commit 9fd3260 beside the own checks of record 35, and 56.7
+minutes on a clean clone of commit d00f2f1 at a lowered priority beside the
+sign-off and own checks of record 36. All 11 steps passed each time.
