@@ -1,6 +1,7 @@
 # hold ECO on the top's routed database, one step a session (STEP):
 #   extract     the routed database with its nets renamed (flow/efe_top/net_names.tcl), and its parasitics
-#   clock       at TT: clock leaf buffers far from their registers moved to them, routed and extracted
+#   clock       at TT: clock leaves split where their registers stand apart, leaf buffers far from their
+#               registers moved to them, routed and extracted
 #   balance     at SS: the AXI4-Lite registers evened, the gate's feed moved and the core clock's setup
 #               misses met by delaying their registers' clocks (flow/efe_top/eco_balance.tcl), routed and
 #               extracted
@@ -39,6 +40,7 @@ set first_buffer_ps 30.0
 set delay_cell BUFx2_ASAP7_75t_R
 set max_buffers_per_pin 6
 set leaf_distance_um 40.0
+set leaf_radius_um 50.0
 set repeat_um 100.0
 set ::clock_tree_built 1
 
@@ -63,7 +65,47 @@ if {$step eq "balance"} {
 # clock: leaf buffers that stand far from the registers that they drive go to those registers' centroid.
 # Run record 30's tree left clkbuf_2_1__f__17485_ at y = 153 um driving six AXI4-Lite registers at the
 # pins on the south edge, 136 um away, whose clock pins saw 180.5 ps of slew at TT against 60 ps.
+# A leaf whose registers stand in groups apart is split first, so that no register stands over
+# leaf_radius_um from its buffer: the buffer goes to the largest group and a copy of it, on the same input
+# net, to each other group. A centroid between groups apart leaves the far group on a long wire, whose
+# clock slew breaks the 60 ps limit at TT.
 # The moved buffers' nets are routed again, and the database is extracted for the hold steps.
+proc leaf_centroid {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    lassign [lindex $point 1] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+# points are {iterm {x y}}; a group whose farthest point stands over radius (database units, Manhattan)
+# from its centroid is cut in two about the midpoint of its wider extent, and each half again
+proc leaf_groups {points radius} {
+  lassign [leaf_centroid $points] cx cy
+  set far 0.0
+  foreach point $points {
+    lassign [lindex $point 1] x y
+    set far [expr {max($far, abs($x - $cx) + abs($y - $cy))}]
+  }
+  if {$far <= $radius || [llength $points] < 2} { return [list $points] }
+  set xs [lmap point $points {lindex $point 1 0}]
+  set ys [lmap point $points {lindex $point 1 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set values [expr {$axis ? $ys : $xs}]
+  set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+  set low {}
+  set high {}
+  foreach point $points {
+    if {[lindex $point 1 $axis] <= $middle} { lappend low $point } else { lappend high $point }
+  }
+  return [concat [leaf_groups $low $radius] [leaf_groups $high $radius]]
+}
+
 if {$step eq "clock"} {
   set corners [dict create typical TT]
   load_stage 4_3_eco_in func
@@ -80,6 +122,7 @@ if {$step eq "clock"} {
   global_route -start_incremental
   set moved {}
   set touched {}
+  set split 0
   foreach net [$chip getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -93,23 +136,44 @@ if {$step eq "clock"} {
     # a leaf: every load is a register's clock pin, or a dummy load of the tree builder (clkload*),
     # which goes along with the buffer
     set leaf 1
-    set registers 0
+    set points {}
     set dummies {}
-    set sx 0.0
-    set sy 0.0
     foreach iterm $sinks {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[string match clkload* [$inst getName]]} { lappend dummies $inst; continue }
       if {[[$iterm getMTerm] getName] ne "CLK" || [$master isBlock] || [string match ICG* [$master getName]]} { set leaf 0; break }
-      lassign [$inst getLocation] x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-      incr registers
+      lappend points [list $iterm [$inst getLocation]]
     }
-    if {!$leaf || !$registers} continue
-    set cx [expr {$sx / $registers}]
-    set cy [expr {$sy / $registers}]
+    if {!$leaf || ![llength $points]} continue
+
+    # groups apart: the largest stays with the buffer, each other gets a copy of it
+    set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
+      [leaf_groups $points [expr {$leaf_radius_um * $units}]]]
+    foreach group [lrange $groups 1 end] {
+      set name clock_leaf_split_[incr split]
+      set copy [odb::dbInst_create $chip [$driver getMaster] $name]
+      lassign [leaf_centroid $group] gx gy
+      $copy setLocation [expr {round($gx)}] [expr {round($gy)}]
+      $copy setPlacementStatus PLACED
+      set output [odb::dbNet_create $chip ${name}_net]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $output
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lappend moved $name
+      dict set touched [$output getName] 1
+      dict set touched [$net getName] 1
+      dict set touched [[[$driver findITerm A] getNet] getName] 1
+      puts [format "eco_hold: clock leaf %s split, a copy %s at (%.1f, %.1f) um for %d of its registers" \
+        [$driver getName] $name [expr {$gx / $units}] [expr {$gy / $units}] [llength $group]]
+    }
+    set registers [llength [lindex $groups 0]]
+    lassign [leaf_centroid [lindex $groups 0]] cx cy
     lassign [$driver getLocation] dx dy
     set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($units)}]
     if {$distance <= $leaf_distance_um} continue
@@ -376,6 +440,7 @@ if {$inserted || $moved ne ""} {
 }
 set markers [expr {$inserted || $moved ne "" ? [drt::detailed_route_num_drvs] : 0}]
 drt::check_drc -output_file $out/${eco_target}_after.rpt
+set stacks [expr {$markers ? [remove_marked_supply_stacks $out/${eco_target}_drc.rpt] : 0}]
 
 if {[llength [get_ports -quiet bist_mode]]} { set_case_analysis 0 [get_ports bist_mode] }
 save_stage $eco_target
@@ -385,6 +450,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$eco_target.spef
 read_spef_strict $out/$eco_target.spef
 unset_case_analysis [get_ports bist_mode]
-puts [format "eco_hold: end at SS setup %.1f ps, hold %.1f ps, %d buffers, %d router markers" \
-  [sta::worst_slack -max] [sta::worst_slack -min] $inserted $markers]
+puts [format "eco_hold: end at SS setup %.1f ps, hold %.1f ps, %d buffers, %d router markers, %d supply via stacks removed beside them" \
+  [sta::worst_slack -max] [sta::worst_slack -min] $inserted $markers $stacks]
 report_stage $eco_target "" $markers

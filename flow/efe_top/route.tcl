@@ -53,3 +53,68 @@ proc report_modes {stage} {
     }
   }
 }
+
+# A supply via stack beside which the detailed route left a marker with a signal wire is removed, from the
+# rail up to the strap: its vias and the small patches between them, found at the stack's centre. The
+# router does not clear such a marker by routing the signal net again, and the rail keeps its stacks at
+# the other straps. The router's own count and checker still hold the removed shapes, so only a later
+# session's check reads the result. Returns the number of stacks removed.
+proc remove_marked_supply_stacks {report} {
+  set chip [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set small [expr {2 * $units}]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set removed 0
+  foreach {all sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {srcs:(.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set supply ""
+    set signal 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$chip findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} { set supply $net } else { incr signal }
+    }
+    if {$supply eq "" || !$signal} continue
+
+    # the stack: a small via of the supply under the marker, and every small shape at its centre
+    set bx1 [expr {round(($x1 - 0.1) * $units)}]
+    set by1 [expr {round(($y1 - 0.1) * $units)}]
+    set bx2 [expr {round(($x2 + 0.1) * $units)}]
+    set by2 [expr {round(($y2 + 0.1) * $units)}]
+    set centre ""
+    foreach swire [$supply getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] || [$shape getDX] > $small || [$shape getDY] > $small} continue
+        if {[$shape xMax] < $bx1 || [$shape xMin] > $bx2 || [$shape yMax] < $by1 || [$shape yMin] > $by2} continue
+        set centre [$shape getViaXY]
+        break
+      }
+      if {$centre ne ""} break
+    }
+    if {$centre eq ""} {
+      puts "route: $layer marker at ($x1, $y1) um beside [$supply getName] has no via stack under it"
+      continue
+    }
+    lassign $centre cx cy
+    set doomed {}
+    foreach swire [$supply getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape getDX] > $small || [$shape getDY] > $small} continue
+        if {[$shape isVia]} {
+          if {[$shape getViaXY] ne $centre} continue
+        } elseif {$cx < [$shape xMin] || $cx > [$shape xMax] || $cy < [$shape yMin] || $cy > [$shape yMax]} {
+          continue
+        }
+        lappend doomed $shape
+      }
+    }
+    foreach shape $doomed {
+      odb::dbSBox_destroy $shape
+    }
+    incr removed
+    puts [format "route: %s marker at (%s, %s) um beside %s, its stack at (%.3f, %.3f) um removed, %d shapes" \
+      $layer $x1 $y1 [$supply getName] [expr {$cx / double($units)}] [expr {$cy / double($units)}] [llength $doomed]]
+  }
+  return $removed
+}
