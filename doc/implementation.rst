@@ -681,7 +681,7 @@ does not rebuild the partition.
    * - hold ECO (top)
      - ``flow/efe_top/eco_hold.tcl``
      - ``4_3_eco_in.odb``, ``4_3_eco_clk.odb``, ``4_3_eco_bal.odb``, ``4_3_eco.odb``, ``4_4_eco.odb``
-     - one session a step, each with one corner loaded, since a session with both mistimes the AXI4-Lite clocks: the routed database's nets renamed as below and extracted; a clock leaf whose registers stand over 50 um from their centroid split, its registers halved about the middle of their wider extent until every group fits, with a copy of the leaf buffer on the same input net for each group but the largest; clock leaf buffers that stand over 40 um from the centroid of their (largest) group moved there with the tree builder's dummy loads, legalized with every other cell locked, their nets routed again and the database extracted (step ``clock``; run record 31 moved three AXI4-Lite leaves), and the loads of the AXI4-Lite gate that stand over 100 um from it put behind a ``BUFx12f_ASAP7_75t_SL`` repeater half way to their centroid, since the balance step below reroutes the gate's 230 um south wire and left two clock pins at its end at 0.47 ns of slew without one (run record 32); at SS on that extraction, the AXI4-Lite registers evened (step ``balance``, ``eco_balance.tcl``): the tree builder's delay buffers stacked on their driver behind the gate taken out, each branch of the gate's output delayed to the latest by SLVT buffers ahead of it, the reading corrected for the wire that the first new cell's unrouted input drops, and the gate's feed moved behind a tap buffer up the collector's chain of delay cells to where its registers stand nearest the collector's; then each register or clock gate of the collector that misses setup at SS on that extraction delayed by ``BUFx2_ASAP7_75t_SL`` cells ahead of its clock pin, to +10 ps of slack at most and while the paths that it launches keep 25 ps (useful skew, since run record 35's extraction left the error log's ready registers 45 ps ahead of the collector's mean; on run record 36's layout it found no miss), routed and extracted (run records 32 and 36); the hold misses under a 5 ps target (20 ps at a partition's input pin, since flat timing read 12 ps less hold there than the partition's view, run record 30) counted at FF and at SS in ``func`` and in ``shift`` (up to six ``BUFx2_ASAP7_75t_R`` a pin, the largest count of the four); the buffers inserted at SS, each only while setup at the pin keeps 15 ps after the last buffer's measured cost; the new cells legalized, the touched nets routed globally, and every net routed again in detail on the kept guides, after which each supply via stack that the router's last markers name beside a signal wire is removed from the M2 rail to the M7 strap, since routing the signal net again does not clear such a marker; hold at FF read back in both modes; then the four hold steps and the fix once more on that database and its extraction (``ECO_ROUND=2``, ``4_4_eco``), since run record 36's first round left one scan hop 10.8 ps short at FF once routed. Every SPEF read stops on a pin that the design lacks (``STA-1652``)
+     - one session a step, each with one corner loaded, since a session with both mistimes the AXI4-Lite clocks: the routed database's nets renamed as below and extracted; a clock leaf whose registers stand over 50 um from their centroid split, its registers halved about the middle of their wider extent until every group fits, with a copy of the leaf buffer on the same input net for each group but the largest; clock leaf buffers that stand over 40 um from the centroid of their (largest) group moved there with the tree builder's dummy loads, legalized with every other cell locked, their nets routed again and the database extracted (step ``clock``; run record 31 moved three AXI4-Lite leaves), and the loads of the AXI4-Lite gate that stand over 100 um from it put behind a ``BUFx12f_ASAP7_75t_SL`` repeater half way to their centroid, since the balance step below reroutes the gate's 230 um south wire and left two clock pins at its end at 0.47 ns of slew without one (run record 32); at SS on that extraction, the AXI4-Lite registers evened (step ``balance``, ``eco_balance.tcl``): the tree builder's delay buffers stacked on their driver behind the gate taken out, each branch of the gate's output delayed to the latest by SLVT buffers ahead of it, the reading corrected for the wire that the first new cell's unrouted input drops, and the gate's feed moved behind a tap buffer up the collector's chain of delay cells to where its registers stand nearest the collector's; then each register or clock gate of the collector that misses setup at SS on that extraction delayed by ``BUFx2_ASAP7_75t_SL`` cells ahead of its clock pin, to +10 ps of slack at most and while the paths that it launches keep 25 ps (useful skew, since run record 35's extraction left the error log's ready registers 45 ps ahead of the collector's mean; on run record 36's layout it found no miss), routed and extracted (run records 32 and 36); the hold misses under a 5 ps target (20 ps at a partition's input pin, since flat timing read 12 ps less hold there than the partition's view, run record 30) counted at FF and at SS in ``func`` and in ``shift`` (up to six ``BUFx2_ASAP7_75t_R`` a pin, the largest count of the four); the buffers inserted at SS, each only while setup at the pin keeps 15 ps after the last buffer's measured cost; the new cells legalized, the touched nets routed globally, and every net routed again in detail on the kept guides, after which each supply via stack that the router's last markers name beside a signal wire is removed from the M2 rail to the M7 strap where its rail keeps another stack, since routing the signal net again does not clear such a marker; hold at FF read back in both modes; then the four hold steps and the fix once more on that database and its extraction (``ECO_ROUND=2``, ``4_4_eco``), since run record 36's first round left one scan hop 10.8 ps short at FF once routed. Every SPEF read stops on a pin that the design lacks (``STA-1652``)
    * - finish
      - ``flow/stages/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``

@@ -56,8 +56,8 @@ proc report_modes {stage} {
 
 # A supply via stack beside which the detailed route left a marker with a signal wire is removed, from the
 # rail up to the strap: its vias and the small patches between them, found at the stack's centre. The
-# router does not clear such a marker by routing the signal net again, and the rail keeps its stacks at
-# the other straps. The router's own count and checker still hold the removed shapes, so only a later
+# router does not clear such a marker by routing the signal net again. A stack stays where it is the only
+# one on its rail. The router's own count and checker still hold the removed shapes, so only a later
 # session's check reads the result. Returns the number of stacks removed.
 proc remove_marked_supply_stacks {report} {
   set chip [ord::get_db_block]
@@ -109,12 +109,49 @@ proc remove_marked_supply_stacks {report} {
         lappend doomed $shape
       }
     }
+
+    # the rail under the stack must keep another stack
+    set bottom ""
+    foreach shape $doomed {
+      if {![$shape isVia]} continue
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getBlockVia] }
+      set layer_below [$via getBottomLayer]
+      if {$bottom eq "" || [$layer_below getRoutingLevel] < [$bottom getRoutingLevel]} { set bottom $layer_below }
+    }
+    set rails {}
+    set landings {}
+    foreach swire [$supply getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          if {[$shape getTechLayer] ne $bottom} continue
+          if {$cx < [$shape xMin] || $cx > [$shape xMax] || $cy < [$shape yMin] || $cy > [$shape yMax]} continue
+          lappend rails [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        } elseif {[$shape getDX] <= $small && [$shape getDY] <= $small && [$shape getViaXY] ne $centre} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getBlockVia] }
+          if {[$via getBottomLayer] eq $bottom} { lappend landings [$shape getViaXY] }
+        }
+      }
+    }
+    set others 0
+    foreach landing $landings {
+      lassign $landing vx vy
+      foreach rail $rails {
+        lassign $rail rx1 ry1 rx2 ry2
+        if {$vx >= $rx1 && $vx <= $rx2 && $vy >= $ry1 && $vy <= $ry2} { incr others; break }
+      }
+    }
+    if {!$others} {
+      puts "route: $layer marker at ($x1, $y1) um beside [$supply getName] kept, its stack the only one on its rail"
+      continue
+    }
     foreach shape $doomed {
       odb::dbSBox_destroy $shape
     }
     incr removed
-    puts [format "route: %s marker at (%s, %s) um beside %s, its stack at (%.3f, %.3f) um removed, %d shapes" \
-      $layer $x1 $y1 [$supply getName] [expr {$cx / double($units)}] [expr {$cy / double($units)}] [llength $doomed]]
+    puts [format "route: %s marker at (%s, %s) um beside %s, its stack at (%.3f, %.3f) um removed, %d shapes, %d stacks left on its rail" \
+      $layer $x1 $y1 [$supply getName] [expr {$cx / double($units)}] [expr {$cy / double($units)}] [llength $doomed] $others]
   }
   return $removed
 }
