@@ -63,9 +63,18 @@ against 100 ps.
   with 25 checks passed, failed clocks and routing, open levels and goals.
   See "Release 1.0" below for the verdict of each run.
 
+The flow now mends both of record 36's failed checks at their source, but
+no layout has been made with it yet, so the figures above stand. The routed
+ECO's clock step splits a clock leaf whose registers stand more than 50 um
+from their centroid, with a copy of the leaf buffer for each group apart,
+before it moves a leaf to its registers (1fd7340), and the hold fix removes a
+supply via stack that the last detailed route leaves a marker beside, where
+its rail keeps another stack (1fd7340, eeb3258).
+
 The items that sign-off leaves open by design, with their figures and
-causes, are in `signoff/pending`; record 36's two failed checks are not
-listed there, since the design must mend them. The project's own checks ran on the
+causes, are in `signoff/pending`. Record 36's two failed checks are not
+listed there, since the flow change above is meant to clear them, and a
+pending row under which nothing fails is itself a sign-off failure. The project's own checks ran on the
 final databases and netlists of records 27 and 36 (record 36): scan shift,
 four-state reset, flat timing (at worst setup +3 ps at SS and hold +3 ps
 at FF), SLVT share and utilization pass; clock insertion fails at 729 ps at
