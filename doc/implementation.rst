@@ -450,6 +450,19 @@ loads back onto the gate's own net. In run record 17 the clone drove the
 forwarded clock's port, and the AXI4-Lite inputs were timed from a clock of
 no latency.
 
+The builder puts a clock gate at the middle of its registers' extent, so a
+few registers apart pull a gate away from the rest. Before the builder runs,
+the stage splits each gate that synthesis added whose extent's middle stands
+over 50 um from the median of its registers' positions: the registers over
+50 um from that median go, in groups by position, to copies of the gate on
+the same clock, enable and scan-enable nets, each copy at its group's
+centroid (``clock_gate_split_N``). In run record 36 the AXI4-Lite slave's
+gate ``_30897_`` drove 28 registers near y = 198 um and five at y = 20 to
+79 um on the placed database, stood at y = 110 um on the AXI4-Lite gate's south branch, and clocked
+its registers at 673 to 710 ps at SS, against 555 ps for the slave's other
+registers at the pins, after a clock path from y = 218 um down to 57 um and
+back up.
+
 Once the tree is built, clock wires are estimated at M5's minimum-width
 resistance (19.3 ohm/um) with 0.10 fF/um, about the capacitance that the
 double spacing gave in extraction; the global route's estimate ignores the
@@ -665,7 +678,7 @@ does not rebuild the partition.
    * - clock tree
      - ``flow/stages/cts.tcl``
      - ``3_1_tree.odb``, ``3_cts.odb``
-     - gate sizing and tree (``cts.tcl``), constraints read again with the tree built, macro clock balance (at the top, the collector's register groups first), ``repair_design``, setup repair, hold repair at both corners with the mode pins free
+     - gate sizing, synthesized gates split where a few registers stand apart, and tree (``cts.tcl``), constraints read again with the tree built, macro clock balance (at the top, the collector's register groups first), ``repair_design``, setup repair, hold repair at both corners with the mode pins free
    * - global route
      - ``flow/stages/grt.tcl``
      - ``4_1_grt.odb``

@@ -1,4 +1,5 @@
 source flow/efe_top/eco.tcl
+source flow/efe_top/groups.tcl
 
 # the collector's own tree: the stock builder with SLVT buffers, gated subtrees levelled
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -43,6 +44,7 @@ proc build_clock_tree {} {
   # is repaired here first, so that the repair after the tree starts near closure
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
+  split_gates_by_groups
   detailed_placement
   set partitions [partition_instances]
 
@@ -184,6 +186,73 @@ proc build_clock_tree {} {
   }
   puts "clock: [llength $trunk_nets] trunk nets on the clock_trunk rule"
   set_wire_rc -clock {*}$::trunk_wire_rc
+}
+
+# a synthesized clock gate of the collector whose registers' extent is pulled away from most of them by a
+# few registers apart is split before the builder runs. The builder puts a gate at the middle of its
+# registers' extent: the AXI4-Lite slave's _30897_ drives 28 registers near y = 198 um and five at y = 20
+# to 79 um (placed database), so it stood at y = 110 um on the AXI4-Lite gate's south branch, and its
+# clock ran from that gate at y = 218 um down to 57 um and back up to its registers (run record 36: those
+# registers at 673 to 710 ps at SS, the slave's other registers at the pins at 555 ps, and write_data[7]
+# at 729 ps, the flat insertion's latest sink). Where the middle of the extent stands over gate_radius_um
+# from the median of the registers' positions, the registers over gate_radius_um from that median go, in
+# groups by position, to copies of the gate on the same clock, enable and scan enable nets, each at its
+# group's centroid; the gate keeps the rest. A gate whose registers spread evenly keeps them all.
+set gate_radius_um 50.0
+proc split_gates_by_groups {} {
+  set chip [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set radius [expr {$::gate_radius_um * $units}]
+  set generated [generated_clock_gates]
+  set split 0
+  foreach inst [$chip getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]] || [dict exists $generated [$inst getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set points {}
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set kind [[$load getInst] getMaster]
+      if {![$kind isSequential] || [$kind isBlock] || [string match ICG* [$kind getName]]} continue
+      lappend points [list $load [[$load getInst] getLocation]]
+    }
+    if {[llength $points] < 2} continue
+    set xs [lsort -integer [lmap point $points {lindex $point 1 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1 1}]]
+    set middle [expr {[llength $points] / 2}]
+    set mx [lindex $xs $middle]
+    set my [lindex $ys $middle]
+    set ex [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    set ey [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
+    if {abs($ex - $mx) + abs($ey - $my) <= $radius} continue
+    set far {}
+    foreach point $points {
+      lassign [lindex $point 1] x y
+      if {abs($x - $mx) + abs($y - $my) > $radius} { lappend far $point }
+    }
+    foreach group [leaf_groups $far $radius] {
+      set name clock_gate_split_[incr split]
+      set copy [odb::dbInst_create $chip $master $name]
+      lassign [leaf_centroid $group] gx gy
+      $copy setLocation [expr {round($gx)}] [expr {round($gy)}]
+      $copy setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      set net [odb::dbNet_create $chip ${name}_net]
+      [$copy findITerm GCLK] connect $net
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "clock: gate %s split, a copy %s at (%.1f, %.1f) um for %d of its %d registers" [$inst getName] $name \
+        [expr {$gx / $units}] [expr {$gy / $units}] [llength $group] [llength $points]]
+    }
+  }
+  puts "clock: $split copies of synthesized clock gates for registers apart"
 }
 
 proc mux_output {inst} {

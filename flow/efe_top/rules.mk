@@ -50,7 +50,7 @@ $(TOP_OUT)/2_place.odb: $(TOP_OUT)/2_1_global.odb flow/stages/detail_place.tcl $
 # the collector is balanced to the partition's tree as its views measured it
 TOP_BLOCK_CLOCK := $(PART_OUT)/$(PARTITION)_slow_clock.csv
 
-$(TOP_OUT)/3_cts.odb: $(TOP_OUT)/2_place.odb flow/stages/cts.tcl flow/lib/clock_tree.tcl $(TOP_DIR)/cts.tcl $(TOP_BLOCK_CLOCK)
+$(TOP_OUT)/3_cts.odb: $(TOP_OUT)/2_place.odb flow/stages/cts.tcl flow/lib/clock_tree.tcl $(TOP_DIR)/cts.tcl $(TOP_DIR)/groups.tcl $(TOP_BLOCK_CLOCK)
 	BLOCK=$(TOP) $(TOP_OPENROAD) flow/stages/cts.tcl > $(TOP_OUT)/cts.log 2>&1 || (tail -20 $(TOP_OUT)/cts.log; exit 1)
 	grep "^clock\|^stage" $(TOP_OUT)/cts.log
 
@@ -73,7 +73,7 @@ $(TOP_OUT)/4_2_route.odb: $(TOP_OUT)/4_1_grt.odb flow/stages/drt.tcl
 # setup misses at SS met by delaying their registers' clocks, the hold misses at FF and SS in func and in shift, the
 # buffers at SS where setup keeps its margin, the block routed again on the kept guides, and hold at FF
 # read back on the new extraction
-$(TOP_OUT)/4_3_eco.odb: $(TOP_OUT)/4_2_route.odb $(TOP_DIR)/eco_hold.tcl $(TOP_DIR)/eco_balance.tcl $(TOP_DIR)/net_names.tcl
+$(TOP_OUT)/4_3_eco.odb: $(TOP_OUT)/4_2_route.odb $(TOP_DIR)/eco_hold.tcl $(TOP_DIR)/groups.tcl $(TOP_DIR)/eco_balance.tcl $(TOP_DIR)/net_names.tcl
 	for step in extract clock balance hold_func hold_shift hold_func_slow hold_shift_slow fix check_func check_shift; do \
 	  BLOCK=$(TOP) STEP=$$step $(TOP_OPENROAD) $(TOP_DIR)/eco_hold.tcl > $(TOP_OUT)/eco_hold_$$step.log 2>&1 || { tail -20 $(TOP_OUT)/eco_hold_$$step.log; exit 1; }; \
 	  grep "^eco_balance: \(before\|after\|extracted\|balance,\|the gate\|skew\)\|^eco_hold: [a-z_]*,\|^eco_hold: clock leaf\|^eco_hold: .*\(start\|end\|buffers on\|on the ECO\)\|^stage" $(TOP_OUT)/eco_hold_$$step.log; \
