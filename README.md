@@ -63,18 +63,22 @@ against 100 ps.
   with 25 checks passed, failed clocks and routing, open levels and goals.
   See "Release 1.0" below for the verdict of each run.
 
-The flow now mends both of record 36's failed checks at their source, but
-no layout has been made with it yet, so the figures above stand. The routed
-ECO's clock step splits a clock leaf whose registers stand more than 50 um
-from their centroid, with a copy of the leaf buffer for each group apart,
-before it moves a leaf to its registers (1fd7340), and the hold fix removes a
+Run record 37 laid the top out again from its tree stage on the same RTL and
+views, with the flow of 1b174b3: the tree stage splits a synthesized clock
+gate whose registers' extent a few registers apart pull away from the rest
+(1b174b3), the routed ECO's clock step splits a clock leaf whose registers
+stand over 50 um from their centroid (1fd7340), and the hold fix removes a
 supply via stack that the last detailed route leaves a marker beside, where
-its rail keeps another stack (1fd7340, eeb3258).
+its rail keeps another stack (1fd7340, eeb3258). Its layout is in progress
+(run record 37): the tree stage, the global route (overflow 0), the detailed
+route (no marker) and the routed ECO's first round have run; no sign-off or
+own check has run on it, so the figures below are record 36's.
 
 The items that sign-off leaves open by design, with their figures and
 causes, are in `signoff/pending`. Record 36's two failed checks are not
-listed there, since the flow change above is meant to clear them, and a
-pending row under which nothing fails is itself a sign-off failure. The project's own checks ran on the
+listed there, since record 37's layout is made to clear them and has not
+been signed off, and a pending row under which nothing fails is itself a
+sign-off failure. The project's own checks ran on the
 final databases and netlists of records 27 and 36 (record 36): scan shift,
 four-state reset, flat timing (at worst setup +3 ps at SS and hold +3 ps
 at FF), SLVT share and utilization pass; clock insertion fails at 729 ps at
@@ -221,4 +225,6 @@ an idle machine, and 23.3 minutes on a clean clone of commit 361b481 at a
 lowered priority beside the partition's layout, and 15.7 minutes on a
 clean clone of commit 9fd3260 beside the own checks of record 35, and 56.7
 minutes on a clean clone of commit d00f2f1 at a lowered priority beside the
-sign-off and own checks of record 36. All 11 steps passed each time.
+sign-off and own checks of record 36, and 28.6 minutes on a clean clone of
+commit 1b174b3 at a lowered priority beside the top's routed ECO of record
+37. All 11 steps passed each time.
