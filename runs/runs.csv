@@ -153,3 +153,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 36_top_relayout_reset_sync,4_3_eco by make (AXI4-Lite mean on the collector's; 78 hold buffers; FF hold -10.8 on write_data[7]/SI),9.3,0.0,25.4,,0,4891.9,30189
 36_top_relayout_reset_sync,4_4_eco second hold round (22 buffers; FF hold +3.2; 1 marker after 64 iterations),0.0,0.0,26.2,,1,4893.5,30211
 36_top_relayout_reset_sync,final_eco (swap at SS alone; 7 cells),18.6,0.0,26.2,,,4893.5,30211
+37_top_gate_split,3_cts (_30897_ split: five registers to a copy; 75 register groups balanced; spread 29.2 ps at SS),-96.7,-497.6,8.6,,,4751.5,28471
+37_top_gate_split,4_1_grt,-24.9,-29.3,10.0,0,,4802.8,29019
+37_top_gate_split,4_1_grt_setup_slow,-21.7,-61.4,-176.8,0,,4811.5,29109
+37_top_gate_split,4_1_grt_shift_fast,687.8,0.0,10.1,0,,4832.4,29396
+37_top_gate_split,4_2_route,194.6,0.0,-253.8,,0,4832.4,29396
+37_top_gate_split,4_3_eco by make (AXI4-Lite registers 566.0 to 644.2 ps at SS; 57 hold buffers; FF hold -2.7),-13.2,-13.9,20.7,,0,4839.9,29478
