@@ -103,3 +103,48 @@ record 36's (-21.4 against +8.5 ps): the useful-skew step delayed six of the
 error log's release registers and could not delay the synthesized gate
 ``_30873_``, whose launched paths keep only 12.6 ps, and the first round
 ended at -13.2 ps at SS.
+
+The routed ECO, second round, and the finish
+--------------------------------------------
+
+.. code-block:: text
+
+   eco_hold: hold_func, 16 endpoints, 16 buffers, hold 5.0 ps after them
+   eco_hold: hold_func_slow, 0 endpoints;  hold_shift, 0 endpoints;  hold_shift_slow, 0 endpoints
+   eco_hold: end at SS setup -15.3 ps, hold 19.1 ps, 16 buffers, 0 router markers, 0 supply via stacks removed beside them
+   eco_hold: check_func on 4_4_eco at FF, setup 126.2 ps, hold 5.0 ps
+   eco_hold: check_shift on 4_4_eco at FF, setup 671.6 ps, hold 9.1 ps
+   stage final: cells 29494, area 4841.1 um2, utilization 73.9%
+   eco: round 0 swapped 6 cells to SLVT, setup -15.3 ps, hold 19.1 ps   (threshold swap at SS)
+   eco: round 1 found no cell left to swap
+   eco_hold: check_func on final at FF, setup 126.2 ps, hold 5.0 ps
+   eco_hold: check_shift on final at FF, setup 671.6 ps, hold 9.1 ps
+
+Both rounds' full routes on the kept guides ended with no marker. Hold at
+FF now stands at +5.0 ps in func and +9.1 ps in shift on the second round's
+extraction (record 36: +3.2 and +9.3 ps). Setup at SS ends at -15.3 ps on
+the flow's extraction, where record 36 ended at +18.6 ps: the balance step's
+extraction already read -21.4 ps before any change, the useful-skew step
+found no room at ``_30873_``'s enable (its registers' launched paths keep
+12.6 ps), and the threshold swap found nothing more to swap. The path was
+not read further in this record.
+
+What was run and what was not
+-----------------------------
+
+The top ran from its placed database through make at eight threads:
+``make top-route`` and then ``make top-final``, both with ``-o
+build/efe_top/2_place.odb``, to the merged GDS (05:42). The partition's recorded sign-off ran in this build folder; the top's
+sign-off, the own checks (clock insertion, idle power, IR drop at 1.25 x
+peak, BIST on the final netlists and the rest) and the layout picture did
+not run on this layout, so record 36's figures and picture stand in the
+README. CI passed 11 of 11 on a clean clone of 1b174b3 in 28.6 minutes at
+a lowered priority beside the routed ECO.
+
+Open after this record: the sign-off of this layout, which is to show
+whether record 36's clock slew and routing marker are cleared; the setup
+miss of -15.3 ps at SS that this layout brings; the flat clock insertion and
+skew on its final databases (the balance step's extraction puts the
+AXI4-Lite registers at 566.0 to 644.2 ps at SS, the collector's mean at
+637.3 ps); idle power, IR drop at 1.25 x peak and BIST on its final
+netlists.

@@ -159,3 +159,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 37_top_gate_split,4_1_grt_shift_fast,687.8,0.0,10.1,0,,4832.4,29396
 37_top_gate_split,4_2_route,194.6,0.0,-253.8,,0,4832.4,29396
 37_top_gate_split,4_3_eco by make (AXI4-Lite registers 566.0 to 644.2 ps at SS; 57 hold buffers; FF hold -2.7),-13.2,-13.9,20.7,,0,4839.9,29478
+37_top_gate_split,4_4_eco second hold round (16 buffers; FF hold +5.0; 0 markers),-15.3,-20.2,19.1,,0,4841.1,29494
+37_top_gate_split,final_eco (swap at SS alone; 6 cells; setup miss stays),-15.3,-20.2,19.1,,,4841.1,29494

@@ -69,10 +69,17 @@ gate whose registers' extent a few registers apart pull away from the rest
 (1b174b3), the routed ECO's clock step splits a clock leaf whose registers
 stand over 50 um from their centroid (1fd7340), and the hold fix removes a
 supply via stack that the last detailed route leaves a marker beside, where
-its rail keeps another stack (1fd7340, eeb3258). Its layout is in progress
-(run record 37): the tree stage, the global route (overflow 0), the detailed
-route (no marker) and the routed ECO's first round have run; no sign-off or
-own check has run on it, so the figures below are record 36's.
+its rail keeps another stack (1fd7340, eeb3258). It ran from the placed
+database through both rounds of the routed ECO and the finish's threshold
+swap: every full route ended with no marker, the worst register clock slew
+on the clock step's extraction is 50.0 ps at TT, the AXI4-Lite registers
+stand at 566.0 to 644.2 ps at SS on the balance step's extraction (554.7 to
+709.5 ps in record 36) and hold at FF at +5.0 ps, but setup at SS ends at
+-15.3 ps on the flow's extraction, where record 36 ended at +18.6 ps (the
+balance step found the synthesized gate `_30873_`'s enable among the misses,
+with no room to delay its clock; the final worst path was not read). The
+top's sign-off, the own checks and the layout picture have not run on that
+layout, so the figures below and the picture are record 36's.
 
 The items that sign-off leaves open by design, with their figures and
 causes, are in `signoff/pending`. Record 36's two failed checks are not
